@@ -18,6 +18,7 @@ export FLOW_SDC       = $(abspath $(FUNC_SDC))
 export FLOW_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 export FLOW_NETLIST   = $(abspath $(NETLIST))
 export FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_THREADS   = $(THREADS)
 
 .PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff clean-layout FORCE
 .DELETE_ON_ERROR:

@@ -11,7 +11,8 @@ set flavours        {L R SL}
 set macro_masters   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
 set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
-set threads         8
+# Eight threads unless the build names another count
+set threads         [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Outline
