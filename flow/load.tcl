@@ -77,8 +77,29 @@ proc add_shift_mode {} {
         define_scene shift_$corner -mode shift -liberty $files
     }
     read_constraints $::env(FLOW_SHIFT_SDC)
+    hold_scan_enable_at_flops
     set_propagated_clock [all_clocks]
     set_mode func
+}
+
+# With scan_en held at 1 up to a clock gate's test enable, the timer passes
+# no clock edge through the gate and its registers go untimed, where sign-off
+# times them. In the flow the constant is therefore set on the flops' scan
+# enables only, and the gates stay open to the timer.
+proc hold_scan_enable_at_flops {} {
+    set gates 0
+    set enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            lappend enables [$inst getName]/SE
+        } elseif {[regexp {^ICG} $master]} {
+            incr gates
+        }
+    }
+    if {!$gates} return
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins $enables]
 }
 
 proc write_stage {name {def 0}} {
