@@ -49,6 +49,19 @@ proc clock_of {iterm} {
     return ""
 }
 
+# A flop is gated when a clock gate lies between it and its port.
+proc is_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} { return 1 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # Source of a data pin through buffers and inverters: a port or a flop
 proc data_source_of {iterm} {
     set net [$iterm getNet]
@@ -149,13 +162,21 @@ if {$main_flops > $main_chains * $scan_chain_max} {
 # ----------------------------------------------------------------------------
 
 # The main clock's flops are cut into strips of equal count by x, and each
-# chain is walked from its north end to the nearest flop next.
+# chain is walked from its northmost free flop to the nearest flop next. The
+# head and the tail are timed to the scan ports in func, so neither may sit
+# behind a clock gate.
 proc walk {insts} {
     set left {}
+    set free {}
     foreach inst $insts {
         dict set left $inst [centre_of $inst]
+        if {![is_gated $inst]} { lappend free $inst }
     }
-    set start [lindex [lsort -integer -decreasing -index 1 [lmap inst $insts { list $inst [lindex [dict get $left $inst] 1] }]] 0 0]
+    if {![llength $free]} {
+        puts stderr "scan_stitch: a chain holds only gated flops"
+        exit 1
+    }
+    set start [lindex [lsort -integer -decreasing -index 1 [lmap inst $free { list $inst [lindex [dict get $left $inst] 1] }]] 0 0]
     set order [list $start]
     lassign [dict get $left $start] x y
     dict unset left $start
@@ -186,11 +207,12 @@ proc settle {order} {
         set at [lsearch -exact $order $first]
         set order [linsert $order [expr {$at + 1}] $second]
     }
-    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-        if {![dict exists $first_stage [lindex $order $tail]]} break
+    for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
+        set inst [lindex $order $tail]
+        if {![dict exists $first_stage $inst] && ![is_gated $inst]} break
     }
-    if {$tail < 0} {
-        puts stderr "scan_stitch: a chain holds only synchronizer first stages"
+    if {$tail <= 0} {
+        puts stderr "scan_stitch: a chain has no free flop for its tail besides its head"
         exit 1
     }
     set last [lindex $order $tail]
@@ -207,13 +229,65 @@ foreach port $scan_own_chains {
 set insts [dict get $flops "$scan_main_clock rise"]
 set sorted [lmap item [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [centre_of $inst] 0] }]] { lindex $item 0 }]
 set size [expr {([llength $sorted] + $main_chains - 1) / $main_chains}]
+set strips {}
 for {set strip 0} {$strip < $main_chains} {incr strip} {
     set part [lrange $sorted [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
     if {![llength $part]} {
         puts stderr "scan_stitch: too few flops on $scan_main_clock for $main_chains chains"
         exit 1
     }
+    lappend strips $part
+}
+
+# A strip across the gated counter banks may hold too few free flops for a
+# head and a tail. It then trades gated flops for the nearest free ones of
+# the strips beside it, which keep two or more.
+proc free_of {part} {
+    set free {}
+    foreach inst $part {
+        if {![is_gated $inst]} { lappend free $inst }
+    }
+    return $free
+}
+for {set strip 0} {$strip < $main_chains} {incr strip} {
+    set part [lindex $strips $strip]
+    for {set distance 1} {[llength [free_of $part]] < 2 && $distance < $main_chains} {incr distance} {
+        foreach donor [list [expr {$strip - $distance}] [expr {$strip + $distance}]] {
+            if {$donor < 0 || $donor >= $main_chains} continue
+            set given [lindex $strips $donor]
+            set offered [free_of $given]
+            while {[llength $offered] > 2 && [llength [free_of $part]] < 2} {
+                set gated [lmap inst $part { expr {[is_gated $inst] ? $inst : [continue]} }]
+                set xs [lmap inst $part { lindex [centre_of $inst] 0 }]
+                set edge [expr {$donor > $strip ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::min {*}$xs]}]
+                set free [lindex [lsort -real -index 1 [lmap inst $offered {
+                    list $inst [expr {abs([lindex [centre_of $inst] 0] - $edge)}] }]] 0 0]
+                set back [lindex [lsort -real -index 1 [lmap inst $gated {
+                    list $inst [expr {abs([lindex [centre_of $inst] 0] - [lindex [centre_of $free] 0])}] }]] 0 0]
+                set part  [lreplace $part [lsearch -exact $part $back] [lsearch -exact $part $back] $free]
+                set given [lreplace $given [lsearch -exact $given $free] [lsearch -exact $given $free] $back]
+                set offered [free_of $given]
+            }
+            lset strips $donor $given
+        }
+    }
+    if {[llength [free_of $part]] < 2} {
+        puts stderr "scan_stitch: no two free flops for chain strip $strip"
+        exit 1
+    }
+    lset strips $strip $part
+}
+foreach part $strips {
     lappend chains [list "$scan_main_clock rise" [settle [walk $part]]]
+}
+foreach chain $chains {
+    set order [lindex $chain 1]
+    foreach end [list [lindex $order 0] [lindex $order end]] {
+        if {[is_gated $end]} {
+            puts stderr "scan_stitch: chain end [$end getName] is behind a clock gate"
+            exit 1
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
