@@ -20,6 +20,7 @@ set limits {
     rx_skew         30
     tx_skew         30
     port_offset     25
+    gated_balance   10
 }
 # A run may tighten a limit, never ease it.
 if {[info exists ::env(CLOCK_LIMITS)]} {
@@ -94,6 +95,23 @@ foreach inst [$block getInsts] {
             dict set arrival [$inst getName] $time
         }
     }
+}
+
+# A register is gated when a clock gate lies between it and its port.
+proc is_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} { return 1 }
+        if {![regexp {^(BUF|INV)} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 proc times {items} { lmap item $items { lindex $item 1 } }
@@ -183,6 +201,27 @@ set values [times [dict get $srams core_clk]]
 set offset [expr {[mean $values] - [dict get $means core_clk]}]
 row "core_clk SRAM insertion" [llength $values] [tcl::mathfunc::max {*}$values] [dict get $limits sram_insertion] \
     [format "skew %.1f, mean %+.1f from registers" [spread $values] $offset]
+
+# Gated against free core_clk registers
+set gated {}
+set free {}
+foreach item [dict get $registers core_clk] {
+    if {[is_gated [$block findInst [lindex $item 0]]]} {
+        lappend gated [lindex $item 1]
+    } else {
+        lappend free [lindex $item 1]
+    }
+}
+set gates [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^ICG}]]
+if {$gates && ![llength $gated]} {
+    puts stderr "clock_report: $gates clock gates but no gated register on core_clk"
+    exit 1
+}
+if {[llength $gated]} {
+    set offset [expr {[mean $gated] - [mean $free]}]
+    row "core_clk gated against free mean" [llength $gated] [expr {abs($offset)}] [dict get $limits gated_balance] \
+        [format "gated %+.1f from free (%d free), gated skew %.1f" $offset [llength $free] [spread $gated]]
+}
 
 # axi_clk
 set values [times [dict get $registers axi_clk]]
