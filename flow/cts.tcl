@@ -42,15 +42,12 @@ proc port_net {name} {
 set tree_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set root_buffer    BUFx12_ASAP7_75t_L
 set tree_skew      40
-set htree_buffer   BUFx16f_ASAP7_75t_L
 set lane_buffer    BUFx12_ASAP7_75t_L
 set lane_inverter  INVx3_ASAP7_75t_SL
 set lane_port_buf  BUFx6f_ASAP7_75t_SL
 set lane_delay     BUFx2_ASAP7_75t_SL
 set lane_delays    3
 set axi_delay      BUFx4_ASAP7_75t_L
-set tap_delay      BUFx2_ASAP7_75t_L
-set tap_margin     9
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the trees
@@ -174,8 +171,11 @@ foreach name [concat $old_nets [lreverse $old_nets]] {
 # core_clk H-tree
 # ----------------------------------------------------------------------------
 
-if {$core_tree ni {htree builder}} {
-    puts stderr "cts: core_tree is $core_tree, want htree or builder"
+if {[info exists ::env(FLOW_CORE_TREE)]} {
+    set core_tree $::env(FLOW_CORE_TREE)
+}
+if {$core_tree ni {trunk builder}} {
+    puts stderr "cts: core_tree is $core_tree, want trunk or builder"
     exit 1
 }
 
@@ -214,79 +214,78 @@ proc tree_buffer {name master x y input} {
     return $net
 }
 
-if {$core_tree eq "htree"} {
-    set core     [$block getCoreArea]
-    set left     [um [$core xMin]]
-    set bottom   [um [$core yMin]]
-    set width    [expr {[um [$core xMax]] - $left}]
-    set height   [expr {[um [$core yMax]] - $bottom}]
-    set centre_x [expr {$left + $width / 2}]
-    set centre_y [expr {$bottom + $height / 2}]
+# Nets behind the clock gates, which the builder grows only when named
+proc gated_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} { lappend nets [$net getName] }
+    }
+    return $nets
+}
 
-    # Root under the pin, trunk down to the centre
+# ----------------------------------------------------------------------------
+# core_clk root and trunk
+# ----------------------------------------------------------------------------
+
+# The root stands under the north pin, so that the chip's driver sees one
+# buffer and a short wire. The trunk runs on M5 and M6 from it towards the
+# load centre of core_clk's registers and gates, with a repeater every
+# trunk_step, and the builder grows the tree from the trunk's end.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step   [expr {[info exists ::env(FLOW_TRUNK_STEP)] ? $::env(FLOW_TRUNK_STEP) : 80.0}]
+
+if {$core_tree eq "trunk"} {
+    set sinks {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [[port_net core_clk] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks $iterm
+        lassign [centre_of [$iterm getInst]] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    set centre_x [expr {$x / [llength $sinks]}]
+    set centre_y [expr {$y / [llength $sinks]}]
+
     set core_pin [lindex [[port_net core_clk] getBTerms] 0]
     lassign [centre_of $core_pin] pin_x pin_y
-    set trunk [tree_buffer core_clk_trunk $htree_buffer $pin_x [expr {[um [$core yMax]] - 1.0}] [port_net core_clk]]
-    set level1 [tree_buffer core_clk_h1 $htree_buffer $centre_x $centre_y $trunk]
-
-    # Two H levels, each branch a quarter, then an eighth, of the core
-    set taps {}
-    set branch 0
-    foreach dx {-1 1} {
-        foreach dy {-1 1} {
-            set branch_x [expr {$centre_x + $dx * $width / 4}]
-            set branch_y [expr {$centre_y + $dy * $height / 4}]
-            set level2 [tree_buffer core_clk_h2_$branch $htree_buffer $branch_x $branch_y $level1]
-            foreach tx {-1 1} {
-                foreach ty {-1 1} {
-                    set tap_x [expr {$branch_x + $tx * $width / 8}]
-                    set tap_y [expr {$branch_y + $ty * $height / 8}]
-                    set net [tree_buffer core_clk_tap[llength $taps] $htree_buffer $tap_x $tap_y $level2]
-                    lappend taps [list $net $tap_x $tap_y]
-                }
-            }
-            incr branch
-        }
+    set core [$block getCoreArea]
+    set root_y [expr {[um [$core yMax]] - 1.0}]
+    set trunk [tree_buffer core_clk_root $trunk_buffer $pin_x $root_y [port_net core_clk]]
+    set length [expr {abs($centre_x - $pin_x) + abs($root_y - $centre_y)}]
+    set stages [expr {int($length / $trunk_step)}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set share [expr {double($stage) / $stages}]
+        set trunk [tree_buffer core_clk_trunk$stage $trunk_buffer [expr {$pin_x + $share * ($centre_x - $pin_x)}] \
+                       [expr {$root_y + $share * ($centre_y - $root_y)}] $trunk]
     }
-
-    # Register clock pins and lane leaves to the nearest tap
-    set loads {}
-    foreach iterm [[port_net core_clk] getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "core_clk_trunk_buffer"} continue
-        lassign [centre_of [$iterm getInst]] x y
-        set best ""
-        set best_distance inf
-        foreach tap $taps {
-            lassign $tap net tap_x tap_y
-            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
+    foreach iterm $sinks {
         $iterm disconnect
-        $iterm connect $best
-        dict incr loads [$best getName]
+        $iterm connect $trunk
     }
-    set counts [dict values $loads]
-    puts [format "cts: %d sinks on %d taps, %d to %d a tap" [tcl::mathop::+ {*}$counts] [llength $taps] \
-              [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
+    puts [format "cts: root and %d repeaters towards the load centre at (%.1f, %.1f), %d sinks" $stages \
+              $centre_x $centre_y [llength $sinks]]
 }
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-# The builder grows the leaves below the taps, and the other clocks whole.
+# The builder grows the other clocks whole, and core_clk from the trunk's end
+# and through every clock gate.
 set_cts_config -skip_nets [dict values $lane_nets]
-if {$core_tree eq "htree"} {
-    set roots [concat axi_clk rx_clk0 rx_clk1 [lmap tap $taps { [lindex $tap 0] getName }]]
+if {$core_tree eq "trunk"} {
+    set roots [concat axi_clk rx_clk0 rx_clk1 [$trunk getName] [gated_nets]]
     clock_tree_synthesis -clk_nets $roots -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -apply_ndr none
 } else {
     clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -apply_ndr none
 }
 
-# Nets of a tree from its port, through its buffers: trunk first, leaves last
+# Nets of a tree from its port, through its buffers but not its clock gates:
+# trunk first, leaves last
 proc tree_nets {port} {
     set nets {}
     set queue [list [port_net $port]]
@@ -296,7 +295,8 @@ proc tree_nets {port} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]] && [dict exists $::tree_cells [$inst getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master] && [dict exists $::tree_cells [$inst getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
         }
@@ -304,10 +304,11 @@ proc tree_nets {port} {
     return $nets
 }
 
+# A leaf drives registers or clock gates.
 proc is_leaf {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"
-            && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+            && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
             return 1
         }
     }
@@ -402,54 +403,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Taps in sparse corners carry a few dozen registers and dense ones over a
-# thousand, so their leaves differ in depth by up to 70 ps. A tap whose
-# registers lag the latest tap's by 9 ps or more at SS gets one more delay
-# cell behind its buffer each round.
-proc tap_arrival {tap} {
-    set times {}
-    set queue [list $tap]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[dict exists $::tree_cells [$inst getName]] || [regexp {^tap_delay} [$inst getName]]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            } elseif {[regexp {^SDF} [[$inst getMaster] getName]]} {
-                sta::with_output_to_variable text {
-                    report_arrival -scene slow -digits 3 [get_pins [$inst getName]/CLK]
-                }
-                if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-                    lappend times [expr {($early + $late) / 2.0}]
-                }
-                break
-            }
-        }
-    }
-    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
-}
-
-if {$core_tree eq "htree"} {
-    set arrivals [lmap tap $taps { tap_arrival [lindex $tap 0] }]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    for {set round 0} {$round < 6} {incr round} {
-        puts [format "cts: tap arrivals at SS %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-        set added 0
-        foreach tap $taps arrival $arrivals {
-            lassign $tap net x y
-            if {$latest - $arrival < $tap_margin} continue
-            set name [$net getName]
-            insert_buffer -net $name -buffer_cell $tap_delay -location [list [expr {$x + 2.0}] [expr {$y + $round}]] \
-                -buffer_name tap_delay_${name}_$round -net_name ${name}_delayed$round
-            incr added
-        }
-        if {!$added} break
-        estimate_parasitics -placement
-        set arrivals [lmap tap $taps { tap_arrival [lindex $tap 0] }]
-    }
-}
-
 # axi_clk's tree is delayed at its root to core_clk's mean arrival, so that
 # the crossings see only the skew.
 set core_mean [mean_clock_arrival core_clk slow]
@@ -465,6 +418,122 @@ while {$core_mean - $axi_mean > 10} {
     estimate_parasitics -placement
     set axi_mean [mean_clock_arrival axi_clk slow]
     puts [format "cts: %d delay buffers on axi_clk, mean arrival %.1f ps" $stage $axi_mean]
+}
+
+# ----------------------------------------------------------------------------
+# Egress lane leaves
+# ----------------------------------------------------------------------------
+
+# In shift the egress outputs are held against core_clk's mean, so a lane
+# whose flops are clocked early needs hold cells ahead of its output buffers,
+# and those lengthen the func window's data path. Each lane's leaf is
+# therefore fed from the tree net nearby whose arrival suits it best and
+# sized so that its flops see core_clk's mean at SS and FF or up to
+# lane_late after it. The forwarded clock comes from the same leaf, so the func window stays
+# as it was.
+set lane_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lane_late  6.0
+
+proc mean_arrival {pins scene clock} {
+    set times {}
+    foreach pin $pins {
+        sta::with_output_to_variable text {
+            report_arrival -scene $scene -digits 3 $pin
+        }
+        if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+
+# Free core_clk nets that feed other tree cells, with the arrival at their
+# driver at SS
+set feeders {}
+foreach net [tree_nets core_clk] {
+    if {$net in [dict values $lane_nets]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    dict set feeders [$net getName] [list $inst [mean_arrival [list [get_pins [$inst getName]/Y]] slow core_clk]]
+}
+
+# The lane leaf is hung on the feeder nearby whose arrival lies closest to
+# core_clk's mean less the leaf's own stage, which is measured each round,
+# and then sized.
+set core_mean [mean_clock_arrival core_clk slow]
+foreach lane {0 1} {
+    set leaf [$block findInst tx_leaf_buffer$lane]
+    lassign [centre_of $leaf] leaf_x leaf_y
+    unset_dont_touch [get_cells tx_leaf_buffer$lane]
+    $leaf swapMaster [[ord::get_db] findMaster $lane_buffer]
+    set flops {}
+    foreach iterm [[dict get $lane_nets $lane] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [get_pins [[$iterm getInst] getName]/CLK]
+        }
+    }
+
+    set leaf_stage 25.0
+    set tried {}
+    for {set round 0} {$round < 4} {incr round} {
+        set best ""
+        set best_cost inf
+        dict for {name item} $feeders {
+            lassign $item inst arrival
+            lassign [centre_of $inst] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance > 80.0} continue
+            set cost [expr {abs($core_mean + $lane_late / 2 - $leaf_stage - $arrival) + 0.2 * $distance}]
+            if {$cost < $best_cost} {
+                set best $name
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            puts stderr "cts: no core_clk tree net within 80 um of tx lane $lane's leaf"
+            exit 1
+        }
+        if {$best in $tried} break
+        lappend tried $best
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect [$block findNet $best]
+        estimate_parasitics -placement
+        set leaf_stage [expr {[mean_arrival $flops slow core_clk] - [lindex [dict get $feeders $best] 1]}]
+    }
+    set best [$block findNet $best]
+
+    # The smallest size that is not early at either corner, else the one
+    # nearest that window
+    set choice ""
+    set choices {}
+    foreach size $lane_sizes {
+        $leaf swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set offsets {}
+        foreach scene {slow fast} {
+            lappend offsets [expr {[mean_arrival $flops $scene core_clk] - [mean_clock_arrival core_clk $scene]}]
+        }
+        set early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
+        set late  [expr {max(0.0, [tcl::mathfunc::max {*}$offsets] - $lane_late)}]
+        lappend choices [list $size {*}$offsets [expr {$early + $late}]]
+        if {$early + $late == 0.0} {
+            set choice $size
+            break
+        }
+    }
+    set item [lindex [lsort -real -index 3 $choices] 0]
+    if {$choice eq ""} {
+        set choice [lindex $item 0]
+        $leaf swapMaster [[ord::get_db] findMaster $choice]
+        estimate_parasitics -placement
+    }
+    set_dont_touch [get_cells tx_leaf_buffer$lane]
+    puts [format "cts: tx lane %d leaf %s on %s, flops %+.1f ps at SS and %+.1f ps at FF from core_clk's mean" \
+              $lane $choice [$best getName] [lindex $item 1] [lindex $item 2]]
 }
 
 # ----------------------------------------------------------------------------

@@ -97,6 +97,6 @@ set dont_use        {ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_*
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# core_clk by the tree builder alone (builder), or from a trunk and a
-# two-level H-tree to 16 taps with the builder's leaves below them (htree)
-set core_tree       htree
+# core_clk by the tree builder alone (builder), or from a root under the pin
+# and a trunk towards the load centre with the builder below it (trunk)
+set core_tree       builder
