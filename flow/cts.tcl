@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_stage place_detail {slow fast}
 
-# Clock wires are estimated on M5, where the trunk runs, not at the
+# Clock wires are estimated on M5, where the upper levels run, not at the
 # platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
@@ -168,121 +168,16 @@ foreach name [concat $old_nets [lreverse $old_nets]] {
 }
 
 # ----------------------------------------------------------------------------
-# core_clk H-tree
-# ----------------------------------------------------------------------------
-
-if {[info exists ::env(FLOW_CORE_TREE)]} {
-    set core_tree $::env(FLOW_CORE_TREE)
-}
-if {$core_tree ni {trunk builder}} {
-    puts stderr "cts: core_tree is $core_tree, want trunk or builder"
-    exit 1
-}
-
-# Macro outlines with their halo, which no tree buffer may land on
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
-                             [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
-}
-
-# A point on a macro goes to the nearest side of it
-proc clear_of_macros {x y} {
-    foreach box $::macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set sides [list [list [expr {$x - $x0}] [expr {$x0 - 1.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1.0}] $y] \
-                       [list [expr {$y - $y0}] $x [expr {$y0 - 1.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1.0}]]]
-        lassign [lindex [lsort -real -index 0 $sides] 0] -> x y
-    }
-    list $x $y
-}
-
-proc tree_buffer {name master x y input} {
-    lassign [clear_of_macros $x $y] x y
-    set net [odb::dbNet_create $::block $name]
-    $net setSigType CLOCK
-    set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $::block $cell ${name}_buffer]
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    $inst setLocation [ord::microns_to_dbu [expr {$x - [um [$cell getWidth]] / 2}]] \
-                      [ord::microns_to_dbu [expr {$y - [um [$cell getHeight]] / 2}]]
-    $inst setPlacementStatus PLACED
-    return $net
-}
-
-# Nets behind the clock gates, which the builder grows only when named
-proc gated_nets {} {
-    set nets {}
-    foreach inst [$::block getInsts] {
-        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} { lappend nets [$net getName] }
-    }
-    return $nets
-}
-
-# ----------------------------------------------------------------------------
-# core_clk root and trunk
-# ----------------------------------------------------------------------------
-
-# The root stands under the north pin, so that the chip's driver sees one
-# buffer and a short wire. The trunk runs on M5 and M6 from it towards the
-# load centre of core_clk's registers and gates, with a repeater every
-# trunk_step, and the builder grows the tree from the trunk's end.
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step   [expr {[info exists ::env(FLOW_TRUNK_STEP)] ? $::env(FLOW_TRUNK_STEP) : 80.0}]
-
-if {$core_tree eq "trunk"} {
-    set sinks {}
-    set x 0.0
-    set y 0.0
-    foreach iterm [[port_net core_clk] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend sinks $iterm
-        lassign [centre_of [$iterm getInst]] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-    }
-    set centre_x [expr {$x / [llength $sinks]}]
-    set centre_y [expr {$y / [llength $sinks]}]
-
-    set core_pin [lindex [[port_net core_clk] getBTerms] 0]
-    lassign [centre_of $core_pin] pin_x pin_y
-    set core [$block getCoreArea]
-    set root_y [expr {[um [$core yMax]] - 1.0}]
-    set trunk [tree_buffer core_clk_root $trunk_buffer $pin_x $root_y [port_net core_clk]]
-    set length [expr {abs($centre_x - $pin_x) + abs($root_y - $centre_y)}]
-    set stages [expr {int($length / $trunk_step)}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set share [expr {double($stage) / $stages}]
-        set trunk [tree_buffer core_clk_trunk$stage $trunk_buffer [expr {$pin_x + $share * ($centre_x - $pin_x)}] \
-                       [expr {$root_y + $share * ($centre_y - $root_y)}] $trunk]
-    }
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $trunk
-    }
-    puts [format "cts: root and %d repeaters towards the load centre at (%.1f, %.1f), %d sinks" $stages \
-              $centre_x $centre_y [llength $sinks]]
-}
-
-# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-# The builder grows the other clocks whole, and core_clk from the trunk's end
-# and through every clock gate.
+# The builder grows every tree from its port, and core_clk through the clock
+# gates, whose branches it balances against the free ones. A root under the
+# pin with a trunk towards the load centre, built ahead of the builder, cost
+# 12 to 51 ps of insertion, and with the trunk's end named to the builder the
+# branches behind the gates went unbalanced.
 set_cts_config -skip_nets [dict values $lane_nets]
-if {$core_tree eq "trunk"} {
-    set roots [concat axi_clk rx_clk0 rx_clk1 [$trunk getName] [gated_nets]]
-    clock_tree_synthesis -clk_nets $roots -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -apply_ndr none
-} else {
-    clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -apply_ndr none
-}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -apply_ndr none
 
 # Nets of a tree from its port, through its buffers but not its clock gates:
 # trunk first, leaves last

@@ -92,11 +92,3 @@ set scan_main_clock core_clk
 set place_density   0.62
 # No scan-less flops, no clock gates beside the RTL's, no fractional drives
 set dont_use        {ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}
-
-# ----------------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------------
-
-# core_clk by the tree builder alone (builder), or from a root under the pin
-# and a trunk towards the load centre with the builder below it (trunk)
-set core_tree       builder
