@@ -442,10 +442,9 @@ repair_timing -setup
 # A margin covers what extraction and a corner alone move hold by.
 repair_timing -hold -hold_margin 10
 
-# In shift the rx capture flops launch about 130 ps ahead of core_clk's
-# leaves, and their lane registers' D pins stay timed with scan_en at 1, so
-# those paths are padded there under the shift constraints. Func stays loaded
-# beside it, so that the padding is held to func setup as well.
+# Shift has its own hold checks, since every clock is created at its pin
+# with aligned edges. Func stays loaded beside it, so that padding is held to
+# func setup as well.
 add_shift_mode
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
