@@ -37,8 +37,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # a path from an rx capture flop to a core_clk flop ends on a D pin that the
 # scan mux ignores. The rx trees are about 160 ps shorter than core_clk's, so
 # these paths would otherwise be padded for a hold check that shifting never
-# sees, at the cost of func setup on the crossing.
-set_false_path -from [get_clocks {rx_clk0 rx_clk1}] -to [get_clocks core_clk]
+# sees, at the cost of func setup on the crossing. Their setup stays bounded.
+set_false_path -hold -from [get_clocks {rx_clk0 rx_clk1}] -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Derates
