@@ -41,7 +41,7 @@ proc port_net {name} {
 
 set tree_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set root_buffer    BUFx12_ASAP7_75t_L
-set tree_skew      40
+set tree_skew      25
 set lane_buffer    BUFx12_ASAP7_75t_L
 set lane_inverter  INVx3_ASAP7_75t_SL
 set lane_port_buf  BUFx6f_ASAP7_75t_SL
@@ -199,11 +199,12 @@ proc tree_nets {port} {
     return $nets
 }
 
-# A leaf drives registers or clock gates.
-proc is_leaf {net} {
+# A leaf drives registers, and with gates 1 also clock gates.
+proc is_leaf {net {gates 0}} {
+    set pattern [expr {$gates ? {^(SDF|ICG)} : {^SDF}}]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"
-            && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            && [regexp $pattern [[[$iterm getInst] getMaster] getName]]} {
             return 1
         }
     }
@@ -262,7 +263,7 @@ foreach item $macro_clocks {
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk 0
 foreach net [tree_nets core_clk] {
-    if {[is_leaf $net]} continue
+    if {[is_leaf $net 1]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk
 }
