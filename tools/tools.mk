@@ -14,6 +14,9 @@ PROVE        = eqcheck
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Hold repair on the routed design pads only the ends under its margin.
+export FLOW_ECO_HOLD_OPTIONS = -hold_missed_only
+
 include tools/equiv.mk
 
 include tools/sim.mk
