@@ -78,7 +78,8 @@ $(eval $(call stage,place_detail,$(call hash,$(LAYOUT_DIR)/scan_stitch.odb)))
 $(eval $(call stage,cts,$(call hash,$(LAYOUT_DIR)/place_detail.odb)))
 $(eval $(call stage,route_global,$(call hash,$(LAYOUT_DIR)/cts.odb)))
 $(eval $(call stage,route_detail,$(call hash,$(LAYOUT_DIR)/route_global.odb),route))
-$(eval $(call stage,finish,$(call hash,$(LAYOUT_DIR)/route.odb),final))
+$(eval $(call stage,route_eco,$(call hash,$(LAYOUT_DIR)/route.odb),eco))
+$(eval $(call stage,finish,$(call hash,$(LAYOUT_DIR)/eco.odb),final))
 
 # Clock trees at the slow and fast corner, one session each
 CLOCK_REPORT = $(LAYOUT) scripts/clock_report.tcl
@@ -108,6 +109,34 @@ check-bad-clocks: $(LAYOUT_DIR)/cts.odb
 		echo "clock_report refused the late capture flop, as it must"; \
 	else \
 		tail -5 $(LAYOUT_DIR)/reports/clock_bad.log; exit 1; \
+	fi
+
+# Hold buffers of the final database by cause
+HOLD_BUFFERS = $(LAYOUT) scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers check-bad-hold-buffers
+
+hold-buffers: $(LAYOUT_DIR)/final.odb
+	@HOLD_DB=$(abspath $<) HOLD_REPORT=$(abspath $(LAYOUT_DIR)/reports/hold_buffers.txt) $(HOLD_BUFFERS) \
+		> $(LAYOUT_DIR)/reports/hold_buffers.log 2>&1; status=$$?; \
+	sed -n '/^Hold buffers/,$$p' $(LAYOUT_DIR)/reports/hold_buffers.log; exit $$status
+
+# The count must refuse a hold buffer between an egress flop and its output
+# buffer; this target passes only when it does and names that buffer.
+check-bad-hold-buffers: $(LAYOUT_DIR)/final.odb
+	$(LAYOUT) tests/cases/egress_hold_buffer.tcl > $(LAYOUT_DIR)/egress_hold_buffer.log 2>&1
+	@buffer=$$(sed -n 's/^egress_hold_buffer: \(hold[0-9]*\) .*/\1/p' $(LAYOUT_DIR)/egress_hold_buffer.log); \
+	if [ -z "$$buffer" ]; then \
+		tail -5 $(LAYOUT_DIR)/egress_hold_buffer.log; exit 1; \
+	elif HOLD_DB=$(abspath $(LAYOUT_DIR)/egress_hold_buffer.odb) $(HOLD_BUFFERS) \
+			> $(LAYOUT_DIR)/reports/hold_buffers_bad.log 2>&1; then \
+		echo "hold_buffers passed a hold buffer on an egress path"; exit 1; \
+	elif grep -q '^egress .*MISSED' $(LAYOUT_DIR)/reports/hold_buffers_bad.log \
+			&& grep -q "^  $$buffer " $(LAYOUT_DIR)/reports/hold_buffers_bad.log; then \
+		grep -E "^egress |^  $$buffer " $(LAYOUT_DIR)/reports/hold_buffers_bad.log; \
+		echo "hold_buffers refused the egress hold buffer $$buffer, as it must"; \
+	else \
+		tail -5 $(LAYOUT_DIR)/reports/hold_buffers_bad.log; exit 1; \
 	fi
 
 floorplan: $(LAYOUT_DIR)/pdn.odb

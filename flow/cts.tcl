@@ -87,6 +87,7 @@ proc output_flop {port} {
 # its own, on the leaf that clocks the lane's output flops, so that clock and
 # data part only at the last stage.
 set forward_cells {}
+set lane_data_nets {}
 set old_nets {}
 foreach lane {0 1} {
     set flops {}
@@ -145,6 +146,7 @@ foreach lane {0 1} {
         set net [$bterm getNet]
         while {[set driver [driver_of $net]] ne "NULL"} {
             lappend forward_cells [$driver getInst]
+            lappend lane_data_nets $net
             if {[regexp {^SDF} [[[$driver getInst] getMaster] getName]]} break
             set net [[[$driver getInst] findITerm A] getNet]
         }
@@ -288,6 +290,12 @@ foreach lane {0 1} {
 }
 foreach inst $forward_cells {
     set_dont_touch [get_cells [$inst getName]]
+}
+
+# Hold repair pads a net between two kept cells unless the net is kept too,
+# and each pad lengthens the window's data path.
+foreach net $lane_data_nets {
+    $net setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------
