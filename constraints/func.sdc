@@ -150,7 +150,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$shift_clock eq ""} {
         set shift_clock core_clk
     }
-    set chain_side [at_mean_arrival $shift_clock]
+    switch $shift_clock {
+        core_clk { set chain_side $core_side }
+        axi_clk  { set chain_side $axi_side }
+        default  { set chain_side [at_mean_arrival $shift_clock] }
+    }
     set_input_delay  {*}$chain_side -max 500 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$chain_side -min 0   [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_side -max 500 [get_ports "scan_out\[$chain\]"]

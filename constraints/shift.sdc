@@ -62,16 +62,18 @@ set_load 10 [all_outputs]
 # Ports by clock
 # ----------------------------------------------------------------------------
 
-# Tester timing, 40% of the period either side
+# Tester timing, 40% of the period either side. Each clock's reference is
+# found once, because finding it times every register.
+foreach clock {core_clk rx_clk0 rx_clk1 axi_clk} {
+    set tester_side($clock) [at_mean_arrival $clock]
+}
 proc tester_inputs {clock ports} {
-    set side [at_mean_arrival $clock]
-    set_input_delay {*}$side -max 4000 $ports
-    set_input_delay {*}$side -min 0    $ports
+    set_input_delay {*}$::tester_side($clock) -max 4000 $ports
+    set_input_delay {*}$::tester_side($clock) -min 0    $ports
 }
 proc tester_outputs {clock ports} {
-    set side [at_mean_arrival $clock]
-    set_output_delay {*}$side -max 4000 $ports
-    set_output_delay {*}$side -min 0    $ports
+    set_output_delay {*}$::tester_side($clock) -max 4000 $ports
+    set_output_delay {*}$::tester_side($clock) -min 0    $ports
 }
 
 foreach lane {0 1} {
