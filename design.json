@@ -4,6 +4,7 @@
     "rtl/gmp_pkg.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/client_compactor.sv",
+    "rtl/clock_gate.sv",
     "rtl/core_registers.sv",
     "rtl/counter_history.sv",
     "rtl/delay_line.sv",

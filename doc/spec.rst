@@ -865,6 +865,77 @@ core_clk's. The rx_clkN trees are left as the builder makes them. Setup and
 hold are repaired behind the trees, hold with a margin of 10 ps. The measured
 trees are given in the Whitney-GMP lane timing data sheet.
 
+Clock gating
+============
+
+Registers that load under an enable which is idle in most cycles are clocked
+on core_clk through an integrated clock gate, one gate for each bank. Every
+gate is an instance of the clock_gate wrapper on the kit's ICGx1 cell, which
+latches its enable while the clock is low. A gate's enable is exactly the
+load condition of its bank, with core_reset where the bank resets
+synchronously, and the bank loads on every edge of its gated clock. Gating
+therefore changes nothing at the pins. The banks are listed below. The flop
+counts are those of the synthesized netlist at N_COUNTERS = 48.
+
+=============== ================================================ ===== ====== ====================================================
+Module          Registers                                        Gates Flops  Enable
+=============== ================================================ ===== ====== ====================================================
+event_counters  counter value, one bank per counter              48    2,304  core_reset, clear, or its staged count non-zero
+core_registers  counter select, one bank per counter             48    288    core_reset, or select_write_q and its counter_hit_q
+core_registers  counter shadow, one bank per counter             48    768    core_reset, or shadow_load_q and its counter_hit_q
+core_registers  request (register, write, data, address, hit)    1     98     core_reset, or access_start in IDLE
+core_registers  read staging (simple, counter and shadow read)   1     96     phase DECODE
+core_registers  TRIGGER fields                                   1     13     core_reset or trigger_write_q
+core_registers  CAPTURE post-trigger count                       1     10     core_reset or capture_write_q
+core_registers  HISTORY period                                   1     16     core_reset or history_write_q
+core_registers  INJ_JC, INJ_SH and INJ_FCS counts, one bank each 3     96     core_reset or a non-zero count of the class
+counter_history write staging (index, entry, data)               1     80     core_reset, snapshot_active or index_valid
+frame_capture   central write register                           1     139    m_valid and armed
+frame_capture   pair write data, one bank per pair               4     512    a write to the pair
+frame_capture   pair address, one bank per pair                  4     32     a write to the pair or a read of the pair
+error_injector  SCHED_LO and SCHED_HI staging, one bank each     2     64     a write of SCHED_LO (SCHED_HI)
+error_injector  SCHED_ADDR and SCHED_START, one bank each        2     16     core_reset, or a write of SCHED_ADDR (SCHED_START)
+error_injector  schedule answer                                  1     32     core_reset, op_issued or any schedule request
+Total                                                            167   4,564  of 9,399 registers (48.6%)
+=============== ================================================ ===== ====== ====================================================
+
+The gate is clocked ahead of its bank, so each enable comes from a register or
+from at most three gate levels, inverters and buffers aside. Writes of the
+configuration registers and of the counter selects are therefore decoded as
+the request is taken, into strobes that are high in the DECODE cycle of the
+write, and the counter index is held one-hot beside the address
+(counter_hit_q). A LOW read leaves a strobe that is high in its SELECT cycle
+and loads the shadow of that counter.
+
+The pair address of a capture macro takes the write pointer on a write and
+the read entry on an AXI read, so its gate opens on both. A gate opened by
+writes alone would stay shut on reads, which come only while the store is
+frozen, and every capture read would return the last entry written in the
+bank.
+
+Two banks load on a simpler condition than the cycles in which their value is
+used, which keeps their enables short. The history write staging loads while
+a snapshot runs and for one cycle after it, and holds between snapshots, when
+the write enable of the register files is low. The schedule answer loads on
+every schedule request. A SCHED_LO or SCHED_HI read loads zero, which the
+memory answer replaces when op_issued rises, and the answer is read only with
+response_ready.
+
+The test enable of every gate is scan_en, routed down from the port, so that
+every gate is open in shift. In func scan_en is 0.
+
+The through path (rx capture, ingress, delay line and egress), the decode
+pipeline and the injector apart from its schedule staging load in every
+cycle and are never gated. No register on a port path in either mode is
+gated: the tx output flops, the rx capture flops, trig_out, the trig_in
+capture register, and the AXI slave's input and output registers. A gate adds
+a cell to its bank's clock path, and these registers are held close to their
+clock's mean arrival (`Clock trees`_). Nothing on axi_clk is gated.
+
+The gates are placed one level above the leaves, and the tree builder
+balances the gated and the free registers through them, so that the mean
+arrival of the two groups stays within about 10 ps.
+
 Scan
 ====
 
@@ -885,7 +956,6 @@ Chains    Clock     Flops per chain      Flops in all
 The ASAP7 scan flop has only a QN output, so every stage inverts, and a
 chain of n flops returns its input inverted when n is odd. Chains 2 to 15
 therefore return their input inverted and chains 0 and 1 do not. The scan
-shift test expects that. Clock gates take scan_en on their test
-enable. scan_out[i] is scan_mode AND the tail of chain i, through a gate
-whose tail input is tied low in the RTL and connected when the chains are
-stitched.
+shift test expects that. scan_out[i] is scan_mode AND the tail of chain i,
+through a gate whose tail input is tied low in the RTL and connected when
+the chains are stitched.

@@ -5,6 +5,7 @@
 module counter_history (
   input  logic                                    core_clk,
   input  logic                                    core_reset,
+  input  logic                                    scan_en,
 
   input  logic                                    frame_start,
   input  logic                                    snapshot_command,
@@ -119,16 +120,37 @@ module counter_history (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       index_valid    <= 1'b0;
-      index_q        <= '0;
       write_enable_q <= 1'b0;
-      write_entry_q  <= '0;
-      write_data_q   <= '0;
     end else begin
       index_valid    <= snapshot_active;
-      index_q        <= snapshot_index;
       write_enable_q <= index_valid;
-      write_entry_q  <= history_base + index_q;
-      write_data_q   <= {snapshot_sequence, index_q, selected_value};
+    end
+  end
+
+  // The staging is clocked only while a snapshot runs and one cycle after it.
+  // Between snapshots it holds, which the macro ignores with its write
+  // enable low.
+  logic staging_load;
+  logic staging_clock;
+
+  assign staging_load = core_reset || snapshot_active || index_valid;
+
+  clock_gate u_staging_gate (
+    .clock       (core_clk),
+    .enable      (staging_load),
+    .test_enable (scan_en),
+    .gated_clock (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    if (core_reset) begin
+      index_q       <= '0;
+      write_entry_q <= '0;
+      write_data_q  <= '0;
+    end else begin
+      index_q       <= snapshot_index;
+      write_entry_q <= history_base + index_q;
+      write_data_q  <= {snapshot_sequence, index_q, selected_value};
     end
   end
 

@@ -7,6 +7,7 @@ module error_injector
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic [5:0]      cycle_count,
 
   input  logic            request_write,
@@ -79,12 +80,6 @@ module error_injector
   logic [31:0] memory_high;
 
   always_ff @(posedge clk) begin
-    if (request_write && request_select == SELECT_LOW) begin
-      staged_low <= request_wdata;
-    end
-    if (request_write && request_select == SELECT_HIGH) begin
-      staged_high <= request_wdata;
-    end
     if (port_op) begin
       op_issued_write <= op_write;
       op_issued_high  <= op_high;
@@ -93,14 +88,11 @@ module error_injector
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sched_addr     <= '0;
-      sched_start    <= '0;
       op_pending     <= 1'b0;
       op_write       <= 1'b0;
       op_high        <= 1'b0;
       op_issued      <= 1'b0;
       response_ready <= 1'b0;
-      response_rdata <= '0;
     end else begin
       response_ready <= 1'b0;
       op_issued      <= port_op;
@@ -111,26 +103,11 @@ module error_injector
 
       if (op_issued) begin
         response_ready <= 1'b1;
-        if (op_issued_write) begin
-          response_rdata <= '0;
-        end else if (op_issued_high) begin
-          response_rdata <= memory_high;
-        end else begin
-          response_rdata <= memory_low;
-        end
       end
 
       if (request_write) begin
         case (request_select)
-          SELECT_ADDR: begin
-            sched_addr     <= request_wdata[7:0];
-            response_ready <= 1'b1;
-          end
-          SELECT_START: begin
-            sched_start    <= request_wdata[7:0];
-            response_ready <= 1'b1;
-          end
-          SELECT_LOW: begin
+          SELECT_ADDR, SELECT_START, SELECT_LOW: begin
             response_ready <= 1'b1;
           end
           default: begin
@@ -139,15 +116,9 @@ module error_injector
             op_high    <= 1'b1;
           end
         endcase
-        response_rdata <= '0;
       end else if (request_read) begin
         case (request_select)
-          SELECT_ADDR: begin
-            response_rdata <= {24'd0, sched_addr};
-            response_ready <= 1'b1;
-          end
-          SELECT_START: begin
-            response_rdata <= {24'd0, sched_start};
+          SELECT_ADDR, SELECT_START: begin
             response_ready <= 1'b1;
           end
           default: begin
@@ -158,6 +129,108 @@ module error_injector
         endcase
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Schedule staging
+  // ---------------------------------------------------------------------------
+
+  logic low_load;
+  logic low_clock;
+  logic high_load;
+  logic high_clock;
+  logic addr_load;
+  logic addr_clock;
+  logic start_load;
+  logic start_clock;
+  logic response_load;
+  logic response_clock;
+  logic register_read;
+
+  assign register_read = request_read && (request_select == SELECT_ADDR || request_select == SELECT_START);
+  assign low_load      = request_write && request_select == SELECT_LOW;
+  assign high_load     = request_write && request_select == SELECT_HIGH;
+  assign addr_load     = reset || (request_write && request_select == SELECT_ADDR);
+  assign start_load    = reset || (request_write && request_select == SELECT_START);
+  assign response_load = reset || op_issued || request_write || request_read;
+
+  clock_gate u_low_gate (
+    .clock       (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clock (low_clock)
+  );
+
+  clock_gate u_high_gate (
+    .clock       (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clock (high_clock)
+  );
+
+  clock_gate u_addr_gate (
+    .clock       (clk),
+    .enable      (addr_load),
+    .test_enable (scan_en),
+    .gated_clock (addr_clock)
+  );
+
+  clock_gate u_start_gate (
+    .clock       (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clock (start_clock)
+  );
+
+  clock_gate u_response_gate (
+    .clock       (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    staged_low <= request_wdata;
+  end
+
+  always_ff @(posedge high_clock) begin
+    staged_high <= request_wdata;
+  end
+
+  always_ff @(posedge addr_clock) begin
+    if (reset)
+      sched_addr <= '0;
+    else
+      sched_addr <= request_wdata[7:0];
+  end
+
+  always_ff @(posedge start_clock) begin
+    if (reset)
+      sched_start <= '0;
+    else
+      sched_start <= request_wdata[7:0];
+  end
+
+  // The answer is read only with response_ready. The gate opens on every
+  // request, which keeps its enable one gate deep, and a LOW or HIGH read
+  // loads zero until its memory answer arrives with op_issued.
+  always_ff @(posedge response_clock) begin
+    if (reset)
+      response_rdata <= '0;
+    else if (request_write)
+      response_rdata <= '0;
+    else if (register_read && request_select == SELECT_ADDR)
+      response_rdata <= {24'd0, sched_addr};
+    else if (register_read)
+      response_rdata <= {24'd0, sched_start};
+    else if (!op_issued)
+      response_rdata <= '0;
+    else if (op_issued_write)
+      response_rdata <= '0;
+    else if (op_issued_high)
+      response_rdata <= memory_high;
+    else
+      response_rdata <= memory_low;
   end
 
   // ---------------------------------------------------------------------------

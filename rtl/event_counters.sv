@@ -5,6 +5,7 @@
 module event_counters (
   input  logic                                    core_clk,
   input  logic                                    core_reset,
+  input  logic                                    scan_en,
 
   input  logic [gmp_pkg::NUM_EVENTS-1:0][1:0]     event_count,
   input  logic [gmp_pkg::N_COUNTERS-1:0][5:0]     counter_select,
@@ -39,15 +40,36 @@ module event_counters (
   logic [gmp_pkg::N_COUNTERS-1:0][1:0] selected_count_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset || clear) begin
+    if (core_reset || clear)
       selected_count_q <= '0;
-      counter_value    <= '0;
-    end else begin
-      for (int i = 0; i < gmp_pkg::N_COUNTERS; i++) begin
+    else
+      for (int i = 0; i < gmp_pkg::N_COUNTERS; i++)
         selected_count_q[i] <= event_table[counter_select[i]];
-        counter_value[i]    <= counter_value[i] + gmp_pkg::COUNTER_BITS'(selected_count_q[i]);
-      end
+  end
+
+  // A counter is clocked only when its staged count is non-zero or it clears.
+  for (genvar i = 0; i < gmp_pkg::N_COUNTERS; i++) begin : g_counter
+    logic        load;
+    logic        counter_clock;
+    logic [47:0] value;
+
+    assign load = core_reset || clear || (selected_count_q[i] != 2'd0);
+
+    clock_gate u_clock_gate (
+      .clock       (core_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clock (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (core_reset || clear)
+        value <= '0;
+      else
+        value <= value + gmp_pkg::COUNTER_BITS'(selected_count_q[i]);
     end
+
+    assign counter_value[i] = value;
   end
 
   // ---------------------------------------------------------------------------

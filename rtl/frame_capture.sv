@@ -5,6 +5,7 @@
 module frame_capture (
   input  logic                                    core_clk,
   input  logic                                    core_reset,
+  input  logic                                    scan_en,
 
   // M stage
   input  logic                                    m_valid,
@@ -88,12 +89,24 @@ module frame_capture (
       central_valid <= 1'b0;
     else
       central_valid <= m_valid && armed;
+  end
 
-    if (m_valid && armed) begin
-      central_data     <= m_data;
-      central_in_frame <= m_in_frame;
-      central_position <= row_base + 10'(m_word);
-    end
+  logic central_load;
+  logic central_clock;
+
+  assign central_load = m_valid && armed;
+
+  clock_gate u_central_gate (
+    .clock       (core_clk),
+    .enable      (central_load),
+    .test_enable (scan_en),
+    .gated_clock (central_clock)
+  );
+
+  always_ff @(posedge central_clock) begin
+    central_data     <= m_data;
+    central_in_frame <= m_in_frame;
+    central_position <= row_base + 10'(m_word);
   end
 
   // ---------------------------------------------------------------------------
@@ -161,29 +174,68 @@ module frame_capture (
   // One copy per macro pair, placed in the pair's pin channel. Each copy
   // loads only for its own bank, so the copies differ and synthesis cannot
   // merge them.
-  (* keep = "true" *) logic [BANKS-1:0]          pair_chip_enable_q;
-  (* keep = "true" *) logic [BANKS-1:0]          pair_write_enable_q;
-  (* keep = "true" *) logic [BANKS-1:0][7:0]     pair_address_q;
-  (* keep = "true" *) logic [BANKS-1:0][127:0]   pair_write_data_q;
+  logic [BANKS-1:0]        pair_chip_enable_q;
+  logic [BANKS-1:0]        pair_write_enable_q;
+  logic [BANKS-1:0][7:0]   pair_address_q;
+  logic [BANKS-1:0][127:0] pair_write_data_q;
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // The address takes the read entry as well as the write pointer, so its
+  // gate opens on a read of the bank too. A gate on writes alone would
+  // leave every capture read at the bank's last written entry.
+  for (genvar b = 0; b < BANKS; b++) begin : g_pair
+    logic                             bank_write;
+    logic                             bank_read;
+    logic                             address_load;
+    logic                             address_clock;
+    logic                             data_clock;
+    (* keep = "true" *) logic         chip_enable_q;
+    (* keep = "true" *) logic         write_enable_q;
+    (* keep = "true" *) logic [7:0]   address_q;
+    (* keep = "true" *) logic [127:0] write_data_q;
+
+    assign bank_write   = write_now && write_pointer[9:8] == 2'(b);
+    assign bank_read    = read_request && read_entry[9:8] == 2'(b);
+    assign address_load = bank_write || bank_read;
+
+    always_ff @(posedge core_clk) begin
       if (core_reset) begin
-        pair_chip_enable_q[b]  <= 1'b0;
-        pair_write_enable_q[b] <= 1'b0;
+        chip_enable_q  <= 1'b0;
+        write_enable_q <= 1'b0;
       end else begin
-        pair_chip_enable_q[b]  <= (write_now && write_pointer[9:8] == 2'(b)) ||
-                                  (read_request && read_entry[9:8] == 2'(b));
-        pair_write_enable_q[b] <= write_now && write_pointer[9:8] == 2'(b);
-      end
-
-      if (write_now && write_pointer[9:8] == 2'(b)) begin
-        pair_address_q[b]    <= write_pointer[7:0];
-        pair_write_data_q[b] <= central_data;
-      end else if (read_request && read_entry[9:8] == 2'(b)) begin
-        pair_address_q[b] <= read_entry[7:0];
+        chip_enable_q  <= bank_write || bank_read;
+        write_enable_q <= bank_write;
       end
     end
+
+    clock_gate u_address_gate (
+      .clock       (core_clk),
+      .enable      (address_load),
+      .test_enable (scan_en),
+      .gated_clock (address_clock)
+    );
+
+    clock_gate u_data_gate (
+      .clock       (core_clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clock (data_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+      if (bank_write)
+        address_q <= write_pointer[7:0];
+      else
+        address_q <= read_entry[7:0];
+    end
+
+    always_ff @(posedge data_clock) begin
+      write_data_q <= central_data;
+    end
+
+    assign pair_chip_enable_q[b]  = chip_enable_q;
+    assign pair_write_enable_q[b] = write_enable_q;
+    assign pair_address_q[b]      = address_q;
+    assign pair_write_data_q[b]   = write_data_q;
   end
 
   // ---------------------------------------------------------------------------

@@ -413,6 +413,7 @@ module whitney_gmp
   error_injector u_error_injector (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .cycle_count     (cycle_count),
     .request_write   (schedule_request & schedule_write),
     .request_read    (schedule_request & ~schedule_write),
@@ -485,6 +486,7 @@ module whitney_gmp
   event_counters u_event_counters (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .event_count     (event_count),
     .counter_select  (counter_select),
     .clear           (clear_counters),
@@ -510,6 +512,7 @@ module whitney_gmp
   counter_history u_counter_history (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .frame_start      (m_frame_start),
     .snapshot_command (snapshot_command),
     .period           (history_period),
@@ -546,6 +549,7 @@ module whitney_gmp
   frame_capture u_frame_capture (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
+    .scan_en              (scan_en),
     .m_valid              (m_valid),
     .m_data               (m_data),
     .m_in_frame           (m_in_frame),
@@ -683,6 +687,7 @@ module whitney_gmp
   core_registers u_core_registers (
     .core_clk                 (core_clk),
     .core_reset               (core_reset),
+    .scan_en                  (scan_en),
     .access_start             (core_access_start),
     .access_address           (core_access_address),
     .access_write             (core_access_write),
