@@ -312,13 +312,15 @@ check-bad-scan: $(SCAN_DIR)/chains.svh $(CELL_COPIES)
 XCHECK_NETLIST ?= $(PLACED_NETLIST)
 XCHECK_DIR     := $(SIM_DIR)/xcheck
 XCHECK_PATCHED := rtl/axi_lite_slave.sv
+# The RTL instantiates the kit's clock gate, whose model is among the cells.
+RTL_CELL_MODELS := $(SIM_DIR)/cells/SEQ_L.v
 xcheck_run      = $(call $(1),xcheck_tb,,tb/xcheck/xcheck_tb.sv $(2)) > $(3) 2>&1
 
-xcheck: $(XCHECK_NETLIST) $(if $(XCHECK_NETLIST),$(CELL_COPIES)) | $(BUILD)
+xcheck: $(XCHECK_NETLIST) $(CELL_COPIES) | $(BUILD)
 	@mkdir -p $(XCHECK_DIR)
 	@status=0; \
 	echo "== rtl"; \
-	$(call xcheck_run,simulate,$(RTL) $(MACRO_MODELS),$(XCHECK_DIR)/rtl.log) || status=1; \
+	$(call xcheck_run,simulate,$(RTL) $(RTL_CELL_MODELS) $(MACRO_MODELS),$(XCHECK_DIR)/rtl.log) || status=1; \
 	sed -n '/^xcheck: /,$$p' $(XCHECK_DIR)/rtl.log; \
 	if [ -n "$(XCHECK_NETLIST)" ]; then \
 		echo "== $(XCHECK_NETLIST)"; \
@@ -329,13 +331,13 @@ xcheck: $(XCHECK_NETLIST) $(if $(XCHECK_NETLIST),$(CELL_COPIES)) | $(BUILD)
 
 # The bench must refuse RTL with one output register left unreset; this
 # target passes only when it does.
-check-bad-xcheck: | $(BUILD)
+check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 	@mkdir -p $(XCHECK_DIR)/unreset
 	sed -f tests/cases/xcheck_unreset.sed $(XCHECK_PATCHED) > $(XCHECK_DIR)/unreset/$(notdir $(XCHECK_PATCHED))
 	@! cmp -s $(XCHECK_PATCHED) $(XCHECK_DIR)/unreset/$(notdir $(XCHECK_PATCHED)) \
 		|| { echo "xcheck_unreset.sed changed nothing"; exit 1; }
 	@if $(call xcheck_run,simulate,$(filter-out $(XCHECK_PATCHED),$(RTL)) \
-			$(XCHECK_DIR)/unreset/$(notdir $(XCHECK_PATCHED)) $(MACRO_MODELS),$(XCHECK_DIR)/unreset.log); then \
+			$(XCHECK_DIR)/unreset/$(notdir $(XCHECK_PATCHED)) $(RTL_CELL_MODELS) $(MACRO_MODELS),$(XCHECK_DIR)/unreset.log); then \
 		echo "xcheck passed an unreset register"; exit 1; \
 	elif grep -q '^ *axi_bresp$$' $(XCHECK_DIR)/unreset.log; then \
 		sed -n '/^xcheck: /,/ unknown after /p' $(XCHECK_DIR)/unreset.log; \
