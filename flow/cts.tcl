@@ -53,8 +53,8 @@ set axi_delay      BUFx4_ASAP7_75t_L
 # SRAM clock pins off the trees
 # ----------------------------------------------------------------------------
 
-# The macros are hung on register leaves once the trees stand, so that they
-# are not clocked ahead of the registers that they talk to.
+# The builder would put the macros on a tree of their own. They are hung on
+# the register trees once these stand, at a chosen lead.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -193,7 +193,7 @@ proc tree_nets {port} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^BUF} $master] && [dict exists $::tree_cells [$inst getName]]} {
+            if {[regexp {^BUF} $master] && [regexp {^(clkbuf_|axi_clk_delay)} [$inst getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
         }
@@ -211,51 +211,6 @@ proc is_leaf {net {gates 0}} {
         }
     }
     return 0
-}
-
-set tree_cells {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|core_clk_)} [$inst getName]]} { dict set tree_cells [$inst getName] 1 }
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto register leaves
-# ----------------------------------------------------------------------------
-
-# A macro's clock pins load a leaf heavily, so each macro gets a buffer of its
-# own beside the nearest register leaf, fed from that leaf's parent.
-set sram_buffer BUFx12_ASAP7_75t_L
-set sram_nets {}
-foreach item $macro_clocks {
-    lassign $item iterm clock
-    set inst [$iterm getInst]
-    set key "[$inst getName] $clock"
-    if {![dict exists $sram_nets $key]} {
-        lassign [centre_of $iterm] pin_x pin_y
-        set best NULL
-        set best_distance inf
-        foreach net [tree_nets $clock] {
-            if {![is_leaf $net] || $net in [dict values $lane_nets]} continue
-            lassign [centre_of [[driver_of $net] getInst]] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        set parent [[[[driver_of $best] getInst] findITerm A] getNet]
-        set index [dict size $sram_nets]
-        set net [odb::dbNet_create $block sram_clock$index]
-        $net setSigType CLOCK
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer$index]
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 2.0}]] [ord::microns_to_dbu $pin_y]
-        $buffer setPlacementStatus PLACED
-        dict set sram_nets $key $net
-        puts [format "cts: %s on %s beside %s" [$inst getName] $clock [$best getName]]
-    }
-    $iterm connect [dict get $sram_nets $key]
 }
 
 # ----------------------------------------------------------------------------
@@ -325,19 +280,8 @@ while {$core_mean - $axi_mean > 10} {
 }
 
 # ----------------------------------------------------------------------------
-# Egress lane leaves
+# SRAM clock pins
 # ----------------------------------------------------------------------------
-
-# In shift the egress outputs are held against core_clk's mean, so a lane
-# whose flops are clocked early needs hold cells ahead of its output buffers,
-# and those lengthen the func window's data path. Each lane's leaf is
-# therefore fed from the tree net nearby whose arrival suits it best and
-# sized so that its flops see core_clk's mean at SS and FF or up to
-# lane_late after it. The forwarded clock comes from the same leaf, so the func window stays
-# as it was.
-set lane_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set lane_late  6.0
 
 proc mean_arrival {pins scene clock} {
     set times {}
@@ -352,21 +296,118 @@ proc mean_arrival {pins scene clock} {
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
-# Free core_clk nets that feed other tree cells, with the arrival at their
-# driver at SS
-set feeders {}
-foreach net [tree_nets core_clk] {
-    if {$net in [dict values $lane_nets]} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    dict set feeders [$net getName] [list $inst [mean_arrival [list [get_pins [$inst getName]/Y]] slow core_clk]]
+# Nets of a clock's tree that feed other tree cells, with the arrival at
+# their driver at SS
+proc tree_feeders {clock} {
+    set feeders {}
+    foreach net [tree_nets $clock] {
+        if {$net in [dict values $::lane_nets]} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        dict set feeders [$net getName] [list $inst [mean_arrival [list [get_pins [$inst getName]/Y]] slow $clock]]
+    }
+    return $feeders
 }
 
-# The lane leaf is hung on the feeder nearby whose arrival lies closest to
-# core_clk's mean less the leaf's own stage, which is measured each round,
-# and then sized.
+# The feeder within reach of a point whose arrival lies closest to a target
+proc nearest_feeder {feeders x y target reach} {
+    set best ""
+    set best_cost inf
+    dict for {name item} $feeders {
+        lassign $item inst arrival
+        lassign [centre_of $inst] feeder_x feeder_y
+        set distance [expr {abs($feeder_x - $x) + abs($feeder_y - $y)}]
+        if {$distance > $reach} continue
+        set cost [expr {abs($target - $arrival) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+            set best $name
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# SRAM inputs need about 50 ps of hold at every corner, and the paths into
+# and out of the macros have over 300 ps of setup to spare. The SRAM clock
+# pins therefore lead their registers' mean arrival by sram_lead at SS, which
+# saves the hold cells. Each macro gets a buffer of its own beside its pin,
+# fed from the nearby tree net whose arrival suits it.
+set sram_buffer BUFx12_ASAP7_75t_L
+set sram_lead   50.0
+set sram_nets   {}
+set sram_pins   {}
+foreach item $macro_clocks {
+    lassign $item iterm clock
+    set inst [$iterm getInst]
+    set key "[$inst getName] $clock"
+    if {![dict exists $sram_nets $key]} {
+        lassign [centre_of $iterm] pin_x pin_y
+        set index [dict size $sram_nets]
+        set net [odb::dbNet_create $block sram_clock$index]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer$index]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 2.0}]] [ord::microns_to_dbu $pin_y]
+        $buffer setPlacementStatus PLACED
+        dict set sram_nets $key $net
+        dict set sram_pins $key [list $buffer $clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]] 15.0]
+    }
+    $iterm connect [dict get $sram_nets $key]
+}
+
+# The buffer's own stage, wire from the feeder included, is measured each
+# round and the feeder chosen again.
+set feeders [dict create core_clk [tree_feeders core_clk] axi_clk [tree_feeders axi_clk]]
+set means   [dict create core_clk [mean_clock_arrival core_clk slow] axi_clk [mean_clock_arrival axi_clk slow]]
+for {set round 0} {$round < 3} {incr round} {
+    dict for {key item} $sram_pins {
+        lassign $item buffer clock pin stage
+        lassign [centre_of $buffer] x y
+        set target [expr {[dict get $means $clock] - $sram_lead - $stage}]
+        set feeder [nearest_feeder [dict get $feeders $clock] $x $y $target 80.0]
+        if {$feeder eq ""} {
+            puts stderr "cts: no $clock tree net within 80 um of [lindex $key 0]"
+            exit 1
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [$block findNet $feeder]
+        dict set sram_pins $key [list $buffer $clock $pin $stage $feeder]
+    }
+    estimate_parasitics -placement
+    set offsets {}
+    dict for {key item} $sram_pins {
+        lassign $item buffer clock pin stage feeder
+        set arrival [mean_arrival [list $pin] slow $clock]
+        set stage [expr {$arrival - [lindex [dict get $feeders $clock $feeder] 1]}]
+        dict set sram_pins $key [list $buffer $clock $pin $stage]
+        dict lappend offsets $clock [expr {$arrival - [dict get $means $clock]}]
+    }
+}
+dict for {clock values} $offsets {
+    puts [format "cts: %d SRAMs on %s, clock pins %+.1f to %+.1f ps from the registers' mean at SS" [llength $values] \
+              $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ----------------------------------------------------------------------------
+# Egress lane leaves
+# ----------------------------------------------------------------------------
+
+# In shift the egress outputs are held against core_clk's mean, so a lane
+# whose flops are clocked early needs hold cells ahead of its output buffers,
+# and those lengthen the func window's data path. Each lane's leaf is
+# therefore fed from the tree net nearby whose arrival suits it best and
+# sized so that its flops see core_clk's mean at SS and FF or up to
+# lane_late after it. The forwarded clock comes from the same leaf, so the
+# func window stays as it was.
+set lane_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lane_late  6.0
+
+# The leaf's own stage is measured each round and the feeder chosen again.
+set feeders [tree_feeders core_clk]
 set core_mean [mean_clock_arrival core_clk slow]
 foreach lane {0 1} {
     set leaf [$block findInst tx_leaf_buffer$lane]
@@ -383,19 +424,7 @@ foreach lane {0 1} {
     set leaf_stage 25.0
     set tried {}
     for {set round 0} {$round < 4} {incr round} {
-        set best ""
-        set best_cost inf
-        dict for {name item} $feeders {
-            lassign $item inst arrival
-            lassign [centre_of $inst] x y
-            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-            if {$distance > 80.0} continue
-            set cost [expr {abs($core_mean + $lane_late / 2 - $leaf_stage - $arrival) + 0.2 * $distance}]
-            if {$cost < $best_cost} {
-                set best $name
-                set best_cost $cost
-            }
-        }
+        set best [nearest_feeder $feeders $leaf_x $leaf_y [expr {$core_mean + $lane_late / 2 - $leaf_stage}] 80.0]
         if {$best eq ""} {
             puts stderr "cts: no core_clk tree net within 80 um of tx lane $lane's leaf"
             exit 1
