@@ -662,7 +662,13 @@ Modes
 -----
 
 In func, scan_en and scan_mode are 0 by case analysis. In shift, both are 1
-and every clock runs at 10 ns.
+and every clock runs at 10 ns. Shift leaves out the hold check of the paths
+from rx_clkN to core_clk. Every flop takes SI in shift and the rx lanes
+shift on chains of their own, so these paths end on D pins that the scan mux
+ignores, and the rx trees are about 160 ps shorter than core_clk's. A
+capture cycle with all clocks aligned at the pins would race on them, so a
+tester must pulse rx_clkN and core_clk in separate capture cycles or mask
+the lane registers.
 
 Floorplan
 =========
@@ -799,20 +805,21 @@ power are estimates. The M6 straps then take 14% of the M6 tracks.
 Clock trees
 ===========
 
-core_clk enters at the north centre. A root buffer drives a trunk on M5 and
-M6, at double width and spacing, to the die centre, and a two-level H-tree
-feeds 16 taps at the centres of a 4 x 4 grid. The tree builder completes each
-tap's leaves. SRAM clock pins are taken off the tree before it is built and
-hung on its leaves afterwards, so that they are not clocked early. The
-targets are an insertion delay of at most 350 ps and a skew of at most 80 ps.
+core_clk enters at the north centre and is grown by the tree builder from
+its port, through the clock gates, whose branches the builder balances
+against the free ones. The targets are an insertion delay of at most 350 ps
+and a skew of at most 80 ps at SS, with the mean arrival of gated and free
+registers within about 10 ps. SRAM clock pins are taken off the tree before
+it is built and hung on it afterwards at a chosen lead.
 
-Each egress lane's 66 flops share one leaf cluster with that lane's tx_clkN
+Each egress lane's 66 flops share one leaf with that lane's tx_clkN
 inverter, so that the clock and the data share the tree to the last stage,
 and the lane's skew target is 30 ps. Every register on a port path (tx
 flops, trigger registers, AXI registers and rx capture flops) is held within
-25 ps of its clock's mean arrival at SS and FF by balanced leaves, against
-30 ps in sign-off. scan_out is gated by scan_mode, so chain tails are not port
-registers in func.
+25 ps of its clock's mean arrival at SS and FF, against 30 ps in sign-off.
+No port register is gated. scan_out is gated by scan_mode, so chain tails
+are not port registers in func, and every chain begins and ends on an
+ungated flop.
 
 axi_clk enters beside core_clk, and its tree is balanced to core_clk's
 insertion, so that the crossing paths see only the skew. Each rx_clkN drives
@@ -824,46 +831,54 @@ uses the same trees.
 Tree as built
 -------------
 
-core_clk is built as planned. A root buffer under the core_clk pin drives a
-trunk to the core centre, and two H levels branch at a quarter and then an
-eighth of the core to 16 taps on a 4 x 4 grid. The root, branch and tap
-buffers are BUFx16f, their positions come from the core outline, and a buffer
-that would land on a macro halo moves to the nearest side. The trunk nets are
-routed at double width and spacing. Every register clock pin and both egress
-leaf buffers go to the nearest tap, and the tree builder completes the leaves
-below each tap with BUFx12, BUFx8 and BUFx4 (L) buffers and a skew bound of
-40 ps. The taps hold between 70 and 1,347 sinks, so a tap whose leaves arrive
-9 ps or more before the latest gets a BUFx2 behind its buffer, for up to six
-rounds. Without this step skew was 71 ps.
+The tree builder grows core_clk, axi_clk and both rx_clkN trees from their
+ports with BUFx12, BUFx8 and BUFx4 (L) buffers, a BUFx12 root and a skew
+bound of 25 ps. The upper core_clk nets, above the nets at registers and
+gates, are routed at double width and spacing. The 16-tap H-tree of the
+first pass and a root under the pin with a trunk towards the load centre
+were both tried against the builder on the same placement, and both cost
+insertion and hold cells. With the trunk's end named to the builder, the
+branches behind the gates were not balanced (the run record of T1 gives the
+figures).
 
-The tree builder alone (setting core_tree = builder) gave 75 ps less
-insertion and about 1,400 fewer hold buffers on the same placement, with
-every target met by both. The trunk of the plan is kept, so that the tree's
-top levels are fixed by the floorplan rather than by the builder, and the
-builder remains the fallback.
+Each SRAM clock pin gets a BUFx12 of its own beside it, fed from the nearby
+tree net whose arrival puts the pin 50 ps before the mean arrival of its
+clock's registers at SS. SRAM inputs need about 50 ps of hold at every
+corner, and the paths into and out of the macros have over 300 ps of setup
+to spare, so the lead saves the hold cells that the inputs would otherwise
+need.
 
-The SRAM clock pins are taken off core_clk and axi_clk before the trees are
-built. Afterwards each macro gets a BUFx12 of its own beside its clock pin,
-driven from the net that feeds the nearest register leaf, so that the macro
-sits at the depth of the registers that it talks to.
-
-Each egress lane has a leaf buffer of its own (BUFx12, L), placed at the
-centre of its 66 output flops and fed by the tree as one sink. It clocks the
-66 flops and the lane's own inverter (INVx3, SL). Three BUFx2 (SL) delay
-cells follow the inverter, ahead of the tx_clkN port buffer (BUFx6f, SL),
-to match the data's clock-to-output and output buffer. These cells and the
-lane's data cells are kept from resizing, which would undo the match. Hold
-repair may still add a buffer ahead of a data bit's output buffer (seven
-bits of lane 0 and four of lane 1 in run F3), and the lane timing data sheet
-gives the windows with those buffers in.
-The one inverter that synthesis shares between both forwarded clocks is
-removed.
+Each egress lane has a leaf buffer of its own, placed at the centre of its
+66 output flops. It clocks the 66 flops and the lane's own inverter (INVx3,
+SL), and three BUFx2 (SL) delay cells follow the inverter, ahead of the
+tx_clkN port buffer (BUFx6f, SL), to match the data's clock-to-output and
+output buffer. The leaf is fed from the nearby core_clk net whose arrival
+suits it and sized so that the lane's flops arrive at core_clk's mean or up
+to 6 ps after it at SS and FF. In shift the outputs are held against
+core_clk's mean with a minimum delay of 0, so an early lane needed hold
+cells ahead of its output buffers, which lengthened the func window's data
+path. Because the forwarded clock comes from the same leaf, the func window
+does not move. The lane's cells and data nets are kept out of resizing and
+hold repair in every stage. The one inverter that synthesis shares between
+both forwarded clocks is removed.
 
 axi_clk is balanced to core_clk by BUFx4 (L) delay cells inserted at its
 root until its mean arrival at the registers at SS is within 10 ps of
 core_clk's. The rx_clkN trees are left as the builder makes them. Setup and
-hold are repaired behind the trees, hold with a margin of 10 ps. The measured
-trees are given in the Whitney-GMP lane timing data sheet.
+hold are repaired behind the trees, hold with a margin of 10 ps, and again
+after routing (`Routed ECO`_). The measured trees are given in the
+Whitney-GMP lane timing data sheet.
+
+Routed ECO
+----------
+
+A scripted stage repairs the routed design before the final database is
+written. It extracts the wires at SS and FF, repairs func and shift to the
+flow's margins of 20 ps setup and 10 ps hold, legalizes only the new and
+resized cells, routes their nets again and extracts once more. Its report
+lists what changed, which may be nothing. The margins stay in the block,
+because a top that times it flat reads hold a few picoseconds worse than
+the block alone.
 
 Clock gating
 ============
