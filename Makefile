@@ -346,6 +346,38 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 		tail -5 $(XCHECK_DIR)/unreset.log; exit 1; \
 	fi
 
+# The bench must refuse RTL whose capture address gate opens on writes only,
+# and RTL that serves history reads while a snapshot is written; this target
+# passes only when each run ends in BENCH FAIL. Each item is a recipe, the
+# module that it patches and the bench run that must refuse it.
+BENCH_DIR  := $(SIM_DIR)/bench
+BAD_BENCH  := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+
+.PHONY: check-bad-bench
+
+check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
+	@status=0; \
+	for item in $(BAD_BENCH); do \
+		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
+		mkdir -p $(BENCH_DIR)/$$recipe; \
+		sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
+		if cmp -s rtl/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
+			echo "$$recipe.sed changed nothing"; status=1; continue; \
+		fi; \
+		files=$$(echo $(RTL) | sed "s|rtl/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
+		$(call simulate,whitney_gmp_tb,,tb/whitney_gmp_tb.sv $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
+			+test=$$run > $(BENCH_DIR)/$$recipe.log 2>&1; \
+		if grep -q '^BENCH FAIL' $(BENCH_DIR)/$$recipe.log; then \
+			grep -m 2 '^ERROR' $(BENCH_DIR)/$$recipe.log || true; \
+			echo "the bench refused $$recipe in +test=$$run, as it must"; \
+		elif grep -q '^BENCH PASS' $(BENCH_DIR)/$$recipe.log; then \
+			echo "the bench passed $$recipe"; status=1; \
+		else \
+			tail -5 $(BENCH_DIR)/$$recipe.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Own measures
 # ----------------------------------------------------------------------------
@@ -415,9 +447,10 @@ step_xcheck             = $(SUB_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.
 step_check-bad-xcheck   = $(SUB_MAKE) check-bad-xcheck
 step_measures           = $(SUB_MAKE) measures MEASURE_STAGE=final
 step_check-bad-measures = $(SUB_MAKE) check-bad-measures
+step_check-bad-bench    = $(SUB_MAKE) check-bad-bench
 
 # Continuous integration, through placement
-CI_STEPS  := model function place check check-bad-floorplan equiv early
+CI_STEPS  := model function check-bad-bench place check check-bad-floorplan equiv early
 CI_DIR    := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 
