@@ -23,8 +23,8 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x
     read_liberty $lib_dir/$macro.lib
 }
 
-# Scan flops and clock gates come in later; DFFHQx4, the Q-output and
-# set-reset flops and the latches have no scan twin.
+# Scan flops come in later, and the RTL instantiates its own clock gates;
+# DFFHQx4, the Q-output and set-reset flops and the latches have no scan twin.
 set_dont_use {SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 # Fractional-drive cells crowd M1 pin access
 set_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_*}
