@@ -163,8 +163,12 @@ final: $(LAYOUT_DIR)/final.odb
 
 GDS_DIR      := $(BUILD)/final
 VIEW_DIR     := $(BUILD)/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := SS TT FF
-VIEWS        := $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .sdc .v .spef $(VIEW_CORNERS:%=_%.lib))
+VIEW_SCENES  := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEWS        := $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef $(VIEW_SCENES:%=_%.sdc) $(VIEW_SCENES:%=_%.lib))
+# $(call scene_of,MODE_CORNER)
+scene_of      = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1)))
 
 gds: $(GDS_DIR)/whitney_gmp.gds
 
@@ -175,9 +179,13 @@ $(GDS_DIR)/whitney_gmp.gds: $(call hash,$(LAYOUT_DIR)/final.odb flow/stream.py)
 
 views: $(VIEWS)
 
-$(VIEW_DIR)/whitney_gmp.sdc: $(FUNC_SDC)
+# Plain constraints of each mode and corner, port delays placed against the
+# routed tree as a session at that corner alone places them
+$(VIEW_SCENES:%=$(VIEW_DIR)/whitney_gmp_%.sdc): $(VIEW_DIR)/whitney_gmp_%.sdc: \
+		$(call hash,$(LAYOUT_DIR)/final.odb flow/handoff_sdc.tcl) $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
-	sed '/^set_driving_cell/d' $< > $@
+	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/handoff_sdc_$*.log 2>&1 \
+		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/handoff_sdc_$*.log | tail -20; exit 1; }
 
 $(VIEW_DIR)/whitney_gmp.v $(VIEW_DIR)/whitney_gmp.spef: $(VIEW_DIR)/whitney_gmp.%: $(call hash,$(LAYOUT_DIR)/final.odb)
 	@mkdir -p $(VIEW_DIR)
@@ -188,9 +196,12 @@ $(VIEW_DIR)/whitney_gmp.lef: $(call hash,$(LAYOUT_DIR)/final.odb flow/abstract.t
 	VIEW_DIR=$(abspath $(VIEW_DIR)) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/abstract.log | tail -20; exit 1; }
 
-# One session for each corner
-$(VIEW_DIR)/whitney_gmp_%.lib: $(call hash,$(LAYOUT_DIR)/final.odb flow/timing_model.tcl) $(VIEW_DIR)/whitney_gmp.sdc $(FLOW_COMMON)
-	VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$*.log 2>&1 \
+# One session for each mode and corner, from the constraints of the same.
+# A static pattern keeps the stamps of the constraints, which make would
+# otherwise delete as intermediate files and so rebuild every model.
+$(VIEW_SCENES:%=$(VIEW_DIR)/whitney_gmp_%.lib): $(VIEW_DIR)/whitney_gmp_%.lib: \
+		$(call hash,$(LAYOUT_DIR)/final.odb flow/timing_model.tcl $(VIEW_DIR)/whitney_gmp_%.sdc) $(FLOW_COMMON)
+	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$*.log 2>&1 \
 		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/timing_model_$*.log | tail -20; exit 1; }
 
 # Netlist of the placed design, scan chains stitched
@@ -204,6 +215,142 @@ $(PLACED_NETLIST): $(call hash,$(LAYOUT_DIR)/place_detail.odb flow/netlist.tcl) 
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
+
+# Each check times the routed netlist, or the model in a one-instance
+# wrapper, one mode and corner a session, and compares the slack by port.
+VIEW_CHECK_DIR     := $(VIEW_DIR)/check
+VIEW_CHECK_CORNERS := SS FF
+VIEW_SESSIONS      := $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_CORNERS:%=$(mode)_%))
+VIEW_TIMED         := $(addprefix $(VIEW_DIR)/whitney_gmp,.v .spef) scripts/port_slack.tcl $(FLOW_COMMON)
+MODEL_WRAPPER      := $(VIEW_CHECK_DIR)/whitney_gmp_model.v
+MODEL_KNOWN        := scripts/timing_model_known.txt
+mode_sdc            = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+session_reports     = $(foreach session,$(VIEW_SESSIONS),"$(subst _, ,$(session))" $(foreach kind,$(1),$(VIEW_CHECK_DIR)/$(kind)_$(session).txt))
+
+FLAT_DESIGN  = SLACK_NETLIST=$(abspath $(VIEW_DIR)/whitney_gmp.v) SLACK_TOP=whitney_gmp \
+               SLACK_SPEF=$(abspath $(VIEW_DIR)/whitney_gmp.spef)
+# $(call model_design,LIBERTY)
+model_design = SLACK_NETLIST=$(abspath $(MODEL_WRAPPER)) SLACK_TOP=whitney_gmp_model \
+               SLACK_ABSTRACT=$(abspath $(VIEW_DIR)/whitney_gmp.lef) SLACK_MODEL=$(abspath $(1))
+
+# $(call port_slack,CORNER,SDC,REPORT,DESIGN)
+define port_slack
+@mkdir -p $(dir $(3))
+SLACK_CORNER=$(1) SLACK_SDC=$(abspath $(2)) SLACK_REPORT=$(abspath $(3)) $(4) \
+	$(LAYOUT) scripts/port_slack.tcl > $(basename $(3)).log 2>&1 \
+	|| { grep -E "Error|ERROR|^[a-z_]+: " $(basename $(3)).log | tail -20; exit 1; }
+endef
+
+# The hand-off constraints leave the input drivers to the chip. They are
+# taken from the flow's constraints and added back for the comparison.
+$(VIEW_CHECK_DIR)/drivers_%.sdc: $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	grep '^set_driving_cell ' $(call mode_sdc,$*) > $@ || { echo "no set_driving_cell in $(call mode_sdc,$*)"; exit 1; }
+
+# Reports of one session: the flow's constraints, the hand-off constraints of
+# that mode and corner (which also give the port delays as numbers), and the
+# numbers on the flat netlist and on the model.
+define view_session
+$(VIEW_CHECK_DIR)/flow_$(1)_$(2).txt: $(VIEW_TIMED) $(call mode_sdc,$(1))
+	$$(call port_slack,$(2),$(call mode_sdc,$(1)),$$@,$$(FLAT_DESIGN))
+
+$(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc &: $(VIEW_TIMED) \
+		$(VIEW_DIR)/whitney_gmp_$(1)_$(2).sdc $(VIEW_CHECK_DIR)/drivers_$(1).sdc
+	$$(call port_slack,$(2),$(VIEW_DIR)/whitney_gmp_$(1)_$(2).sdc,$(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt, \
+		$$(FLAT_DESIGN) SLACK_EXTRA_SDC=$(abspath $(VIEW_CHECK_DIR)/drivers_$(1).sdc) \
+		SLACK_NUMBERS=$(abspath $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc))
+
+$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(VIEW_TIMED) $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc
+	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(FLAT_DESIGN))
+
+$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(MODEL_WRAPPER) $(VIEW_DIR)/whitney_gmp_$(1)_$(2).lib $(VIEW_DIR)/whitney_gmp.lef \
+		$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc scripts/port_slack.tcl $(FLOW_COMMON)
+	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(call model_design,$(VIEW_DIR)/whitney_gmp_$(1)_$(2).lib))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_session,$(mode),$(corner)))))
+
+$(MODEL_WRAPPER): $(VIEW_DIR)/whitney_gmp.v scripts/model_wrapper.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	tclsh scripts/model_wrapper.tcl $< $@
+
+# Slack by port under the hand-off constraints within 1 ps of the flow's, at
+# the corner that both name
+check-handoff-sdc: $(foreach kind,flow handoff,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/$(kind)_%.txt)) \
+		scripts/check_handoff_sdc.tcl scripts/slack_report.tcl
+	@tclsh scripts/check_handoff_sdc.tcl $(call session_reports,flow handoff) > $(VIEW_CHECK_DIR)/handoff_sdc.txt; \
+		status=$$?; cat $(VIEW_CHECK_DIR)/handoff_sdc.txt; exit $$status
+
+# The check must refuse hand-off constraints with one port delay moved; this
+# target passes only when it does.
+BAD_HANDOFF := $(VIEW_CHECK_DIR)/bad/whitney_gmp_func_SS.sdc
+
+check-bad-handoff-sdc: $(VIEW_DIR)/whitney_gmp_func_SS.sdc $(VIEW_CHECK_DIR)/flow_func_SS.txt $(VIEW_CHECK_DIR)/drivers_func.sdc \
+		$(VIEW_TIMED) scripts/check_handoff_sdc.tcl scripts/slack_report.tcl tests/cases/handoff_sdc_bad.sed
+	@mkdir -p $(dir $(BAD_HANDOFF))
+	sed -f tests/cases/handoff_sdc_bad.sed $< > $(BAD_HANDOFF)
+	@! cmp -s $< $(BAD_HANDOFF) || { echo "handoff_sdc_bad.sed changed nothing"; exit 1; }
+	$(call port_slack,SS,$(BAD_HANDOFF),$(VIEW_CHECK_DIR)/bad/handoff_func_SS.txt, \
+		$(FLAT_DESIGN) SLACK_EXTRA_SDC=$(abspath $(VIEW_CHECK_DIR)/drivers_func.sdc))
+	@if tclsh scripts/check_handoff_sdc.tcl "func SS" $(VIEW_CHECK_DIR)/flow_func_SS.txt $(VIEW_CHECK_DIR)/bad/handoff_func_SS.txt \
+			> $(VIEW_CHECK_DIR)/bad/handoff_sdc.txt 2>&1; then \
+		echo "check_handoff_sdc passed a moved port delay"; exit 1; \
+	elif grep -q '^func SS  *trig_in  *setup .*MISSED' $(VIEW_CHECK_DIR)/bad/handoff_sdc.txt; then \
+		grep MISSED $(VIEW_CHECK_DIR)/bad/handoff_sdc.txt; \
+		echo "check_handoff_sdc refused the moved port delay, as it must"; \
+	else \
+		cat $(VIEW_CHECK_DIR)/bad/handoff_sdc.txt; exit 1; \
+	fi
+
+# Slack by port of the model within 5 ps of the flat block's, under the same
+# port delays, or within the bound of its entry in the list of known
+# differences
+check-timing-model: $(foreach kind,flat model,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/$(kind)_%.txt)) \
+		$(MODEL_KNOWN) scripts/check_timing_model.tcl scripts/slack_report.tcl
+	@tclsh scripts/check_timing_model.tcl $(VIEW_CHECK_DIR)/timing_model.txt $(MODEL_KNOWN) $(call session_reports,flat model)
+
+# The check must refuse a model with the clock-to-output rise of trig_out
+# made about 1 ns slower, and a list of known differences with one bound
+# below its measure and one entry that nothing uses. This target passes only
+# when it refuses all three.
+BAD_MODEL       := $(VIEW_CHECK_DIR)/bad/whitney_gmp_func_SS.lib
+BAD_KNOWN       := $(VIEW_CHECK_DIR)/bad/timing_model_known.txt
+BAD_LIST_REPORT := $(VIEW_CHECK_DIR)/bad/timing_model_list.txt
+
+check-bad-timing-model: $(VIEW_DIR)/whitney_gmp_func_SS.lib $(VIEW_CHECK_DIR)/flat_func_SS.txt $(VIEW_CHECK_DIR)/model_func_SS.txt \
+		$(MODEL_WRAPPER) $(VIEW_CHECK_DIR)/numbers_func_SS.sdc $(MODEL_KNOWN) scripts/check_timing_model.tcl scripts/slack_report.tcl \
+		tests/cases/timing_model_bad.sed tests/cases/timing_model_known_bad.sed
+	@mkdir -p $(dir $(BAD_MODEL))
+	sed -f tests/cases/timing_model_bad.sed $< > $(BAD_MODEL)
+	@! cmp -s $< $(BAD_MODEL) || { echo "timing_model_bad.sed changed nothing"; exit 1; }
+	$(call port_slack,SS,$(VIEW_CHECK_DIR)/numbers_func_SS.sdc,$(VIEW_CHECK_DIR)/bad/model_func_SS.txt,$(call model_design,$(BAD_MODEL)))
+	@if tclsh scripts/check_timing_model.tcl $(VIEW_CHECK_DIR)/bad/timing_model.txt $(MODEL_KNOWN) \
+			"func SS" $(VIEW_CHECK_DIR)/flat_func_SS.txt $(VIEW_CHECK_DIR)/bad/model_func_SS.txt > /dev/null 2>&1; then \
+		echo "check_timing_model passed a slow arc"; exit 1; \
+	elif grep -q "^func SS  *trig_out  *setup .*MISSED  the model's arc differs" $(VIEW_CHECK_DIR)/bad/timing_model.txt; then \
+		grep "trig_out .*MISSED" $(VIEW_CHECK_DIR)/bad/timing_model.txt; \
+		echo "check_timing_model refused the slow arc, as it must"; \
+	else \
+		head -20 $(VIEW_CHECK_DIR)/bad/timing_model.txt; exit 1; \
+	fi
+	sed -f tests/cases/timing_model_known_bad.sed $(MODEL_KNOWN) > $(BAD_KNOWN)
+	@! cmp -s $(MODEL_KNOWN) $(BAD_KNOWN) || { echo "timing_model_known_bad.sed changed nothing"; exit 1; }
+	@if tclsh scripts/check_timing_model.tcl $(BAD_LIST_REPORT) $(BAD_KNOWN) \
+			"func SS" $(VIEW_CHECK_DIR)/flat_func_SS.txt $(VIEW_CHECK_DIR)/model_func_SS.txt > /dev/null 2>&1; then \
+		echo "check_timing_model passed a bound below its measure and a stale entry"; exit 1; \
+	elif grep -q "^func SS  *tx_data0\[[0-9]*\]  *setup .*MISSED  beyond the listed bound" $(BAD_LIST_REPORT) \
+			&& grep -q "^  func SS  *trig_in  *setup .*no port differs" $(BAD_LIST_REPORT); then \
+		grep -m 3 "MISSED  beyond" $(BAD_LIST_REPORT); \
+		grep "no port differs" $(BAD_LIST_REPORT); \
+		echo "check_timing_model refused the tight bound and the stale entry, as it must"; \
+	else \
+		head -30 $(BAD_LIST_REPORT); exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -448,6 +595,12 @@ step_check-bad-xcheck   = $(SUB_MAKE) check-bad-xcheck
 step_measures           = $(SUB_MAKE) measures MEASURE_STAGE=final
 step_check-bad-measures = $(SUB_MAKE) check-bad-measures
 step_check-bad-bench    = $(SUB_MAKE) check-bad-bench
+step_hold-buffers       = $(SUB_MAKE) hold-buffers
+step_check-bad-hold-buffers = $(SUB_MAKE) check-bad-hold-buffers
+step_check-handoff-sdc      = $(SUB_MAKE) check-handoff-sdc
+step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
+step_check-timing-model     = $(SUB_MAKE) check-timing-model
+step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
 
 # Continuous integration, through placement
 CI_STEPS  := model function check-bad-bench place check check-bad-floorplan equiv early
@@ -459,7 +612,9 @@ ci: | $(BUILD)
 
 # Full sign-off from the RTL to the GDS: the command and the own checks
 SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan \
-                 xcheck check-bad-xcheck measures check-bad-measures
+                 xcheck check-bad-xcheck measures check-bad-measures \
+                 hold-buffers check-bad-hold-buffers check-bad-bench \
+                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
 signoff: | $(BUILD)

@@ -45,24 +45,39 @@ Views handed over
 -----------------
 
 The views are made from the final database of the layout by ``make gds``
-and ``make views``, and are written to build/final and build/views. They are
-listed below.
+and ``make views``, and are written to build/final and build/views. Each
+SDC and Liberty view serves one mode at one corner (SS is 0.63 V and 100 C).
+They are listed below.
 
-=========== ========================= ===========================================================
-View        File                      Content
-=========== ========================= ===========================================================
-GDS         whitney_gmp.gds           cells from the kit's GDS, SRAM masters as empty cells
-LEF         whitney_gmp.lef           abstract, M7 supply straps as pins, the three M7 bands open
-Liberty     whitney_gmp_SS.lib        timing model at SS (0.63 V, 100 C)
-Liberty     whitney_gmp_TT.lib        timing model at TT
-Liberty     whitney_gmp_FF.lib        timing model at FF
-Netlist     whitney_gmp.v             routed netlist, without taps and fillers
-SPEF        whitney_gmp.spef          parasitics of the routed database
-SDC         whitney_gmp.sdc           functional constraints without set_driving_cell
-=========== ========================= ===========================================================
+=========== ============================ ==================================================================
+View        File                         Content and use
+=========== ============================ ==================================================================
+GDS         whitney_gmp.gds              cells from the kit's GDS, SRAM masters as empty cells
+LEF         whitney_gmp.lef              abstract for the chip's floorplan, M7 supply straps as pins, bands open
+Netlist     whitney_gmp.v                routed netlist without taps and fillers, for flat timing
+SPEF        whitney_gmp.spef             parasitics of the routed database, for flat timing
+SDC         whitney_gmp_func_SS.sdc      functional constraints for flat timing at SS
+SDC         whitney_gmp_func_TT.sdc      functional constraints for flat timing at TT
+SDC         whitney_gmp_func_FF.sdc      functional constraints for flat timing at FF
+SDC         whitney_gmp_shift_SS.sdc     scan shift constraints for flat timing at SS
+SDC         whitney_gmp_shift_TT.sdc     scan shift constraints for flat timing at TT
+SDC         whitney_gmp_shift_FF.sdc     scan shift constraints for flat timing at FF
+Liberty     whitney_gmp_func_SS.lib      timing model in functional mode at SS
+Liberty     whitney_gmp_func_TT.lib      timing model in functional mode at TT
+Liberty     whitney_gmp_func_FF.lib      timing model in functional mode at FF
+Liberty     whitney_gmp_shift_SS.lib     timing model in scan shift at SS
+Liberty     whitney_gmp_shift_TT.lib     timing model in scan shift at TT
+Liberty     whitney_gmp_shift_FF.lib     timing model in scan shift at FF
+=========== ============================ ==================================================================
 
-The SRAM macros of the kit have no layout, so their cells in the GDS are
-empty and must be filled from the SRAM's own layout at chip assembly.
+An SDC file must be used only at its own corner, because its port delays
+count from a register that was chosen at that corner. The SRAM macros of the
+kit have no layout, so their cells in the GDS are empty and must be filled
+from the SRAM's own layout at chip assembly.
+
+The shift views are handed over because the chip's test mode times scan
+shift through them. In the functional views scan_mode is held at 0, so
+scan_out has no arc, and every clock has its functional waveform.
 
 How the views are built
 -----------------------
@@ -71,30 +86,100 @@ How the views are built
 cell from the kit's GDS. ``make views`` builds the rest from the final
 database, as follows.
 
-* The SDC is the functional constraints with every set_driving_cell line
-  removed, because the timing model would count that driver into every arc
-  of the view.
+* The SDC of each mode and corner is generated from the block's constraints
+  on the routed database, in a session of its own with only that corner's
+  cell views loaded. Every command is written out with its values and object
+  queries, and the comments are carried over. set_driving_cell is left out,
+  because the timing model would count that driver into every arc of the
+  view. The file sources nothing and uses no procedure, so any timer can
+  read it.
+* Each port delay that the block's constraints place at a clock's mean
+  arrival names, by -reference_pin, the clock pin of the register that the
+  constraints find nearest that mean in a session at the same corner. The
+  register changes with the corner, and with it the credit for clock
+  reconvergence pessimism of the ports launched beside it. The SS file timed
+  at FF differs from the block's constraints by up to 4.4 ps in functional
+  mode (trig_out) and 11.6 ps in scan shift (scan_out[3]), which is why each
+  corner has its own file. Port delays written as numbers would lose that
+  credit altogether.
 * The LEF abstract is written in a session that first removes the M7 band
   blockages, which would otherwise be written as obstructions. The session
   is never saved, and it stops with an error if any M7 pin or obstruction of
   the abstract lies inside a band.
-* Each Liberty view is written in a session of its own with only that
-  corner's cell views loaded, because with several corners loaded every view
-  would take the slow clock-to-output. Each reads the view SDC and the SPEF
-  and propagates the clocks, so the model carries the block's real clock
-  trees.
+* Each Liberty view is written in a session of its own for one mode and one
+  corner, with only that corner's cell views loaded, because with several
+  corners loaded every view would take the slow clock-to-output. Each reads
+  the SDC of the same mode and corner and the SPEF and propagates the
+  clocks, so the model carries the block's real clock trees.
 * The netlist and the SPEF are copies of the final netlist and of the
   extraction of the routed database.
 
-The views carry the functional mode only. The scan shift constraints are
-kept in the block's constraints folder and are not written as a view.
+The reference registers found on the routed database of the current build
+are listed below. They are the same in both modes, and the pin is CLK in
+every case.
+
+=========== ====== ============================================================
+Clock       Corner Reference register
+=========== ====== ============================================================
+core_clk    SS     u_error_injector.staged_low[5]$_DFF_P_
+core_clk    TT     u_event_counters.g_counter[22].value[26]$_SDFF_PP0_
+core_clk    FF     u_pcs_decoder.f_data[101]$_DFF_P_
+axi_clk     SS     u_axi_lite_slave.access_write_data[20]$_DFFE_PP_
+axi_clk     TT     u_axi_lite_slave.axi_rdata[13]$_DFFE_PP_
+axi_clk     FF     u_domain_handshake_axi.request_address[7]$_DFFE_PP_
+rx_clk0     SS     u_rx_lane0.capture_data[63]$_DFF_P_
+rx_clk0     TT     u_rx_lane0.capture_data[62]$_DFF_P_
+rx_clk0     FF     u_rx_lane0.capture_data[12]$_DFF_P_
+rx_clk1     SS     u_rx_lane1.capture_data[27]$_DFF_P_
+rx_clk1     TT     u_rx_lane1.capture_data[55]$_DFF_P_
+rx_clk1     FF     u_rx_lane1.capture_data[61]$_DFF_P_
+=========== ====== ============================================================
 
 The SRAM timing views of the kit are typical only and serve every corner, so
 every figure of a path through a macro, in any view, is an estimate. The
 extraction uses the one set of RC rules of the platform for every corner.
-The view SDC reads the procedures that place port delays at a clock's mean
-arrival from the sign-off environment (at_mean_arrival in /opt/signoff/sdc.tcl),
-so a chip run that reads it must provide them.
+
+Checks of the views
+-------------------
+
+``make check-handoff-sdc`` times the routed netlist with its SPEF once under
+the block's constraints and once under the hand-off SDC of the same mode and
+corner, with the block's input drivers added back. It does so in each mode
+at SS and at FF, one corner a session. The worst setup and hold slack of
+every port must agree to within 1 ps.
+
+``make check-timing-model`` times each mode's Liberty view at SS and FF as
+the only cell of a wrapper netlist, and the flat routed netlist, both under
+the hand-off SDC of that mode and corner with each reference pin replaced by
+its arrival. The clock pins are left out. The slack of every other port must
+agree to within 5 ps, or else the port must be covered by an entry of the
+list of known differences (scripts/timing_model_known.txt). An entry names
+the mode, corner, ports and check, gives the cause, and bounds the
+difference with its sign at the largest measured value plus 20%. A covered
+port within its bound is reported as listed. The check fails on a
+difference that no entry covers, on one beyond its bound or of the other
+sign, and on an entry that covers no difference over 5 ps.
+
+Both checks fail on a missing port or an unreadable report or list, and
+each is seen to refuse a bad input by its ``check-bad-`` target. The hand-off
+SDC is spoiled by a trig_in delay moved by 10 ps. The model is spoiled by a
+clock-to-output arc of trig_out made about 1 ns slower, and the list by one
+bound set below its measured value and one entry for trig_in, which differs
+by less than 5 ps. The four targets are steps of ``make signoff``.
+
+The results measured on the routed database of the current build are listed
+below, in ps. The model's column gives the largest difference outside the
+list, and the ports that the list covers in each session.
+
+========= ========================= ================================= ==========
+Session   Hand-off SDC, largest     Liberty view, largest difference  Listed
+          difference                outside the list                  checks
+========= ========================= ================================= ==========
+func SS   0.0                       0.7, axi_bready hold              266
+func FF   0.0                       0.3, axi_rdata[3] setup           266
+shift SS  0.0                       1.0, scan_out[6] setup            0
+shift FF  0.0                       0.5, scan_out[4] setup            0
+========= ========================= ================================= ==========
 
 Timing at the chip
 ------------------
@@ -102,10 +187,35 @@ Timing at the chip
 whitney_gmp is one flat partition with no hardened block inside, and flat
 timing across a hierarchy of levels therefore does not apply to this single
 level. The chip times each instance either by its Liberty views or flat,
-with the block's netlist and SPEF and the kit's cell and SRAM views. In the
-Liberty views tx_clkN is an output with a negative-unate arc from core_clk,
-and the tx data, valid and frame outputs have arcs from the rising edge of
-core_clk.
+with the block's netlist and SPEF, the SDC of the corner and the kit's cell
+and SRAM views. In the Liberty views tx_clkN is an output with a
+negative-unate arc from core_clk, and the tx data, valid and frame outputs
+have arcs from the rising edge of core_clk.
+
+The functional Liberty views differ from flat timing on two groups of ports,
+which the model check lists. The scan shift views have no such difference.
+The chip must allow for both when it times an instance by its views. The
+differences measured on the routed database of the current build are given
+below as the model's slack less the flat block's, in ps.
+
+=============================== ====== ================== ================== =============================================
+Ports                           Check  SS                 FF                 Cause
+=============================== ====== ================== ================== =============================================
+tx_dataN, tx_validN, tx_frameN  setup  -20.0 to -20.2     -12.2 to -12.5     tree shared with tx_clkN, credited flat only
+tx_dataN, tx_validN, tx_frameN  hold   -20.2 to -20.3     -12.2 to -12.5     tree shared with tx_clkN, credited flat only
+core_rst_n                      setup  +199.2             +119.7             capture insertion in the model's setup arc
+axi_rst_n                       setup  +216.1             +125.6             capture insertion in the model's setup arc
+=============================== ====== ================== ================== =============================================
+
+* On the egress lanes the flat block credits the clock reconvergence
+  pessimism of the tree that the data and tx_clkN share, and no Liberty arc
+  can carry that credit. The views are therefore pessimistic there, on
+  setup and hold alike.
+* On the resets the setup arcs of the views hold the insertion of the
+  capture clock, which the set_max_delay -ignore_clock_latency of the
+  constraints leaves out of the flat path. The views are therefore
+  optimistic there, and the reset pins must be timed flat, or against the
+  1.0 ns bound less that insertion.
 
 Clocks
 ======

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 # One corner a session, since with several loaded every view takes the slow
 # clock-to-output.
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
 set views  $::env(VIEW_DIR)
 
 # The SRAM views are typical only and serve every corner.
@@ -14,11 +15,11 @@ read_views {} $corner
 
 read_db $build/final.odb
 
-# The view's constraints lack set_driving_cell, which the model would count
-# into every arc.
-set clock_tree_built 1
-read_constraints $views/whitney_gmp.sdc
+# The hand-off constraints of this mode and corner lack set_driving_cell,
+# which the model would count into every arc.
+read_constraints $views/whitney_gmp_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
-write_timing_model -library_name whitney_gmp_$corner -cell_name whitney_gmp $views/whitney_gmp_$corner.lib
+write_timing_model -library_name whitney_gmp_${mode}_$corner -cell_name whitney_gmp \
+    $views/whitney_gmp_${mode}_$corner.lib
