@@ -279,6 +279,12 @@ $(MODEL_WRAPPER): $(VIEW_DIR)/whitney_gmp.v scripts/model_wrapper.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	tclsh scripts/model_wrapper.tcl $< $@
 
+# Per-bit slack spread of each lane, from the flow's timing by port
+.PHONY: lane-slack
+
+lane-slack: $(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/flow_%.txt)
+	@python3 scripts/lane_slack.py $(VIEW_CHECK_DIR)
+
 # Slack by port under the hand-off constraints within 1 ps of the flow's, at
 # the corner that both name
 check-handoff-sdc: $(foreach kind,flow handoff,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/$(kind)_%.txt)) \
