@@ -18,10 +18,11 @@ set block [ord::get_db_block]
 # Cell kinds
 # ----------------------------------------------------------------------------
 
-# Hold repair names its buffers hold and a number (hold5637). Setup repair
-# names its own rebuffer, split or remap, and the tree stage by its trees.
+# Hold repair names its buffers hold and a number (hold5637), and the routed
+# ECO its own scan link cells eco_link_hold and a number. Setup repair names
+# its own rebuffer, split or remap, and the tree stage by its trees.
 proc is_hold_buffer {inst} {
-    expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]}
+    expr {[regexp {^(hold|eco_link_hold)[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]}
 }
 
 proc is_register {inst} {
@@ -106,6 +107,8 @@ proc sinks {net reach} {
         set inst [$iterm getInst]
         if {[is_macro $inst]} {
             dict set tags sram 1
+        } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+            dict set tags "scan [clock_of $inst]" 1
         } elseif {[is_register $inst]} {
             dict set tags "reg [clock_of $inst]" 1
         } elseif {$reach eq "cone" || [is_repeater $inst]} {
@@ -177,8 +180,9 @@ proc start_of {net} {
 # ----------------------------------------------------------------------------
 
 # Egress wins over the others, since none may stand there. An SRAM input
-# comes next, then the rx crossings, which only the shift mode pads.
-set causes {sram 0 rx 0 egress 0 other 0}
+# comes next, then the rx crossings, then scan links, whose chain ends on
+# scan inputs alone.
+set causes {sram 0 rx 0 scan 0 egress 0 other 0}
 set egress {}
 foreach inst [$block getInsts] {
     if {![is_hold_buffer $inst]} continue
@@ -204,6 +208,8 @@ foreach inst [$block getInsts] {
         set cause sram
     } elseif {("reg rx_clk0" in $starts || "reg rx_clk1" in $starts) && "reg core_clk" in $ends} {
         set cause rx
+    } elseif {[llength $ends] && [llength [lsearch -all -inline -not -glob $ends {scan *}]] == 0} {
+        set cause scan
     } else {
         set cause other
     }
@@ -222,7 +228,8 @@ if {!$total} {
 
 set labels {
     sram   "SRAM inputs"
-    rx     "rx crossings, shift"
+    rx     "rx crossings"
+    scan   "scan links"
     egress "egress"
     other  "other"
 }
@@ -230,7 +237,7 @@ set lines {}
 lappend lines "Hold buffers of [file tail $database] by cause" ""
 lappend lines [format "%-22s %7s %7s %6s  %s" Cause Buffers Share Limit Result]
 lappend lines [string repeat - 56]
-foreach cause {sram rx egress other} {
+foreach cause {sram rx scan egress other} {
     set count [dict get $causes $cause]
     set share [format %.1f%% [expr {100.0 * $count / $total}]]
     if {$cause eq "egress"} {
