@@ -398,10 +398,12 @@ check-bad-floorplan: $(LAYOUT_DIR)/place_detail.odb
 early: $(LAYOUT_DIR)/place_detail.odb
 	signoff run signoff/whitney_gmp.toml --early $(LAYOUT_DIR)/place_detail.def --out $(BUILD)/signoff/early
 
-# Layout picture for the README, drawn from a stage's DEF
-PICTURE_STAGE ?= place_detail
+# Layout picture for the README, drawn from a stage's DEF, with the wires
+# of a routed stage
+PICTURE_STAGE ?= final
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=doc/layout_$(PICTURE_STAGE).jpg \
+		PICTURE_ROUTES=$(if $(filter route final,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 FORCE:
