@@ -11,13 +11,13 @@ Whitney-GMP design review
 Findings
 ========
 
-Before design work the architecture was given, with the requirements and
-the draft limits, to reviewers who had no part in it. They worked concrete
-cases through it and reported only faults that they could show with a
-failing case. Findings R1 to R9 came from that review. C1 to C5 are hazards of the
-design itself that the specification settles. Every finding is listed below
-with its fix and the test or run that covers it. Bench runs are named by the
-testbench's +test option, and flow runs by the report that shows the figure.
+Findings R1 to R9 came from a review of the architecture before design work,
+and each was shown by a failing case. C1 to C5 are hazards of the design
+itself that the specification settles. G1 to G6 came from a review of the
+first full pass (sign-off run F3), and A1 to A4 from the review of the
+amendment that answers it. Every finding is listed below with its fix and
+the test or run that covers it. Bench runs are named by the testbench's
++test option, and flow runs by their name in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +184,107 @@ testbench's +test option, and flow runs by the report that shows the figure.
        terminate and start, idle and start, terminate and idle), with
        sync-header injections compared bit for bit with the model, and
        +test=playback.
+   * - G1
+     - Every one of the 9,346 registers is clocked in every core cycle,
+       although the counters, their select and shadow registers, the write
+       staging of history, capture and schedule, and the register block
+       load only under an enable that is idle in most cycles.
+     - medium
+     - 167 clock gates behind the clock_gate wrapper (ICGx1, scan_en on the
+       test enable) clock 4,564 of 9,399 registers. Each enable is its
+       bank's whole load condition and comes from a register or at most
+       three gate levels. This is the RTL freeze after the first full pass.
+     - All 12 bench runs, mutants and coverage on the gated RTL
+       (sign-off run F6), the equivalence proof of the placed netlist, the
+       scan shift simulation through every chain, the four-state reset
+       simulation, and the workload power of F6 against F3.
+   * - G2
+     - The 16-tap H-tree of F3 hung each register on its nearest tap, so
+       taps carried 70 to 1,347 registers and light taps were padded with
+       delay cells. The tree builder alone gave 75 ps less insertion and
+       about 1,400 fewer hold cells on the same placement.
+     - medium
+     - The designed trunk was tried again with the gates in and lost to the
+       builder in insertion, skew and hold cells, so core_clk is grown by
+       the builder alone through the gates, with a skew bound of 25 ps. The
+       designed parts kept are the SRAM clock lead, the egress lane leaves,
+       the axi_clk root delay and the rule on the upper nets.
+     - Runs T1 and T2 (builder against trunk on one gated placement) and
+       the clock report of F6 at SS and FF.
+   * - G3
+     - 11 of the 132 egress bits carry a hold cell ahead of their output
+       buffer, and the worst setup path of each lane runs through one. The
+       binding check is the shift-mode output hold against core_clk's mean.
+     - medium
+     - Each lane's leaf is fed and sized so that its flops arrive at
+       core_clk's mean or up to 6 ps after it at SS and FF, and the lane's
+       cells and data nets are kept out of hold repair in every stage.
+     - make hold-buffers on the final database (egress limit 0, refused
+       input shown by make check-bad-hold-buffers), and the egress per-bit
+       slack spread in the lane timing data sheet.
+   * - G4
+     - The flow has no stage that repairs the routed database, and F3 left
+       +6.9 ps (shift) and +8.4 ps (func) of hold at FF, under the flow's
+       10 ps margin.
+     - low
+     - The route_eco stage repairs both modes at SS and FF on extracted
+       wires to 20 ps setup and 10 ps hold, routes the changed nets again,
+       extracts once more and reports what changed.
+     - build/layout/reports/route_eco.changes.txt of every run, and run E1
+       (the stage on F3's routed database).
+   * - G5
+     - The hand-off SDC is func.sdc without set_driving_cell, and it sources
+       a procedure of the sign-off tool by an absolute path, so a chip run
+       cannot read it.
+     - medium
+     - make views writes plain constraints for func and shift at SS, TT and
+       FF: no source, no procedure, no build path, port delays against the
+       register that the flow's constraints pick at that corner, comments
+       carried over. The Liberty models are written from them.
+     - make check-handoff-sdc (every port within 1 ps of the flow's
+       constraints at SS and FF in both modes) with its refused input
+       (check-bad-handoff-sdc), and make check-timing-model.
+   * - G6
+     - Two mutants survive: the inverted write clock of a history macro and
+       an early load of read_upper_q.
+     - low
+     - See the test plan, section Surviving mutants.
+     - Sign-off mutants check of F6.
+   * - A1
+     - A gate at leaf level clocks its bank a gate and a buffer after free
+       registers, about 55 ps at SS. With about half the registers gated,
+       the mean moves 26 ps later, free port registers fall outside 25 ps,
+       and skew grows toward 70 to 96 ps.
+     - high
+     - The gates drive their banks from above the leaves, the builder grows
+       and balances the tree through them, and the clock report gives gated
+       and free means separately with a 10 ps limit.
+     - Clock report of F6 at SS and FF (gated against free mean), and
+       sign-off's clocks check.
+   * - A2
+     - The candidates for gating included port registers: the AXI slave's
+       input registers, and the chain heads that the stitcher takes from
+       the gated north band.
+     - medium
+     - No register on a port path is gated, nothing on axi_clk is gated,
+       and every chain starts and ends on an ungated flop, which the scan
+       stage checks.
+     - Clock report port-register rows of F6, the scan stage's check of
+       chain ends, and the scan shift simulation through every chain.
+   * - A3
+     - A capture enable of armed and valid stays shut on an AXI read, so the
+       pair address keeps the last write address and every capture read
+       returns the bank's last written entry with OKAY.
+     - high
+     - The pair address gate opens on a write to the bank or a read of the
+       bank.
+     - +test=capture, which reads entries other than each bank's last write,
+       and the full bench on the gated RTL.
+   * - A4
+     - Grouping the egress flops at their pins would shorten every path and
+       pad more bits, and each pad lengthens the func window's data path.
+     - medium
+     - The flops stay where placement puts them; the margin is set at the
+       lane's leaf, and the lane's data nets are kept out of hold repair.
+     - Egress per-bit slack spread in the lane timing data sheet, and the
+       count of hold cells on egress paths (make hold-buffers, zero).

@@ -6,9 +6,10 @@
 Whitney-GMP runs
 ==================
 
-Each row is one run of the flow or of the sign-off command. WNS, TNS and hold
-are at the slow corner in func unless the record says otherwise. A dash marks
-a figure that the stage does not produce.
+Each row is one run of the flow or of the sign-off command. For a sign-off
+run, WNS and hold are the worst over both modes and all corners. For the
+other runs they are at the slow corner in func unless the record says
+otherwise. A dash marks a figure that the stage does not produce.
 
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 Run   Commit       Stage      Cells        WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC       Area (um2)
@@ -22,6 +23,12 @@ F1    1ba99a1      sign-off   45,043       +61.9     0         -63 shift 0      
 F2    ec2cbde      sign-off   47,204       +62.4     0         +6.3      0          0         7,125 + 7,188
 F3    a2a97d5      sign-off   48,478       +42.2     0         +6.9      0          0         7,268 + 7,188
 F4    4c872ad      sign-off   48,478       +42.2     0         +6.9      0          0         7,268 + 7,188
+E1    1d81cd1      routed ECO 48,495       +27.8     0         +8.3      -          0         -
+T1    7351aad      clock tree 44,746       -         -         -         -          -         -
+T2    57d9263      clock tree 43,577       -         -         -         -          -         -
+X1    a2a97d5      timing     48,478       +27.8     -         -         -          -         -
+F5    a71eda9      sign-off   43,288       +63.8     0         +9.2      0          0         6,824 + 7,188
+F6    4f94b08      sign-off   43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -32,3 +39,7 @@ Records
 * `F1, first full sign-off run <f1_first_signoff.rst>`_
 * `F2, sign-off after the hold and port-buffer fixes <f2_second_signoff.rst>`_
 * `F3, first passing sign-off run <f3_first_pass.rst>`_
+* `E1, the routed ECO stage on F3's database <e1_routed_eco.rst>`_
+* `T1 and T2, core_clk tree with the clock gates <t1_clock_tree.rst>`_
+* `X1, egress setup slack in the flow and in sign-off <x1_egress_slack.rst>`_
+* `F5 and F6, sign-off of the clock-gated design <f6_gated_signoff.rst>`_
