@@ -23,10 +23,12 @@ scheduled kind. Nothing in the decode pipeline can stall or delay the through
 path.
 
 The chip holds two instances, one for each test port. The block is built flat
-in ASAP7 at 1.0 GHz, with about 50,000 placed cells and 15 SRAM macros. It is
-controlled over AXI4-Lite on a clock of half the core rate. The RTL is
-frozen at commit 989a6ed. A later change to rtl/ needs a reason from a
-report, a review or a failing test, given in its commit. The units are
+in ASAP7 at 1.0 GHz, with 15 SRAM macros and 43,291 placed cells in its last
+layout, against the 50,000 estimated. It is controlled over AXI4-Lite on a
+clock of half the core rate. The RTL was frozen at commit 989a6ed, and again
+at commit c4603b1 after the clock gates (section Clock gating) that the
+review of the first full pass asked for. A later change to rtl/ needs a
+reason from a report, a review or a failing test, given in its commit. The units are
 listed below in the order of the data flow.
 
 ================ ============================================================ ========
