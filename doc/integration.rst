@@ -20,23 +20,121 @@ AXI4-Lite port, clocks, resets, trigger and scan pins on the north edge. The
 south edge has no pins. The ports and the register map are given in the
 Whitney-GMP interface document.
 
-The block as laid out in commit a2a97d5 and signed off by run F3 is listed
-below. The outline was fixed at RTL freeze.
+The block as laid out in commit 4f94b08 and signed off by run F6 is listed
+below. The figures come from the report of F6, except the utilization by
+the plan's definition, which is that of the layout measures (make measures
+MEASURE_STAGE=final), and the hold cells, which are those of the hold-buffer
+count (make hold-buffers), both on the final database of the same commit.
+The outline was fixed at RTL freeze.
 
-==================== ====================================================
+==================== ===============================================================
 Item                 Value
-==================== ====================================================
+==================== ===============================================================
 Die                  193.482 x 149.85 um (28,993.3 um2)
-Core                 189.162 x 145.53 um, 2.16 um from the die edge
-Placed cells         48,478
+Core                 189.162 x 145.53 um (27,528.7 um2), 2.16 um from the die edge
+Synthesized cells    38,694 (38,691 without buffers and ties)
+Placed cells         43,291
+Registers            9,399, of which 4,564 are clocked through 167 clock gates
+Hold cells           1,643, none on an egress path
 SRAM macros          15 (capture 8, schedule 2, history 2, delay line 3)
-Utilization          52.5% (cells without fill, tap and decap, and macros,
-                     over the core), 53.0% as the sign-off command counts it
+Cell area            6,824.4 um2 without fill, tap and decap
+Macro area           7,188.4 um2
+Utilization          50.9% by the plan's definition (cells and macros over the
+                     core), 51.4% as the sign-off command counts it
+Power                91.2 mW at TT on the workload test, an estimate
+Static IR drop       2.29% (VDD) and 2.61% (VSS) of 0.70 V, an estimate
+Wire                 317,202 um on M2 to M7, 434,676 vias
+Violations           0 DRC (sign-off deck), 0 router
 Signal layers        M2 to M7
 Lane pins            M4 at 0.384 um pitch, west and east edges
 North pins           M5 at 0.48 um pitch
 Supply pins          VDD and VSS straps on M7
-==================== ====================================================
+==================== ===============================================================
+
+The power and the IR drop rest on the typical-only SRAM views and are
+estimates (`Power`_).
+
+Pins
+====
+
+Clocks
+------
+
+The chip must hold the clock relations below at the pins of each instance.
+The constraints of the block assume them, and the block has no means of
+checking them.
+
+=========== ========= ======================================================================
+Clock       Period    Relation at the pins
+=========== ========= ======================================================================
+core_clk    1.0 ns    duty cycle 48 to 52%
+rx_clkN     1.0 ns    rising edge 150 to 450 ps after a rising edge of core_clk
+axi_clk     2.0 ns    core_clk / 2, rising edge within 20 ps of a rising edge of core_clk
+tx_clkN     1.0 ns    output, core_clk inverted and forwarded with the lane
+=========== ========= ======================================================================
+
+The rx window is the phase range that the rx_clkN to core_clk crossing is
+timed for. The 20 ps on axi_clk is the pin skew that the axi_clk to core_clk
+crossings are timed for. The duty-cycle limit matters to the egress only,
+because the rising edge of tx_clkN is the falling edge of core_clk. The
+derivation of these limits is given in the Whitney-GMP specification,
+section Clocks and constraints. The lane windows and their measured margins
+are given in the Whitney-GMP lane timing data sheet.
+
+Modes
+-----
+
+In functional mode scan_en and scan_mode must be held at 0. In scan shift
+both are 1, and every clock, rx_clk0, rx_clk1 and axi_clk included, runs at
+a period of 10 ns with its rising edges aligned at the pins.
+
+Resets
+------
+
+core_rst_n and axi_rst_n are asynchronous and active low at the pins. Each
+enters a two-stage synchronizer in its own clock domain and then acts as a
+synchronous reset, because no register of the block has an asynchronous
+reset. The resets are listed below.
+
+=========== ========= =============== ===========================================
+Pin         Domain    Minimum pulse   Timing at the pin
+=========== ========= =============== ===========================================
+core_rst_n  core_clk  2 periods, 2 ns 1.0 ns to the first stage, no hold relation
+axi_rst_n   axi_clk   2 periods, 4 ns 1.0 ns to the first stage, no hold relation
+=========== ========= =============== ===========================================
+
+The chip must sequence the resets as follows.
+
+* A reset's clock must run while the reset is low and for at least two of
+  its periods after it rises. The internal reset starts two edges after the
+  pin falls and ends two edges after it rises.
+* At power-up both resets must be applied with core_clk and axi_clk
+  running. Either can later be applied alone.
+* After core_rst_n rises, core-side AXI accesses complete with SLVERR until
+  the control side has seen the core reset end, which takes up to 6 axi_clk
+  cycles (12 ns). The chip should start its first core-side access after
+  that.
+* tx_clkN runs during either reset, so the FEC keeps its clock.
+
+The effects of each reset applied alone are listed below, as the
+Whitney-GMP specification (section Resets) gives them.
+
+=========== ====================================================================================
+Reset       Effect when applied alone
+=========== ====================================================================================
+core        tx_validN and tx_frameN are low until the first word captured after the reset
+            leaves, 22 cycles after its capture. Injection stops, and the flip table,
+            counters, injection counts, capture state and history pointer are cleared. The
+            schedule, capture and history memories keep their contents. Frame position,
+            block lock and Cm are found again from the stream. AXI accesses to core
+            registers complete with SLVERR, and history reads are served.
+axi         The AXI slave and the handshake are cleared and the port accepts nothing while
+            the reset lasts. The through path, counters, capture and configuration are not
+            touched.
+=========== ====================================================================================
+
+The outcome of accesses around a reset is given in the Whitney-GMP
+interface document, section Resets and accesses.
 
 Views
 =====
@@ -97,10 +195,12 @@ database, as follows.
   arrival names, by -reference_pin, the clock pin of the register that the
   constraints find nearest that mean in a session at the same corner. The
   register changes with the corner, and with it the credit for clock
-  reconvergence pessimism of the ports launched beside it. The SS file timed
-  at FF differs from the block's constraints by up to 4.4 ps in functional
-  mode (trig_out) and 11.6 ps in scan shift (scan_out[3]), which is why each
-  corner has its own file. Port delays written as numbers would lose that
+  reconvergence pessimism of the ports launched beside it. On the layout of
+  commit 4f94b08 the SS file timed at FF differs from the block's
+  constraints by up to 4.4 ps in functional mode (trig_out) and 11.6 ps in
+  scan shift (scan_out[3]), which is why each corner has its own file. These
+  two figures were taken by timing the SS files at FF in the sessions of
+  ``make check-handoff-sdc``. Port delays written as numbers would lose that
   credit altogether.
 * The LEF abstract is written in a session that first removes the M7 band
   blockages, which would otherwise be written as obstructions. The session
@@ -114,9 +214,8 @@ database, as follows.
 * The netlist and the SPEF are copies of the final netlist and of the
   extraction of the routed database.
 
-The reference registers found on the routed database of the current build
-are listed below. They are the same in both modes, and the pin is CLK in
-every case.
+The reference registers of the views of commit 4f94b08 are listed below.
+They are the same in both modes, and the pin is CLK in every case.
 
 =========== ====== ============================================================
 Clock       Corner Reference register
@@ -167,9 +266,11 @@ clock-to-output arc of trig_out made about 1 ns slower, and the list by one
 bound set below its measured value and one entry for trig_in, which differs
 by less than 5 ps. The four targets are steps of ``make signoff``.
 
-The results measured on the routed database of the current build are listed
-below, in ps. The model's column gives the largest difference outside the
-list, and the ports that the list covers in each session.
+The results of ``make check-handoff-sdc`` and ``make check-timing-model`` on
+the layout of commit 4f94b08 (that of sign-off run F6) are listed below, in
+ps. Both passed. The model's column gives the largest difference outside the
+list, and the last column the port checks that the list covers in each
+session.
 
 ========= ========================= ================================= ==========
 Session   Hand-off SDC, largest     Liberty view, largest difference  Listed
@@ -195,8 +296,8 @@ have arcs from the rising edge of core_clk.
 The functional Liberty views differ from flat timing on two groups of ports,
 which the model check lists. The scan shift views have no such difference.
 The chip must allow for both when it times an instance by its views. The
-differences measured on the routed database of the current build are given
-below as the model's slack less the flat block's, in ps.
+differences measured by ``make check-timing-model`` on the layout of commit
+4f94b08 are given below as the model's slack less the flat block's, in ps.
 
 =============================== ====== ================== ================== =============================================
 Ports                           Check  SS                 FF                 Cause
@@ -217,85 +318,23 @@ axi_rst_n                       setup  +216.1             +125.6             cap
   optimistic there, and the reset pins must be timed flat, or against the
   1.0 ns bound less that insertion.
 
-Clocks
-======
-
-Relations at the pins
----------------------
-
-The chip must hold the clock relations below at the pins of each instance.
-The constraints of the block assume them, and the block has no means of
-checking them.
-
-=========== ========= ======================================================================
-Clock       Period    Relation at the pins
-=========== ========= ======================================================================
-core_clk    1.0 ns    duty cycle 48 to 52%
-rx_clkN     1.0 ns    rising edge 150 to 450 ps after a rising edge of core_clk
-axi_clk     2.0 ns    core_clk / 2, rising edge within 20 ps of a rising edge of core_clk
-tx_clkN     1.0 ns    output, core_clk inverted and forwarded with the lane
-=========== ========= ======================================================================
-
-The rx window is the phase range that the rx_clkN to core_clk crossing is
-timed for. The 20 ps on axi_clk is the pin skew that the axi_clk to core_clk
-crossings are timed for. The duty-cycle limit matters to the egress only,
-because the rising edge of tx_clkN is the falling edge of core_clk. The
-derivation of these limits is given in the Whitney-GMP specification,
-section Clocks and constraints. The lane windows and their measured margins
-are given in the Whitney-GMP lane timing data sheet.
-
-Modes
------
-
-In functional mode scan_en and scan_mode must be held at 0. In scan shift
-both are 1, and every clock, rx_clk0, rx_clk1 and axi_clk included, runs at
-a period of 10 ns with its rising edges aligned at the pins.
-
-Resets
-======
-
-core_rst_n and axi_rst_n are asynchronous and active low at the pins. Each
-enters a two-stage synchronizer in its own clock domain and then acts as a
-synchronous reset, because no register of the block has an asynchronous
-reset. A reset therefore needs its clock running. It takes effect two edges
-after the pin falls and ends two edges after it rises. The resets are listed
-below.
-
-=========== ========= =============== ===========================================
-Pin         Domain    Minimum pulse   Timing at the pin
-=========== ========= =============== ===========================================
-core_rst_n  core_clk  2 periods, 2 ns 1.0 ns to the first stage, no hold relation
-axi_rst_n   axi_clk   2 periods, 4 ns 1.0 ns to the first stage, no hold relation
-=========== ========= =============== ===========================================
-
-Either reset can be applied alone. The effects are listed below, as the
-Whitney-GMP specification (section Resets) gives them.
-
-=========== ====================================================================================
-Reset       Effect when applied alone
-=========== ====================================================================================
-core        tx_validN and tx_frameN are low until the first word captured after the reset
-            leaves, 22 cycles after its capture. Injection stops, and the flip table,
-            counters, injection counts, capture state and history pointer are cleared. The
-            schedule, capture and history memories keep their contents. Frame position,
-            block lock and Cm are found again from the stream. AXI accesses to core
-            registers complete with SLVERR, and history reads are served.
-axi         The AXI slave and the handshake are cleared and the port accepts nothing while
-            the reset lasts. The through path, counters, capture and configuration are not
-            touched.
-=========== ====================================================================================
-
-tx_clkN runs during either reset. The outcome of accesses around a reset is
-given in the Whitney-GMP interface document, section Resets and accesses.
+The egress margin that the chip should plan on is the flow's flat figure,
+51.4 ps of setup and 49.6 ps of hold at SS. Sign-off run F6 reads about
+15 ps more on the same paths because it credits more reconvergence
+pessimism across the rise and fall of the shared tree. The figures and the
+reason are given in the Whitney-GMP lane timing data sheet, section Egress
+lanes.
 
 Scan
 ====
 
 The block has 16 scan chains, each inside one clock domain and shifting on
 that domain's clock. scan_out[i] is scan_mode AND the tail of chain i, so
-every scan_out pin is 0 in functional mode. The ASAP7 scan flop has only a
-QN output, so a chain of an odd number of flops returns its input inverted.
-The chains are listed below.
+every scan_out pin is 0 in functional mode. Each scan_out pin is driven by
+an output buffer (BUFx4, R) behind its AND gate. The ASAP7 scan flop has
+only a QN output, so a chain of an odd number of flops returns its input
+inverted. The chains of the layout of commit 4f94b08 are listed below, from
+the scan stitch report of its layout stage.
 
 ======== ========== ======= =====================
 Chain    Clock      Flops   scan_out inverted
@@ -303,15 +342,22 @@ Chain    Clock      Flops   scan_out inverted
 0        rx_clk0    66      no
 1        rx_clk1    66      no
 2        axi_clk    185     yes
-3 to 14  core_clk   695     yes
-15       core_clk   689     yes
+3 to 14  core_clk   699     yes
+15       core_clk   694     no
 ======== ========== ======= =====================
 
-The lengths are those of the scan stitch report (scan_chains.txt) and agree
-with the 9,346 registers of the layout of commit a2a97d5. In shift the
+The chains hold all 9,399 registers of the layout. Every chain begins and
+ends on a flop that no clock gate drives, which the stitching stage checks,
+because the head and the tail are timed to the scan ports. In shift the
 tester's scan_in and scan_out timing is 4.0 ns either side of the chain's
-clock, as the Whitney-GMP specification (section Port budgets) gives. Each
-scan_out pin is driven by an output buffer (BUFx4, R) behind its AND gate.
+clock, as the Whitney-GMP specification (section Port budgets) gives.
+
+The shift constraints time the paths from the rx capture flops to the
+core_clk lane registers for setup only. In shift they end on D pins that the
+scan mux ignores, and the rx trees are about 160 ps shorter than core_clk's.
+A capture cycle with all clocks aligned at the pins would therefore race on
+these paths. A tester must pulse rx_clkN and core_clk in separate capture
+cycles, or mask the lane registers.
 
 Power
 =====
@@ -325,22 +371,22 @@ The grid of the block is sized for a static drop of at most 3% per rail
 (21 mV of 0.70 V at the typical corner) inside this level, with 1.5 mW
 assumed for each of the 15 SRAM macros. The sizing is derived in the
 Whitney-GMP specification, section Power grid. The static drop measured by
-sign-off run F3 (commit a2a97d5) with the supplies ideal at the M7 straps is
+sign-off run F6 (commit 4f94b08) with the supplies ideal at the M7 straps is
 listed below.
 
 ====== ========== ========== ========================================
 Rail   Drop       Of 0.70 V  Worst point (um)
 ====== ========== ========== ========================================
-VDD    16.1 mV    2.30%      u_delay_line.g_bank[2], (115.684, 112.896)
-VSS    18.4 mV    2.62%      u_delay_line.g_bank[2], (115.684, 112.128)
+VDD    16.0 mV    2.29%      u_delay_line.g_bank[2], (115.684, 112.896)
+VSS    18.3 mV    2.61%      u_delay_line.g_bank[2], (115.684, 112.128)
 ====== ========== ========== ========================================
 
-The drop is that of the workload test, in which the block draws 99.7 mW at
+The drop is that of the workload test, in which the block draws 91.2 mW at
 TT. Of this, 75.7 mW is the macros', taken from their typical-only Liberty
 views with the 1.5 mW per macro of the limits added, so both figures are
-estimates. The chip's own drop
-down to the M7 straps adds to this, so the chip must keep the two together
-within its own limit.
+estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out. The chip's own drop down to the M7 straps adds to
+this, and the chip must keep the two together within its own limit.
 
 M7 bands
 ========
@@ -348,7 +394,7 @@ M7 bands
 Three vertical bands of M7 are kept free of every shape of the block, for the
 other port's SerDes-to-FEC buses. They run over the full height of the block.
 Each is one ninth of the core width wide and centred at one sixth, one half
-and five sixths of the core width. The bands of the layout of commit a2a97d5
+and five sixths of the core width. The bands of the layout of commit 4f94b08
 are listed below, with x measured from the die's west edge.
 
 ====== ============ ================== =========
@@ -359,7 +405,27 @@ Band   Centre       x (um)             Width
 3      5/6 of core  149.29 to 170.30   21.02 um
 ====== ============ ================== =========
 
-The LEF abstract of commit a2a97d5 has no pin or obstruction on M7 inside
-these ranges. Its nearest M7 shapes leave 19.81 to 44.99, 86.11 to 107.33
-and 149.09 to 170.75 um open. The block's signals below M7 cross under the
-bands on M2 to M6.
+The layout measures of the final database of commit 4f94b08 find all three
+band blockages and no pin, wire or supply strap in a band. The LEF abstract
+of the same commit has no pin or obstruction on M7 inside these ranges. Its
+nearest M7 shapes leave 22.43 to 44.48, 86.11 to 107.46 and 149.15 to
+170.43 um open. The block's signals below M7 cross under the bands on M2 to
+M6.
+
+Figures not measured
+====================
+
+The following are not measured on the layout of commit 4f94b08, and the
+chip must not take them as known.
+
+* The duty cycle of tx_clkN at the pins is measured by no run.
+* The TT views are written but not checked. The hand-off SDC and model
+  checks compare SS and FF only.
+* No chip-level run has timed the block by its views, so the reconvergence
+  credit that the chip's timer takes on the egress is not known.
+* Power, IR drop and every path through a macro rest on the typical-only
+  SRAM views. The IR drop is static, with the supplies ideal at the M7
+  straps.
+* The DRC deck of sign-off ran on 60 of the die's 300 windows. The kit has
+  no LVS deck, so sign-off traced the GDS's metal and vias to the cells'
+  pins and extracted no device.

@@ -856,7 +856,9 @@ SL), and three BUFx2 (SL) delay cells follow the inverter, ahead of the
 tx_clkN port buffer (BUFx6f, SL), to match the data's clock-to-output and
 output buffer. The leaf is fed from the nearby core_clk net whose arrival
 suits it and sized so that the lane's flops arrive at core_clk's mean or up
-to 6 ps after it at SS and FF. In shift the outputs are held against
+to 6 ps after it at SS and FF, or as near that window as a size allows. In
+run F6 the lanes arrive 5.1 and 3.9 ps after the mean at SS and 8.8 and
+6.7 ps after it at FF. In shift the outputs are held against
 core_clk's mean with a minimum delay of 0, so an early lane needed hold
 cells ahead of its output buffers, which lengthened the func window's data
 path. Because the forwarded clock comes from the same leaf, the func window
@@ -959,7 +961,9 @@ Scan
 Flops are swapped to scan flops after the floorplan and stitched by location
 after the first global placement, in 16 chains. Each chain stays inside one
 clock domain and holds at most 800 flops. No chain ends on a synchronizer's
-first stage. The chains as stitched at N_COUNTERS = 48 are listed below.
+first stage, and every chain begins and ends on a flop that no clock gate
+drives. The chains as stitched at N_COUNTERS = 48 in run F6 are listed
+below.
 
 ========= ========= ==================== =============
 Chains    Clock     Flops per chain      Flops in all
@@ -967,12 +971,12 @@ Chains    Clock     Flops per chain      Flops in all
 0         rx_clk0   66                   66
 1         rx_clk1   66                   66
 2         axi_clk   185                  185
-3 to 15   core_clk  695 (chain 15: 689)  9,029
+3 to 15   core_clk  699 (chain 15: 694)  9,082
 ========= ========= ==================== =============
 
 The ASAP7 scan flop has only a QN output, so every stage inverts, and a
-chain of n flops returns its input inverted when n is odd. Chains 2 to 15
-therefore return their input inverted and chains 0 and 1 do not. The scan
+chain of n flops returns its input inverted when n is odd. Chains 2 to 14
+therefore return their input inverted and chains 0, 1 and 15 do not. The scan
 shift test expects that. scan_out[i] is scan_mode AND the tail of chain i,
 through a gate whose tail input is tied low in the RTL and connected when
 the chains are stitched.

@@ -31,7 +31,9 @@ default mode (same_pin), which sign-off uses, credits the whole derate of
 that shared path, 36 ps. Its same_transition mode credits none, and the
 flow's timer credits 21 ps.
 
-The lane timing data sheet gives the flow's figure as the margin the chip
-should use, because the Liberty views carry it and a chip timer that
-credits less across transitions reads less. The lines above come from
+The Liberty views carry no credit for the shared path at all, so a chip that
+times the block by its views reads the window about 20 ps below the flow at
+SS. The lane timing data sheet gives the flow's figure for a chip that times
+the block flat with its SPEF, with sign-off's beside it, and the views'
+figure for a chip that times it by its views. The lines above come from
 report_checks -format full_clock_expanded in each timer.
