@@ -139,8 +139,9 @@ $reader eval {
         record [origin] {*}$args
     }
 
-    # The sign-off helper stays behind, since its procedures are resolved
-    # here. A file beside the constraints is read as part of them.
+    # The sign-off command's procedure file stays behind, since its
+    # procedures are resolved here. A file beside the constraints is read as
+    # part of them.
     rename source tcl_source
     proc source {file} {
         if {[nested $file]} {
