@@ -16,10 +16,7 @@ set_propagated_clock [all_clocks]
 write_stage final 1
 
 # Taps and fillers have no logic and no timing view.
-set physical [list $tap_master]
-foreach flavour $flavours {
-    lappend physical FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
+set physical [list $tap_master {*}[filler_masters]]
 write_verilog -remove_cells $physical $build/final.v
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,6 @@ set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 set lib_dir $platform_dir/lib/NLDM
-set lef_dir $platform_dir/lef
 
 # ----------------------------------------------------------------------------
 # Physical views
@@ -17,14 +16,8 @@ set lef_dir $platform_dir/lef
 # With none, one corner given by its Liberty code is read on its own: SS
 # (0.63 V and 100 C) unless another is named.
 proc read_views {{corners {}} {code SS}} {
-    global lef_dir lib_dir flavours macro_masters corner_libraries
-    read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach flavour $flavours {
-        read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    }
-    foreach macro $macro_masters {
-        read_lef $lef_dir/$macro.lef
-    }
+    global lib_dir macro_masters corner_libraries
+    read_kit_lefs
 
     # The SRAM views are typical only and serve every corner under their derate.
     set codes {slow SS fast FF}

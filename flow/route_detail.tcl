@@ -24,12 +24,8 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 36
 # ----------------------------------------------------------------------------
 
 # Plain fillers only, since decap cells added after routing can break the
-# spacing to wires. Each threshold flavour's implant needs its own.
-set fillers {}
-foreach flavour $flavours {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+# spacing to wires.
+filler_placement [filler_masters]
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -294,11 +294,7 @@ file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
 
 # Plain fillers only, as in detailed routing
-set fillers {}
-foreach flavour $flavours {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 global_connect
 
 set wires_after [wire_states]

@@ -6,14 +6,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach flavour $flavours {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $lef_dir/$macro.lef
-}
+read_kit_lefs
 read_def $::env(PICTURE_DEF)
 
 # ----------------------------------------------------------------------------

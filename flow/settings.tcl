@@ -11,8 +11,31 @@ set flavours        {L R SL}
 set macro_masters   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
 set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
+set lef_dir         $platform_dir/lef
 # Eight threads unless the build names another count
 set threads         [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Abstracts of the technology, the cells of each flavour and the macros
+proc read_kit_lefs {} {
+    global lef_dir flavours macro_masters
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach flavour $flavours {
+        read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+# Plain fillers, one pair for each flavour, whose implant needs its own
+proc filler_masters {} {
+    global flavours
+    set masters {}
+    foreach flavour $flavours {
+        lappend masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    return $masters
+}
 
 # ----------------------------------------------------------------------------
 # Outline
