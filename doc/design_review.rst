@@ -197,7 +197,8 @@ the test or run that covers it. Bench runs are named by the testbench's
      - All 12 bench runs, mutants and coverage on the gated RTL
        (sign-off run F6), the equivalence proof of the placed netlist, the
        scan shift simulation through every chain, the four-state reset
-       simulation, and the workload power of F6 against F3.
+       simulation, and the workload power of F6 against F3; the same
+       checks again in the release run R3.
    * - G2
      - The 16-tap H-tree of F3 hung each register on its nearest tap, so
        taps carried 70 to 1,347 registers and light taps were padded with
@@ -249,7 +250,10 @@ the test or run that covers it. Bench runs are named by the testbench's
        an early load of read_upper_q.
      - low
      - See the test plan, section Surviving mutants.
-     - Sign-off mutants check of F6.
+     - Sign-off mutants check of the release run R3 (27 of 30 caught, 19
+       of 20 control), the registers run's checks of the test plan's
+       section 2.5, and the test plan's section Surviving mutants for the
+       four survivors.
    * - A1
      - A gate at leaf level clocks its bank a gate and a buffer after free
        registers, about 55 ps at SS. With about half the registers gated,

@@ -145,7 +145,11 @@ Views handed over
 The views are made from the final database of the layout by ``make gds``
 and ``make views``, and are written to build/final and build/views. Each
 SDC and Liberty view serves one mode at one corner (SS is 0.63 V and 100 C).
-They are listed below.
+The views of release 1.0 are those that the release run R3 built from a
+clean checkout of commit 5235e6b. Its layout is that of sign-off run F6
+(commit 4f94b08) built again: every sign-off figure and the layout picture
+are unchanged, so the figures of F6 in these notes hold for R3. The views
+are listed below.
 
 =========== ============================ ==================================================================
 View        File                         Content and use

@@ -29,6 +29,9 @@ T2    57d9263      clock tree 43,577       -         -         -         -      
 X1    a2a97d5      timing     48,478       +27.8     -         -         -          -         -
 F5    a71eda9      sign-off   43,288       +63.8     0         +9.2      0          0         6,824 + 7,188
 F6    4f94b08      sign-off   43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
+R1    0fb80e5      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
+R2    97a7e82      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
+R3    5235e6b      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -43,3 +46,4 @@ Records
 * `T1 and T2, core_clk tree with the clock gates <t1_clock_tree.rst>`_
 * `X1, egress setup slack in the flow and in sign-off <x1_egress_slack.rst>`_
 * `F5 and F6, sign-off of the clock-gated design <f6_gated_signoff.rst>`_
+* `R1 to R3, the release runs of 1.0 <r1_release.rst>`_
