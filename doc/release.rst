@@ -41,8 +41,9 @@ locked limits: ``make signoff``, which rebuilds the design from the RTL to
 the GDS and the views and runs the sign-off command and the project's 16 own
 steps, and then ``signoff run signoff/whitney_gmp.toml --release``, the
 sign-off command with the release bars. Both ended SIGNOFF PASS with nothing
-pending, and all 16 own steps passed. The last lines of the release step
-were these:
+pending, and all 16 own steps passed. The release step's output is
+excerpted below: its lock and slack lines, then its last lines, with the
+figures line wrapped.
 
 ::
 
