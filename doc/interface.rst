@@ -160,6 +160,7 @@ Address                  Name             Access  Reset        Content
 0x0030                   TRIGGER          RW      0            trig_out and capture trigger selects
 0x0034                   CAPTURE          RW      0            arm, post-trigger word count
 0x0038                   CAPTURE_POS      RO      0            trigger entry and frame position
+0x003C                   SCHED_END        RW      0            last entry of the schedule loop (release 1.1)
 0x0040                   HISTORY          RW      0            snapshot period in frames
 0x0044                   HISTORY_STATUS   RO      0            write pointer, busy, snapshots taken
 0x0100 + 16 i            COUNTER_SELECT   RW      0            event select of counter i (i < N)
@@ -201,6 +202,8 @@ SCHED_ADDR       [7:0]     entry                 entry reached by SCHED_LO and S
 SCHED_LO         [31:0]    low                   write stages, read returns entry bits [31:0] from memory
 SCHED_HI         [31:0]    high                  write commits, read returns entry bits [63:32] from memory
 SCHED_START      [7:0]     start                 entry fetched at the first frame after inject_enable rises
+SCHED_END        [7:0]     end_entry             last entry of the loop; the fetch after it fetches SCHED_START
+SCHED_END        [8]       end_enable            1 turns the schedule at end_entry, 0 runs it modulo 256
 TRIGGER          [5:0]     trig_out_select       event shown on trig_out
 TRIGGER          [13:8]    capture_select        event that triggers capture
 TRIGGER          [16]      capture_source        0 trig_in, 1 the event of capture_select
@@ -291,7 +294,18 @@ below.
    * - SCHED_ADDR written between the SCHED_LO and SCHED_HI writes
      - The commit goes to the value of SCHED_ADDR at the SCHED_HI write.
    * - SCHED_START written while inject_enable is 1
-     - It takes effect the next time inject_enable rises.
+     - It takes effect the next time inject_enable rises. Until then a turn
+       at end_entry goes to the start entry in force when injection began.
+   * - SCHED_END written while inject_enable is 1
+     - It is stored and reads back at once, and takes effect the next time
+       inject_enable rises. The running loop keeps its end_entry and
+       end_enable until then.
+   * - SCHED_END written in the cycle of a schedule fetch
+     - The fetch uses the loop in force, which the write does not change
+       while inject_enable is 1. With inject_enable 0 no fetch is made.
+   * - SCHED_END written
+     - SCHED_START keeps its value. SCHED_START written leaves SCHED_END as
+       it was.
    * - inject_enable written with 0 during a frame
      - No further flip is written and no missed event is counted. Flips
        already in the flip table still leave with their words.
@@ -372,6 +386,13 @@ An access is accepted when its ready is asserted.
        SLVERR and changes nothing. The first access accepted after it falls
        completes normally, and the core never acts on a request left over
        from before the reset.
+   * - Core reset alone while injection runs
+     - inject_enable, SCHED_START, SCHED_END and the injector's copies of
+       the loop in force are cleared. After the reset the schedule runs
+       modulo 256 from entry 0 when inject_enable is next written with 1.
+       An access to SCHED_END in the first cycle after the reset is handled
+       as every core-side access then: it completes with SLVERR while the
+       control side still sees the reset, and normally after.
    * - Core reset of one cycle on either core_clk phase
      - The control side sees it for at least two axi_clk periods, so an
        access in flight completes with SLVERR as above.

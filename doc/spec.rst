@@ -314,7 +314,27 @@ all others  reserved       stored, no effect
 While CONTROL.inject_enable is 1, each frame start at the lane-merge stage
 fetches one entry. The first frame start after inject_enable rises fetches
 entry SCHED_START, and each later one the next entry, modulo 256. Writing
-inject_enable with 1 while it is already 1 changes nothing. The injector
+inject_enable with 1 while it is already 1 changes nothing.
+
+Release 1.1 adds a loop end, SCHED_END (end_entry in bits [7:0], end_enable
+in bit 8). With end_enable 0 the schedule runs modulo 256 as above, which is
+the value after a core reset, so software written for release 1.0 sees no
+change. With end_enable 1, the fetch that follows the fetch of entry
+end_entry fetches entry SCHED_START, and every other fetch the next entry
+modulo 256. SCHED_START above end_entry is legal: the loop passes entry 255,
+wraps to 0 and turns at end_entry. A loop of one entry has SCHED_START equal
+to end_entry.
+
+The loop in force is the one programmed when injection starts. The injector
+keeps active copies of SCHED_START and SCHED_END that load only while
+inject_enable is 0, and the turn takes the start entry from its copy. A write
+of SCHED_START or SCHED_END while inject_enable is 1 is stored and reads back
+at once, and takes effect the next time inject_enable rises, so a change made
+during injection never sends the schedule through entries outside the
+programmed loop. A write of SCHED_END leaves SCHED_START as it was, and the
+other way round. A core reset clears both registers and both copies. The
+loop changes which entries are fetched, not when: the latency stays 22
+cycles in every setting, and each injected error is counted once. The injector
 keeps two frame slots, selected by frame_parity, so that candidates of a frame
 that arrive after the next frame has started still meet their own entry. A
 slot is closed 18 cycles after the next frame start, when no target of its
