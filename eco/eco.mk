@@ -36,3 +36,33 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(call hash,$(SYNTH_SCRIPT) $(FUNC_SDC))
 	@mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIZE) $(ECO_SYNTH) $(FUNC_SDC) $(THREADS) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout change on release 1.0's routed database
+# ----------------------------------------------------------------------------
+
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_COMMON := $(call hash,eco/common.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_LAYOUT)/eco.odb
+
+# The start is release 1.0's final database with its stitching report.
+$(ECO_LAYOUT)/start.odb: $(call hash,$(LAYOUT_DIR)/final.odb)
+	@mkdir -p $(ECO_LAYOUT)/reports
+	cp $(LAYOUT_DIR)/final.odb $@
+	cp $(LAYOUT_DIR)/reports/scan_chains.txt $(ECO_LAYOUT)/reports/scan_chains.start.txt
+
+# $(call eco_stage,NAME,PREVIOUS,OUTPUT,INPUTS)
+define eco_stage
+$(ECO_LAYOUT)/$(3).odb: $(call hash,$(ECO_LAYOUT)/$(2).odb eco/$(1).tcl $(4)) $(ECO_COMMON)
+	@echo "== eco $(1)"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(ECO_LAYOUT)/reports/$(1).time \
+		env FLOW_BUILD=$(abspath $(ECO_LAYOUT)) $(LAYOUT) eco/$(1).tcl > $(ECO_LAYOUT)/$(1).log 2>&1 \
+		|| { grep -E "Error|ERROR|^[a-z_]+: " $(ECO_LAYOUT)/$(1).log | tail -20; exit 1; }
+	@cat $(ECO_LAYOUT)/reports/$(1).time
+endef
+
+$(eval $(call eco_stage,change,start,eco_change,eco/change_list.tcl))
+$(eval $(call eco_stage,repair,eco_change,eco))

@@ -65,3 +65,39 @@ scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
+
+# --------------------------------------------------------------------------
+# Frozen start: release 1.0's routed database
+# --------------------------------------------------------------------------
+
+[frozen]
+start = "build/layout/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# --------------------------------------------------------------------------
+# Goals of the ECO
+# --------------------------------------------------------------------------
+
+# no start cell moved or removed
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# 116 cells of the change list, and at most 34 from the timing repair
+[[goal]]
+figure = "cells_added"
+min    = 116
+max    = 150
+
+[[goal]]
+figure = "bench_latency_cycles"
+min    = 22
+max    = 22
+
+[[goal]]
+figure = "bench_throughput_gbps"
+min    = 128.0
