@@ -935,7 +935,10 @@ frame_capture   pair address, one bank per pair                  4     32     a 
 error_injector  SCHED_LO and SCHED_HI staging, one bank each     2     64     a write of SCHED_LO (SCHED_HI)
 error_injector  SCHED_ADDR and SCHED_START, one bank each        2     16     core_reset, or a write of SCHED_ADDR (SCHED_START)
 error_injector  schedule answer                                  1     32     core_reset, op_issued or any schedule request
-Total                                                            167   4,564  of 9,399 registers (48.6%)
+error_injector  SCHED_END (release 1.1)                          1     9      core_reset or a write of SCHED_END
+error_injector  loop in force, SCHED_START and SCHED_END copies  1     17     core_reset or inject_enable 0
+                (release 1.1)
+Total                                                            169   4,590  of 9,425 registers (48.7%)
 =============== ================================================ ===== ====== ====================================================
 
 The gate is clocked ahead of its bank, so each enable comes from a register or
@@ -983,7 +986,9 @@ after the first global placement, in 16 chains. Each chain stays inside one
 clock domain and holds at most 800 flops. No chain ends on a synchronizer's
 first stage, and every chain begins and ends on a flop that no clock gate
 drives. The chains as stitched at N_COUNTERS = 48 in run F6 are listed
-below.
+below. In release 1.1 the 26 new flops (SCHED_END and the loop in force)
+are linked into chain 12 ahead of SCHED_START's bank, so the chain keeps
+its head and tail.
 
 ========= ========= ==================== =============
 Chains    Clock     Flops per chain      Flops in all
@@ -993,6 +998,9 @@ Chains    Clock     Flops per chain      Flops in all
 2         axi_clk   185                  185
 3 to 15   core_clk  699 (chain 15: 694)  9,082
 ========= ========= ==================== =============
+
+Release 1.1 adds 26 flops to chain 12, which then holds 725, and the
+core_clk chains hold 9,108 flops in all.
 
 The ASAP7 scan flop has only a QN output, so every stage inverts, and a
 chain of n flops returns its input inverted when n is odd. Chains 2 to 14
