@@ -53,6 +53,8 @@ set reset_source {u_core_reset_sync.second_stage$_DFF_P_ QN}
 
 # Each entry is instance, master and its pins with their nets. A net that is
 # not a source is new. New flops take the names that synthesis gives them.
+# Each new gate drives its bank through a buffer, as SCHED_START's does, so
+# that the new flops are clocked with that bank.
 set cells {}
 
 proc cell {name master pins} {
@@ -67,8 +69,9 @@ cell eco_reset_active INVx3_ASAP7_75t_R  {A reset_n_injector Y reset_active}
 cell eco_start_select NOR2x1_ASAP7_75t_R {A address_n2 B address_n3 Y start_select}
 cell eco_end_write    NOR3x1_ASAP7_75t_R {A request_n B write_n C address_n4 Y end_write}
 cell eco_end_load     AO21x1_ASAP7_75t_R {A1 end_write A2 start_select B reset_end Y end_load}
-cell u_error_injector.u_end_gate.u_cell ICGx1_ASAP7_75t_R \
-    {CLK start_gate_clk ENA end_load SE scan_enable GCLK end_clock}
+cell u_error_injector.u_end_gate.u_cell ICGx1_ASAP7_75t_L \
+    {CLK start_gate_clk ENA end_load SE scan_enable GCLK end_gate_clock}
+cell clkbuf_eco_end   BUFx12_ASAP7_75t_L {A end_gate_clock Y end_clock}
 for {set bit 0} {$bit < 9} {incr bit} {
     cell eco_end_data$bit NOR2x1_ASAP7_75t_R [list A reset_end B wdata_n$bit Y end_d$bit]
     cell "u_error_injector.sched_end\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
@@ -80,8 +83,9 @@ cell eco_start_load   OA21x2_ASAP7_75t_R {A1 reset_end A2 address_n4 B start_gat
 
 # Loop in force, loaded while injection is off
 cell eco_active_load  OR2x2_ASAP7_75t_R  {A reset_active B inject_n Y active_load}
-cell u_error_injector.u_active_gate.u_cell ICGx1_ASAP7_75t_R \
-    {CLK start_gate_clk ENA active_load SE scan_enable GCLK active_clock}
+cell u_error_injector.u_active_gate.u_cell ICGx1_ASAP7_75t_L \
+    {CLK start_gate_clk ENA active_load SE scan_enable GCLK active_gate_clock}
+cell clkbuf_eco_active BUFx12_ASAP7_75t_L {A active_gate_clock Y active_clock}
 for {set bit 0} {$bit < 8} {incr bit} {
     cell eco_active_start_data$bit NOR2x1_ASAP7_75t_R [list A reset_active B start_n$bit Y active_start_d$bit]
     cell "u_error_injector.active_start\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \

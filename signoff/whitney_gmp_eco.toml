@@ -87,10 +87,10 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# 116 cells of the change list, and at most 34 from the timing repair
+# 118 cells of the change list, and at most 32 from the timing repair
 [[goal]]
 figure = "cells_added"
-min    = 116
+min    = 118
 max    = 150
 
 [[goal]]
