@@ -15,7 +15,8 @@ Findings R1 to R9 came from a review of the architecture before design work,
 and each was shown by a failing case. C1 to C5 are hazards of the design
 itself that the specification settles. G1 to G6 came from a review of the
 first full pass (sign-off run F3), and A1 to A4 from the review of the
-amendment that answers it. Every finding is listed below with its fix and
+amendment that answers it. E1 to E5 came from the review of the schedule
+loop end, the ECO that makes release 1.1. Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
 
@@ -292,3 +293,58 @@ the test or run that covers it. Bench runs are named by the testbench's
        lane's leaf, and the lane's data nets are kept out of hold repair.
      - Egress per-bit slack spread in the lane timing data sheet, and the
        count of hold cells on egress paths (make hold-buffers, zero).
+   * - E1
+     - The injector selects its register by address bits [3:2], which are
+       11 for both 0x2C and 0x3C. With only the decoder changed, a write of
+       0x113 to SCHED_END loads SCHED_START with 0x13, and a read of 0x3C
+       returns SCHED_START.
+     - medium
+     - The injector gets a select that tells 0x3C from 0x2C (address bit
+       4), and SCHED_START's gate enable and the read-back are qualified by
+       it. Both cones are in the change list.
+     - +test=registers, which writes SCHED_END and reads SCHED_START
+       unchanged, reads back SCHED_END's fields, and takes 0x4C as its
+       unmapped address. Sign-off's equiv and rtl checks of the ECO's
+       netlist against the patched RTL.
+   * - E2
+     - Entries 0 to 9 written, SCHED_START 0, SCHED_END 0x109, injecting.
+       A write of 0x105 just after entry 5 is fetched leaves the index at 6,
+       so the fetches run through 246 entries never written before the
+       schedule turns.
+     - high
+     - The loop in force is taken when injection starts, from copies that
+       load only while inject_enable is 0.
+     - +test=schedule, which writes SCHED_END and end_enable in
+       mid-injection and checks that the running loop holds until
+       inject_enable falls and rises.
+   * - E3
+     - A turn that loads SCHED_START itself would, after a write of 100
+       during a loop 0 to 3, run 100 to 255 and 0 to 3, against the 1.0
+       interface row for SCHED_START.
+     - medium
+     - The turn loads the copy of the start entry, so the 1.0 row stays
+       true.
+     - +test=schedule, which writes SCHED_START during a loop and checks
+       that the loop keeps its old start until inject_enable rises again.
+   * - E4
+     - A routed repair that locks only unchanged cells lets a start cell
+       that it resizes move if it abuts a neighbour, and counts the cell as
+       resized only. The frozen placement then fails while the report shows
+       no move.
+     - medium
+     - The ECO's repair holds every start cell (no resize, no move), the
+       placer legalizes with all of them locked, and moves are counted by
+       location whatever the master. The change list is add-only, so no
+       cell is removed and none is listed as an exception.
+     - Sign-off's frozen check on the ECO's database, with goals of no cell
+       moved or removed (runs C2 and R4), and the repair stage's report.
+   * - E5
+     - The scan shift step compares the traced chains with the stitching
+       report that only the stitch stage writes, so 26 new flops in chain
+       12 would be read against 1.0's report or against none.
+     - low
+     - The ECO's change stage writes the stitching report with chain 12's
+       row brought to 725 flops and its traced polarity, and the
+       specification's chain table follows.
+     - The scan shift simulation through every chain of the ECO's netlist,
+       against the ECO's own stitching report.

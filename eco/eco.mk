@@ -66,3 +66,11 @@ endef
 
 $(eval $(call eco_stage,change,start,eco_change,eco/change_list.tcl))
 $(eval $(call eco_stage,repair,eco_change,eco))
+
+# Layout picture of the ECO, new cells marked, whole and close up
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/final.odb
+	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_START=$(ECO_LAYOUT)/start_cells.txt \
+		PICTURE_FILE=doc/layout_eco.jpg PICTURE_ZOOM_FILE=doc/layout_eco_close.jpg \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
