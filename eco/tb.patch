@@ -1,5 +1,5 @@
 diff --git a/tb/whitney_gmp_tb.sv b/tb/whitney_gmp_tb.sv
-index cf6cb8b..ad5bb29 100644
+index cf6cb8b..6b55cd0 100644
 --- a/tb/whitney_gmp_tb.sv
 +++ b/tb/whitney_gmp_tb.sv
 @@ -18,6 +18,7 @@ module whitney_gmp_tb;
@@ -146,7 +146,7 @@ index cf6cb8b..ad5bb29 100644
      frames = 140;
      bench_start();
      pace_mode = PACE_RANDOM;
-@@ -2193,6 +2264,27 @@ module whitney_gmp_tb;
+@@ -2193,6 +2264,28 @@ module whitney_gmp_tb;
      model_counts(expected);
      check_counters(expected, "inject");
      check_injection_registers("inject");
@@ -155,6 +155,7 @@ index cf6cb8b..ad5bb29 100644
 +    disable_injection();
 +    for (int i = 253; i < 259; i++)
 +      schedule_write(i % 256, make_entry(i % 8, random_range(0, 12), random_range(0, 12), random64()));
++    schedule_write(3, 64'h0);
 +    write_schedule_end(32'h102);
 +    samples = latency_samples;
 +    start_traffic();
@@ -174,7 +175,7 @@ index cf6cb8b..ad5bb29 100644
      $display("inject: %0d frames checked, flips jc %0d sh %0d fcs %0d, %0d missed",
               frames_finalized, flips_seen[0], flips_seen[1], flips_seen[2], missed_expected);
      print_figures(1'b0);
-@@ -2350,12 +2442,36 @@ module whitney_gmp_tb;
+@@ -2350,12 +2443,36 @@ module whitney_gmp_tb;
      write_register(REG_SCHED_START, 32'h0);
    endtask
  
@@ -211,7 +212,7 @@ index cf6cb8b..ad5bb29 100644
      bench_start();
      pace_mode = PACE_RANDOM;
      random_gap_pct = 12;
-@@ -2471,6 +2587,38 @@ module whitney_gmp_tb;
+@@ -2471,6 +2588,38 @@ module whitney_gmp_tb;
      drain_traffic();
      model_counts(expected);
      check_counters(expected, "after axi resets");
@@ -250,7 +251,7 @@ index cf6cb8b..ad5bb29 100644
      print_figures(1'b0);
    endtask
  
-@@ -2666,6 +2814,8 @@ module whitney_gmp_tb;
+@@ -2666,6 +2815,8 @@ module whitney_gmp_tb;
      longint      expected [64];
      int          fetch_frame;
      int          sweep_frame;
@@ -259,7 +260,7 @@ index cf6cb8b..ad5bb29 100644
      bench_start();
  
      // every entry written and read back, reserved bits included
-@@ -2753,6 +2903,66 @@ module whitney_gmp_tb;
+@@ -2753,6 +2904,66 @@ module whitney_gmp_tb;
      wait_position(gen_frame + 1, 100);
      drain_traffic();
  
@@ -326,7 +327,7 @@ index cf6cb8b..ad5bb29 100644
      // commit while the core is in reset is refused, and the memory keeps
      // its contents over the reset
      @(posedge core_clk);
-@@ -2768,6 +2978,7 @@ module whitney_gmp_tb;
+@@ -2768,6 +2979,7 @@ module whitney_gmp_tb;
      wait_cycles(10);
      write_register(REG_SCHED_ADDR, 32'd20);
      expect_register(REG_SCHED_HI, new_entry[63:32], 32'hFFFF_FFFF, "schedule kept over a core reset");
@@ -334,7 +335,7 @@ index cf6cb8b..ad5bb29 100644
      print_figures(1'b0);
    endtask
  
-@@ -3092,6 +3303,7 @@ module whitney_gmp_tb;
+@@ -3092,6 +3304,7 @@ module whitney_gmp_tb;
      expect_register(REG_TRIGGER, 32'h0, 32'hFFFF_FFFF, "TRIGGER reset");
      expect_register(REG_CAPTURE, 32'h0, 32'hFFFF_FFFF, "CAPTURE reset");
      expect_register(REG_CAPTURE_POS, 32'h0, 32'hFFFF_FFFF, "CAPTURE_POS reset");
@@ -342,7 +343,7 @@ index cf6cb8b..ad5bb29 100644
      expect_register(REG_HISTORY, 32'h0, 32'hFFFF_FFFF, "HISTORY reset");
      expect_register(REG_HISTORY_STATUS, 32'h0, 32'hFFFF_FFFF, "HISTORY_STATUS reset");
  
-@@ -3100,6 +3312,14 @@ module whitney_gmp_tb;
+@@ -3100,6 +3313,14 @@ module whitney_gmp_tb;
      expect_register(REG_SCHED_ADDR, 32'hFF, 32'hFFFF_FFFF, "SCHED_ADDR");
      write_register(REG_SCHED_START, 32'hFFFF_FFA5);
      expect_register(REG_SCHED_START, 32'hA5, 32'hFFFF_FFFF, "SCHED_START");
@@ -357,7 +358,7 @@ index cf6cb8b..ad5bb29 100644
      write_register(REG_TRIGGER, 32'hFFFF_FFFF);
      expect_register(REG_TRIGGER, 32'h0001_3F3F, 32'hFFFF_FFFF, "TRIGGER");
      write_register(REG_TRIGGER, 32'h0);
-@@ -3153,7 +3373,7 @@ module whitney_gmp_tb;
+@@ -3153,7 +3374,7 @@ module whitney_gmp_tb;
      // unmapped and misaligned addresses
      for (int i = 0; i < 12; i++) begin
        case (i)
@@ -366,7 +367,7 @@ index cf6cb8b..ad5bb29 100644
          1: address = 16'h0048;
          2: address = 16'h00FC;
          3: address = 16'h010C;
-@@ -3170,6 +3390,7 @@ module whitney_gmp_tb;
+@@ -3170,6 +3391,7 @@ module whitney_gmp_tb;
        expect_slverr_write(16'(address), 32'hFFFF_FFFF, "unmapped write");
      end
      expect_register(REG_SCHED_START, 32'hA5, 32'hFFFF_FFFF, "SCHED_START after unmapped writes");
@@ -374,7 +375,7 @@ index cf6cb8b..ad5bb29 100644
  
      // read and write presented together: the read is served first
      axi_style = 0;
-@@ -3389,6 +3610,7 @@ module whitney_gmp_tb;
+@@ -3389,6 +3611,7 @@ module whitney_gmp_tb;
        crc5_bad_plan[i] = 1'b0;
        jc_value_plan[i] = 0;
        frame_has_entry[i] = 1'b0;
