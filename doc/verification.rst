@@ -369,3 +369,184 @@ flag decides on its own only past an age of 63, where the 6-bit age wraps.
 By then the block sync has set it (at age 18 at the latest), or the
 decoder's pending register, which ages with the unchanged test, has. The
 block sync is part of the decode pipeline, which is never gated.
+
+Release 1.1
+===========
+
+Release 1.1 adds SCHED_END, the loop end of the schedule, as an ECO on
+release 1.0. The RTL, testbench and reference model of release 1.0 stay as
+they are. Each change to them is a patch that ``make eco-sources`` applies to
+a copy, and every result of this section comes from that copy and the
+sign-off configuration of release 1.1. The testbench keeps its twelve runs
+and every check of release 1.0, and five of the runs take the new cases.
+
+Loop model
+----------
+
+The bench keeps its own values of SCHED_START and SCHED_END, and copies both
+into its loop in force when it writes inject_enable with 1. It predicts the
+entry of each frame by walking that loop from its start entry, one fetch at a
+time, and turns at end_entry when end_enable is set. Every entry that a loop
+case can reach, by a right or a wrong turn, asks for a justification flip on
+a JC3 bit of its own or for none, so a frame that runs another entry fails
+the flip checks of section 2.1. Each loop case also holds its frames to a
+list of entries written out in the run, which checks the bench's own walk.
+
+Cases and runs
+--------------
+
+The new cases are listed below by run. Every SCHED_END or SCHED_START write
+of a loop case is read back at once, during injection as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run (+test)
+     - Drives
+     - Checks
+   * - schedule
+     - SCHED_END 0x02D (end_entry 45, end_enable 0) and SCHED_START 44
+     - Entries 44 to 48, the sequence of release 1.0
+   * - schedule
+     - Loop from 60 to 62. During injection SCHED_END is written with 0,
+       then SCHED_START with 66 and SCHED_END with 0x143. inject_enable then
+       falls and rises without another write.
+     - Entries 60, 61, 62, 60, 61, 62, 60 while injection runs, then 66, 67,
+       66, 67, 66
+   * - schedule
+     - One-entry loop at 100. SCHED_END is written with 0 and 0x165 in turn,
+       once in each of 24 frames, one cycle closer to the fetch each time.
+     - Entry 100 in every frame. Either value would send the next fetch to
+       entry 101 if it took effect.
+   * - inject
+     - Loop from 253 through 255 to end_entry 2, three times round, with
+       every class enabled and random gaps
+     - Entries in loop order, every flip on its target, each injection
+       counted once by the counters and INJ_JC, INJ_SH and INJ_FCS, latency
+       22 with spread 0
+   * - resets
+     - Core reset alone in the fourth frame of a loop from 2 to 3. SCHED_END
+       is read in the first axi_clk cycle after the reset, and inject_enable
+       is then written with 1 alone.
+     - SLVERR with data 0 while the control side sees the reset, then 0.
+       SCHED_START and CONTROL read 0. Entries 0 to 5 and the injection
+       counts after the reset.
+   * - registers
+     - SCHED_END after reset, written with 0xFFFFFFFF and with 0xFFFFFE3C,
+       SCHED_START written between them, and 0x4C in place of 0x3C among the
+       unmapped addresses
+     - Reset value 0, reads 0x1FF and 0x03C, each register kept by a write
+       of the other and by the unmapped writes, SLVERR at 0x4C
+
+The writes of the one-entry loop fall at every offset from 6 cycles after a
+fetch to 17 cycles before one. A copy of the patched RTL that printed each
+SCHED_END load showed the eighth write landing in the cycle of a fetch.
+
+Reference model
+---------------
+
+The model walks the schedule by the same rule. run and inject take SCHED_END
+as a last argument, which is 0 by default, so every committed case is
+reproduced unchanged. Six unit tests cover the loop end disabled, a
+one-entry loop, loops with the start below and above end_entry, a turn one
+lap after the start and the flips of a looping schedule. The 58 unit tests
+pass on the copy with the committed cases.
+
+Run times
+---------
+
+The wall time of a run varies with the machine's load, so the CPU time of
+each run is given as well. The first two columns below are the wall time of
+each run in the sign-off command's bench check, in run M2 and at commit
+ee1a5df. The third is the CPU time of each run at commit caa173e, repeated
+alone from the command's record of the run in build/signoff/eco_bench. The
+only change between the two commits is one more schedule write in the
+inject run.
+
+=============== ============= ============= =============
+Run (+test)     Run M2, wall  ee1a5df, wall caa173e, CPU
+=============== ============= ============= =============
+workload        0.30          0.48          0.49
+gapped          0.73          0.71          0.63
+inject          6.44          7.79          6.58
+playback        0.60          0.87          0.93
+resets          0.39          1.04          0.90
+capture         3.05          4.86          4.14
+schedule        3.85          5.57          5.33
+decode          1.01          1.30          0.89
+registers       2.36          2.72          1.88
+gapped, seed 7  0.41          0.40          0.39
+case c01 to c05 2.23          2.55          2.97
+case c06 to c09 1.97          2.00          2.23
+Total           23.3          30.3          27.4
+=============== ============= ============= =============
+
+The runs need 27.4 s of CPU time together, against the limit of 40 s. All
+twelve passed in both bench checks. The bench check at caa173e ran beside
+other jobs, with a load average near 13, and its runs took 44.2 s of wall
+time together, capture alone 6.84 s.
+
+Checks seen to fail
+-------------------
+
+Each new check was run on inputs that it must refuse. These are release
+1.0's RTL, which has no SCHED_END, and five edits of the patched RTL made by
+hand in a scratch copy. Each was run in one bench run on the project's
+simulator, as ``make check-bad-bench`` runs its recipes, with the testbench
+of commit caa173e for the inject run and of ee1a5df for the others, which
+the later commit does not change. Each run ended BENCH FAIL. The results are
+listed below.
+
+================================= ========= =====================================================
+Bad input                         Run       First error on the loop end
+================================= ========= =====================================================
+Release 1.0's RTL                 registers SLVERR at 0x3C, and SCHED_END reads 0 after 0xFFFFFFFF
+Release 1.0's RTL                 schedule  SLVERR at 0x3C, then a flip on JC3 bit 7 (entry 63)
+                                            where the loop turns to entry 60 (bit 4)
+Release 1.0's RTL                 resets    SLVERR at 0x3C, then bit 4 (entry 4) where the loop
+                                            turns to entry 2 (bit 2)
+Release 1.0's RTL                 inject    SLVERR at 0x3C, then no justification flip in
+                                            frame 150, where the loop turns back to entry 253
+Turn to SCHED_START, not its copy schedule  bit 2 (entry 66) where the running loop turns to 60
+Turn at SCHED_END, not its copy   schedule  bit 7 (entry 63) after SCHED_END is written with 0
+A SCHED_END write in a fetch      schedule  bit 5 (entry 101) in the one-entry loop, from the
+cycle also loads the copy                   eighth write on
+SCHED_END not cleared by a        resets    SCHED_END reads 0x103 after the reset, and the
+core reset                                  schedule turns at entry 3
+A SCHED_END write also loads      registers SCHED_START reads 0xFF after the SCHED_END write
+SCHED_START
+================================= ========= =====================================================
+
+On the project's simulator the inject run also reports one error in frame
+54, a sync-header flip taken as target 23 where the entry names 25. It does
+so with release 1.0's RTL and testbench too, and the run passes in the
+sign-off command's bench check, so the inject row above reads only the
+errors of the loop. With the turn taken out of the model, three of the new
+unit tests fail and a fourth stops with an error.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's bench, mutants and coverage checks ran on the patched
+RTL at commit caa173e (folder build/signoff/eco_mutants), with the default
+draw. Every run passed. The same checks at ee1a5df gave the same figures and
+verdicts. The bars and results are listed below beside those of run M2.
+
+============================= ================ ================ ==================
+Measure                       Bar              Run M2           Release 1.1
+============================= ================ ================ ==================
+Mutants caught, all           26 of 30 (85%)   27 of 30 (90.0%) 27 of 30 (90.0%)
+Mutants caught, control       14 of 20 (70%)   19 of 20 (95.0%) 19 of 20 (95.0%)
+Lines covered                 90%              99.4%            99.4% (1,522 of 1,531)
+Branches covered              90%              98.1%            97.9% (524 of 535)
+============================= ================ ================ ==================
+
+Three mutants of the draw fall in the new logic, and each is caught. Bit 3 of
+SCHED_END stuck at 0 fails the registers run, and the select test of its
+load inverted and the end_entry compare of the turn stuck at 1 fail the
+resets run. Mutant 16 was proved equivalent, as in run M2. The four
+survivors, numbers 13, 21, 22 and 107, are the changes that survive run M2
+as 13, 21, 22 and 105, for the reasons of section 7. Every line and branch of
+the new logic is covered, and the points not reached are those of release
+1.0.
