@@ -485,7 +485,10 @@ Total           23.3          30.3          27.4
 The runs need 27.4 s of CPU time together, against the limit of 40 s. All
 twelve passed in both bench checks. The bench check at caa173e ran beside
 other jobs, with a load average near 13, and its runs took 44.2 s of wall
-time together, capture alone 6.84 s.
+time together, capture alone 6.84 s. Repeated one after another on one core
+of a quiet machine (load average near 3), from the command's record of the
+bench check of commit 8220bd1, which holds the same patches, the twelve runs
+took 18.3 s of wall time together.
 
 Checks seen to fail
 -------------------
