@@ -98,8 +98,11 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	done; exit $$status
 
 # The report must refuse a tree with one rx capture flop clocked late; this
-# target passes only when it does.
-check-bad-clocks: $(LAYOUT_DIR)/cts.odb
+# target passes only when it does. The case script reads the stage named by
+# CLOCK_BAD_STAGE from the environment.
+export CLOCK_BAD_STAGE ?= cts
+
+check-bad-clocks: $(LAYOUT_DIR)/$(CLOCK_BAD_STAGE).odb
 	$(LAYOUT) tests/cases/clock_late_capture.tcl > $(LAYOUT_DIR)/clock_late_capture.log 2>&1
 	@if CLOCK_DB=$(abspath $(LAYOUT_DIR)/clock_late_capture.odb) CLOCK_CORNER=slow $(CLOCK_REPORT) \
 			> $(LAYOUT_DIR)/reports/clock_bad.log 2>&1; then \
@@ -381,14 +384,15 @@ $(EQUIV_DIR)/proved: $(call hash,$(RTL) $(NETLIST) $(PLACED_NETLIST) $(EQUIV_SCR
 # ----------------------------------------------------------------------------
 
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+CHECK_STAGE    ?= place_detail
 
-check: $(LAYOUT_DIR)/place_detail.odb
-	CHECK_DEF=$(LAYOUT_DIR)/place_detail.def $(CHECK_FLOORPLAN)
+check: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def $(CHECK_FLOORPLAN)
 
 # The check must refuse a layout with a mirrored macro and pins on the wrong
 # edge; this target passes only when it does.
-check-bad-floorplan: $(LAYOUT_DIR)/place_detail.odb
-	sed -f tests/cases/floorplan_bad.sed $(LAYOUT_DIR)/place_detail.def > $(LAYOUT_DIR)/floorplan_bad.def
+check-bad-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	sed -f tests/cases/floorplan_bad.sed $(LAYOUT_DIR)/$(CHECK_STAGE).def > $(LAYOUT_DIR)/floorplan_bad.def
 	@if CHECK_DEF=$(LAYOUT_DIR)/floorplan_bad.def $(CHECK_FLOORPLAN); then \
 		echo "check_floorplan passed a bad layout"; exit 1; \
 	else \
@@ -505,8 +509,10 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 # and RTL that serves history reads while a snapshot is written; this target
 # passes only when each run ends in BENCH FAIL. Each item is a recipe, the
 # module that it patches and the bench run that must refuse it.
-BENCH_DIR  := $(SIM_DIR)/bench
-BAD_BENCH  := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+BENCH_DIR     := $(SIM_DIR)/bench
+BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+BENCH_TB      ?= tb/whitney_gmp_tb.sv
+BENCH_RTL_DIR ?= rtl
 
 .PHONY: check-bad-bench
 
@@ -515,12 +521,12 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	for item in $(BAD_BENCH); do \
 		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
 		mkdir -p $(BENCH_DIR)/$$recipe; \
-		sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
-		if cmp -s rtl/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
+		sed -f tests/cases/$$recipe.sed $(BENCH_RTL_DIR)/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
+		if cmp -s $(BENCH_RTL_DIR)/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
 			echo "$$recipe.sed changed nothing"; status=1; continue; \
 		fi; \
-		files=$$(echo $(RTL) | sed "s|rtl/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
-		$(call simulate,whitney_gmp_tb,,tb/whitney_gmp_tb.sv $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
+		files=$$(echo $(RTL) | sed "s|$(BENCH_RTL_DIR)/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
+		$(call simulate,whitney_gmp_tb,,$(BENCH_TB) $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
 			+test=$$run > $(BENCH_DIR)/$$recipe.log 2>&1; \
 		if grep -q '^BENCH FAIL' $(BENCH_DIR)/$$recipe.log; then \
 			grep -m 2 '^ERROR' $(BENCH_DIR)/$$recipe.log || true; \
@@ -538,19 +544,20 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 # ----------------------------------------------------------------------------
 
 # Utilization, SLVT share and the M7 bands, read from a stage's DEF
-MEASURE_STAGE ?= place_detail
-MEASURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-                 $(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                 fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
-MEASURES       = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
+MEASURE_STAGE     ?= place_detail
+MEASURE_BAD_STAGE ?= place_detail
+MEASURE_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                     $(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                     fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
+MEASURES           = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
 
 measures: $(LAYOUT_DIR)/$(MEASURE_STAGE).odb
 	@$(MEASURES) $(LAYOUT_DIR)/$(MEASURE_STAGE).def
 
 # The measures must refuse a layout with a band blockage gone, SLVT cells and
 # a wire in a band; this target passes only when they do.
-check-bad-measures: $(LAYOUT_DIR)/place_detail.odb
-	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/place_detail.def > $(LAYOUT_DIR)/measures_bad.def
+check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
+	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).def > $(LAYOUT_DIR)/measures_bad.def
 	@if $(MEASURES) $(LAYOUT_DIR)/measures_bad.def > $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		echo "measures passed a bad layout"; exit 1; \
 	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 3 ]; then \

@@ -4,8 +4,11 @@
 
 source [file join [file dirname [info script]] .. .. flow load.tcl]
 
+# The built tree, or a later stage that carries it
+set stage [expr {[info exists ::env(CLOCK_BAD_STAGE)] ? $::env(CLOCK_BAD_STAGE) : "cts"}]
+
 read_views
-read_db $build/cts.odb
+read_db $build/$stage.odb
 
 # Three buffers in front of one capture flop put it some 50 ps behind the
 # other 65 of its lane.
