@@ -36,3 +36,5 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(call hash,$(SYNTH_SCRIPT) $(FUNC_SDC))
 	@mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIZE) $(ECO_SYNTH) $(FUNC_SDC) $(THREADS) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+include eco/checks.mk
