@@ -609,6 +609,23 @@ define run_releases
 	test $$failed -eq 0
 endef
 
+# $(call run_beside,STEPS,DIR,ECO_STEPS,ECO_DIR)
+# The sign-off command keeps little more than one core busy in the function
+# checks, so the ECO's list runs beside 1.0's and is printed after it. The
+# patched copy is made first, so that the two lists never write the same
+# content stamps at once.
+define run_beside
+	@$(SUB_MAKE) eco-sources > /dev/null 2>&1 || true
+	@passed=0; failed=0; \
+	( $(call run_steps,1.1,$(3),$(4)) echo "$$passed $$failed" > $(4).count ) > $(4).out 2>&1 & \
+	$(call run_steps,1.0,$(1),$(2)) \
+	wait; cat $(4).out; \
+	read eco_passed eco_failed < $(4).count; \
+	passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Release 1.0
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
@@ -666,7 +683,7 @@ CI_ECO_DIR   := $(BUILD)/ci_eco
 CI_CHECKS    := lock,design,bench,mutants,coverage
 
 ci: | $(BUILD)
-	$(call run_releases,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
+	$(call run_beside,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
 
 # Full sign-off from the RTL to the GDS, 1.0 and then the ECO on it: the
 # command and the own checks
