@@ -98,8 +98,11 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	done; exit $$status
 
 # The report must refuse a tree with one rx capture flop clocked late; this
-# target passes only when it does.
-check-bad-clocks: $(LAYOUT_DIR)/cts.odb
+# target passes only when it does. The case script reads the stage named by
+# CLOCK_BAD_STAGE from the environment.
+export CLOCK_BAD_STAGE ?= cts
+
+check-bad-clocks: $(LAYOUT_DIR)/$(CLOCK_BAD_STAGE).odb
 	$(LAYOUT) tests/cases/clock_late_capture.tcl > $(LAYOUT_DIR)/clock_late_capture.log 2>&1
 	@if CLOCK_DB=$(abspath $(LAYOUT_DIR)/clock_late_capture.odb) CLOCK_CORNER=slow $(CLOCK_REPORT) \
 			> $(LAYOUT_DIR)/reports/clock_bad.log 2>&1; then \
@@ -381,14 +384,15 @@ $(EQUIV_DIR)/proved: $(call hash,$(RTL) $(NETLIST) $(PLACED_NETLIST) $(EQUIV_SCR
 # ----------------------------------------------------------------------------
 
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+CHECK_STAGE    ?= place_detail
 
-check: $(LAYOUT_DIR)/place_detail.odb
-	CHECK_DEF=$(LAYOUT_DIR)/place_detail.def $(CHECK_FLOORPLAN)
+check: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def $(CHECK_FLOORPLAN)
 
 # The check must refuse a layout with a mirrored macro and pins on the wrong
 # edge; this target passes only when it does.
-check-bad-floorplan: $(LAYOUT_DIR)/place_detail.odb
-	sed -f tests/cases/floorplan_bad.sed $(LAYOUT_DIR)/place_detail.def > $(LAYOUT_DIR)/floorplan_bad.def
+check-bad-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	sed -f tests/cases/floorplan_bad.sed $(LAYOUT_DIR)/$(CHECK_STAGE).def > $(LAYOUT_DIR)/floorplan_bad.def
 	@if CHECK_DEF=$(LAYOUT_DIR)/floorplan_bad.def $(CHECK_FLOORPLAN); then \
 		echo "check_floorplan passed a bad layout"; exit 1; \
 	else \
@@ -505,8 +509,10 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 # and RTL that serves history reads while a snapshot is written; this target
 # passes only when each run ends in BENCH FAIL. Each item is a recipe, the
 # module that it patches and the bench run that must refuse it.
-BENCH_DIR  := $(SIM_DIR)/bench
-BAD_BENCH  := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+BENCH_DIR     := $(SIM_DIR)/bench
+BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+BENCH_TB      ?= tb/whitney_gmp_tb.sv
+BENCH_RTL_DIR ?= rtl
 
 .PHONY: check-bad-bench
 
@@ -515,12 +521,12 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	for item in $(BAD_BENCH); do \
 		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
 		mkdir -p $(BENCH_DIR)/$$recipe; \
-		sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
-		if cmp -s rtl/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
+		sed -f tests/cases/$$recipe.sed $(BENCH_RTL_DIR)/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
+		if cmp -s $(BENCH_RTL_DIR)/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
 			echo "$$recipe.sed changed nothing"; status=1; continue; \
 		fi; \
-		files=$$(echo $(RTL) | sed "s|rtl/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
-		$(call simulate,whitney_gmp_tb,,tb/whitney_gmp_tb.sv $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
+		files=$$(echo $(RTL) | sed "s|$(BENCH_RTL_DIR)/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
+		$(call simulate,whitney_gmp_tb,,$(BENCH_TB) $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
 			+test=$$run > $(BENCH_DIR)/$$recipe.log 2>&1; \
 		if grep -q '^BENCH FAIL' $(BENCH_DIR)/$$recipe.log; then \
 			grep -m 2 '^ERROR' $(BENCH_DIR)/$$recipe.log || true; \
@@ -538,19 +544,20 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 # ----------------------------------------------------------------------------
 
 # Utilization, SLVT share and the M7 bands, read from a stage's DEF
-MEASURE_STAGE ?= place_detail
-MEASURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-                 $(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                 fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
-MEASURES       = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
+MEASURE_STAGE     ?= place_detail
+MEASURE_BAD_STAGE ?= place_detail
+MEASURE_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                     $(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                     fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
+MEASURES           = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
 
 measures: $(LAYOUT_DIR)/$(MEASURE_STAGE).odb
 	@$(MEASURES) $(LAYOUT_DIR)/$(MEASURE_STAGE).def
 
 # The measures must refuse a layout with a band blockage gone, SLVT cells and
 # a wire in a band; this target passes only when they do.
-check-bad-measures: $(LAYOUT_DIR)/place_detail.odb
-	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/place_detail.def > $(LAYOUT_DIR)/measures_bad.def
+check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
+	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).def > $(LAYOUT_DIR)/measures_bad.def
 	@if $(MEASURES) $(LAYOUT_DIR)/measures_bad.def > $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		echo "measures passed a bad layout"; exit 1; \
 	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 3 ]; then \
@@ -572,26 +579,54 @@ include eco/eco.mk
 
 # Each step is a make variable step_NAME holding its command. Every step of a
 # list runs, whatever failed before it, and its output goes to DIR/NAME.log.
+# Each release's list ends in a count of its own, and the run in the count of
+# both.
 SUB_MAKE = $(MAKE) --no-print-directory
 
-# $(call run_steps,STEPS,DIR)
+# $(call run_steps,RELEASE,STEPS,DIR), counted into passed and failed
 define run_steps
-	@rm -rf $(2) && mkdir -p $(2)
+rm -rf $(3) && mkdir -p $(3); \
+release_passed=$$passed; release_failed=$$failed; \
+$(foreach step,$(2), \
+start=$$(date +%s); \
+if $(step_$(step)) > $(3)/$(step).log 2>&1; then \
+	passed=$$((passed + 1)); \
+	echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
+else \
+	failed=$$((failed + 1)); \
+	tail -15 $(3)/$(step).log | sed 's/^/    /'; \
+	echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(3)/$(step).log)"; \
+fi;) \
+echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
+endef
+
+# $(call run_releases,STEPS,DIR,ECO_STEPS,ECO_DIR)
+define run_releases
 	@passed=0; failed=0; \
-	$(foreach step,$(1), \
-	start=$$(date +%s); \
-	if $(step_$(step)) > $(2)/$(step).log 2>&1; then \
-		passed=$$((passed + 1)); \
-		echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
-	else \
-		failed=$$((failed + 1)); \
-		tail -15 $(2)/$(step).log | sed 's/^/    /'; \
-		echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(2)/$(step).log)"; \
-	fi;) \
+	$(call run_steps,1.0,$(1),$(2)) \
+	$(call run_steps,1.1,$(3),$(4)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
+# $(call run_beside,STEPS,DIR,ECO_STEPS,ECO_DIR)
+# The sign-off command keeps little more than one core busy in the function
+# checks, so the ECO's list runs beside 1.0's and is printed after it. The
+# patched copy is made first, so that the two lists never write the same
+# content stamps at once.
+define run_beside
+	@$(SUB_MAKE) eco-sources > /dev/null 2>&1 || true
+	@passed=0; failed=0; \
+	( $(call run_steps,1.1,$(3),$(4)) echo "$$passed $$failed" > $(4).count ) > $(4).out 2>&1 & \
+	$(call run_steps,1.0,$(1),$(2)) \
+	wait; cat $(4).out; \
+	read eco_passed eco_failed < $(4).count; \
+	passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Release 1.0
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 step_place              = $(SUB_MAKE) place
@@ -616,20 +651,49 @@ step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
 step_check-timing-model     = $(SUB_MAKE) check-timing-model
 step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
 
-# Continuous integration, through placement
-CI_STEPS  := model function check-bad-bench place check check-bad-floorplan equiv early
-CI_DIR    := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants,coverage
+# Release 1.1, whose layout checks read the ECO's final stage. The braces
+# send both commands of eco-function to its log.
+step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
+                                  --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
+step_eco-full                   = $(SUB_MAKE) eco-signoff-run
+step_eco-clock-report           = $(SUB_MAKE) eco-clock-report
+step_eco-check-bad-clocks       = $(SUB_MAKE) eco-check-bad-clocks
+step_eco-scan-shift             = $(SUB_MAKE) eco-scan-shift
+step_eco-check-bad-scan         = $(SUB_MAKE) eco-check-bad-scan
+step_eco-xcheck                 = $(SUB_MAKE) eco-xcheck
+step_eco-check-bad-xcheck       = $(SUB_MAKE) eco-check-bad-xcheck
+step_eco-measures               = $(SUB_MAKE) eco-measures
+step_eco-check-bad-measures     = $(SUB_MAKE) eco-check-bad-measures
+step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
+step_eco-hold-buffers           = $(SUB_MAKE) eco-hold-buffers
+step_eco-check-bad-hold-buffers = $(SUB_MAKE) eco-check-bad-hold-buffers
+step_eco-check-handoff-sdc      = $(SUB_MAKE) eco-check-handoff-sdc
+step_eco-check-bad-handoff-sdc  = $(SUB_MAKE) eco-check-bad-handoff-sdc
+step_eco-check-timing-model     = $(SUB_MAKE) eco-check-timing-model
+step_eco-check-bad-timing-model = $(SUB_MAKE) eco-check-bad-timing-model
+step_eco-check                  = $(SUB_MAKE) eco-check
+step_eco-check-bad-floorplan    = $(SUB_MAKE) eco-check-bad-floorplan
+
+# Continuous integration, through placement for 1.0 and on the patched
+# sources for 1.1
+CI_STEPS     := model function check-bad-bench place check check-bad-floorplan equiv early
+CI_DIR       := $(BUILD)/ci
+CI_ECO_STEPS := eco-function eco-check-bad-bench
+CI_ECO_DIR   := $(BUILD)/ci_eco
+CI_CHECKS    := lock,design,bench,mutants,coverage
 
 ci: | $(BUILD)
-	$(call run_steps,$(CI_STEPS),$(CI_DIR))
+	$(call run_beside,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
 
-# Full sign-off from the RTL to the GDS: the command and the own checks
-SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan \
-                 xcheck check-bad-xcheck measures check-bad-measures \
-                 hold-buffers check-bad-hold-buffers check-bad-bench \
-                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
-SIGNOFF_DIR   := $(BUILD)/signoff_steps
+# Full sign-off from the RTL to the GDS, 1.0 and then the ECO on it: the
+# command and the own checks
+SIGNOFF_STEPS     := full clock-report check-bad-clocks scan-shift check-bad-scan \
+                     xcheck check-bad-xcheck measures check-bad-measures \
+                     hold-buffers check-bad-hold-buffers check-bad-bench \
+                     check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
+SIGNOFF_DIR       := $(BUILD)/signoff_steps
+SIGNOFF_ECO_STEPS := $(addprefix eco-,full $(filter-out full,$(SIGNOFF_STEPS)) check check-bad-floorplan)
+SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
 
 signoff: | $(BUILD)
-	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))
+	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))

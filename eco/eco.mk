@@ -64,13 +64,19 @@ $(ECO_LAYOUT)/$(3).odb: $(call hash,$(ECO_LAYOUT)/$(2).odb eco/$(1).tcl $(4)) $(
 	@cat $(ECO_LAYOUT)/reports/$(1).time
 endef
 
+# The own checks run 1.0's rules on the ECO's folder, where 1.0's route_eco
+# stage would name the same file.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
 $(eval $(call eco_stage,change,start,eco_change,eco/change_list.tcl))
 $(eval $(call eco_stage,repair,eco_change,eco))
+endif
 
 # Layout picture of the ECO, new cells marked, whole and close up
 .PHONY: eco-picture
 
-eco-picture: $(ECO_LAYOUT)/final.odb
+eco-picture: eco-final
 	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_START=$(ECO_LAYOUT)/start_cells.txt \
 		PICTURE_FILE=doc/layout_eco.jpg PICTURE_ZOOM_FILE=doc/layout_eco_close.jpg \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+
+include eco/checks.mk
