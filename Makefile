@@ -20,7 +20,7 @@ export FLOW_NETLIST   = $(abspath $(NETLIST))
 export FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_THREADS   = $(THREADS)
 
-.PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff clean-layout FORCE
+.PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff signoff-eco clean-layout FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -697,3 +697,9 @@ SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
 
 signoff: | $(BUILD)
 	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))
+
+# The ECO's list alone, on the release 1.0 database as it stands
+signoff-eco: | $(BUILD)
+	@passed=0; failed=0; \
+	$(call run_steps,1.1,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR)) \
+	test $$failed -eq 0
