@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set start_cells [cell_states]
-set nets_before [netlist_states]
+set pins_before [net_pins]
 set wires_before [wire_states]
 set failures {}
 
@@ -342,7 +342,7 @@ if {[catch {check_placement -verbose -report_file_name $build/reports/eco_change
 # Routes
 # ----------------------------------------------------------------------------
 
-lassign [take_up_wires $nets_before] touched destroyed
+lassign [take_up_wires $pins_before] touched destroyed
 global_route -end_incremental
 set routing [route_changes eco_change]
 if {$routing ne ""} {

@@ -35,27 +35,6 @@ proc wire_states {} {
     return $states
 }
 
-proc connections {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend pins [[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-    return $pins
-}
-
-proc netlist_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_filler $inst]} {
-            dict set states [$inst getName] [connections $inst]
-        }
-    }
-    return $states
-}
-
 # Start cells are the cells of the release 1.0 database, fillers aside.
 # Each is locked while the placer legalizes, so that only new cells move.
 proc legalize_new_cells {start_cells} {
@@ -95,29 +74,32 @@ proc start_cell_changes {start_cells} {
     return [list $moved $resized $removed]
 }
 
-# The wires of every net whose pins changed are taken up, so that the
-# router lays them anew rather than patch a wire that ends on a moved pin.
-proc take_up_wires {nets_before} {
+# Pins of every signal net, cell and pin names sorted
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+# Only the nets that gained or lost a pin have their wires taken up, so
+# that the router lays them anew rather than patch a wire that ends on a
+# moved pin. Every other wire, the clock tree's too, stays as it is.
+proc take_up_wires {pins_before} {
     set block [ord::get_db_block]
     set touched {}
-    set nets_after [netlist_states]
-    dict for {name pins} $nets_after {
-        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-        foreach {pin net} $pins { dict set touched $net 1 }
-        if {[dict exists $nets_before $name]} {
-            foreach {pin net} [dict get $nets_before $name] { dict set touched $net 1 }
-        }
-    }
-    dict for {name pins} $nets_before {
-        if {![dict exists $nets_after $name]} {
-            foreach {pin net} $pins { dict set touched $net 1 }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
         }
     }
     set destroyed 0
     foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed

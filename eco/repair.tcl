@@ -68,7 +68,7 @@ set slacks_before [scene_slacks]
 # Start cells are kept as they are: the repair may buffer their nets but
 # never resizes or moves them, and the placer legalizes with them locked.
 set cells_before [cell_states]
-set nets_before [netlist_states]
+set pins_before [net_pins]
 set wires_before [wire_states]
 set marked {}
 dict for {name state} $start_cells {
@@ -90,7 +90,7 @@ foreach inst $marked {
     $inst setDoNotTouch 0
 }
 
-lassign [take_up_wires $nets_before] touched destroyed
+lassign [take_up_wires $pins_before] touched destroyed
 global_route -end_incremental
 set failures {}
 set routing [route_changes eco_repair]
