@@ -20,36 +20,47 @@ AXI4-Lite port, clocks, resets, trigger and scan pins on the north edge. The
 south edge has no pins. The ports and the register map are given in the
 Whitney-GMP interface document.
 
-The block as laid out in commit 4f94b08 and signed off by run F6 is listed
-below. The figures come from the report of F6, except the utilization by
-the plan's definition, which is that of the layout measures (make measures
-MEASURE_STAGE=final), and the hold cells, which are those of the hold-buffer
-count (make hold-buffers), both on the final database of the same commit.
-The outline was fixed at RTL freeze.
+Release 1.1 is release 1.0 with the schedule loop end (SCHED_END) added as
+an ECO on 1.0's routed database. Its ports, pins, pin order, outline and
+the placement of every cell of 1.0 are those of 1.0, as the sign-off
+command's frozen check confirms, so the chip's floorplan, pin plan and power
+plan need no change. Both releases are listed below. The figures of 1.1 come
+from its release run R4 (commit bef4d1d), those of 1.0 from sign-off run F6
+(commit 4f94b08), which R3 and the 1.0 part of R4 rebuilt to the same DEF.
+Utilization by the plan's definition is that of the layout measures, and
+the hold cells are those of the hold-buffer count, each on the final
+database of the same run. The outline was fixed at RTL freeze.
 
-==================== ===============================================================
-Item                 Value
-==================== ===============================================================
-Die                  193.482 x 149.85 um (28,993.3 um2)
-Core                 189.162 x 145.53 um (27,528.7 um2), 2.16 um from the die edge
-Synthesized cells    38,694 (38,691 without buffers and ties)
-Placed cells         43,291
-Registers            9,399, of which 4,564 are clocked through 167 clock gates
-Hold cells           1,643, none on an egress path
-SRAM macros          15 (capture 8, schedule 2, history 2, delay line 3)
-Cell area            6,824.4 um2 without fill, tap and decap
-Macro area           7,188.4 um2
-Utilization          50.9% by the plan's definition (cells and macros over the
-                     core), 51.4% as the sign-off command counts it
-Power                91.2 mW at TT on the workload test, an estimate
-Static IR drop       2.29% (VDD) and 2.61% (VSS) of 0.70 V, an estimate
-Wire                 317,202 um on M2 to M7, 434,676 vias
-Violations           0 DRC (sign-off deck), 0 router
-Signal layers        M2 to M7
-Lane pins            M4 at 0.384 um pitch, west and east edges
-North pins           M5 at 0.48 um pitch
-Supply pins          VDD and VSS straps on M7
-==================== ===============================================================
+==================== ===================================== ===================================
+Item                 Release 1.1                           Release 1.0
+==================== ===================================== ===================================
+Die                  193.482 x 149.85 um (28,993.3 um2)    the same
+Core                 189.162 x 145.53 um (27,528.7 um2),   the same
+                     2.16 um from the die edge
+Synthesized cells    the netlist of 1.0 with the ECO's     38,694 (38,691 without buffers
+                     118 cells (38,399 in a synthesis of   and ties)
+                     the patched RTL, for the proof only)
+Placed cells         43,409                                43,291
+Registers            9,425, of which 4,590 are clocked     9,399, of which 4,564 are clocked
+                     through 169 clock gates               through 167 clock gates
+Hold cells           1,643, none on an egress path         1,643, none on an egress path
+SRAM macros          15 (capture 8, schedule 2, history    the same
+                     2, delay line 3)
+Cell area            6,843.9 um2 without fill, tap, decap  6,824.4 um2
+Macro area           7,188.4 um2                           7,188.4 um2
+Utilization          51.0% by the plan's definition,       50.9% and 51.4%
+                     51.5% as the sign-off command counts
+Power                91.3 mW at TT on the workload test,   91.2 mW
+                     an estimate
+Static IR drop       2.29% (VDD) and 2.61% (VSS) of        2.29% (VDD) and 2.61% (VSS)
+                     0.70 V, an estimate
+Wire                 318,505 um on M2 to M7, 436,288 vias  317,202 um, 434,676 vias
+Violations           0 DRC (sign-off deck), 0 router       the same
+Signal layers        M2 to M7                              the same
+Lane pins            M4 at 0.384 um pitch, west and east   the same
+North pins           M5 at 0.48 um pitch                   the same
+Supply pins          VDD and VSS straps on M7              the same
+==================== ===================================== ===================================
 
 The power and the IR drop rest on the typical-only SRAM views and are
 estimates (`Power`_).
@@ -148,8 +159,18 @@ SDC and Liberty view serves one mode at one corner (SS is 0.63 V and 100 C).
 The views of release 1.0 are those that the release run R3 built from a
 clean checkout of commit 5235e6b. Its layout is that of sign-off run F6
 (commit 4f94b08) built again: every sign-off figure and the layout picture
-are unchanged, so the figures of F6 in these notes hold for R3. The views
-are listed below.
+are unchanged, so the figures of F6 in these notes hold for R3.
+
+The views of release 1.1 are made by the same steps from the ECO's final
+database (``make eco-final``) and are written to build/eco/final and
+build/eco/views, with the same names. Those of 1.1 are the views that R4
+built from a clean checkout of commit bef4d1d, and the view checks passed on
+them with release 1.0's list of known differences. Against 1.0, the LEF
+differs only in the obstruction rectangles where the new cells and wires
+lie, and the constraints take another register at core_clk's mean as their
+reference pin. The Liberty views are characterized anew from the ECO's
+database and were not compared with 1.0's value by value. The views are
+listed below.
 
 =========== ============================ ==================================================================
 View        File                         Content and use

@@ -354,6 +354,33 @@ u_error_injector.staged_low[5], sign-off at a register of its own choice),
 and the difference was not traced further. The flow's figure is the one to
 plan on.
 
+Release 1.1
+===========
+
+The ECO of release 1.1 adds 118 cells in the injector and the register
+block and reroutes no lane net, and no lane cell is resized or moved. The
+lane figures of its release run R4 (commit bef4d1d) were compared with
+those of 1.0 from the 1.0 part of the same run, which rebuilt F6's layout.
+The clock report's lane rows (rx insertion and skew, tx output flop skew and
+window slack, and the lane port registers from the mean) agree within 0.1 ps
+at SS and FF, and so are the lane slacks of func from the flow's timing by
+port. Only the shift figures of the egress lanes move, because their port
+delays are placed against core_clk's mean, which the 26 new flops shift.
+They are listed below, the worst bit of both lanes in ps.
+
+====== ====== ======= ============ ============
+Lane   Corner Check   Release 1.0  Release 1.1
+====== ====== ======= ============ ============
+tx0    SS     hold    39.1         38.5
+tx0    FF     hold    21.9         21.5
+tx1    SS     hold    37.5         36.8
+tx1    FF     hold    19.7         19.3
+tx0    SS     setup   5,854.7      5,854.2
+tx1    SS     setup   5,856.2      5,855.7
+====== ====== ======= ============ ============
+
+The rest of this data sheet therefore holds for release 1.1 as it stands.
+
 Open figures
 ============
 
