@@ -1,9 +1,13 @@
 diff --git a/tb/whitney_gmp_tb.sv b/tb/whitney_gmp_tb.sv
-index cf6cb8b..6b55cd0 100644
+index cf6cb8b..3871215 100644
 --- a/tb/whitney_gmp_tb.sv
 +++ b/tb/whitney_gmp_tb.sv
-@@ -18,6 +18,7 @@ module whitney_gmp_tb;
-   localparam int DEADLINE_WAIT = 4;
+@@ -15,9 +15,10 @@ module whitney_gmp_tb;
+   localparam int FRAME_WORDS   = 956;
+   localparam int ROW_HALVES    = 475;
+   localparam int GROUPS        = 190;
+-  localparam int DEADLINE_WAIT = 4;
++  localparam int DEADLINE_WAIT = 6;
    localparam int NEVER_WAIT    = 16;
    localparam int SWEEP_FRAMES  = 48;
 +  localparam int END_SWEEP_FRAMES = 24;
@@ -66,7 +70,24 @@ index cf6cb8b..6b55cd0 100644
      end
      plan_justification();
    endtask
-@@ -1913,6 +1933,35 @@ module whitney_gmp_tb;
+@@ -1088,9 +1108,15 @@ module whitney_gmp_tb;
+     int           half0;
+     int           half1;
+     logic [131:0] packed_cycle;
++    logic [63:0]  upper;
++    logic [63:0]  lower;
+ 
+     slot = target % HISTORY_SLOTS;
+-    data = {random64(), random64()};
++    // The order in which a simulator evaluates the operands of one
++    // expression is undefined, so each draw is a statement of its own.
++    upper = random64();
++    lower = random64();
++    data = {upper, lower};
+     valid = 2'b00;
+     frame = 2'b00;
+     position = -1;
+@@ -1913,6 +1939,35 @@ module whitney_gmp_tb;
      return entry;
    endfunction
  
@@ -102,7 +123,7 @@ index cf6cb8b..6b55cd0 100644
    // ==========================================================================
    // Reset control
    // ==========================================================================
-@@ -1923,6 +1972,10 @@ module whitney_gmp_tb;
+@@ -1923,6 +1978,10 @@ module whitney_gmp_tb;
      quiet_until = 1 << 30;
      trust_from = 1 << 30;
      inject_on = 1'b0;
@@ -113,7 +134,7 @@ index cf6cb8b..6b55cd0 100644
      for (int i = 0; i < FRAME_SLOTS; i++)
        frame_lenient[i] = 1'b1;
    endtask
-@@ -2034,7 +2087,22 @@ module whitney_gmp_tb;
+@@ -2034,7 +2093,22 @@ module whitney_gmp_tb;
      if (position < 60 || position > 800)
        report_note("injection enabled close to a frame start");
      write_register(REG_CONTROL, 32'h1);
@@ -136,25 +157,55 @@ index cf6cb8b..6b55cd0 100644
      inject_first_frame = gen_frame + 1;
      inject_on = 1'b1;
    endtask
-@@ -2158,6 +2226,9 @@ module whitney_gmp_tb;
+@@ -2156,8 +2230,15 @@ module whitney_gmp_tb;
+   // ==========================================================================
+ 
    task automatic test_inject();
-     longint expected [64];
-     int     frames;
-+    int     loop_first;
-+    int     fetches [$];
-+    int     samples;
+-    longint expected [64];
+-    int     frames;
++    longint      expected [64];
++    int          frames;
++    int          loop_first;
++    int          fetches [$];
++    int          samples;
++    int          jc_select;
++    int          sh_select;
++    int          fcs_select;
++    logic [63:0] reserved;
      frames = 140;
      bench_start();
      pace_mode = PACE_RANDOM;
-@@ -2193,6 +2264,28 @@ module whitney_gmp_tb;
+@@ -2172,9 +2253,14 @@ module whitney_gmp_tb;
+     for (int i = 0; i < frames + 4; i++) begin
+       if (i >= frames)
+         schedule_write(i + 7, 64'h0);
+-      else if (i >= 20)
+-        schedule_write(i + 7, make_entry(random_range(0, 7), random_range(0, 60), random_range(0, 60), random64()));
+-      else if (i == 3)
++      else if (i >= 20) begin
++        // Argument order is undefined, so each draw is a statement of its own.
++        jc_select = random_range(0, 7);
++        sh_select = random_range(0, 60);
++        fcs_select = random_range(0, 60);
++        reserved = random64();
++        schedule_write(i + 7, make_entry(jc_select, sh_select, fcs_select, reserved));
++      end else if (i == 3)
+         schedule_write(i + 7, make_entry(-1, -1, -1, random64()));
+       else if (i == 5)
+         schedule_write(i + 7, make_entry(-1, 1023, 1000, random64()));
+@@ -2193,6 +2279,32 @@ module whitney_gmp_tb;
      model_counts(expected);
      check_counters(expected, "inject");
      check_injection_registers("inject");
 +
 +    // loop from entry 253 through 255 to end_entry 2, three times round
 +    disable_injection();
-+    for (int i = 253; i < 259; i++)
-+      schedule_write(i % 256, make_entry(i % 8, random_range(0, 12), random_range(0, 12), random64()));
++    for (int i = 253; i < 259; i++) begin
++      sh_select = random_range(0, 12);
++      fcs_select = random_range(0, 12);
++      reserved = random64();
++      schedule_write(i % 256, make_entry(i % 8, sh_select, fcs_select, reserved));
++    end
 +    schedule_write(3, 64'h0);
 +    write_schedule_end(32'h102);
 +    samples = latency_samples;
@@ -175,7 +226,7 @@ index cf6cb8b..6b55cd0 100644
      $display("inject: %0d frames checked, flips jc %0d sh %0d fcs %0d, %0d missed",
               frames_finalized, flips_seen[0], flips_seen[1], flips_seen[2], missed_expected);
      print_figures(1'b0);
-@@ -2350,12 +2443,36 @@ module whitney_gmp_tb;
+@@ -2350,12 +2462,36 @@ module whitney_gmp_tb;
      write_register(REG_SCHED_START, 32'h0);
    endtask
  
@@ -212,7 +263,7 @@ index cf6cb8b..6b55cd0 100644
      bench_start();
      pace_mode = PACE_RANDOM;
      random_gap_pct = 12;
-@@ -2471,6 +2588,38 @@ module whitney_gmp_tb;
+@@ -2471,6 +2607,38 @@ module whitney_gmp_tb;
      drain_traffic();
      model_counts(expected);
      check_counters(expected, "after axi resets");
@@ -251,7 +302,7 @@ index cf6cb8b..6b55cd0 100644
      print_figures(1'b0);
    endtask
  
-@@ -2666,6 +2815,8 @@ module whitney_gmp_tb;
+@@ -2666,6 +2834,8 @@ module whitney_gmp_tb;
      longint      expected [64];
      int          fetch_frame;
      int          sweep_frame;
@@ -260,7 +311,7 @@ index cf6cb8b..6b55cd0 100644
      bench_start();
  
      // every entry written and read back, reserved bits included
-@@ -2753,6 +2904,66 @@ module whitney_gmp_tb;
+@@ -2753,6 +2923,66 @@ module whitney_gmp_tb;
      wait_position(gen_frame + 1, 100);
      drain_traffic();
  
@@ -327,7 +378,7 @@ index cf6cb8b..6b55cd0 100644
      // commit while the core is in reset is refused, and the memory keeps
      // its contents over the reset
      @(posedge core_clk);
-@@ -2768,6 +2979,7 @@ module whitney_gmp_tb;
+@@ -2768,6 +2998,7 @@ module whitney_gmp_tb;
      wait_cycles(10);
      write_register(REG_SCHED_ADDR, 32'd20);
      expect_register(REG_SCHED_HI, new_entry[63:32], 32'hFFFF_FFFF, "schedule kept over a core reset");
@@ -335,7 +386,7 @@ index cf6cb8b..6b55cd0 100644
      print_figures(1'b0);
    endtask
  
-@@ -3092,6 +3304,7 @@ module whitney_gmp_tb;
+@@ -3092,6 +3323,7 @@ module whitney_gmp_tb;
      expect_register(REG_TRIGGER, 32'h0, 32'hFFFF_FFFF, "TRIGGER reset");
      expect_register(REG_CAPTURE, 32'h0, 32'hFFFF_FFFF, "CAPTURE reset");
      expect_register(REG_CAPTURE_POS, 32'h0, 32'hFFFF_FFFF, "CAPTURE_POS reset");
@@ -343,7 +394,7 @@ index cf6cb8b..6b55cd0 100644
      expect_register(REG_HISTORY, 32'h0, 32'hFFFF_FFFF, "HISTORY reset");
      expect_register(REG_HISTORY_STATUS, 32'h0, 32'hFFFF_FFFF, "HISTORY_STATUS reset");
  
-@@ -3100,6 +3313,14 @@ module whitney_gmp_tb;
+@@ -3100,6 +3332,14 @@ module whitney_gmp_tb;
      expect_register(REG_SCHED_ADDR, 32'hFF, 32'hFFFF_FFFF, "SCHED_ADDR");
      write_register(REG_SCHED_START, 32'hFFFF_FFA5);
      expect_register(REG_SCHED_START, 32'hA5, 32'hFFFF_FFFF, "SCHED_START");
@@ -358,7 +409,7 @@ index cf6cb8b..6b55cd0 100644
      write_register(REG_TRIGGER, 32'hFFFF_FFFF);
      expect_register(REG_TRIGGER, 32'h0001_3F3F, 32'hFFFF_FFFF, "TRIGGER");
      write_register(REG_TRIGGER, 32'h0);
-@@ -3153,7 +3374,7 @@ module whitney_gmp_tb;
+@@ -3153,7 +3393,7 @@ module whitney_gmp_tb;
      // unmapped and misaligned addresses
      for (int i = 0; i < 12; i++) begin
        case (i)
@@ -367,7 +418,7 @@ index cf6cb8b..6b55cd0 100644
          1: address = 16'h0048;
          2: address = 16'h00FC;
          3: address = 16'h010C;
-@@ -3170,6 +3391,7 @@ module whitney_gmp_tb;
+@@ -3170,6 +3410,7 @@ module whitney_gmp_tb;
        expect_slverr_write(16'(address), 32'hFFFF_FFFF, "unmapped write");
      end
      expect_register(REG_SCHED_START, 32'hA5, 32'hFFFF_FFFF, "SCHED_START after unmapped writes");
@@ -375,7 +426,7 @@ index cf6cb8b..6b55cd0 100644
  
      // read and write presented together: the read is served first
      axi_style = 0;
-@@ -3389,6 +3611,7 @@ module whitney_gmp_tb;
+@@ -3389,6 +3630,7 @@ module whitney_gmp_tb;
        crc5_bad_plan[i] = 1'b0;
        jc_value_plan[i] = 0;
        frame_has_entry[i] = 1'b0;
