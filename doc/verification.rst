@@ -378,7 +378,8 @@ release 1.0. The RTL, testbench and reference model of release 1.0 stay as
 they are. Each change to them is a patch that ``make eco-sources`` applies to
 a copy, and every result of this section comes from that copy and the
 sign-off configuration of release 1.1. The testbench keeps its twelve runs
-and every check of release 1.0, and five of the runs take the new cases.
+and every check of release 1.0, and five of the runs take the new cases. It
+also corrects two defects of release 1.0's bench, as described in Bench fixes.
 
 Loop model
 ----------
@@ -453,6 +454,53 @@ one-entry loop, loops with the start below and above end_entry, a turn one
 lap after the start and the flips of a looping schedule. The 58 unit tests
 pass on the copy with the committed cases.
 
+Bench fixes
+-----------
+
+SystemVerilog leaves undefined the order in which a simulator evaluates the
+operands of an expression and the arguments of a call. Three statements of
+the bench drew more than one value from its random source in one expression.
+They were the random schedule entries of the inject run, the six entries of
+its loop and the data of each ingress word, which every run generates. The
+project's simulator evaluates them from left to right and the sign-off
+command's simulation from right to left, so the two ran different schedules
+in the inject run from entry 27 on. Each draw is now a statement of its own,
+in left-to-right order. The project's simulator draws the same values as
+before, and the sign-off command's simulation now draws the same values as
+the project's simulator.
+
+The bench took a target as eligible only when its decision came at most
+DEADLINE_WAIT = 4 cycles after the lane merge of the target's word. The
+specification allows 6 cycles (t <= s + 6), as its sections Pipeline depth
+and mask deadline and Targets and eligibility state, and DEADLINE_WAIT is now
+6. With 4, a target whose decision waited 5 or 6 cycles counted as
+ineligible, so a design whose mask deadline was one or two cycles short
+skipped it as the bench expected and passed. DEADLINE_WAIT sets both the
+count of eligible targets and the latest decision of an applied flip, so it
+enters every run that injects. The loose_targets option, which no run sets,
+widens both to 16 cycles and keeps 6 as the bound of the sure targets.
+
+Release 1.0's bench keeps both defects, which remain a weakness of release
+1.0's results.
+
+All twelve runs passed in the sign-off command's bench check at commit
+9a68f55 (folder build/signoff/fix_bench). The inject run also passes on the
+project's simulator with the patched RTL, run as ``make check-bad-bench``
+runs a recipe. Both simulators report 157 frames checked, 150
+justification, 153 sync-header and 147 FCS flips, and 5 missed events.
+
+Each fix was seen to fail on a scratch copy of the bench or the RTL, in the
+inject run. A bench that printed each random schedule entry, drawn once in
+one expression and once in separate statements, gave the same 120 entries
+(27 to 146) both ways on the project's simulator. The sign-off command's
+simulation gave 120 other entries in one expression and the project's 120
+entries in separate statements. With DEADLINE_WAIT back at 4 and the order
+fix kept, the project's simulator still fails the inject run with the error
+of frame 54 described in Checks seen to fail. A copy of the patched RTL with
+MASK_DEADLINE set to 14 in place of 16 passes the inject run with
+DEADLINE_WAIT at 4. The fixed bench refuses it, with a sync-header flip in
+frame 54 that is eligible target 27 where the entry names 25.
+
 Run times
 ---------
 
@@ -462,25 +510,26 @@ each run in the sign-off command's bench check, in run M2 and at commit
 ee1a5df. The third is the CPU time of each run at commit caa173e, repeated
 alone from the command's record of the run in build/signoff/eco_bench. The
 only change between the two commits is one more schedule write in the
-inject run.
+inject run. The fourth is the wall time of each run in the bench check of
+commit 9a68f55, which holds the two bench fixes.
 
-=============== ============= ============= =============
-Run (+test)     Run M2, wall  ee1a5df, wall caa173e, CPU
-=============== ============= ============= =============
-workload        0.30          0.48          0.49
-gapped          0.73          0.71          0.63
-inject          6.44          7.79          6.58
-playback        0.60          0.87          0.93
-resets          0.39          1.04          0.90
-capture         3.05          4.86          4.14
-schedule        3.85          5.57          5.33
-decode          1.01          1.30          0.89
-registers       2.36          2.72          1.88
-gapped, seed 7  0.41          0.40          0.39
-case c01 to c05 2.23          2.55          2.97
-case c06 to c09 1.97          2.00          2.23
-Total           23.3          30.3          27.4
-=============== ============= ============= =============
+=============== ============= ============= ============= =============
+Run (+test)     Run M2, wall  ee1a5df, wall caa173e, CPU 9a68f55, wall
+=============== ============= ============= ============= =============
+workload        0.30          0.48          0.49          0.59
+gapped          0.73          0.71          0.63          0.65
+inject          6.44          7.79          6.58          6.64
+playback        0.60          0.87          0.93          0.99
+resets          0.39          1.04          0.90          0.96
+capture         3.05          4.86          4.14          4.60
+schedule        3.85          5.57          5.33          5.37
+decode          1.01          1.30          0.89          1.10
+registers       2.36          2.72          1.88          1.86
+gapped, seed 7  0.41          0.40          0.39          0.49
+case c01 to c05 2.23          2.55          2.97          3.09
+case c06 to c09 1.97          2.00          2.23          1.73
+Total           23.3          30.3          27.4          28.1
+=============== ============= ============= ============= =============
 
 The runs need 27.4 s of CPU time together, against the limit of 40 s. All
 twelve passed in both bench checks. The bench check at caa173e ran beside
@@ -489,6 +538,11 @@ time together, capture alone 6.84 s. Repeated one after another on one core
 of a quiet machine (load average near 3), from the command's record of the
 bench check of commit 8220bd1, which holds the same patches, the twelve runs
 took 18.3 s of wall time together.
+
+At commit 9a68f55 the twelve runs took 28.1 s of wall time and 28.0 s of CPU
+time together in the sign-off command's bench check (build/signoff/fix_bench),
+as the simulation log of each run reports. Both are within the limit of
+40 s. The inject run is the longest, at 6.64 s.
 
 Checks seen to fail
 -------------------
@@ -521,11 +575,13 @@ A SCHED_END write also loads      registers SCHED_START reads 0xFF after the SCH
 SCHED_START
 ================================= ========= =====================================================
 
-On the project's simulator the inject run also reports one error in frame
-54, a sync-header flip taken as target 23 where the entry names 25. It does
-so with release 1.0's RTL and testbench too, and the run passes in the
+On the project's simulator the inject run also reported one error in frame
+54, a sync-header flip taken as target 23 where the entry names 25. It did
+so with release 1.0's RTL and testbench too, and the run passed in the
 sign-off command's bench check, so the inject row above reads only the
-errors of the loop. With the turn taken out of the model, three of the new
+errors of the loop. The error came from the two defects of Bench fixes. The
+schedule of the project's simulator names a target whose decision waits more
+than 4 cycles, and the fixed bench passes the run on both simulators. With the turn taken out of the model, three of the new
 unit tests fail and a fourth stops with an error.
 
 Mutants and coverage
@@ -553,3 +609,9 @@ survivors, numbers 13, 21, 22 and 107, are the changes that survive run M2
 as 13, 21, 22 and 105, for the reasons of section 7. Every line and branch of
 the new logic is covered, and the points not reached are those of release
 1.0.
+
+The same checks ran again with the bench fixes at commit 9a68f55 (folder
+build/signoff/fix_mutants), with the default draw. Every run passed, and
+the figures, verdicts and survivors are those of the table above. 27 of 30
+mutants were caught, 19 of 20 control mutants, 1,522 of 1,531 lines and 524
+of 535 branches. No survivor lies in the new logic.
