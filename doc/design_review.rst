@@ -337,7 +337,7 @@ the test or run that covers it. Bench runs are named by the testbench's
        location whatever the master. The change list is add-only, so no
        cell is removed and none is listed as an exception.
      - Sign-off's frozen check on the ECO's database, with goals of no cell
-       moved or removed (runs C2 and R4), and the repair stage's report.
+       moved or removed (runs C2, R4 and R5), and the repair stage's report.
    * - E5
      - The scan shift step compares the traced chains with the stitching
        report that only the stitch stage writes, so 26 new flops in chain

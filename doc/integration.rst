@@ -25,8 +25,8 @@ an ECO on 1.0's routed database. Its ports, pins, pin order, outline and
 the placement of every cell of 1.0 are those of 1.0, as the sign-off
 command's frozen check confirms, so the chip's floorplan, pin plan and power
 plan need no change. Both releases are listed below. The figures of 1.1 come
-from its release run R4 (commit bef4d1d), those of 1.0 from sign-off run F6
-(commit 4f94b08), which R3 and the 1.0 part of R4 rebuilt to the same DEF.
+from its release run R5 (commit 374c2c6), those of 1.0 from sign-off run F6
+(commit 4f94b08), which R3 and the 1.0 part of R5 rebuilt to the same DEF.
 Utilization by the plan's definition is that of the layout measures, and
 the hold cells are those of the hold-buffer count, each on the final
 database of the same run. The outline was fixed at RTL freeze.
@@ -163,8 +163,8 @@ are unchanged, so the figures of F6 in these notes hold for R3.
 
 The views of release 1.1 are made by the same steps from the ECO's final
 database (``make eco-final``) and are written to build/eco/final and
-build/eco/views, with the same names. Those of 1.1 are the views that R4
-built from a clean checkout of commit bef4d1d, and the view checks passed on
+build/eco/views, with the same names. Those of 1.1 are the views that R5
+built from a clean checkout of commit 374c2c6, and the view checks passed on
 them with release 1.0's list of known differences. Against 1.0, the LEF
 differs only in the obstruction rectangles where the new cells and wires
 lie, and the constraints take another register at core_clk's mean as their

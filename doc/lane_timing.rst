@@ -359,7 +359,7 @@ Release 1.1
 
 The ECO of release 1.1 adds 118 cells in the injector and the register
 block and reroutes no lane net, and no lane cell is resized or moved. The
-lane figures of its release run R4 (commit bef4d1d) were compared with
+lane figures of its release run R5 (commit 374c2c6) were compared with
 those of 1.0 from the 1.0 part of the same run, which rebuilt F6's layout.
 The clock report's lane rows (rx insertion and skew, tx output flop skew and
 window slack, and the lane port registers from the mean) agree within 0.1 ps

@@ -1,15 +1,132 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP release 1.0
+.. release.rst    Whitney-GMP releases 1.0 and 1.1
 .. ============================================================================
 
-========================
-Whitney-GMP release 1.0
-========================
+=========================
+Whitney-GMP releases
+=========================
 
 .. sectnum::
 
+Release 1.1
+===========
+
 Contents
-========
+--------
+
+Release 1.1 adds a programmable end to the injection schedule: SCHED_END
+at 0x003C, with end_entry and end_enable, and copies of SCHED_START and
+SCHED_END that hold the loop in force while injection runs. It is made as an
+ECO on the routed database of release 1.0, which stays as it was: make
+still rebuilds 1.0 from the RTL, flow scripts and constraints of 1.0, to
+the same DEF. The release holds the items below.
+
+===================================== ==================================================
+Item                                  Content
+===================================== ==================================================
+eco/rtl.patch                         the RTL change, applied to a copy under build/eco
+eco/model.patch, eco/tb.patch         the reference model and the bench, as patches
+eco/change_list.tcl                   the gate-level change list, written by hand
+eco/change.tcl, eco/repair.tcl        the layout stages on 1.0's final database
+signoff/whitney_gmp_eco.toml          the ECO's sign-off configuration
+Views                                 the same set as 1.0, made by make eco-final
+===================================== ==================================================
+
+The change list adds 118 cells and removes none: 26 scan flops (SCHED_END,
+and the copies of the loop in force), two clock gates with a buffer each,
+fed from the leaf that feeds SCHED_START's gate, and 90 gates of logic. It
+moves the D pins of 19 flops of 1.0 and the enable of SCHED_START's gate to
+new nets. The new flops are linked into scan chain 12 ahead of SCHED_START's
+bank. The Whitney-GMP integration notes give the views of 1.1 and how they
+differ from 1.0's.
+
+What was run
+------------
+
+The release commit is 374c2c6. The release run R5 was made from a
+clean checkout of it with an empty build folder and an empty HOME, beside
+the locked limits. ``make signoff`` rebuilt release 1.0 from the RTL to the
+GDS and views and ran its sign-off and 15 own checks, then made the ECO on
+1.0's final database and ran the ECO's sign-off and 17 own checks. Both
+sign-off runs ended SIGNOFF PASS and every step passed (16 and 18). ``signoff
+run signoff/whitney_gmp_eco.toml --release`` then ended SIGNOFF PASS, with
+nothing pending and nothing left out. Its lock, frozen and slack lines and
+its last lines are excerpted below, with the figures line wrapped.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 211 s
+    PASS  frozen       5 of 5 items passed, 230 s
+    PASS  mutants      2 of 2 items passed, 855 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_throughput_gbps=128 bench_latency_cycles=22
+      bench_latency_spread_cycles=0 synth_cells=38399 die_area_um2=28993
+      core_area_um2=27529 cell_area_um2=6843.9 wire_length_um=3.1851e+05
+      power_mw=91.256 period_ns=1 setup_slack_ns=0.063786
+      hold_slack_ns=0.01007 timed_endpoints=40396 exceptions=7
+      excepted_endpoints=136 max_delays_ns=1
+    SIGNOFF PASS whitney_gmp_eco: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+
+The release step took 936 s, and its report has release set and nothing
+left out. Its frozen check found 0 changes in ports, pins, pin order,
+outline and placement, with 118 cells added, none removed, resized or
+moved, and 250 nets rerouted. The 1.0 part of the run gave release 1.0's
+final DEF again (MD5 27050732ffbf2aff22c78ff6d64e71f3, as R3). An earlier
+release run, R4 of commit bef4d1d, had passed the same way before two
+defects of the bench were corrected in the ECO's bench patch. The run record of C1 to C3 and
+R5 in runs/ gives the ECO's runs, a table of 1.0 against 1.1, and the
+layout picture with the new cells marked.
+
+What was not checked
+--------------------
+
+Release 1.0's list below holds for 1.1 as well. In addition, the following
+were not checked, or only in part.
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+Change list                       written by hand, not derived by a script; it is
+                                  proved against the synthesis of the patched RTL by
+                                  the sign-off command's equiv and rtl checks, with
+                                  scan_en at 0
+New scan links                    simulated by the scan shift through every chain,
+                                  timed in shift; the scan capture race of 1.0 on
+                                  the rx crossing is untouched
+Liberty views                     checked against flat timing with 1.0's list of
+                                  known differences; not compared with 1.0's views
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 1.0's weaknesses below hold for 1.1 as well. These are added:
+
+* Four mutants survive the bench on the patched RTL (numbers 13, 21, 22 and
+  107 of its draw). They are release 1.0's survivors under the arguments of
+  the test plan, and none lies in the logic of 1.1.
+* The change list is written by hand. A change to the RTL patch needs the
+  list to be written again, and only the equivalence checks tie the two.
+* The two new gates load the leaf that feeds SCHED_START's gate, which also
+  drives another leaf's buffer. The sinks below it arrive about 4 ps later
+  at SS, which brings the head of chain 12 from 16.1 to 11.1 ps before
+  core_clk's mean and takes a few tenths off the skew.
+* The scan enable net that SCHED_START's bank uses takes 28 more pins (the
+  new flops and gates). Shift timing and the electrical checks pass, but
+  the net was not buffered anew.
+* Scan chain 12 holds 725 flops, the longest chain, against the limit of
+  800.
+
+Release 1.0
+===========
+
+Contents
+--------
 
 Release 1.0 is the block as handed to chip integration: the clock-gated RTL
 frozen at commit c4603b1, its testbench and reference model, the
@@ -33,7 +150,7 @@ The Whitney-GMP integration notes say how each view is used and where the
 Liberty models fall short of flat timing.
 
 What was run
-============
+------------
 
 The release commit is 5235e6b. The release run R3 was made from a clean
 checkout of it with an empty build folder and an empty HOME, beside the
@@ -71,7 +188,7 @@ checks raised. The record of R1 to R3 in runs/ gives both commands' results
 and times.
 
 What was not checked
-====================
+--------------------
 
 The checks below were not made, or were made only in part, for the reasons
 given.
@@ -95,7 +212,7 @@ Scan capture                      only the shift is timed; a capture cycle with 
 ================================= ======================================================
 
 Open weaknesses
-===============
+---------------
 
 * Four mutants survive the bench in R3 (numbers 13, 21, 22 and 105 of the
   draw). For three of them the Whitney-GMP test plan, section Surviving
@@ -113,3 +230,12 @@ Open weaknesses
 * The egress setup slack differs by about 15 ps between the flow's timer and
   sign-off's, from the credit each gives for the shared clock path (run
   record X1). The data sheet gives the flow's figure for the chip.
+* The bench of 1.0 has two defects, which the bench of 1.1 corrects. The
+  inject run draws several random values in one expression, whose order of
+  evaluation SystemVerilog leaves open, so the sign-off command's
+  simulation and the project's simulator run different schedules, and the
+  project's simulator fails the run at frame 54. Its eligibility window
+  allows 4 cycles for a target's decision against the specification's 6,
+  so it would pass a design whose mask deadline is two cycles short. The
+  design is not at fault: the bench of 1.1 passes on both simulators and
+  refuses such a design (Whitney-GMP test plan, section on release 1.1).

@@ -514,7 +514,7 @@ inject run. The fourth is the wall time of each run in the bench check of
 commit 9a68f55, which holds the two bench fixes.
 
 =============== ============= ============= ============= =============
-Run (+test)     Run M2, wall  ee1a5df, wall caa173e, CPU 9a68f55, wall
+Run (+test)     Run M2, wall  ee1a5df, wall caa173e, CPU  9a68f55, wall
 =============== ============= ============= ============= =============
 workload        0.30          0.48          0.49          0.59
 gapped          0.73          0.71          0.63          0.65

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. c1_loop_end_eco.rst    Runs C1 to C3 and R4, the schedule loop end ECO
+.. c1_loop_end_eco.rst    Runs C1 to C3, R4 and R5, the loop end ECO
 .. ============================================================================
 
-==================================================
-C1 to C3 and R4, the schedule loop end ECO
-==================================================
+======================================================
+C1 to C3, R4 and R5, the schedule loop end ECO
+======================================================
 
 Release 1.1 adds SCHED_END to release 1.0 as an ECO on R3's routed database
 (commit 5235e6b, final DEF MD5 27050732ffbf2aff22c78ff6d64e71f3, which make
@@ -104,16 +104,61 @@ buffer of clknet_leaf_93_core_clk. The sinks below it arrive about 4 ps
 later at SS, so the head of chain 12 (u_error_injector.flip_bit[4]) moves
 from 16.1 to 11.1 ps before core_clk's mean.
 
+R4 and R5, the release runs
+===========================
+
+Each release run took a clean checkout with an empty build folder and an
+empty HOME, beside the locked limits, ran ``make signoff`` on eight threads
+and then ``signoff run signoff/whitney_gmp_eco.toml --release``. R4 took
+commit bef4d1d: make signoff passed 16 of 16 steps for 1.0 and 18 of 18 for
+1.1, and the release run ended SIGNOFF PASS with 30 checks passed and
+nothing left out. The bench of 1.1 then got two fixes (commit 9a68f55): the
+random draws of one expression became statements of their own, since their
+order of evaluation differs between simulators, and the eligibility window
+became the specification's 6 cycles. R5 took commit 374c2c6 with them. Its
+make signoff ran 2,466 s and passed 34 of 34 steps, and its final DEFs are
+R4's (MD5 27050732ffbf2aff22c78ff6d64e71f3 for 1.0, as R3, and
+2468c25a34257623e20483895c0e62b7 for 1.1). The lines of R5's make signoff
+that count its steps and its sign-off verdicts are excerpted below.
+
+::
+
+    SIGNOFF PASS whitney_gmp: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    1.0: 16 passed, 0 failed
+    SIGNOFF PASS whitney_gmp_eco: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+    1.1: 18 passed, 0 failed
+    34 passed, 0 failed
+
+R5's release step ran 936 s and ended SIGNOFF PASS, 30 passed, with
+release set and nothing left out in its report. Its frozen check is
+excerpted below: the line of the release output, then the items and the
+figures that report.json gives for it.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 230 s
+
+    ports: 0 changes
+    pins: 0 changes
+    pin_order: 0 changes
+    outline: 0 changes
+    placement: 0 changes
+    cells_added=118 cells_removed=0 cells_resized=0 cells_moved=0
+    nets_rerouted=250
+
 Before and after
 ================
 
-The table below compares R3 with the ECO's layout, from the release run R4
+The table below compares R3 with the ECO's layout, from the release run R5
 where a figure comes from the sign-off command and from the clock report,
-the hold-cell count and the measures on the same database otherwise.
+the hold-cell count and the measures on the same database otherwise. R4
+gave the same figures.
 Slacks and times are in ps.
 
 ================================= ===================== ===================== ====================
-Item                              R3, release 1.0       R4, release 1.1       Source
+Item                              R3, release 1.0       R5, release 1.1       Source
 ================================= ===================== ===================== ====================
 Cells added                       -                     118                   frozen check
 Cells removed, resized, moved     -                     0, 0, 0               frozen check
