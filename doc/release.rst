@@ -50,8 +50,8 @@ GDS and views and ran its sign-off and 15 own checks, then made the ECO on
 1.0's final database and ran the ECO's sign-off and 17 own checks. Both
 sign-off runs ended SIGNOFF PASS and every step passed (16 and 18). ``signoff
 run signoff/whitney_gmp_eco.toml --release`` then ended SIGNOFF PASS, with
-nothing pending and nothing left out. Its lock, frozen and slack lines and
-its last lines are excerpted below, with the figures line wrapped.
+nothing pending and nothing left out. Its lock, slack, frozen and mutants
+lines and its last lines are excerpted below, with the figures line wrapped.
 
 ::
 
