@@ -154,23 +154,13 @@ dict for {signal net} $nets {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Next flop of a chain and the inverters on the link, through the hold cells
-# and the repair's buffers and inverters
+# Next flop of a chain, and whether its link inverts, through the hold cells
+# and the repair's buffers and inverters on the link
 proc next_in_chain {inst} {
-    set queue [list [[$inst findITerm QN] getNet] 0]
-    while {[llength $queue]} {
-        set queue [lassign $queue net inverters]
+    foreach {net inverted} [tree_nets [[$inst findITerm QN] getNet]] {
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            set master [[$load getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return [list $load $inverters]
-            }
-            if {[regexp {^(BUF|HB)} $master]} {
-                lappend queue [[$load findITerm Y] getNet] $inverters
-            } elseif {[regexp {^INV} $master]} {
-                lappend queue [[$load findITerm Y] getNet] [expr {$inverters + 1}]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list [$iterm getInst] $inverted]
             }
         }
     }
@@ -182,11 +172,11 @@ proc chain_tail {inst} {
     set length 1
     set inversions 1
     while {1} {
-        lassign [next_in_chain $inst] next inverters
+        lassign [next_in_chain $inst] next inverted
         if {$next eq "NULL"} break
         set inst $next
         incr length
-        incr inversions [expr {$inverters + 1}]
+        incr inversions [expr {$inverted + 1}]
     }
     list $inst $length $inversions
 }
@@ -223,31 +213,13 @@ if {$length_before != $reported_flops} {
     lappend failures "chain $chain: the report gives $reported_flops flops, the netlist $length_before"
 }
 
-# The new flops are linked nearest first, from the cell that fed the link.
+# The new flops are linked in the order of the change list, from the cell
+# that fed the link. They are not placed yet, so their order is not chosen
+# by place.
 set link [$before findITerm SI]
 set net [$link getNet]
 $link disconnect
-lassign [location_of $before] x y
-set order {}
-set left $scan_flops
-while {[llength $left]} {
-    set best_index 0
-    set best_distance inf
-    set index 0
-    foreach inst $left {
-        lassign [location_of $inst] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} {
-            set best_index $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    set inst [lindex $left $best_index]
-    set left [lreplace $left $best_index $best_index]
-    lappend order $inst
-    lassign [location_of $inst] x y
-}
+set order $scan_flops
 foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -263,56 +235,56 @@ if {$tail_after ne $tail_before || $length_after != $length_before + [llength $o
 # Placement
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells that it connects to, new
-# cells at their last estimate, and the placer then takes it to the nearest
-# free sites. No start cell moves.
-set estimates {}
-foreach inst $new_cells {
+# Each new cell starts at the mean of the cells that it connects to, and the
+# placer then takes it to the nearest free sites. No start cell moves.
+
+# Mean centre of the cells on an instance's nets: a new cell at its
+# estimate, a start cell where it stands. New cells without an estimate and
+# nets of over 40 pins are left out. Empty when nothing is left.
+proc mean_position {inst estimates start_cells} {
     set x 0.0
     set y 0.0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getITermCount] > 40} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 40} continue
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell eq $inst || ![dict exists $start_cells [$cell getName]]} continue
-            lassign [location_of $cell] cx cy
+            if {$cell eq $inst} continue
+            if {[dict exists $estimates [$cell getName]]} {
+                lassign [dict get $estimates [$cell getName]] cx cy
+            } elseif {[dict exists $start_cells [$cell getName]]} {
+                lassign [location_of $cell] cx cy
+            } else {
+                continue
+            }
             set x [expr {$x + $cx}]
             set y [expr {$y + $cy}]
             incr count
         }
     }
     if {!$count} {
-        lassign [location_of $before] x y
-        set count 1
+        return {}
     }
-    dict set estimates [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# The first estimate counts start cells only, and a cell with none sits
+# beside the chain's insertion point. Four passes then move each new cell
+# to the mean of its neighbours' latest estimates.
+set estimates {}
+foreach inst $new_cells {
+    set position [mean_position $inst {} $start_cells]
+    if {![llength $position]} {
+        set position [location_of $before]
+    }
+    dict set estimates [$inst getName] $position
 }
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $new_cells {
-        set x 0.0
-        set y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 40} continue
-            foreach other [$net getITerms] {
-                set cell [$other getInst]
-                if {$cell eq $inst} continue
-                if {[dict exists $estimates [$cell getName]]} {
-                    lassign [dict get $estimates [$cell getName]] cx cy
-                } else {
-                    lassign [location_of $cell] cx cy
-                }
-                set x [expr {$x + $cx}]
-                set y [expr {$y + $cy}]
-                incr count
-            }
-        }
-        if {$count} {
-            dict set estimates [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+        set position [mean_position $inst $estimates $start_cells]
+        if {[llength $position]} {
+            dict set estimates [$inst getName] $position
         }
     }
 }
@@ -342,20 +314,13 @@ if {[catch {check_placement -verbose -report_file_name $build/reports/eco_change
 # Routes
 # ----------------------------------------------------------------------------
 
-lassign [take_up_wires $pins_before] touched destroyed
-global_route -end_incremental
-set routing [route_changes eco_change]
+lassign [route_changes eco_change $pins_before $wires_before] touched destroyed rerouted routing
 if {$routing ne ""} {
     lappend failures $routing
 }
-set rerouted [count_rerouted $wires_before]
 
 lassign [start_cell_changes $start_cells] moved resized removed
-foreach {list what} [list $moved moved $resized resized $removed removed] {
-    if {[llength $list]} {
-        lappend failures "[llength $list] start cells $what: [lrange $list 0 9]"
-    }
-}
+lappend failures {*}[start_cell_failures $moved $resized $removed]
 
 # ----------------------------------------------------------------------------
 # Reports

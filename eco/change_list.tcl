@@ -61,6 +61,15 @@ proc cell {name master pins} {
     lappend ::cells $name $master $pins
 }
 
+# One bit of a bank with a synchronous clear: its NOR2 D gate, then its
+# scan flop, which takes the name that synthesis gives the register's bit.
+# The gate and the nets STEM_d and STEM_n are named by the stem.
+proc clear_bit {register stem bit clear data clock} {
+    cell eco_${stem}_data$bit NOR2x1_ASAP7_75t_R [list A $clear B $data Y ${stem}_d$bit]
+    cell "u_error_injector.$register\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
+        [list CLK $clock D ${stem}_d$bit SE scan_enable QN ${stem}_n$bit]
+}
+
 # Local resets
 cell eco_reset_end    INVx3_ASAP7_75t_R  {A reset_n_injector Y reset_end}
 cell eco_reset_active INVx3_ASAP7_75t_R  {A reset_n_injector Y reset_active}
@@ -73,9 +82,7 @@ cell u_error_injector.u_end_gate.u_cell ICGx1_ASAP7_75t_L \
     {CLK start_gate_clk ENA end_load SE scan_enable GCLK end_gate_clock}
 cell clkbuf_eco_end   BUFx12_ASAP7_75t_L {A end_gate_clock Y end_clock}
 for {set bit 0} {$bit < 9} {incr bit} {
-    cell eco_end_data$bit NOR2x1_ASAP7_75t_R [list A reset_end B wdata_n$bit Y end_d$bit]
-    cell "u_error_injector.sched_end\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
-        [list CLK end_clock D end_d$bit SE scan_enable QN end_n$bit]
+    clear_bit sched_end end $bit reset_end wdata_n$bit end_clock
 }
 
 # SCHED_START's gate stays shut on a write of SCHED_END
@@ -87,14 +94,10 @@ cell u_error_injector.u_active_gate.u_cell ICGx1_ASAP7_75t_L \
     {CLK start_gate_clk ENA active_load SE scan_enable GCLK active_gate_clock}
 cell clkbuf_eco_active BUFx12_ASAP7_75t_L {A active_gate_clock Y active_clock}
 for {set bit 0} {$bit < 8} {incr bit} {
-    cell eco_active_start_data$bit NOR2x1_ASAP7_75t_R [list A reset_active B start_n$bit Y active_start_d$bit]
-    cell "u_error_injector.active_start\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
-        [list CLK active_clock D active_start_d$bit SE scan_enable QN active_start_n$bit]
+    clear_bit active_start active_start $bit reset_active start_n$bit active_clock
 }
 for {set bit 0} {$bit < 9} {incr bit} {
-    cell eco_active_end_data$bit NOR2x1_ASAP7_75t_R [list A reset_active B end_n$bit Y active_end_d$bit]
-    cell "u_error_injector.active_end\[$bit\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
-        [list CLK active_clock D active_end_d$bit SE scan_enable QN active_end_n$bit]
+    clear_bit active_end active_end $bit reset_active end_n$bit active_clock
 }
 
 # Turn: a fetch of end_entry with end_enable set

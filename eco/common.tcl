@@ -74,6 +74,16 @@ proc start_cell_changes {start_cells} {
     return [list $moved $resized $removed]
 }
 
+proc start_cell_failures {moved resized removed} {
+    set failures {}
+    foreach {list what} [list $moved moved $resized resized $removed removed] {
+        if {[llength $list]} {
+            lappend failures "[llength $list] start cells $what: [lrange $list 0 9]"
+        }
+    }
+    return $failures
+}
+
 # Pins of every signal net, cell and pin names sorted
 proc net_pins {} {
     set pins {}
@@ -122,28 +132,36 @@ proc count_rerouted {wires_before} {
 # Routing
 # ----------------------------------------------------------------------------
 
-# Detailed routing of what the incremental global route left open, then
-# plain fillers and the supply pins. The router's report must be empty.
-proc route_changes {name} {
+# The wires of the nets whose pins changed are taken up, the incremental
+# global route is closed, and the detailed router lays what it left open.
+# Plain fillers and the supply pins follow. Returns the nets touched, the
+# wires taken up, the nets rerouted and a failure, empty when the router's
+# report is empty.
+proc route_changes {name pins_before wires_before} {
     global build
+    lassign [take_up_wires $pins_before] touched destroyed
+    global_route -end_incremental
     set report $build/reports/$name.drc.txt
     file delete $report
     detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
     filler_placement [filler_masters]
     global_connect
+    set rerouted [count_rerouted $wires_before]
+    set failure ""
     if {![file exists $report]} {
-        return "no router report $report"
+        set failure "no router report $report"
+    } else {
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set violations [regexp -all -line {^\s*violation type:} $text]
+        if {!$violations && [string trim $text] ne ""} {
+            set failure "router report $report not understood"
+        } elseif {$violations} {
+            set failure "$violations violations left by the router"
+        }
     }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    if {!$violations && [string trim $text] ne ""} {
-        return "router report $report not understood"
-    } elseif {$violations} {
-        return "$violations violations left by the router"
-    }
-    return ""
+    list $touched $destroyed $rerouted $failure
 }
 
 proc count_list {counts} {

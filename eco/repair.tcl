@@ -90,14 +90,11 @@ foreach inst $marked {
     $inst setDoNotTouch 0
 }
 
-lassign [take_up_wires $pins_before] touched destroyed
-global_route -end_incremental
 set failures {}
-set routing [route_changes eco_repair]
+lassign [route_changes eco_repair $pins_before $wires_before] touched destroyed rerouted routing
 if {$routing ne ""} {
     lappend failures $routing
 }
-set rerouted [count_rerouted $wires_before]
 
 if {[catch {check_placement -verbose -report_file_name $build/reports/eco_repair.placement.txt}]} {
     lappend failures "illegal placement, see $build/reports/eco_repair.placement.txt"
@@ -113,11 +110,7 @@ set slacks_after [scene_slacks]
 # Moves are counted by location, whatever the master, so that a start cell
 # resized and pushed aside is never reported as resized only.
 lassign [start_cell_changes $start_cells] moved resized removed
-foreach {list what} [list $moved moved $resized resized $removed removed] {
-    if {[llength $list]} {
-        lappend failures "[llength $list] start cells $what: [lrange $list 0 9]"
-    }
-}
+lappend failures {*}[start_cell_failures $moved $resized $removed]
 
 set added {}
 set eco_resized {}
