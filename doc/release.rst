@@ -121,6 +121,16 @@ Release 1.0's weaknesses below hold for 1.1 as well. These are added:
   the net was not buffered anew.
 * Scan chain 12 holds 725 flops, the longest chain, against the limit of
   800.
+* The 26 new flops are linked into chain 12 in the order of the change
+  list, not by place, since they are linked before they are placed.
+* The ECO's scripts repeat five small procedures of release 1.0's routed
+  repair stage (extract_corners, is_filler, cell_states, wire_states,
+  count_list), because that stage runs when it is sourced and stays as it is
+  while 1.0 is frozen. They belong in flow/load.tcl at the next change of
+  the flow.
+* Commit 3636db9 folded repeated code of the ECO's scripts after R5. It
+  rebuilds R5's final DEF to the same MD5, but no sign-off run was made of
+  it.
 
 Release 1.0
 ===========

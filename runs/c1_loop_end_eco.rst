@@ -1,9 +1,9 @@
 .. ============================================================================
-.. c1_loop_end_eco.rst    Runs C1 to C3, R4 and R5, the loop end ECO
+.. c1_loop_end_eco.rst    Runs C0 to C3, R4 and R5, the loop end ECO
 .. ============================================================================
 
 ======================================================
-C1 to C3, R4 and R5, the schedule loop end ECO
+C0 to C3, R4 and R5, the schedule loop end ECO
 ======================================================
 
 Release 1.1 adds SCHED_END to release 1.0 as an ECO on R3's routed database
@@ -16,11 +16,11 @@ The runs below decided the ECO's layout. Figures are from the stages'
 reports (build/eco/layout/reports), the clock report on the final SPEF, and
 the sign-off command's report where a run names it.
 
-C1, the first change
-====================
+C0 and C1, the first change
+===========================
 
-The first try, on scripts not yet committed, could not be read by the
-sign-off command. The new nets took the names of the cells that drive them,
+The first try, run C0 on scripts not yet committed (on commit 8bffd19),
+could not be read by the sign-off command. The new nets took the names of the cells that drive them,
 which Verilog forbids, so structure and equiv stopped on the final netlist.
 The [frozen] start named R3's database, whose schema the sign-off command's
 own layout tool is too old to read. The new nets were renamed (eco_net_*)
@@ -131,6 +131,11 @@ that count its steps and its sign-off verdicts are excerpted below.
     1.1: 18 passed, 0 failed
     34 passed, 0 failed
 
+Commit 3636db9, after R5, folds repeated code of the ECO's scripts. Rebuilt
+from release 1.0's final database on eight threads, it gives R5's final DEF
+(the same MD5) and the same change, repair and stitching reports, and the
+ECO's 17 own steps passed on it. No sign-off run was made of it.
+
 R5's release step ran 936 s and ended SIGNOFF PASS, 30 passed, with
 release set and nothing left out in its report. Its frozen check is
 excerpted below: the line of the release output, then the items and the
@@ -197,6 +202,11 @@ because the leaf that feeds the two new gates now arrives later.
 
 Not checked
 ===========
+
+The 26 new scan flops are linked in the order of the change list, because
+they are not yet placed when the change stage links them. Their links are
+hold-clean, but an order by place, which needs the link made after
+placement, would shorten the scan wires.
 
 The ECO's layout was not compared with a layout of the patched RTL built
 from synthesis, since such a layout would not be frozen against R3. The

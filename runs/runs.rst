@@ -32,6 +32,7 @@ F6    4f94b08      sign-off   43,291       +63.8     0         +10.1     0      
 R1    0fb80e5      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
 R2    97a7e82      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
 R3    5235e6b      release    43,291       +63.8     0         +10.1     0          0         6,824 + 7,188
+C0    8bffd19 +    sign-off   -            -         -         -         -          -         -
 C1    554e47f      ECO layout 43,410       +51.4     0         +10.0     -          0         -
 C2    8c190c7      sign-off   43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
 C3    2d14b86      sign-off   43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
@@ -52,4 +53,4 @@ Records
 * `X1, egress setup slack in the flow and in sign-off <x1_egress_slack.rst>`_
 * `F5 and F6, sign-off of the clock-gated design <f6_gated_signoff.rst>`_
 * `R1 to R3, the release runs of 1.0 <r1_release.rst>`_
-* `C1 to C3, R4 and R5, the schedule loop end ECO <c1_loop_end_eco.rst>`_
+* `C0 to C3, R4 and R5, the schedule loop end ECO <c1_loop_end_eco.rst>`_
