@@ -410,6 +410,16 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 		PICTURE_ROUTES=$(if $(filter route final,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
+# Outline, rows and pins of a routed DEF as the pin plan that a later
+# layout keeps: make pin-plan PIN_PLAN_SOURCE=DEF PIN_PLAN_NAME="TEXT"
+PIN_PLAN := signoff/pin_plan.def
+
+.PHONY: pin-plan
+
+pin-plan:
+	@test -n "$(PIN_PLAN_SOURCE)" -a -n "$(PIN_PLAN_NAME)" || { echo "set PIN_PLAN_SOURCE and PIN_PLAN_NAME"; exit 1; }
+	python3 scripts/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --source "$(PIN_PLAN_NAME)"
+
 FORCE:
 
 # ----------------------------------------------------------------------------
