@@ -33,6 +33,10 @@ GROUPS = 190
 HALVES_PER_GROUP = 10
 SCHEDULE_ENTRIES = 256
 
+# SCHED_END fields
+END_ENTRY_MASK = 0xFF
+END_ENABLE = 1 << 8
+
 # ----------------------------------------------------------------------------
 # Block lock and decode
 # ----------------------------------------------------------------------------
@@ -522,7 +526,26 @@ def resolve_target(candidate, halves):
     candidate.frame = half.frame
 
 
-def inject(candidates, schedule, schedule_start, enable, frame_count, counts):
+# The fetch after the fetch of end_entry fetches the start entry when
+# end_enable is set. Every other fetch takes the next entry, modulo 256.
+def next_schedule_index(index, schedule_start, schedule_end):
+    if schedule_end & END_ENABLE and index == schedule_end & END_ENTRY_MASK:
+        return schedule_start % SCHEDULE_ENTRIES
+    return (index + 1) % SCHEDULE_ENTRIES
+
+
+def schedule_indices(schedule_start, schedule_end, count):
+    indices = []
+    index = schedule_start % SCHEDULE_ENTRIES
+    for _ in range(count):
+        indices.append(index)
+        index = next_schedule_index(index, schedule_start, schedule_end)
+    return indices
+
+
+def inject(candidates, schedule, schedule_start, enable, frame_count, counts, schedule_end=0):
+    frames = max([frame_count] + [candidate.frame + 1 for candidate in candidates])
+    indices = schedule_indices(schedule_start, schedule_end, frames)
     flips = {}
     eligible_seen = defaultdict(int)
     applied = set()
@@ -532,7 +555,7 @@ def inject(candidates, schedule, schedule_start, enable, frame_count, counts):
         candidate.eligible = candidate.age <= MASK_DEADLINE and candidate.target_merge not in flips
         if not candidate.eligible or not enable:
             continue
-        entry = schedule[(schedule_start + candidate.frame) % SCHEDULE_ENTRIES]
+        entry = schedule[indices[candidate.frame]]
         enabled, select = entry_fields(entry, candidate.kind)
         key = (candidate.frame, candidate.kind)
         if candidate.kind == CLASS_JC:
@@ -553,7 +576,7 @@ def inject(candidates, schedule, schedule_start, enable, frame_count, counts):
     missed = []
     if enable:
         for frame in range(max(0, frame_count - 1)):
-            entry = schedule[(schedule_start + frame) % SCHEDULE_ENTRIES]
+            entry = schedule[indices[frame]]
             kinds = [kind for kind in (CLASS_JC, CLASS_SH, CLASS_FCS)
                      if entry_fields(entry, kind)[0] and (frame, kind) not in applied]
             if kinds:
@@ -585,7 +608,7 @@ def apply_flips(cycles, flips):
 # Whole block
 # ----------------------------------------------------------------------------
 
-def run(cycles, schedule=None, schedule_start=0, inject_enable=False, record=None):
+def run(cycles, schedule=None, schedule_start=0, inject_enable=False, record=None, schedule_end=0):
     counts = [0] * NUM_EVENTS
     if schedule is None:
         schedule = [0] * SCHEDULE_ENTRIES
@@ -600,7 +623,7 @@ def run(cycles, schedule=None, schedule_start=0, inject_enable=False, record=Non
     candidates = jc_candidates + candidates
 
     flips, applied, missed = inject(candidates, schedule, schedule_start, inject_enable,
-                                    len(frame_starts), counts)
+                                    len(frame_starts), counts, schedule_end)
     egress = apply_flips(cycles, flips)
 
     # Frames in which block lock was gained

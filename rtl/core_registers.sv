@@ -34,6 +34,7 @@ module core_registers (
   output logic                                    schedule_request,
   output logic                                    schedule_write,
   output logic [1:0]                              schedule_select,
+  output logic                                    schedule_end,
   output logic [31:0]                             schedule_write_data,
   input  logic                                    schedule_done,
   input  logic [31:0]                             schedule_read_data,
@@ -131,6 +132,7 @@ module core_registers (
         6'h0C:   decoded = REG_TRIGGER;
         6'h0D:   decoded = REG_CAPTURE;
         6'h0E:   decoded = REG_CAPTURE_POS;
+        6'h0F:   decoded = REG_SCHEDULE;
         6'h10:   decoded = REG_HISTORY;
         6'h11:   decoded = REG_HISTORY_STATUS;
         default: decoded = REG_UNMAPPED;
@@ -299,6 +301,7 @@ module core_registers (
 
   assign schedule_write      = write_q;
   assign schedule_select     = address_q[3:2];
+  assign schedule_end        = address_q[4];
   assign schedule_write_data = write_data_q;
   assign capture_read_entry  = address_q[13:4];
   assign capture_read_word   = address_q[3:2];

@@ -402,6 +402,7 @@ module whitney_gmp
   logic        schedule_request;
   logic        schedule_write;
   logic [1:0]  schedule_select;
+  logic        schedule_end;
   logic [31:0] schedule_write_data;
   logic        schedule_done;
   logic [31:0] schedule_read_data;
@@ -418,6 +419,7 @@ module whitney_gmp
     .request_write   (schedule_request & schedule_write),
     .request_read    (schedule_request & ~schedule_write),
     .request_select  (schedule_select),
+    .request_end     (schedule_end),
     .request_wdata   (schedule_write_data),
     .response_rdata  (schedule_read_data),
     .response_ready  (schedule_done),
@@ -708,6 +710,7 @@ module whitney_gmp
     .schedule_request         (schedule_request),
     .schedule_write           (schedule_write),
     .schedule_select          (schedule_select),
+    .schedule_end             (schedule_end),
     .schedule_write_data      (schedule_write_data),
     .schedule_done            (schedule_done),
     .schedule_read_data       (schedule_read_data),

@@ -284,6 +284,40 @@ class InjectorTest(unittest.TestCase):
         self.assertEqual(flips, {})
         self.assertEqual(missed, [])
 
+    def test_loop_disabled_runs_modulo(self):
+        for schedule_end in (0, 0x0F5, 0xFF):
+            self.assertEqual(wm.schedule_indices(250, schedule_end, 9), [250, 251, 252, 253, 254, 255, 0, 1, 2])
+
+    def test_one_entry_loop(self):
+        self.assertEqual(wm.schedule_indices(100, wm.END_ENABLE | 100, 4), [100] * 4)
+
+    def test_loop_start_below_end(self):
+        self.assertEqual(wm.schedule_indices(60, wm.END_ENABLE | 62, 7), [60, 61, 62, 60, 61, 62, 60])
+
+    def test_loop_start_above_end_wraps(self):
+        self.assertEqual(wm.schedule_indices(254, wm.END_ENABLE | 1, 9), [254, 255, 0, 1, 254, 255, 0, 1, 254])
+
+    def test_loop_end_behind_start_entry_only(self):
+        # An end_entry that the walk from the start reaches only after 255
+        # still turns the schedule there, a whole lap later.
+        indices = wm.schedule_indices(10, wm.END_ENABLE | 9, 258)
+        self.assertEqual(indices[:3], [10, 11, 12])
+        self.assertEqual(indices[255:], [9, 10, 11])
+
+    def test_loop_selects_entries(self):
+        counts = [0] * wm.NUM_EVENTS
+        listed = [wm.Candidate(wm.CLASS_JC, 1000 * frame + 4, 1000 * frame, 120, frame, frame)
+                  for frame in range(6)]
+        schedule = [wm.make_entry(fcs=0)] * wm.SCHEDULE_ENTRIES
+        for index in (253, 254, 255, 0):
+            schedule[index] = wm.make_entry(jc=index % 8)
+        flips, applied, missed = wm.inject(listed, schedule, 254, True, 6, counts, wm.END_ENABLE | 0)
+        self.assertEqual([flips[1000 * frame] for frame in range(6)],
+                         [127 - 6, 127 - 7, 127 - 0, 127 - 6, 127 - 7, 127 - 0])
+        self.assertEqual(counts[wm.EV_INJECTED_JC], 6)
+        self.assertEqual(len(applied), 6)
+        self.assertEqual(missed, [])
+
     def test_entry_fields(self):
         entry = wm.make_entry(jc=5, sh=0x3FF, fcs=17, reserved=(1 << 64) - 1)
         self.assertEqual(wm.entry_fields(entry, wm.CLASS_JC), (1, 5))
