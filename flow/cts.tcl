@@ -24,13 +24,6 @@ proc centre_of {object} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
 proc port_net {name} {
     [$::block findBTerm $name] getNet
 }

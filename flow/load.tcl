@@ -193,3 +193,66 @@ proc report_stage_timing {name} {
     report_tns -digits 1
     report_wns -min -digits 1
 }
+
+# ----------------------------------------------------------------------------
+# Database walks shared by the routed repair stage and later changes
+# ----------------------------------------------------------------------------
+
+# The cell that drives a net, or NULL where a port or nothing drives it
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc is_filler {inst} {
+    string match FILLER* [[$inst getMaster] getName]
+}
+
+# Master, location and orientation of every cell but the fillers, by name
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {[is_filler $inst]} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Wire length and shape count of every routed net, by name
+proc wire_states {} {
+    set states {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set states [$net getName] [list [$wire getLength] [$wire length]]
+        }
+    }
+    return $states
+}
+
+# "KEY COUNT, ..." of a dictionary of counts, sorted by key
+proc count_list {counts} {
+    set items {}
+    foreach {key count} [lsort -stride 2 -index 0 $counts] {
+        lappend items "$key $count"
+    }
+    join $items ", "
+}
+
+# Parasitics of the routed database at both corners, written to
+# $build/route_eco_CORNER.spef and read into each mode at that corner.
+# The rules file holds one model (index 0), so both corners get the same
+# wire values and differ in their cell libraries only.
+proc extract_corners {} {
+    global build platform_dir
+    foreach corner {slow fast} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $build/route_eco_$corner.spef
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $build/route_eco_$corner.spef
+        }
+    }
+}

@@ -28,20 +28,6 @@ set scenes {
 # Parasitics and slack
 # ----------------------------------------------------------------------------
 
-# The rules file holds one model (index 0), so both corners get the same
-# wire values and differ in their cell libraries only.
-proc extract_corners {} {
-    global build platform_dir
-    foreach corner {slow fast} {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $build/route_eco_$corner.spef
-        foreach scene [list $corner shift_$corner] {
-            read_spef -corner $scene $build/route_eco_$corner.spef
-        }
-    }
-}
-
 proc worst_slacks {} {
     set slacks {}
     foreach {mode code scene} $::scenes {
@@ -73,13 +59,6 @@ set slacks_before [worst_slacks]
 # ----------------------------------------------------------------------------
 # Egress lanes
 # ----------------------------------------------------------------------------
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
 
 proc clocks_flop {net} {
     foreach iterm [$net getITerms] {
@@ -139,10 +118,6 @@ puts [format "route_eco: %d egress cells and %d data nets kept, %d cells marked 
 # Layout before the repair
 # ----------------------------------------------------------------------------
 
-proc is_filler {inst} {
-    string match FILLER* [[$inst getMaster] getName]
-}
-
 proc signal_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -152,26 +127,6 @@ proc signal_nets {inst} {
         }
     }
     return $nets
-}
-
-proc cell_states {} {
-    set states {}
-    foreach inst [$::block getInsts] {
-        if {[is_filler $inst]} continue
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-proc wire_states {} {
-    set states {}
-    foreach net [$::block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            dict set states [$net getName] [list [$wire getLength] [$wire length]]
-        }
-    }
-    return $states
 }
 
 set cells_before [cell_states]
@@ -357,14 +312,6 @@ foreach inst $chain_cells {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-
-proc count_list {counts} {
-    set items {}
-    foreach {key count} [lsort -stride 2 -index 0 $counts] {
-        lappend items "$key $count"
-    }
-    join $items ", "
-}
 
 proc total {counts} {
     tcl::mathop::+ 0 {*}[dict values $counts]

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Netlist walks
 # ----------------------------------------------------------------------------
 
-proc driver_of {net} {
+proc source_of_net {net} {
     if {$net eq "NULL"} { return NULL }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { return $bterm }
@@ -28,7 +28,7 @@ proc clock_of {iterm} {
     set inverted 0
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
+        set driver [source_of_net $net]
         if {$driver eq "NULL"} { return "" }
         if {[$driver getTypeName] eq "dbBTerm"} {
             return [list [$driver getName] $inverted]
@@ -53,7 +53,7 @@ proc clock_of {iterm} {
 proc is_gated {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
+        set driver [source_of_net $net]
         if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return 0 }
         set master [[[$driver getInst] getMaster] getName]
         if {[regexp {^ICG} $master]} { return 1 }
@@ -66,7 +66,7 @@ proc is_gated {inst} {
 proc data_source_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
+        set driver [source_of_net $net]
         if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return $driver }
         set inst [$driver getInst]
         if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
@@ -297,15 +297,15 @@ foreach chain $chains {
 # The gate behind scan_out[i] and its input that the RTL ties low
 proc tail_pin_of {index} {
     set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
-    set driver [driver_of $net]
+    set driver [source_of_net $net]
     while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm" &&
            [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+        set driver [source_of_net [[[$driver getInst] findITerm A] getNet]]
     }
     if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} { return NULL }
     foreach iterm [[$driver getInst] getITerms] {
         if {![$iterm isInputSignal]} continue
-        set source [driver_of [$iterm getNet]]
+        set source [source_of_net [$iterm getNet]]
         if {[$iterm getNet] eq "NULL" || $source eq "NULL" ||
             ([$source getTypeName] eq "dbITerm" && [regexp {^TIE} [[[$source getInst] getMaster] getName]])} {
             return $iterm
