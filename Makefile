@@ -20,7 +20,7 @@ export FLOW_NETLIST   = $(abspath $(NETLIST))
 export FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_THREADS   = $(THREADS)
 
-.PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff signoff-eco clean-layout FORCE
+.PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff clean-layout FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -578,65 +578,32 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Release 1.1, an ECO on release 1.0
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step is a make variable step_NAME holding its command. Every step of a
-# list runs, whatever failed before it, and its output goes to DIR/NAME.log.
-# Each release's list ends in a count of its own, and the run in the count of
-# both.
+# Each step is a make variable step_NAME holding its command. Every step of
+# the list runs, whatever failed before it, and its output goes to
+# DIR/NAME.log. The list ends in a count.
 SUB_MAKE = $(MAKE) --no-print-directory
 
-# $(call run_steps,RELEASE,STEPS,DIR), counted into passed and failed
+# $(call run_steps,STEPS,DIR)
 define run_steps
-rm -rf $(3) && mkdir -p $(3); \
-release_passed=$$passed; release_failed=$$failed; \
-$(foreach step,$(2), \
-start=$$(date +%s); \
-if $(step_$(step)) > $(3)/$(step).log 2>&1; then \
-	passed=$$((passed + 1)); \
-	echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
-else \
-	failed=$$((failed + 1)); \
-	tail -15 $(3)/$(step).log | sed 's/^/    /'; \
-	echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(3)/$(step).log)"; \
-fi;) \
-echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
-endef
-
-# $(call run_releases,STEPS,DIR,ECO_STEPS,ECO_DIR)
-define run_releases
-	@passed=0; failed=0; \
-	$(call run_steps,1.0,$(1),$(2)) \
-	$(call run_steps,1.1,$(3),$(4)) \
+@rm -rf $(2) && mkdir -p $(2); \
+	passed=0; failed=0; \
+	$(foreach step,$(1), \
+	start=$$(date +%s); \
+	if $(step_$(step)) > $(2)/$(step).log 2>&1; then \
+		passed=$$((passed + 1)); \
+		echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
+	else \
+		failed=$$((failed + 1)); \
+		tail -15 $(2)/$(step).log | sed 's/^/    /'; \
+		echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(2)/$(step).log)"; \
+	fi;) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
-# $(call run_beside,STEPS,DIR,ECO_STEPS,ECO_DIR)
-# The sign-off command keeps little more than one core busy in the function
-# checks, so the ECO's list runs beside 1.0's and is printed after it. The
-# patched copy is made first, so that the two lists never write the same
-# content stamps at once.
-define run_beside
-	@$(SUB_MAKE) eco-sources > /dev/null 2>&1 || true
-	@passed=0; failed=0; \
-	( $(call run_steps,1.1,$(3),$(4)) echo "$$passed $$failed" > $(4).count ) > $(4).out 2>&1 & \
-	$(call run_steps,1.0,$(1),$(2)) \
-	wait; cat $(4).out; \
-	read eco_passed eco_failed < $(4).count; \
-	passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
-
-# Release 1.0
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 step_place              = $(SUB_MAKE) place
@@ -661,55 +628,20 @@ step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
 step_check-timing-model     = $(SUB_MAKE) check-timing-model
 step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
 
-# Release 1.1, whose layout checks read the ECO's final stage. The braces
-# send both commands of eco-function to its log.
-step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
-                                  --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
-step_eco-full                   = $(SUB_MAKE) eco-signoff-run
-step_eco-clock-report           = $(SUB_MAKE) eco-clock-report
-step_eco-check-bad-clocks       = $(SUB_MAKE) eco-check-bad-clocks
-step_eco-scan-shift             = $(SUB_MAKE) eco-scan-shift
-step_eco-check-bad-scan         = $(SUB_MAKE) eco-check-bad-scan
-step_eco-xcheck                 = $(SUB_MAKE) eco-xcheck
-step_eco-check-bad-xcheck       = $(SUB_MAKE) eco-check-bad-xcheck
-step_eco-measures               = $(SUB_MAKE) eco-measures
-step_eco-check-bad-measures     = $(SUB_MAKE) eco-check-bad-measures
-step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
-step_eco-hold-buffers           = $(SUB_MAKE) eco-hold-buffers
-step_eco-check-bad-hold-buffers = $(SUB_MAKE) eco-check-bad-hold-buffers
-step_eco-check-handoff-sdc      = $(SUB_MAKE) eco-check-handoff-sdc
-step_eco-check-bad-handoff-sdc  = $(SUB_MAKE) eco-check-bad-handoff-sdc
-step_eco-check-timing-model     = $(SUB_MAKE) eco-check-timing-model
-step_eco-check-bad-timing-model = $(SUB_MAKE) eco-check-bad-timing-model
-step_eco-check                  = $(SUB_MAKE) eco-check
-step_eco-check-bad-floorplan    = $(SUB_MAKE) eco-check-bad-floorplan
-
-# Continuous integration, through placement for 1.0 and on the patched
-# sources for 1.1
-CI_STEPS     := model function check-bad-bench place check check-bad-floorplan equiv early
-CI_DIR       := $(BUILD)/ci
-CI_ECO_STEPS := eco-function eco-check-bad-bench
-CI_ECO_DIR   := $(BUILD)/ci_eco
-CI_CHECKS    := lock,design,bench,mutants,coverage
+# Continuous integration, through placement
+CI_STEPS  := model function check-bad-bench place check check-bad-floorplan equiv early
+CI_DIR    := $(BUILD)/ci
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci: | $(BUILD)
-	$(call run_beside,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
+	$(call run_steps,$(CI_STEPS),$(CI_DIR))
 
-# Full sign-off from the RTL to the GDS, 1.0 and then the ECO on it: the
-# command and the own checks
-SIGNOFF_STEPS     := full clock-report check-bad-clocks scan-shift check-bad-scan \
-                     xcheck check-bad-xcheck measures check-bad-measures \
-                     hold-buffers check-bad-hold-buffers check-bad-bench \
-                     check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
-SIGNOFF_DIR       := $(BUILD)/signoff_steps
-SIGNOFF_ECO_STEPS := $(addprefix eco-,full $(filter-out full,$(SIGNOFF_STEPS)) check check-bad-floorplan)
-SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
+# Full sign-off from the RTL to the GDS: the command and the own checks
+SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan \
+                 xcheck check-bad-xcheck measures check-bad-measures \
+                 hold-buffers check-bad-hold-buffers check-bad-bench \
+                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
+SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
 signoff: | $(BUILD)
-	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))
-
-# The ECO's list alone, on the release 1.0 database as it stands
-signoff-eco: | $(BUILD)
-	@passed=0; failed=0; \
-	$(call run_steps,1.1,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR)) \
-	test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))

@@ -65,3 +65,15 @@ scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
+
+# --------------------------------------------------------------------------
+# Frozen start: the outline and pin plan of release 1.1
+# --------------------------------------------------------------------------
+
+# Release 1.2 is a re-spin on the same die and pins, so that the chip's
+# floorplan does not change. The plan holds no cell and no wire
+# (scripts/pin_plan.py, from release 1.1's final DEF).
+[frozen]
+start  = "signoff/pin_plan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "re-spin of release 1.1 on its outline and pin plan"
