@@ -207,6 +207,20 @@ proc settle {order} {
         set at [lsearch -exact $order $first]
         set order [linsert $order [expr {$at + 1}] $second]
     }
+    # The move above can take the head's place from a free flop: the first
+    # free flop outside every synchronizer then heads the chain.
+    set seconds [dict values $second_of]
+    for {set head 0} {$head < [llength $order]} {incr head} {
+        set inst [lindex $order $head]
+        if {![is_gated $inst] && ![dict exists $first_stage $inst] && $inst ni $seconds} break
+    }
+    if {$head == [llength $order]} {
+        puts stderr "scan_stitch: a chain has no free flop outside a synchronizer for its head"
+        exit 1
+    }
+    if {$head > 0} {
+        set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
+    }
     for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
         set inst [lindex $order $tail]
         if {![dict exists $first_stage $inst] && ![is_gated $inst]} break
