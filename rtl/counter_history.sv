@@ -162,14 +162,35 @@ module counter_history (
   logic [1:0][63:0] macro_read_data;
   logic             read_upper_q;
 
+  // The write ports see an edge only at the end of a cycle in which a
+  // counter is written (write_enable_q, the register that the macros' write
+  // enables come from), and the read ports only at the end of a cycle with a
+  // read enable, each the value that the macros sample at that edge.
+  logic write_clock;
+  logic read_clock;
+
+  clock_gate u_write_gate (
+    .clock       (core_clk),
+    .enable      (write_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clock       (axi_clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
   for (genvar m = 0; m < 2; m++) begin : g_macro
     regfile_128x64 u_regfile (
-      .write_clock   (core_clk),
+      .write_clock   (write_clock),
       .write_enable  (write_enable_q && write_entry_q[7] == 1'(m)),
       .write_address (write_entry_q[6:0]),
       .write_data    (write_data_q),
       .write_mask    ({64{1'b1}}),
-      .read_clock    (axi_clk),
+      .read_clock    (read_clock),
       .read_enable   (read_enable && read_entry[7] == 1'(m)),
       .read_address  (read_entry[6:0]),
       .read_data     (macro_read_data[m])

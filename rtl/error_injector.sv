@@ -341,8 +341,21 @@ module error_injector
   assign port_write  = port_op && op_write;
   assign port_addr   = fetch_request ? fetch_addr : sched_addr;
 
+  // Both macros see an edge only at the end of a cycle in which the port is
+  // enabled: a fetch (fetch_request) or a waiting commit or read
+  // (op_pending). Both terms are registers, so the gate's enable is the
+  // macros' own enable as they sample it at that edge.
+  logic sched_clock;
+
+  clock_gate u_sched_gate (
+    .clock       (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clock (sched_clock)
+  );
+
   sram_256x32 sched_low (
-    .clk          (clk),
+    .clk          (sched_clock),
     .enable       (port_enable),
     .write_enable (port_write),
     .addr         (port_addr),
@@ -351,7 +364,7 @@ module error_injector
   );
 
   sram_256x32 sched_high (
-    .clk          (clk),
+    .clk          (sched_clock),
     .enable       (port_enable),
     .write_enable (port_write),
     .addr         (port_addr),

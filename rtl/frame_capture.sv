@@ -178,6 +178,7 @@ module frame_capture (
   logic [BANKS-1:0]        pair_write_enable_q;
   logic [BANKS-1:0][7:0]   pair_address_q;
   logic [BANKS-1:0][127:0] pair_write_data_q;
+  logic [BANKS-1:0]        pair_macro_clock;
 
   // The address takes the read entry as well as the write pointer, so its
   // gate opens on a read of the bank too. A gate on writes alone would
@@ -232,6 +233,17 @@ module frame_capture (
       write_data_q <= central_data;
     end
 
+    // The pair's macros see an edge only at the end of a cycle in which their
+    // registered chip enable is high, which is the only edge at which they
+    // read or write. The gate's enable is that register, the value that the
+    // macros sample at the edge, never its D, which is a cycle early.
+    clock_gate u_macro_gate (
+      .clock       (core_clk),
+      .enable      (chip_enable_q),
+      .test_enable (scan_en),
+      .gated_clock (pair_macro_clock[b])
+    );
+
     assign pair_chip_enable_q[b]  = chip_enable_q;
     assign pair_write_enable_q[b] = write_enable_q;
     assign pair_address_q[b]      = address_q;
@@ -248,7 +260,7 @@ module frame_capture (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar h = 0; h < 2; h++) begin : g_half
       sram_256x64 u_sram (
-        .clock        (core_clk),
+        .clock        (pair_macro_clock[b]),
         .chip_enable  (pair_chip_enable_q[b]),
         .write_enable (pair_write_enable_q[b]),
         .address      (pair_address_q[b]),
