@@ -516,11 +516,13 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 	fi
 
 # The bench must refuse RTL whose capture address gate opens on writes only,
-# and RTL that serves history reads while a snapshot is written; this target
+# RTL that serves history reads while a snapshot is written, and RTL whose
+# capture macro clock gate opens a cycle early; this target
 # passes only when each run ends in BENCH FAIL. Each item is a recipe, the
 # module that it patches and the bench run that must refuse it.
 BENCH_DIR     := $(SIM_DIR)/bench
-BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers
+BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers \
+                 macro_gate_early:frame_capture:capture
 BENCH_TB      ?= tb/whitney_gmp_tb.sv
 BENCH_RTL_DIR ?= rtl
 
