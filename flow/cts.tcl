@@ -59,6 +59,58 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A gate that clocks only macros leaves the trees as well. An ICGx1 cannot
+# drive two macro clock pins at the kit's clock slew, so it drives them
+# through a buffer beside them, and gate and buffer are hung on the tree
+# together.
+set sram_buffer BUFx12_ASAP7_75t_L
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set pins {}
+            break
+        }
+        lappend pins $iterm
+    }
+    if {![llength $pins]} continue
+    set input [$inst findITerm CLK]
+    set clock [[$input getNet] getName]
+    if {$clock ni {core_clk axi_clk}} {
+        puts stderr "cts: macro clock gate [$inst getName] is clocked from $clock"
+        exit 1
+    }
+    $input disconnect
+
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [centre_of $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set index [dict size $macro_gates]
+    set net [odb::dbNet_create $block macro_clock$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] macro_clock_buffer$index]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 1.0}]]
+    $inst setPlacementStatus PLACED
+    dict set macro_gates $inst [list $clock $buffer [lindex $pins 0]]
+}
+puts "cts: [dict size $macro_gates] clock gates drive macros only"
+
 # ----------------------------------------------------------------------------
 # Egress lane clusters
 # ----------------------------------------------------------------------------
@@ -273,7 +325,7 @@ while {$core_mean - $axi_mean > 10} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Gated banks
 # ----------------------------------------------------------------------------
 
 proc mean_arrival {pins scene clock} {
@@ -288,6 +340,43 @@ proc mean_arrival {pins scene clock} {
     }
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
+
+# Register clock pins behind a net, through the tree's buffers
+proc registers_behind {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDF} $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+# The builder balances gated branches against free ones coarsely. Larger
+# gates and gates moved up a level were tried here and moved the gated mean
+# by 2 ps at most, so the figure is only reported.
+set gated_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && ![dict exists $macro_gates $inst]} {
+        lappend gated_pins {*}[registers_behind [[$inst findITerm GCLK] getNet]]
+    }
+}
+set free_pins [registers_behind [port_net core_clk]]
+puts [format "cts: gated registers %+.1f ps from the free mean at SS" \
+          [expr {[mean_arrival $gated_pins slow core_clk] - [mean_arrival $free_pins slow core_clk]}]]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
 
 # Nets of a clock's tree that feed other tree cells, with the arrival at
 # their driver at SS
@@ -326,8 +415,8 @@ proc nearest_feeder {feeders x y target reach} {
 # and out of the macros have over 300 ps of setup to spare. The SRAM clock
 # pins therefore lead their registers' mean arrival by sram_lead at SS, which
 # saves the hold cells. Each macro gets a buffer of its own beside its pin,
-# fed from the nearby tree net whose arrival suits it.
-set sram_buffer BUFx12_ASAP7_75t_L
+# fed from the nearby tree net whose arrival suits it. A gated macro pair's
+# gate takes the buffer's place, and its stage runs through both cells.
 set sram_lead   50.0
 set sram_nets   {}
 set sram_pins   {}
@@ -345,42 +434,55 @@ foreach item $macro_clocks {
         $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 2.0}]] [ord::microns_to_dbu $pin_y]
         $buffer setPlacementStatus PLACED
         dict set sram_nets $key $net
-        dict set sram_pins $key [list $buffer $clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]] 15.0]
+        dict set sram_pins $key [list [$buffer findITerm A] $clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]] 15.0]
     }
     $iterm connect [dict get $sram_nets $key]
 }
+dict for {gate item} $macro_gates {
+    lassign $item clock buffer iterm
+    dict set sram_pins "[$gate getName] $clock" \
+        [list [$gate findITerm CLK] $clock [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 40.0]
+}
 
 # The buffer's own stage, wire from the feeder included, is measured each
-# round and the feeder chosen again.
+# round and the feeder chosen again. A gate and its buffer take about 25 ps
+# more than a buffer alone, and near the die's corners no tree net within
+# 80 um arrives early enough for them, so gates look further.
+set gate_reach 130.0
 set feeders [dict create core_clk [tree_feeders core_clk] axi_clk [tree_feeders axi_clk]]
 set means   [dict create core_clk [mean_clock_arrival core_clk slow] axi_clk [mean_clock_arrival axi_clk slow]]
 for {set round 0} {$round < 3} {incr round} {
     dict for {key item} $sram_pins {
-        lassign $item buffer clock pin stage
-        lassign [centre_of $buffer] x y
+        lassign $item input clock pin stage
+        lassign [centre_of [$input getInst]] x y
         set target [expr {[dict get $means $clock] - $sram_lead - $stage}]
-        set feeder [nearest_feeder [dict get $feeders $clock] $x $y $target 80.0]
+        set reach [expr {[regexp {^ICG} [[[$input getInst] getMaster] getName]] ? $gate_reach : 80.0}]
+        set feeder [nearest_feeder [dict get $feeders $clock] $x $y $target $reach]
         if {$feeder eq ""} {
-            puts stderr "cts: no $clock tree net within 80 um of [lindex $key 0]"
+            puts stderr "cts: no $clock tree net within $reach um of [lindex $key 0]"
             exit 1
         }
-        set input [$buffer findITerm A]
         $input disconnect
         $input connect [$block findNet $feeder]
-        dict set sram_pins $key [list $buffer $clock $pin $stage $feeder]
+        dict set sram_pins $key [list $input $clock $pin $stage $feeder]
     }
     estimate_parasitics -placement
     set offsets {}
     dict for {key item} $sram_pins {
-        lassign $item buffer clock pin stage feeder
+        lassign $item input clock pin stage feeder
         set arrival [mean_arrival [list $pin] slow $clock]
         set stage [expr {$arrival - [lindex [dict get $feeders $clock $feeder] 1]}]
-        dict set sram_pins $key [list $buffer $clock $pin $stage]
+        dict set sram_pins $key [list $input $clock $pin $stage]
         dict lappend offsets $clock [expr {$arrival - [dict get $means $clock]}]
     }
 }
+dict for {key item} $sram_pins {
+    lassign $item input clock pin stage
+    puts [format "cts: %s on %s, stage %.1f ps, clock pin %+.1f ps from the registers' mean at SS" [lindex $key 0] \
+              [[$input getNet] getName] $stage [expr {[mean_arrival [list $pin] slow $clock] - [dict get $means $clock]}]]
+}
 dict for {clock values} $offsets {
-    puts [format "cts: %d SRAMs on %s, clock pins %+.1f to %+.1f ps from the registers' mean at SS" [llength $values] \
+    puts [format "cts: %d SRAM buffers and gates on %s, clock pins %+.1f to %+.1f ps from the registers' mean at SS" [llength $values] \
               $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
