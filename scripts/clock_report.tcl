@@ -21,6 +21,7 @@ set limits {
     tx_skew         30
     port_offset     25
     gated_balance   10
+    gated_sram      0
 }
 # A run may tighten a limit, never ease it.
 if {[info exists ::env(CLOCK_LIMITS)]} {
@@ -201,6 +202,39 @@ set values [times [dict get $srams core_clk]]
 set offset [expr {[mean $values] - [dict get $means core_clk]}]
 row "core_clk SRAM insertion" [llength $values] [tcl::mathfunc::max {*}$values] [dict get $limits sram_insertion] \
     [format "skew %.1f, mean %+.1f from registers" [spread $values] $offset]
+
+# Macro clock pins behind a gate, each against its clock's register mean
+proc gate_of {pin} {
+    set net [[$::block findITerm $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} { return [$driver getName] }
+        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set gated_pins {}
+dict for {clock items} $srams {
+    foreach item $items {
+        lassign $item pin time
+        set gate [gate_of $pin]
+        if {$gate ne ""} {
+            dict lappend gated_pins "$gate $clock" [expr {$time - [dict get $means $clock]}]
+        }
+    }
+}
+dict for {key offsets} $gated_pins {
+    lassign $key gate clock
+    row "gated SRAM pins, latest from mean" [llength $offsets] [tcl::mathfunc::max {*}$offsets] [dict get $limits gated_sram] \
+        [format "%s (%s), %+.1f to %+.1f ps" $gate $clock [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 
 # Gated against free core_clk registers
 set gated {}
