@@ -151,16 +151,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_options
 
-# A scan link between two egress flops hangs on the kept data net of the
-# first, where hold repair cannot reach it. Each such link under the margin
-# gets a hold cell in front of its SI pin alone, so that the data path keeps
-# its cells and only loses the SI pin's load.
+# A scan link out of an egress flop hangs on the flop's kept data net, where
+# hold repair cannot reach it. Each such link under the margin gets a hold
+# cell in front of its SI pin alone, so that the data path keeps its cells
+# and only loses the SI pin's load.
 set link_cell BUFx2_ASAP7_75t_R
 set links {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[get_property $pin lib_pin_name] ne "SI" || $inst ni $kept_cells} continue
+    if {[get_property $pin lib_pin_name] ne "SI" || [[$inst findITerm SI] getNet] ni $kept_nets} continue
     dict set links [get_full_name $pin] $inst
 }
 set link_index 0
@@ -168,16 +168,17 @@ dict for {name inst} $links {
     set iterm [$inst findITerm SI]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] -> x y
+    set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $net setDoNotTouch 0
     insert_buffer -load_pins [get_pins $name] -buffer_cell $link_cell \
         -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
         -buffer_name eco_link_hold$link_index -net_name eco_link_hold_net$link_index
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $kept
     $net setDoNotTouch 1
     incr link_index
 }
-puts "route_eco: $link_index scan links between egress flops padded"
+puts "route_eco: $link_index scan links out of egress flops padded"
 
 # Unchanged cells are locked while the placer legalizes, so that only new
 # and resized cells move.
