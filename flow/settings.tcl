@@ -42,9 +42,9 @@ proc filler_masters {} {
 # ----------------------------------------------------------------------------
 
 # Cells with their scan twins plus macros, over the core. Port buffers and
-# repair at placement add about 4% to the cell area.
+# repair at placement add about 4% to the cell area. The outline is fixed, so
+# a later release on it may only come in under the figure.
 set utilization     0.52
-set utilization_tol 0.02
 set repair_growth   0.04
 set aspect_ratio    1.3
 set core_margin     2.16

@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {($cell_area + $macro_area) / $core_area}]
-judge utilization [expr {abs($used - $utilization) <= $utilization_tol}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; %.0f%% +- %.0f)" \
-         [expr {100 * $used}] $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $utilization_tol}]]
+judge utilization [expr {$used <= $utilization + 1e-9}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; at most %.0f%%)" \
+         [expr {100 * $used}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 set share [expr {$cells ? double($slvt) / $cells : 0}]
 judge slvt_share [expr {$share <= 0.32}] [format "%.1f%% of %d cells (at most 32%%)" [expr {100 * $share}] $cells]
 set ratio [expr {double([$core dx]) / [$core dy]}]

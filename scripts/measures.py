@@ -8,7 +8,6 @@ import re
 import sys
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
 SLVT_SHARE = 0.32
 BAND_LAYER = "M7"
 BAND_CENTRES = (1 / 6, 1 / 2, 5 / 6)
@@ -182,8 +181,8 @@ def main():
 
     # Table
     rows_out = [
-        ("utilization", f"{100 * utilization:.1f}%", f"{100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}",
-         abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9),
+        ("utilization", f"{100 * utilization:.1f}%", f"at most {100 * UTILIZATION:.0f}%",
+         utilization <= UTILIZATION + 1e-9),
         ("slvt share", f"{100 * share:.1f}% of {cells}", f"at most {100 * SLVT_SHARE:.0f}%", share <= SLVT_SHARE),
         ("band blockages", f"{sum(covered)} of {len(wanted)}",
          f"{BAND_LAYER}, {core_width * BAND_WIDTH:.2f} um each", all(covered)),
