@@ -414,11 +414,31 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 # layout keeps: make pin-plan PIN_PLAN_SOURCE=DEF PIN_PLAN_NAME="TEXT"
 PIN_PLAN := signoff/pin_plan.def
 
-.PHONY: pin-plan
+.PHONY: pin-plan check-pin-plan check-bad-pin-plan
 
 pin-plan:
 	@test -n "$(PIN_PLAN_SOURCE)" -a -n "$(PIN_PLAN_NAME)" || { echo "set PIN_PLAN_SOURCE and PIN_PLAN_NAME"; exit 1; }
 	python3 scripts/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --source "$(PIN_PLAN_NAME)"
+
+# A stage's outline, rows and pins held to the plan, in place of the
+# sign-off's frozen check, which cannot read a start without cells
+PIN_PLAN_STAGE ?= final
+
+check-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
+	python3 scripts/pin_plan.py $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def $(PIN_PLAN) --compare
+
+# The check must refuse a layout with one pin moved; this target passes only
+# when it does.
+check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
+	sed -f tests/cases/pin_plan_bad.sed $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def > $(LAYOUT_DIR)/pin_plan_bad.def
+	@if python3 scripts/pin_plan.py $(LAYOUT_DIR)/pin_plan_bad.def $(PIN_PLAN) --compare > $(LAYOUT_DIR)/reports/pin_plan_bad.txt 2>&1; then \
+		echo "the pin plan check passed a moved pin"; exit 1; \
+	elif grep -q '^PINS .*MISSED' $(LAYOUT_DIR)/reports/pin_plan_bad.txt && grep -q 'differs: tx_valid1$$' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; then \
+		grep -E 'MISSED|differs' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; \
+		echo "the pin plan check refused the moved pin, as it must"; \
+	else \
+		cat $(LAYOUT_DIR)/reports/pin_plan_bad.txt; exit 1; \
+	fi
 
 FORCE:
 
@@ -627,9 +647,12 @@ step_check-handoff-sdc      = $(SUB_MAKE) check-handoff-sdc
 step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
 step_check-timing-model     = $(SUB_MAKE) check-timing-model
 step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
+step_check-pin-plan         = $(SUB_MAKE) check-pin-plan
+step_check-bad-pin-plan     = $(SUB_MAKE) check-bad-pin-plan
+step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail
 
 # Continuous integration, through placement
-CI_STEPS  := model function check-bad-bench place check check-bad-floorplan equiv early
+CI_STEPS  := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
 CI_DIR    := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -640,7 +663,8 @@ ci: | $(BUILD)
 SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
-                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model
+                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model \
+                 check-pin-plan check-bad-pin-plan
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
 signoff: | $(BUILD)
