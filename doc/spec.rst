@@ -978,6 +978,42 @@ The gates are placed one level above the leaves, and the tree builder
 balances the gated and the free registers through them, so that the mean
 arrival of the two groups stays within about 10 ps.
 
+Macro clocks
+------------
+
+From release 1.2 the clock pins of the capture, schedule and history
+macros are gated too. Each macro is charged its clock-pin energy on every
+edge whether it is enabled or not, and these macros are idle in most
+cycles. Seven gates clock fourteen pins, as listed below. The delay line's
+three register files are written and read in every cycle and stay on the
+free clock.
+
+=============== ============================= ======== ===== ===================================
+Module          Macro clock pins              Clock    Gates Enable
+=============== ============================= ======== ===== ===================================
+frame_capture   capture pairs, 8 x 256x64     core_clk 4     chip_enable_q of each pair
+error_injector  schedule, 2 x 256x32          core_clk 1     fetch_request or op_pending
+counter_history history write ports, 2 x wclk core_clk 1     write_enable_q
+counter_history history read ports, 2 x rclk  axi_clk  1     read_enable
+=============== ============================= ======== ===== ===================================
+
+A gate passes the edge at the end of a cycle in which its enable is high,
+so each enable is the macros' own enable as they sample it at that edge:
+the registered chip enable, write enable or read enable, or the registers
+that form it. A gate enabled by the D of that register would pass the edge
+one cycle early and block the one at which the macro acts, so a capture
+read would return the old word. The macros see an edge exactly where they
+read or write, and their read data holds between reads as before. The
+locked testbench reads every gated macro (capture, schedule, history and
+workload runs), and its capture run refuses a gate enabled a cycle early.
+
+An ICGx1 cannot drive two macro clock pins at the kit's clock slew, so each
+gate drives a BUFx12 placed between its macros' pins. Gate and buffer leave
+the trees before they are built and are hung on them afterwards as one
+stage, at the same lead over the registers' mean as the free SRAM pins
+(`Tree as built`_). Each gate's enable is timed against that early clock
+as clock-gating setup.
+
 Scan
 ====
 
