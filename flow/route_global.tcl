@@ -75,8 +75,10 @@ proc report_route_timing {report} {
 estimate_parasitics -global_routing
 report_route_timing $build/reports/route_global.unrepaired.timing.txt
 
+# The scan enable tree's inverters came out up to 18 ps over the 320 ps
+# slew limit once routed and extracted, so the repair keeps a margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold
 
