@@ -148,6 +148,10 @@ foreach inst [$block getInsts] {
 set hold_options [expr {[info exists ::env(FLOW_ECO_HOLD_OPTIONS)] ? $::env(FLOW_ECO_HOLD_OPTIONS) : {}}]
 remove_fillers
 global_route -start_incremental
+
+# Slews on the extracted wires: the scan enable tree kept a few inverters
+# over the limit that the estimate at global route did not show.
+repair_design -case_ports -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_options
 
