@@ -553,7 +553,8 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 # Own measures
 # ----------------------------------------------------------------------------
 
-# Utilization, SLVT share and the M7 bands, read from a stage's DEF
+# Utilization, SLVT share, the M7 bands and the spare cells, read from a
+# stage's DEF
 MEASURE_STAGE     ?= place_detail
 MEASURE_BAD_STAGE ?= place_detail
 MEASURE_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage place_global
+read_stage spare_cells
 
 set block [ord::get_db_block]
 

@@ -115,3 +115,19 @@ set scan_main_clock core_clk
 set place_density   0.62
 # No scan-less flops, no clock gates beside the RTL's, no fractional drives
 set dont_use        {ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters for metal-only changes on a grid of columns by rows over the
+# core, each of the mix below in one row. The cells are LVT, because a spare
+# can stand 20 um from the logic that it patches and must drive that wire
+# at 1 GHz.
+set spare_prefix     spare_
+set spare_grid       {6 6}
+set spare_flavour    L
+set spare_mix        {INVx2 2 BUFx4 1 NAND2x1 2 NOR2x1 2 TIELOx1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1}
+# Neither the kit nor the sign-off limits give a fanout, so each tie cell
+# is held to the team's own 10 inputs.
+set spare_tie_fanout 10
