@@ -73,7 +73,8 @@ $(eval $(call stage,floorplan,$(call hash,$(NETLIST))))
 $(eval $(call stage,pdn,$(call hash,$(LAYOUT_DIR)/floorplan.odb)))
 $(eval $(call stage,scan_insert,$(call hash,$(LAYOUT_DIR)/pdn.odb)))
 $(eval $(call stage,place_global,$(call hash,$(LAYOUT_DIR)/scan_insert.odb)))
-$(eval $(call stage,scan_stitch,$(call hash,$(LAYOUT_DIR)/place_global.odb)))
+$(eval $(call stage,spare_cells,$(call hash,$(LAYOUT_DIR)/place_global.odb)))
+$(eval $(call stage,scan_stitch,$(call hash,$(LAYOUT_DIR)/spare_cells.odb)))
 $(eval $(call stage,place_detail,$(call hash,$(LAYOUT_DIR)/scan_stitch.odb)))
 $(eval $(call stage,cts,$(call hash,$(LAYOUT_DIR)/place_detail.odb)))
 $(eval $(call stage,route_global,$(call hash,$(LAYOUT_DIR)/cts.odb)))
@@ -565,13 +566,15 @@ MEASURES           = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
 measures: $(LAYOUT_DIR)/$(MEASURE_STAGE).odb
 	@$(MEASURES) $(LAYOUT_DIR)/$(MEASURE_STAGE).def
 
-# The measures must refuse a layout with a band blockage gone, SLVT cells and
-# a wire in a band; this target passes only when they do.
+# The measures must refuse a layout with a band blockage gone, SLVT cells, a
+# wire in a band and one spare cell gone; this target passes only when they
+# do.
 check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).def > $(LAYOUT_DIR)/measures_bad.def
 	@if $(MEASURES) $(LAYOUT_DIR)/measures_bad.def > $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		echo "measures passed a bad layout"; exit 1; \
-	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 3 ]; then \
+	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 4 ] \
+			&& grep -q '^spare cells .*MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		grep MISSED $(LAYOUT_DIR)/reports/measures_bad.txt; \
 		echo "measures refused the bad layout, as they must"; \
 	else \

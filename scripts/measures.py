@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# measures.py    Utilization, SLVT share and M7 bands from a DEF
+# measures.py    Utilization, SLVT share, M7 bands and spares from a DEF
 # ============================================================================
 
 import argparse
 import re
 import sys
+from collections import Counter
+from pathlib import Path
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
@@ -16,6 +18,27 @@ BAND_WIDTH = 1 / 9
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_SL$")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+SETTING = re.compile(r"^set\s+(spare_\w+)\s+(?:\{([^}]*)\}|(\S+))", re.M)
+
+
+# ----------------------------------------------------------------------------
+# Spare cell settings
+# ----------------------------------------------------------------------------
+
+# Prefix, grid and mix of the spare clusters, as the flow reads them
+def read_spare_settings(path):
+    found = {match.group(1): (match.group(2) if match.group(2) is not None else match.group(3)).split()
+             for match in SETTING.finditer(Path(path).read_text())}
+    missing = [name for name in ("spare_prefix", "spare_grid", "spare_flavour", "spare_mix") if name not in found]
+    if missing:
+        sys.exit(f"measures: {path} sets no {' '.join(missing)}")
+    columns, rows = map(int, found["spare_grid"])
+    words = found["spare_mix"]
+    mix = Counter({f"{cell}_ASAP7_75t_{found['spare_flavour'][0]}": int(count)
+                   for cell, count in zip(words[0::2], words[1::2])})
+    clusters = {f"{row}_{column}" for row in range(rows) for column in range(columns)}
+    return found["spare_prefix"][0], (columns, rows), mix, clusters
 
 
 # ----------------------------------------------------------------------------
@@ -98,8 +121,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", default=str(SETTINGS))
     args = parser.parse_args()
 
+    prefix, grid, mix, wanted_clusters = read_spare_settings(args.settings)
     sizes, blocks, via_layers = read_lef(args.lef)
     with open(args.def_file) as handle:
         text = handle.read()
@@ -126,9 +151,14 @@ def main():
     # Cells
     cell_area = macro_area = 0.0
     cells = slvt = 0
+    spares = {}
+    spare_area = 0.0
     for statement in statements(found["COMPONENTS"]):
-        master = statement.split()[2]
+        name, master = statement.split()[1:3]
         width, height = sizes[master]
+        if name.startswith(prefix):
+            spares.setdefault(name[len(prefix):].rsplit("_", 1)[0], Counter())[master] += 1
+            spare_area += width * height
         if master in blocks:
             macro_area += width * height
         elif not PHYSICAL_ONLY.match(master):
@@ -180,6 +210,12 @@ def main():
     straps = intruders(found.get("SPECIALNETS", ""))
     routed = "+ ROUTED" in found.get("NETS", "")
 
+    # Spares, each cluster by its name
+    spare_types = sum(spares.values(), Counter())
+    spare_total = sum(spare_types.values())
+    off_mix = sorted(cluster for cluster, counts in spares.items() if counts != mix)
+    missing = sorted(wanted_clusters - spares.keys())
+
     # Table
     rows_out = [
         ("utilization", f"{100 * utilization:.1f}%", f"{100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}",
@@ -190,6 +226,9 @@ def main():
         ("band pins", str(len(pins)), "none", not pins),
         ("band wires", str(len(wires)) if routed else "not routed", "none", not wires),
         ("band supply straps", str(len(straps)), "none", not straps),
+        ("spare clusters", f"{len(spares)} of {len(wanted_clusters)}", f"{grid[0]} x {grid[1]} grid", spares.keys() == wanted_clusters),
+        ("spare cells", f"{spare_total}", f"{sum(mix.values())} a cluster, {sum(mix.values()) * len(wanted_clusters)}",
+         spares.keys() == wanted_clusters and not off_mix),
     ]
     print(f"Measures of {args.def_file}")
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2 "
@@ -200,6 +239,11 @@ def main():
     for label, names in (("pins", pins), ("wires", wires), ("straps", straps)):
         if names:
             print(f"band {label}: {' '.join(names[:10])}")
+    if spares:
+        print(f"spare cells, {spare_area:.1f} um2: " + ", ".join(f"{master} {count}" for master, count in sorted(spare_types.items())))
+    for label, names in (("missing", missing), ("off the mix", off_mix)):
+        if names:
+            print(f"spare clusters {label}: {' '.join(prefix + name for name in names[:10])}")
     misses = sum(not passed for *_, passed in rows_out)
     if misses:
         print(f"measures: {misses} missed")

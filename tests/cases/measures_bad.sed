@@ -1,5 +1,5 @@
 # ============================================================================
-# measures_bad.sed    One band blockage gone, SLVT cells, a wire in a band
+# measures_bad.sed    Band blockage gone, SLVT cells, band wire, spare gone
 # ============================================================================
 
 # First M7 band blockage
@@ -10,3 +10,6 @@ s/^\(    - [^ ]* [A-Za-z0-9]*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /
 
 # An M7 wire on the first signal net, at x = 95 um, inside the middle band
 0,/ + USE SIGNAL ;$/s/ + USE SIGNAL ;$/ + USE SIGNAL + ROUTED M7 ( 95000 50000 ) ( 95000 60000 ) ;/
+
+# First spare cell gone from its cluster
+0,/^    - spare_[^ ]* [^ ]* + /{/^    - spare_[^ ]* [^ ]* + /d}
