@@ -1,14 +1,14 @@
 .. ============================================================================
-.. p1_spare_cells.rst    Runs P0 and P1, spare cell clusters
+.. l4_spare_cells.rst    Runs L4 and L5, spare cell clusters
 .. ============================================================================
 
 ==================================
-P0 and P1, spare cell clusters
+L4 and L5, spare cell clusters
 ==================================
 
-P1 (commit 71de56c) adds the layout stage spare_cells between global
+L5 (commit 71de56c) adds the layout stage spare_cells between global
 placement and scan stitching. It places clusters of spare gates for later
-metal-only changes. P0 is the same flow without the stage (commit 188965e).
+metal-only changes. L4 is the same flow without the stage (commit 188965e).
 Both were built from synthesis to the final database in an empty build
 folder, and the same make targets were run on each.
 
@@ -53,7 +53,7 @@ The table compares the two runs. Slacks are the routed repair stage's own
 figures after its repair, on the flow's extraction.
 
 ============================== ============== ==============
-Figure                         P0             P1
+Figure                         L4             L5
 ============================== ============== ==============
 Placed cells, final            43,317         43,404
 Spare cells                    0              432
@@ -69,9 +69,9 @@ Router violations              0              0
 
 The spares carry no timed path. The slacks move because the fixed clusters
 shift the legal places of the cells around them, after which repair and the
-clock trees take other turns. P0's worst hold, on the scan link from
+clock trees take other turns. L4's worst hold, on the scan link from
 u_egress.tx_data0[0] into u_egress.mask_data[69], is a failure of the flow
-at 188965e without spares. P1's worst setup path, from
+at 188965e without spares. L5's worst setup path, from
 u_error_injector.ev_inj_jc[1] to u_core_registers.inject_jc_count[31], keeps
 the flow's 20 ps margin.
 
@@ -81,7 +81,7 @@ Checks
 The checks ended as listed below.
 
 ============================== ============================ ==============================
-Check                          P0                           P1
+Check                          L4                           L5
 ============================== ============================ ==============================
 make measures (final)          pass                         pass, 36 of 36 clusters
 make check                     utilization fails (49.97%)   pass
@@ -96,9 +96,9 @@ The four sign-off checks were structure, electrical, placement and routing.
 Structure finds no unlisted constant output, unread input or undriven net.
 Electrical notes that neither Liberty nor the constraints limit fanout, so
 the tie cells are held to the flow setting of 10 inputs. Sign-off's equiv
-check also passed on P1. Its frozen check could not run, because the start
+check also passed on L5. Its frozen check could not run, because the start
 that it reads, the pin plan, holds no cell. That has nothing to do with the
-spares, and the check was not run on P0.
+spares, and the check was not run on L4.
 
 The repair in placement, clock tree and routed stages reports each of the
 72 spare tie cells as holding too many inputs and leaves it, as dont_touch
