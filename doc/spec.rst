@@ -1014,6 +1014,35 @@ stage, at the same lead over the registers' mean as the free SRAM pins
 (`Tree as built`_). Each gate's enable is timed against that early clock
 as clock-gating setup.
 
+Spare cells
+===========
+
+From release 1.2 the core holds 36 clusters of spare gates for later
+metal-only changes, one at each point of a 6 x 6 grid at 31.53 x 24.25 um
+pitch over the core. A cluster is one row of abutted LVT cells, as listed
+below. Every input is tied low through the cluster's two TIELOx1 cells, at
+most ten inputs a tie, and every output is open. The clusters are placed
+after global placement, nearest their grid point clear of the macros' 1.08
+um halo, and the two lowest grid rows, which fall on the capture macros,
+are moved into the pin channels or just above the macro row. The cells and
+their tie nets are fixed and kept from every repair. They hold no flop, so
+they are in no scan chain and on no clock tree. Their instance names begin
+with spare\_, and the measures count them against the flow settings.
+
+========== ======= ============
+Cell       Cluster All clusters
+========== ======= ============
+INVx2      2       72
+BUFx4      1       36
+NAND2x1    2       72
+NOR2x1     2       72
+AOI21x1    1       36
+OAI21x1    1       36
+XOR2x2     1       36
+TIELOx1    2       72
+Total      12      432
+========== ======= ============
+
 Scan
 ====
 
