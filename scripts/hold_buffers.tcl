@@ -233,21 +233,29 @@ set labels {
     egress "egress"
     other  "other"
 }
+# Scan links stitched by place before the tree took 881 hold cells in
+# release 1.1. The chains are ordered behind the tree since release 1.2, so
+# they and the whole count are held to the targets below.
+set limits {scan 100 egress 0 total 900}
+set missed {}
+proc count_line {label count share limit} {
+    upvar missed missed
+    if {$limit eq ""} {
+        return [format "%-22s %7d %7s" $label $count $share]
+    }
+    if {$count > $limit} { lappend missed $label }
+    format "%-22s %7d %7s %6d  %s" $label $count $share $limit [expr {$count > $limit ? "MISSED" : "met"}]
+}
 set lines {}
 lappend lines "Hold buffers of [file tail $database] by cause" ""
 lappend lines [format "%-22s %7s %7s %6s  %s" Cause Buffers Share Limit Result]
 lappend lines [string repeat - 56]
 foreach cause {sram rx scan egress other} {
     set count [dict get $causes $cause]
-    set share [format %.1f%% [expr {100.0 * $count / $total}]]
-    if {$cause eq "egress"} {
-        lappend lines [format "%-22s %7d %7s %6d  %s" [dict get $labels $cause] $count $share 0 \
-                           [expr {$count ? "MISSED" : "met"}]]
-    } else {
-        lappend lines [format "%-22s %7d %7s" [dict get $labels $cause] $count $share]
-    }
+    set limit [expr {[dict exists $limits $cause] ? [dict get $limits $cause] : ""}]
+    lappend lines [count_line [dict get $labels $cause] $count [format %.1f%% [expr {100.0 * $count / $total}]] $limit]
 }
-lappend lines [format "%-22s %7d" total $total]
+lappend lines [count_line total $total "" [dict get $limits total]]
 if {[llength $egress]} {
     lappend lines "" "Hold buffers on egress paths (buffer, start, port):"
     foreach item [lsort -index 2 $egress] {
@@ -264,5 +272,8 @@ if {[info exists ::env(HOLD_REPORT)]} {
 
 if {[llength $egress]} {
     puts stderr "hold_buffers: [llength $egress] hold buffers on egress paths, where none may stand"
+}
+if {[llength $missed]} {
+    puts stderr "hold_buffers: over the limit: [join $missed {, }]"
     exit 1
 }

@@ -77,3 +77,29 @@ reason = "asynchronous reset pins, each into the two-stage synchronizer of its o
 start  = "signoff/pin_plan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "re-spin of release 1.1 on its outline and pin plan"
+
+# --------------------------------------------------------------------------
+# Goals of release 1.2
+# --------------------------------------------------------------------------
+
+# Workload power, with the macros' clock pins gated (1.1: 91.26 mW)
+[[goal]]
+figure = "power_mw"
+max    = 65
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 3
+
+[[goal]]
+figure = "bench_latency_cycles"
+min    = 22
+max    = 22
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0
