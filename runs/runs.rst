@@ -40,6 +40,8 @@ R4    bef4d1d      release    43,409       +63.8     0         +10.1     0      
 R5    374c2c6      release    43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
 L4    188965e      routed     43,317       +50.0     0         -11.3     -          0         6,827 + 7,188
 L5    71de56c      routed     43,404       +24.6     0         +18.1     -          0         6,842 + 7,188
+F7    54d2e91      sign-off   43,318       +60.8     0         +4.7      0          0         6,827 + 7,188
+F8    79f333a      sign-off   42,773       +64.6     0         +9.8      0          0         6,852 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -56,4 +58,6 @@ Records
 * `F5 and F6, sign-off of the clock-gated design <f6_gated_signoff.rst>`_
 * `R1 to R3, the release runs of 1.0 <r1_release.rst>`_
 * `C0 to C3, R4 and R5, the schedule loop end ECO <c1_loop_end_eco.rst>`_
+* `F7, baseline of the re-spin <f7_respin_baseline.rst>`_
+* `F8, the first layout with gated macro clocks <f8_gated_macros.rst>`_
 * `L4 and L5, spare cell clusters <l4_spare_cells.rst>`_
