@@ -441,6 +441,13 @@ check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 		cat $(LAYOUT_DIR)/reports/pin_plan_bad.txt; exit 1; \
 	fi
 
+# Power of the final database with the capture store armed, from the
+# bench's capture run; an estimate for the integration notes
+.PHONY: power-capture
+
+power-capture: gds views
+	signoff run signoff/whitney_gmp_capture.toml --only power --out $(BUILD)/signoff/capture
+
 FORCE:
 
 # ----------------------------------------------------------------------------
