@@ -443,11 +443,11 @@ $(SIM_DIR)/cells/%.v: | $(BUILD)
 
 .PHONY: scan-shift check-bad-scan xcheck check-bad-xcheck measures check-bad-measures
 
-# Every chain is flushed in shift mode. Lengths and polarity are traced in
-# the netlist and held to the stitching report.
+# Every chain is flushed in shift mode. The chains are traced in the
+# netlist and held flop by flop to the stitch's report of the placed order.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_DIR     := $(SIM_DIR)/scan
-SCAN_REPORT  := $(LAYOUT_DIR)/reports/scan_chains.txt
+SCAN_REPORT  := $(LAYOUT_DIR)/reports/scan_chains_placed.txt
 SCAN_TRACE    = python3 scripts/scan_trace.py
 scan_shift    = $(call simulate_gates,scan_shift_tb,$(SCAN_DIR),tb/scan/scan_shift_tb.sv $(1) $(GATE_MODELS)) > $(2) 2>&1
 

@@ -332,9 +332,6 @@ proc tail_pin_of {index} {
 # Stitch
 # ----------------------------------------------------------------------------
 
-file mkdir $build/reports
-set report [open $build/reports/scan_chains.txt w]
-puts $report [format "%-5s %-14s %6s  %s" chain domain flops "head .. tail"]
 set index 0
 foreach chain $chains {
     lassign $chain domain order
@@ -364,11 +361,8 @@ foreach chain $chains {
     }
     $tail_pin disconnect
     $tail_pin connect $net
-    puts $report [format "%-5d %-14s %6d  %s .. %s" $index [join $domain /] [llength $order] \
-                      [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr index
 }
-close $report
 
 # Tie cells that fed only the tails
 foreach inst [$block getInsts] {
@@ -382,6 +376,56 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# The placed order, in the form of the chain report that the clock tree
+# stage writes once it has ordered the chains by clock arrival. Every link is
+# direct, so a chain returns its input inverted when its length is odd.
+proc link_length {order} {
+    set length 0
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        lassign [centre_of $from] x1 y1
+        lassign [centre_of $to] x2 y2
+        incr length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    }
+    expr {double($length) / [$::block getDefUnits]}
+}
+
+proc report_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+file mkdir $build/reports
+set report [open $build/reports/scan_chains_placed.txt w]
+puts $report "Scan chains of whitney_gmp, placed order after global placement"
+puts $report ""
+puts $report [format "%-6s %-14s %6s %9s %12s  %s" Chain Domain Flops Inverted "Length (um)" "Head .. tail"]
+set total 0.0
+set index 0
+foreach chain $chains {
+    lassign $chain domain order
+    set length [link_length $order]
+    set total [expr {$total + $length}]
+    puts $report [format "%-6d %-14s %6d %9d %12.1f  %s .. %s" $index [join $domain /] [llength $order] \
+                      [expr {[llength $order] % 2}] $length [report_name [lindex $order 0]] [report_name [lindex $order end]]]
+    incr index
+}
+puts $report ""
+puts $report [format "Links %.1f um in all" $total]
+set index 0
+foreach chain $chains {
+    puts $report ""
+    puts $report "Chain $index"
+    set rank 0
+    foreach inst [lindex $chain 1] {
+        puts $report [format "%6d  %s" [incr rank] [report_name $inst]]
+    }
+    incr index
+}
+close $report
 
 puts "scan_stitch: [llength $chains] chains, [dict size $first_stage] synchronizer first stages kept off the tails"
 write_stage scan_stitch
