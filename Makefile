@@ -76,6 +76,7 @@ $(eval $(call stage,place_global,$(call hash,$(LAYOUT_DIR)/scan_insert.odb)))
 $(eval $(call stage,scan_stitch,$(call hash,$(LAYOUT_DIR)/place_global.odb)))
 $(eval $(call stage,place_detail,$(call hash,$(LAYOUT_DIR)/scan_stitch.odb)))
 $(eval $(call stage,cts,$(call hash,$(LAYOUT_DIR)/place_detail.odb)))
+$(LAYOUT_DIR)/cts.odb: $(call hash,flow/scan_order.tcl)
 $(eval $(call stage,route_global,$(call hash,$(LAYOUT_DIR)/cts.odb)))
 $(eval $(call stage,route_detail,$(call hash,$(LAYOUT_DIR)/route_global.odb),route))
 $(eval $(call stage,route_eco,$(call hash,$(LAYOUT_DIR)/route.odb),eco))
@@ -441,15 +442,21 @@ $(SIM_DIR)/cells/%.v: | $(BUILD)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(lastword $(subst _, ,$*))/g' \
 		$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_$(firstword $(subst _, ,$*))_RVT_*.v) > $@
 
-.PHONY: scan-shift check-bad-scan xcheck check-bad-xcheck measures check-bad-measures
+.PHONY: scan-shift check-bad-scan check-bad-scan-order xcheck check-bad-xcheck measures check-bad-measures
 
-# Every chain is flushed in shift mode. The chains are traced in the
-# netlist and held flop by flop to the stitch's report of the placed order.
-SCAN_NETLIST ?= $(PLACED_NETLIST)
+# Every chain is flushed in shift mode. The chains are traced in the final
+# netlist and held flop by flop to the report of the clock tree stage, which
+# orders them by clock arrival. The stitch's report of the placed order is
+# reports/scan_chains_placed.txt.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_DIR     := $(SIM_DIR)/scan
-SCAN_REPORT  := $(LAYOUT_DIR)/reports/scan_chains_placed.txt
+SCAN_REPORT  := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_TRACE    = python3 scripts/scan_trace.py
 scan_shift    = $(call simulate_gates,scan_shift_tb,$(SCAN_DIR),tb/scan/scan_shift_tb.sv $(1) $(GATE_MODELS)) > $(2) 2>&1
+
+# Both come with their stage's checkpoint.
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+$(SCAN_REPORT): $(LAYOUT_DIR)/cts.odb ;
 
 $(SCAN_DIR)/chains.svh: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_trace.py
 	@mkdir -p $(SCAN_DIR)
@@ -474,6 +481,24 @@ check-bad-scan: $(SCAN_DIR)/chains.svh $(CELL_COPIES)
 		echo "scan shift refused the cut chain, as it must"; \
 	else \
 		tail -5 $(SCAN_DIR)/cut_link.log; exit 1; \
+	fi
+
+# The trace must refuse a chain report in which two neighbouring flops of
+# one chain trade places; this target passes only when it does.
+SCAN_SWAPPED := $(SCAN_DIR)/swapped/scan_chains.txt
+
+check-bad-scan-order: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_trace.py tests/cases/scan_order_swap.sed
+	@mkdir -p $(dir $(SCAN_SWAPPED))
+	sed -f tests/cases/scan_order_swap.sed $(SCAN_REPORT) > $(SCAN_SWAPPED)
+	@! cmp -s $(SCAN_REPORT) $(SCAN_SWAPPED) || { echo "scan_order_swap.sed changed nothing"; exit 1; }
+	@if $(SCAN_TRACE) $(SCAN_NETLIST) --report $(SCAN_SWAPPED) --include $(dir $(SCAN_SWAPPED))chains.svh \
+			> $(dir $(SCAN_SWAPPED))trace.log 2>&1; then \
+		echo "scan_trace passed a swapped chain order"; exit 1; \
+	elif grep -q '^scan_trace: chain 7 differs from the report at flop 10:' $(dir $(SCAN_SWAPPED))trace.log; then \
+		grep '^scan_trace: chain' $(dir $(SCAN_SWAPPED))trace.log; \
+		echo "scan_trace refused the swapped chain order, as it must"; \
+	else \
+		tail -5 $(dir $(SCAN_SWAPPED))trace.log; exit 1; \
 	fi
 
 # Every control output must be known after each reset, from all-X state.
@@ -616,6 +641,7 @@ step_clock-report       = $(SUB_MAKE) clock-report CLOCK_STAGE=final
 step_check-bad-clocks   = $(SUB_MAKE) check-bad-clocks
 step_scan-shift         = $(SUB_MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 step_check-bad-scan     = $(SUB_MAKE) check-bad-scan
+step_check-bad-scan-order = $(SUB_MAKE) check-bad-scan-order
 step_xcheck             = $(SUB_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v
 step_check-bad-xcheck   = $(SUB_MAKE) check-bad-xcheck
 step_measures           = $(SUB_MAKE) measures MEASURE_STAGE=final
@@ -637,7 +663,7 @@ ci: | $(BUILD)
 	$(call run_steps,$(CI_STEPS),$(CI_DIR))
 
 # Full sign-off from the RTL to the GDS: the command and the own checks
-SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan \
+SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan check-bad-scan-order \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
                  check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model

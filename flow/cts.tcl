@@ -462,6 +462,8 @@ foreach lane {0 1} {
               $lane $choice [$best getName] [lindex $item 1] [lindex $item 2]]
 }
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
