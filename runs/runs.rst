@@ -38,6 +38,8 @@ C2    8c190c7      sign-off   43,409       +63.8     0         +10.1     0      
 C3    2d14b86      sign-off   43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
 R4    bef4d1d      release    43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
 R5    374c2c6      release    43,409       +63.8     0         +10.1     0          0         6,844 + 7,188
+O0    188965e      routed     43,317       +50.0     0         -11.3     0          0         6,827 + 7,188
+O1    b3ebbb1      routed     42,513       +21.4     0         +25.4     0          0         6,756 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -54,3 +56,4 @@ Records
 * `F5 and F6, sign-off of the clock-gated design <f6_gated_signoff.rst>`_
 * `R1 to R3, the release runs of 1.0 <r1_release.rst>`_
 * `C0 to C3, R4 and R5, the schedule loop end ECO <c1_loop_end_eco.rst>`_
+* `O0 and O1, scan chains ordered by clock arrival <o1_scan_order.rst>`_
