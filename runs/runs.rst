@@ -42,6 +42,7 @@ L4    188965e      routed     43,317       +50.0     0         -11.3     -      
 L5    71de56c      routed     43,404       +24.6     0         +18.1     -          0         6,842 + 7,188
 F7    54d2e91      sign-off   43,318       +60.8     0         +4.7      0          0         6,827 + 7,188
 F8    79f333a      sign-off   42,773       +64.6     0         +9.8      0          0         6,852 + 7,188
+L6    b3ebbb1      routed     42,513       +21.4     0         +25.4     0          0         6,756 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -61,3 +62,4 @@ Records
 * `F7, baseline of the re-spin <f7_respin_baseline.rst>`_
 * `F8, the first layout with gated macro clocks <f8_gated_macros.rst>`_
 * `L4 and L5, spare cell clusters <l4_spare_cells.rst>`_
+* `L4 and L6, scan chains ordered by clock arrival <l6_scan_order.rst>`_
