@@ -16,7 +16,8 @@ and each was shown by a failing case. C1 to C5 are hazards of the design
 itself that the specification settles. G1 to G6 came from a review of the
 first full pass (sign-off run F3), and A1 to A4 from the review of the
 amendment that answers it. E1 to E5 came from the review of the schedule
-loop end, the ECO that makes release 1.1. Every finding is listed below with its fix and
+loop end, the ECO that makes release 1.1, and P1 to P6 from the review of
+the power and area re-spin that makes release 1.2. Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
 
@@ -348,3 +349,83 @@ the test or run that covers it. Bench runs are named by the testbench's
        specification's chain table follows.
      - The scan shift simulation through every chain of the ECO's netlist,
        against the ECO's own stitching report.
+   * - P1
+     - An AXI read of capture entry e while the store is frozen. With a
+       gate enabled by the D of chip_enable_q, the gate passes the edge at
+       the end of the cycle before the read, when the macro still sees its
+       chip enable low, and blocks the edge at which it reads, so the read
+       returns the old word with OKAY. The same rule drops the last capture
+       word before a valid gap, the last counter of a history snapshot and
+       the schedule fetch. Equivalence compares the netlist with the same
+       gated RTL and cannot see it.
+     - high
+     - Each gate's enable is the macros' own enable as they sample it at
+       the edge: chip_enable_q of the pair, fetch_request or op_pending,
+       write_enable_q and read_enable.
+     - The locked bench's capture, schedule, registers (history) and
+       workload runs on the RTL and on the routed netlist (sign-off's bench
+       and gatesim), and the bench's refusal of a capture pair gate enabled
+       a cycle early (make check-bad-bench, macro_gate_early).
+   * - P2
+     - The clock_gate wrapper is an ICGx1, kept from sizing. Two
+       fakeram_256x64 clock pins load it with 50 fF against its 46 fF
+       limit, its transition there is about 340 ps at TT against the 60 ps
+       clock slew limit, and its delay of about 250 ps at SS would need its
+       clock before the root to keep the SRAM lead, so the feeder search
+       fails and about 700 macro inputs need hold cells.
+     - high
+     - Each gate drives a BUFx12 placed between its macros' pins. Gate and
+       buffer leave the trees before they are built and are hung on them
+       as one stage, from a tree net within 130 um whose arrival gives the
+       SRAM lead.
+     - Sign-off's electrical and clock checks, the clock report's row for
+       each gate (its pins' arrival against the register mean, -47.9 to
+       -59.6 ps at SS in the integrated layout), and the hold cells by
+       cause (no SRAM-input hold cell, against 528 in the baseline F7).
+   * - P3
+     - A spare scan flop with tied inputs and no clock stops the stitcher,
+       fails CI's floorplan check (every scan flop in a chain) and is an
+       unclocked register in sign-off's constraint check.
+     - medium
+     - The spare mix holds no flop: inverters, buffers, NAND2, NOR2,
+       AOI21, OAI21 and XOR2 with tie cells. The scripts know the spares by
+       the prefix spare\_.
+     - CI's floorplan check and sign-off's constraint and structure checks
+       on the database with spares (runs L5 and later), the measures' count
+       of the spares with its bad input, and the specification's spare
+       table.
+   * - P4
+     - CI checks the chains on the placed database, and the scan shift
+       simulates its netlist. Chains stitched only after the tree would
+       leave that database without chains, and chains reordered later would
+       never be shifted, while the trace, which compared only lengths with
+       the report, still passed.
+     - medium
+     - The chains are stitched by place ahead of CI's stage and reordered
+       behind the tree. The stitching report, the trace and the scan shift
+       read the final netlist, and the trace compares each chain's order
+       and polarity with the report.
+     - The scan shift through every chain of the final netlist (make
+       scan-shift), and the trace's refusal of the final netlist against a
+       report with one chain reordered (make check-bad-scan-order).
+   * - P5
+     - An order by clock alone can link an egress lane's flop to a flop
+       100 um away, which loads the lane's data net with about 60 ps at SS
+       against the lane's 51 ps func setup margin in the flow.
+     - low
+     - The reorder keeps each link short as well as hold-safe, and a link
+       out of an egress flop goes to its nearest allowed flop.
+     - Sign-off's port timing of the egress lanes, and the scan link
+       length of each chain in the stitching report, placed order against
+       final order.
+   * - P6
+     - An order from the latest leaf to the earliest puts each chain's head
+       at the latest arrival and its tail at the earliest, and heads and
+       tails are timed to the scan ports in func, where each port register
+       must lie within 30 ps of its clock's mean.
+     - low
+     - The rule is stated per link (no capture flop later than its launch
+       flop by more than the link's hold margin), and heads and tails are
+       chosen within the port-register rule.
+     - Sign-off's port skew item, and the clock report's scan port register
+       row.

@@ -1047,13 +1047,26 @@ Scan
 ====
 
 Flops are swapped to scan flops after the floorplan and stitched by location
-after the first global placement, in 16 chains. Each chain stays inside one
-clock domain and holds at most 800 flops. No chain ends on a synchronizer's
-first stage, and every chain begins and ends on a flop that no clock gate
-drives. The chains as stitched at N_COUNTERS = 48 in run F6 are listed
-below. In release 1.1 the 26 new flops (SCHED_END and the loop in force)
-are linked into chain 12 ahead of SCHED_START's bank, so the chain keeps
-its head and tail.
+after the first global placement, in 16 chains, so that the placed database
+holds complete chains. Each chain stays inside one clock domain and holds at
+most 800 flops. No chain ends on a synchronizer's first stage, whose second
+stage follows it, and every chain begins and ends on a flop that no clock
+gate drives.
+
+From release 1.2 each chain's flops are reordered once the clock trees are
+built, ahead of the timing repair behind them. A chain keeps its flops and
+its domain and is walked branch by branch down the tree, so that no link's
+capture flop is clocked later than its launch flop by more than the link's
+hold margin at SS and FF. That margin is the launch flop's clock-to-QN less
+the SI hold time, the 8 ps hold uncertainty and the flow's 10 ps margin,
+about 10 to 15 ps at FF for SDFHx1, and a link across branches also keeps
+15% of the clock path that its two flops do not share. Head and tail are
+ungated flops within 15 ps of their clock's register mean at SS and FF,
+inside the 25 ps rule for port registers. A link out of an egress flop loads
+the lane's kept data net, so each lane leaves its chain once, to a flop
+within 20 um. The final netlist and the tree stage's chain report give the
+order that the scan shift test flushes. The chains hold the counts below,
+as stitched in release 1.2.
 
 ========= ========= ==================== =============
 Chains    Clock     Flops per chain      Flops in all
@@ -1061,11 +1074,8 @@ Chains    Clock     Flops per chain      Flops in all
 0         rx_clk0   66                   66
 1         rx_clk1   66                   66
 2         axi_clk   185                  185
-3 to 15   core_clk  699 (chain 15: 694)  9,082
+3 to 15   core_clk  701 (chain 15: 696)  9,108
 ========= ========= ==================== =============
-
-Release 1.1 adds 26 flops to chain 12, which then holds 725, and the
-core_clk chains hold 9,108 flops in all.
 
 The ASAP7 scan flop has only a QN output, so every stage inverts, and a
 chain of n flops returns its input inverted when n is odd. Chains 2 to 14

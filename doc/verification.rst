@@ -615,3 +615,94 @@ build/signoff/fix_mutants), with the default draw. Every run passed, and
 the figures, verdicts and survivors are those of the table above. 27 of 30
 mutants were caught, 19 of 20 control mutants, 1,522 of 1,531 lines and 524
 of 535 branches. No survivor lies in the new logic.
+
+Release 1.2
+===========
+
+Release 1.2 is a re-spin of release 1.1 from the RTL that recovers power and
+area. Release 1.1's RTL, model and testbench changes are folded into the
+RTL, the model and the testbench of the repository, and the testbench, its
+macro models and its case vectors are held as locked, so no step of the
+re-spin can change them. The twelve runs are those of release 1.1. Releases
+1.0 and 1.1 are verified at their release commits as described above.
+
+Gated macro clocks
+------------------
+
+The one RTL change of the re-spin gates the clock pins of the capture,
+schedule and history macros, each through a gate enabled by the macros' own
+registered enable. Equivalence compares the netlist with this gated RTL and
+cannot show that the function stayed that of release 1.1. The proof is the
+locked testbench, whose capture, schedule, registers (history) and workload
+runs read every gated macro, on the RTL and in the sign-off's gate-level
+simulation of the routed netlist. A gate whose enable came a cycle early
+would give the macros their edge one cycle before they act. The capture run
+refuses such a gate, as listed below, and ``make check-bad-bench`` runs it
+with the two refusals of release 1.0.
+
+======================= ============================ ================================================
+Bad input               Check                        Result
+======================= ============================ ================================================
+macro_gate_early.sed    capture run                  entry 220 returned an old 128-bit word, and
+                                                     entry 446 word 0 read unknown
+======================= ============================ ================================================
+
+Mutants and coverage
+--------------------
+
+The sign-off command's bench, mutants and coverage checks ran in sign-off
+run F9 (commit 587825c), with the default draw. Every run passed. The bars
+and results are listed below beside those of release 1.1.
+
+============================= ================ ================== ==================
+Measure                       Bar              Release 1.1        Run F9
+============================= ================ ================== ==================
+Mutants caught, all           26 of 30 (85%)   27 of 30 (90.0%)   28 of 30 (93.3%)
+Mutants caught, control       14 of 20 (70%)   19 of 20 (95.0%)   19 of 20 (95.0%)
+Lines covered                 90%              99.4%              99.4% (1,522 of 1,531)
+Branches covered              90%              97.9%              97.9% (524 of 535)
+============================= ================ ================== ==================
+
+Mutant 16 was proved equivalent, as before. Three mutants survive: 13 and
+21, for the reasons of section 7, and 107, the enable of read_upper_q
+inverted, which is release 1.1's 107 (1.0's 105) and survives for the same
+reason. The signal now reaches read_upper_q through the history read gate's
+enable port, which is the same net. No mutant of the draw lies on a macro
+gate's enable, so the early-enable refusal above stands for that class. A
+mutant that only kept a gate open would change no pin and would have to be
+shown equivalent by the command's proof.
+
+Mutant 22, the write clock of the upper history macro inverted, survived
+release 1.1 and is caught by the registers run in 1.2. The write clock is
+now gated by write_enable_q, so the inverted clock rises only at the end of
+each gated pulse, half a cycle after the edge at which the staging loads the
+next entry. No rising edge falls in the cycle that holds a snapshot's first
+entry, which is therefore never written, and the chased snapshots read the
+old contents.
+
+Checks seen to fail
+-------------------
+
+The re-spin adds or changes the own checks below. Each was run once on an
+input that it must refuse.
+
+==================================== ====================================== ==========================================
+Check                                Bad input                              Result
+==================================== ====================================== ==========================================
+Pin plan (make check-pin-plan)       final DEF with tx_valid1 moved on the  PINS MISSED, tx_valid1 named
+                                     east edge (pin_plan_bad.sed)           (make check-bad-pin-plan)
+Scan trace, order and polarity       chain report with flops 10 and 11 of   chain 7 differs from the report at flop
+                                     chain 7 swapped (scan_order_swap.sed)  10 (make check-bad-scan-order)
+Hold cells by cause, limits          final database of commit 5a6ec76,      scan links 682 over 100, total 1,185
+                                     gated, chains in placed order          over 900
+Spare cell count (make measures)     placed DEF with one spare removed      spare cells 431 MISSED
+                                     (measures_bad.sed)                     (make check-bad-measures)
+Gated SRAM pins in the clock report  run F8's first tree, with the schedule the schedule gate's pins +4.0 ps after the
+                                     gate fed from a leaf net               register mean, MISSED
+==================================== ====================================== ==========================================
+
+The scan shift test and the trace read the final netlist and the chain
+report of the tree stage, which gives every chain's order in full. The
+trace holds each chain flop by flop to that report, and the trace of the
+final netlist against the stitch's report of the placed order fails at the
+first flop of every chain.

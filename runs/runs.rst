@@ -43,6 +43,7 @@ L5    71de56c      routed     43,404       +24.6     0         +18.1     -      
 F7    54d2e91      sign-off   43,318       +60.8     0         +4.7      0          0         6,827 + 7,188
 F8    79f333a      sign-off   42,773       +64.6     0         +9.8      0          0         6,852 + 7,188
 L6    b3ebbb1      routed     42,513       +21.4     0         +25.4     0          0         6,756 + 7,188
+F9    587825c      sign-off   42,483       +62.1     0         +10.1     0          0         6,856 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -63,3 +64,4 @@ Records
 * `F8, the first layout with gated macro clocks <f8_gated_macros.rst>`_
 * `L4 and L5, spare cell clusters <l4_spare_cells.rst>`_
 * `L4 and L6, scan chains ordered by clock arrival <l6_scan_order.rst>`_
+* `F9, sign-off of the re-spin <f9_respin_signoff.rst>`_
