@@ -20,50 +20,99 @@ AXI4-Lite port, clocks, resets, trigger and scan pins on the north edge. The
 south edge has no pins. The ports and the register map are given in the
 Whitney-GMP interface document.
 
-Release 1.1 is release 1.0 with the schedule loop end (SCHED_END) added as
-an ECO on 1.0's routed database. Its ports, pins, pin order, outline and
-the placement of every cell of 1.0 are those of 1.0, as the sign-off
-command's frozen check confirms, so the chip's floorplan, pin plan and power
-plan need no change. Both releases are listed below. The figures of 1.1 come
-from its release run R5 (commit 374c2c6), those of 1.0 from sign-off run F6
-(commit 4f94b08), which R3 and the 1.0 part of R5 rebuilt to the same DEF.
+Release 1.2 is a re-spin of the block from its RTL on the outline and pin
+plan of release 1.1. It keeps 1.1's function, with the schedule loop end
+(SCHED_END) now part of the RTL, and lowers the power. Its ports, pins, pin
+order, outline and die are those of 1.1. The layout's pin plan check holds
+the final DEF's die area, rows, tracks and all 424 pins, with their shapes
+and order, to 1.1's plan, and the 424 pins of the LEF abstract equal those
+of 1.1's LEF. The sign-off command's frozen check cannot read a start that
+holds no cell, so that item is pending with its reason and the pin plan
+check stands in for it. The chip's floorplan, pin plan and power plan need
+no change. The following changes concern the chip team.
+
+* The clock pins of the capture, schedule and history macros are gated.
+  Seven clock gates drive fourteen SRAM clock pins, each through a BUFx12
+  between its macros' pins, and each gate is hung on the tree ahead of the
+  registers as the free SRAM pins are. The delay line's six clock pins stay
+  on the free clock. The Whitney-GMP specification (section Macro clocks)
+  gives the gates and their enables.
+* The core holds 432 spare cells in 36 clusters on a 6 x 6 grid, for later
+  metal-only changes. Their instance names begin with spare\_, their inputs
+  are tied low through the clusters' own TIELOx1 cells and their outputs are
+  open. They are fixed, hold no flop and lie in no scan chain and on no
+  clock tree. Netlist and layout checks at the chip will find them as cells
+  with open outputs.
+* The scan chains are reordered by clock arrival once the clock trees are
+  built. Chains, scan ports and clock domains are those of 1.1, but the
+  order of the flops and the head and tail of each chain differ
+  (`Scan`_). Any chip-level scan pattern must be generated again from the
+  netlist of 1.2.
+* The layout is new, so the LEF obstructions, the netlist, the SPEF, the
+  reference registers of the SDC views and the Liberty views are new
+  (`Views`_).
+
+Release 1.1 added SCHED_END to release 1.0 as an ECO on 1.0's routed
+database, with 1.0's pins and placement.
+
+Releases 1.2 and 1.1 are compared below. The figures of 1.2 come from
+sign-off run F9 (commit 587825c), the design that the release run of 1.2
+will rebuild. Those of 1.1 come from its release run R5 (commit 374c2c6).
 Utilization by the plan's definition is that of the layout measures, and
 the hold cells are those of the hold-buffer count, each on the final
 database of the same run. The outline was fixed at RTL freeze.
 
-==================== ===================================== ===================================
-Item                 Release 1.1                           Release 1.0
-==================== ===================================== ===================================
+==================== ===================================== =====================================
+Item                 Release 1.2                           Release 1.1
+==================== ===================================== =====================================
 Die                  193.482 x 149.85 um (28,993.3 um2)    the same
 Core                 189.162 x 145.53 um (27,528.7 um2),   the same
                      2.16 um from the die edge
-Synthesized cells    the netlist of 1.0 with the ECO's     38,694 (38,691 without buffers
-                     118 cells (38,399 in a synthesis of   and ties)
-                     the patched RTL, for the proof only)
-Placed cells         43,409                                43,291
-Registers            9,425, of which 4,590 are clocked     9,399, of which 4,564 are clocked
-                     through 169 clock gates               through 167 clock gates
-Hold cells           1,643, none on an egress path         1,643, none on an egress path
+Synthesized cells    38,469 (38,466 without buffers and    the netlist of 1.0 with the ECO's
+                     ties)                                 118 cells (38,399 in a synthesis of
+                                                           the patched RTL, for the proof only)
+Placed cells         42,483, of which 432 are spare cells  43,409
+Registers            9,425, of which 4,590 are clocked     9,425, of which 4,590 are clocked
+                     through 169 clock gates               through 169 clock gates
+SRAM clock gates     7, for 14 of the 20 SRAM clock pins   none
+Hold cells           546, none on an egress path           1,643, none on an egress path
 SRAM macros          15 (capture 8, schedule 2, history    the same
                      2, delay line 3)
-Cell area            6,843.9 um2 without fill, tap, decap  6,824.4 um2
+Cell area            6,856.1 um2 without fill, tap and     6,843.9 um2
+                     decap (spare cells 37.8 um2)
 Macro area           7,188.4 um2                           7,188.4 um2
-Utilization          51.0% by the plan's definition,       50.9% and 51.4%
+Utilization          51.0% by the plan's definition,       51.0% and 51.5%
                      51.5% as the sign-off command counts
-Power                91.3 mW at TT on the workload test,   91.2 mW
-                     an estimate
-Static IR drop       2.29% (VDD) and 2.61% (VSS) of        2.29% (VDD) and 2.61% (VSS)
+Power, workload      56.4 mW at TT, an estimate            91.3 mW
+Power, capture armed 54.0 mW at TT, an estimate            not measured
+Static IR drop       2.28% (VDD) and 2.60% (VSS) of        2.29% (VDD) and 2.61% (VSS)
                      0.70 V, an estimate
-Wire                 318,505 um on M2 to M7, 436,288 vias  317,202 um, 434,676 vias
+Wire                 333,284 um on M2 to M7, 437,633 vias  318,505 um, 436,288 vias
 Violations           0 DRC (sign-off deck), 0 router       the same
 Signal layers        M2 to M7                              the same
 Lane pins            M4 at 0.384 um pitch, west and east   the same
 North pins           M5 at 0.48 um pitch                   the same
 Supply pins          VDD and VSS straps on M7              the same
-==================== ===================================== ===================================
+==================== ===================================== =====================================
 
 The power and the IR drop rest on the typical-only SRAM views and are
-estimates (`Power`_).
+estimates (`Power`_). The hold cells of both releases are listed below by
+cause, as the hold-buffer count gives them.
+
+==================== ============ ============
+Cause                Release 1.2  Release 1.1
+==================== ============ ============
+SRAM inputs          0            306
+rx crossings         148          74
+Scan links           30           881
+Egress               0            0
+Other                368          382
+Total                546          1,643
+==================== ============ ============
+
+In release 1.2 no SRAM input needs a hold cell. The gated macro clock pins
+reach the macros 48.4 to 60.8 ps ahead of their clock's register mean at SS
+(clock report of F9). The scan link cells fell with the new chain order.
 
 Pins
 ====
@@ -156,21 +205,18 @@ Views handed over
 The views are made from the final database of the layout by ``make gds``
 and ``make views``, and are written to build/final and build/views. Each
 SDC and Liberty view serves one mode at one corner (SS is 0.63 V and 100 C).
-The views of release 1.0 are those that the release run R3 built from a
-clean checkout of commit 5235e6b. Its layout is that of sign-off run F6
-(commit 4f94b08) built again: every sign-off figure and the layout picture
-are unchanged, so the figures of F6 in these notes hold for R3.
+The views of release 1.2 described here are those of sign-off run F9
+(commit 587825c). The release run of 1.2 will build them again from a clean
+checkout. Against 1.1's views, the LEF keeps every pin and supply strap and
+differs in its obstructions, and the netlist, SPEF, SDC reference registers
+and Liberty views are those of the new layout. The Liberty views were not
+compared with 1.1's value by value.
 
-The views of release 1.1 are made by the same steps from the ECO's final
-database (``make eco-final``) and are written to build/eco/final and
-build/eco/views, with the same names. Those of 1.1 are the views that R5
-built from a clean checkout of commit 374c2c6, and the view checks passed on
-them with release 1.0's list of known differences. Against 1.0, the LEF
-differs only in the obstruction rectangles where the new cells and wires
-lie, and the constraints take another register at core_clk's mean as their
-reference pin. The Liberty views are characterized anew from the ECO's
-database and were not compared with 1.0's value by value. The views are
-listed below.
+Release 1.1's views are made by the same steps from the ECO's final
+database (``make eco-final`` at commit 374c2c6), with the same names in
+build/eco/final and build/eco/views, and those handed over are the views
+that release run R5 built from a clean checkout. The views are listed
+below.
 
 =========== ============================ ==================================================================
 View        File                         Content and use
@@ -221,12 +267,13 @@ database, as follows.
   constraints find nearest that mean in a session at the same corner. The
   register changes with the corner, and with it the credit for clock
   reconvergence pessimism of the ports launched beside it. On the layout of
-  commit 4f94b08 the SS file timed at FF differs from the block's
-  constraints by up to 4.4 ps in functional mode (trig_out) and 11.6 ps in
-  scan shift (scan_out[3]), which is why each corner has its own file. These
-  two figures were taken by timing the SS files at FF in the sessions of
-  ``make check-handoff-sdc``. Port delays written as numbers would lose that
-  credit altogether.
+  release 1.0 (commit 4f94b08) the SS file timed at FF differs from the
+  block's constraints by up to 4.4 ps in functional mode (trig_out) and
+  11.6 ps in scan shift (scan_out[3]), which is why each corner has its own
+  file. These two figures were taken by timing the SS files at FF in the
+  sessions of ``make check-handoff-sdc``, and were not taken again on the
+  layout of 1.2. Port delays written as numbers would lose that credit
+  altogether.
 * The LEF abstract is written in a session that first removes the M7 band
   blockages, which would otherwise be written as obstructions. The session
   is never saved, and it stops with an error if any M7 pin or obstruction of
@@ -239,24 +286,24 @@ database, as follows.
 * The netlist and the SPEF are copies of the final netlist and of the
   extraction of the routed database.
 
-The reference registers of the views of commit 4f94b08 are listed below.
-They are the same in both modes, and the pin is CLK in every case.
+The reference registers of the views of run F9 (commit 587825c) are listed
+below. They are the same in both modes, and the pin is CLK in every case.
 
 =========== ====== ============================================================
 Clock       Corner Reference register
 =========== ====== ============================================================
-core_clk    SS     u_error_injector.staged_low[5]$_DFF_P_
-core_clk    TT     u_event_counters.g_counter[22].value[26]$_SDFF_PP0_
-core_clk    FF     u_pcs_decoder.f_data[101]$_DFF_P_
-axi_clk     SS     u_axi_lite_slave.access_write_data[20]$_DFFE_PP_
-axi_clk     TT     u_axi_lite_slave.axi_rdata[13]$_DFFE_PP_
-axi_clk     FF     u_domain_handshake_axi.request_address[7]$_DFFE_PP_
-rx_clk0     SS     u_rx_lane0.capture_data[63]$_DFF_P_
-rx_clk0     TT     u_rx_lane0.capture_data[62]$_DFF_P_
-rx_clk0     FF     u_rx_lane0.capture_data[12]$_DFF_P_
-rx_clk1     SS     u_rx_lane1.capture_data[27]$_DFF_P_
-rx_clk1     TT     u_rx_lane1.capture_data[55]$_DFF_P_
-rx_clk1     FF     u_rx_lane1.capture_data[61]$_DFF_P_
+core_clk    SS     u_event_counters.g_counter[38].value[43]$_SDFF_PP0_
+core_clk    TT     u_event_counters.g_counter[31].value[28]$_SDFF_PP0_
+core_clk    FF     u_ingress.m_data[64]$_DFF_P_
+axi_clk     SS     u_domain_handshake_axi.request_write_data[0]$_DFFE_PP_
+axi_clk     TT     u_domain_handshake_axi.request$_SDFFE_PP0P_
+axi_clk     FF     u_domain_handshake_axi.access_read_data[30]$_DFFE_PP_
+rx_clk0     SS     u_rx_lane0.capture_data[29]$_DFF_P_
+rx_clk0     TT     u_rx_lane0.capture_data[53]$_DFF_P_
+rx_clk0     FF     u_rx_lane0.capture_data[53]$_DFF_P_
+rx_clk1     SS     u_rx_lane1.capture_data[10]$_DFF_P_
+rx_clk1     TT     u_rx_lane1.capture_data[46]$_DFF_P_
+rx_clk1     FF     u_rx_lane1.capture_data[49]$_DFF_P_
 =========== ====== ============================================================
 
 The SRAM timing views of the kit are typical only and serve every corner, so
@@ -291,21 +338,22 @@ clock-to-output arc of trig_out made about 1 ns slower, and the list by one
 bound set below its measured value and one entry for trig_in, which differs
 by less than 5 ps. The four targets are steps of ``make signoff``.
 
-The results of ``make check-handoff-sdc`` and ``make check-timing-model`` on
-the layout of commit 4f94b08 (that of sign-off run F6) are listed below, in
-ps. Both passed. The model's column gives the largest difference outside the
-list, and the last column the port checks that the list covers in each
-session.
+The results of ``make check-handoff-sdc`` and ``make check-timing-model`` in
+sign-off run F9 (commit 587825c) and in release run R5 (commit 374c2c6) are
+listed below, in ps. Both checks passed in both runs. The hand-off SDC
+column holds for both releases. The model's columns give the largest
+difference outside the list, and the last column the port checks that the
+list covers in each session, the same in both runs.
 
-========= ========================= ================================= ==========
-Session   Hand-off SDC, largest     Liberty view, largest difference  Listed
-          difference                outside the list                  checks
-========= ========================= ================================= ==========
-func SS   0.0                       0.7, axi_bready hold              266
-func FF   0.0                       0.3, axi_rdata[3] setup           266
-shift SS  0.0                       1.0, scan_out[6] setup            0
-shift FF  0.0                       0.5, scan_out[4] setup            0
-========= ========================= ================================= ==========
+========= ============= =============================== =============================== ========
+Session   Hand-off SDC, Liberty view, 1.2 (F9)          Liberty view, 1.1 (R5)          Listed
+          largest       largest outside the list        largest outside the list        checks
+========= ============= =============================== =============================== ========
+func SS   0.0           1.0, axi_wvalid hold            0.7, axi_bready hold            266
+func FF   0.0           0.4, axi_awready setup          0.3, axi_rdata[18] setup        266
+shift SS  0.0           1.1, scan_out[4] setup          1.0, scan_out[5] setup          0
+shift FF  0.0           0.5, scan_out[8] setup          0.5, scan_out[4] setup          0
+========= ============= =============================== =============================== ========
 
 Timing at the chip
 ------------------
@@ -321,17 +369,21 @@ have arcs from the rising edge of core_clk.
 The functional Liberty views differ from flat timing on two groups of ports,
 which the model check lists. The scan shift views have no such difference.
 The chip must allow for both when it times an instance by its views. The
-differences measured by ``make check-timing-model`` on the layout of commit
-4f94b08 are given below as the model's slack less the flat block's, in ps.
+differences measured by ``make check-timing-model`` in run F9 are given
+below as the model's slack less the flat block's, in ps.
 
 =============================== ====== ================== ================== =============================================
 Ports                           Check  SS                 FF                 Cause
 =============================== ====== ================== ================== =============================================
-tx_dataN, tx_validN, tx_frameN  setup  -20.0 to -20.2     -12.2 to -12.5     tree shared with tx_clkN, credited flat only
-tx_dataN, tx_validN, tx_frameN  hold   -20.2 to -20.3     -12.2 to -12.5     tree shared with tx_clkN, credited flat only
-core_rst_n                      setup  +199.2             +119.7             capture insertion in the model's setup arc
-axi_rst_n                       setup  +216.1             +125.6             capture insertion in the model's setup arc
+tx_dataN, tx_validN, tx_frameN  setup  -21.0 to -21.3     -12.7 to -13.1     tree shared with tx_clkN, credited flat only
+tx_dataN, tx_validN, tx_frameN  hold   -21.3 to -21.4     -12.9 to -13.2     tree shared with tx_clkN, credited flat only
+core_rst_n                      setup  +197.4             +118.7             capture insertion in the model's setup arc
+axi_rst_n                       setup  +217.1             +126.7             capture insertion in the model's setup arc
 =============================== ====== ================== ================== =============================================
+
+In release 1.1 (run R5) the egress differences were -20.1 to -20.4 ps at SS
+and -12.2 to -12.6 ps at FF, and the reset differences +199.2 and +216.1 ps
+at SS.
 
 * On the egress lanes the flat block credits the clock reconvergence
   pessimism of the tree that the data and tx_clkN share, and no Liberty arc
@@ -344,11 +396,11 @@ axi_rst_n                       setup  +216.1             +125.6             cap
   1.0 ns bound less that insertion.
 
 The egress margin that the chip should plan on is the flow's flat figure,
-51.4 ps of setup and 49.6 ps of hold at SS. Sign-off run F6 reads about
-15 ps more on the same paths because it credits more reconvergence
-pessimism across the rise and fall of the shared tree. The figures and the
-reason are given in the Whitney-GMP lane timing data sheet, section Egress
-lanes.
+45.8 ps of setup and 47.3 ps of hold at SS in release 1.2 (51.4 and 49.6 ps
+in 1.1). Sign-off run F9 reads 16 to 19 ps more on the same paths at SS
+because it credits more reconvergence pessimism across the rise and fall of
+the shared tree. The figures and the reason are given in the Whitney-GMP
+lane timing data sheet, section Egress lanes.
 
 Scan
 ====
@@ -358,8 +410,8 @@ that domain's clock. scan_out[i] is scan_mode AND the tail of chain i, so
 every scan_out pin is 0 in functional mode. Each scan_out pin is driven by
 an output buffer (BUFx4, R) behind its AND gate. The ASAP7 scan flop has
 only a QN output, so a chain of an odd number of flops returns its input
-inverted. The chains of the layout of commit 4f94b08 are listed below, from
-the scan stitch report of its layout stage.
+inverted. The chains of release 1.2 are listed below from the chain report
+of the layout of run F9 (commit 587825c).
 
 ======== ========== ======= =====================
 Chain    Clock      Flops   scan_out inverted
@@ -367,19 +419,56 @@ Chain    Clock      Flops   scan_out inverted
 0        rx_clk0    66      no
 1        rx_clk1    66      no
 2        axi_clk    185     yes
-3 to 14  core_clk   699     yes
-15       core_clk   694     no
+3 to 14  core_clk   701     yes
+15       core_clk   696     no
 ======== ========== ======= =====================
 
-The chains hold all 9,399 registers of the layout. Every chain begins and
-ends on a flop that no clock gate drives, which the stitching stage checks,
-because the head and the tail are timed to the scan ports. In shift the
-tester's scan_in and scan_out timing is 4.0 ns either side of the chain's
-clock, as the Whitney-GMP specification (section Port budgets) gives.
+The chains hold all 9,425 registers. In release 1.1 chains 3 to 11, 13 and
+14 held 699 flops, chain 12 held 725 with the ECO's 26 flops, and chain 15
+held 694, so the same chains returned their input inverted.
+
+In release 1.2 the chains are stitched by place as before and then
+reordered once the clock trees are built, so that each chain follows its
+tree's branches and needs few hold cells on its links. Every chain keeps
+its clock domain and its scan ports, but the order of its flops and its
+head and tail are new. A chip-level scan pattern made for 1.1 will not
+shift correctly through 1.2 and must be generated again from the netlist of
+1.2. The scan shift test of F9 flushed all 16 chains in simulation of the
+final netlist. The heads and tails of F9 are listed below.
+
+===== ========================================================== =======================================================
+Chain Head                                                       Tail
+===== ========================================================== =======================================================
+0     u_rx_lane0.capture_data[21]$_DFF_P_                        u_rx_lane0.capture_data[31]$_DFF_P_
+1     u_rx_lane1.capture_data[8]$_DFF_P_                         u_rx_lane1.capture_frame$_DFF_P_
+2     u_domain_handshake_axi.access_done$_DFF_P_                 u_domain_handshake_axi.request_write_data[20]$_DFFE_PP_
+3     u_eth_fcs_check.e2_state[15]$_DFF_P_                       u_eth_fcs_check.e2_state[13]$_DFF_P_
+4     u_rx_lane0.lane_data[25]$_DFF_P_                           u_eth_fcs_check.crc[20]$_SDFFE_PP1P_
+5     u_ingress.m_data[107]$_DFF_P_                              u_pcs_block_sync.b_next_tag[3]$_DFF_P_
+6     u_error_injector.flip_table_bit[163]$_DFFE_PP_             u_client_compactor.pack_second[30]$_DFF_P_
+7     u_delay_line.in_data[115]$_DFF_P_                          u_gmp_positions.p_client[1]$_SDFF_PP0_
+8     u_delay_line.in_data[92]$_DFF_P_                           u_counter_history.frames_counted[15]$_SDFFE_PP0P_
+9     u_domain_handshake_core.access_write_data[10]$_SDFFE_PP0P_ u_core_registers.access_read_data[11]$_SDFFE_PP0P_
+10    u_event_counters.trig_out$_SDFF_PP0_                       u_frame_capture.post_remaining[4]$_SDFFE_PP0P_
+11    u_event_counters.selected_count_q[55]$_SDFF_PP0_           u_error_injector.fcs_enable[0]$_DFFE_PP_
+12    u_event_counters.selected_count_q[8]$_SDFF_PP0_            u_error_injector.frame_index[4]$_DFFE_PP_
+13    u_event_counters.selected_count_q[9]$_SDFF_PP0_            u_frame_capture.g_pair[3].write_enable_q$_SDFF_PP0_
+14    u_delay_line.d_data[103]$_DFF_P_                           u_delay_line.d_data[46]$_DFF_P_
+15    u_delay_line.d_data[69]$_DFF_P_                            u_delay_line.d_data[70]$_DFF_P_
+===== ========================================================== =======================================================
+
+Every chain begins and ends on a flop that no clock gate drives, because
+the head and the tail are timed to the scan ports. The clock report of F9
+finds them within 13.3 ps of their clock's register mean at SS and 11.2 ps
+at FF, against 25 ps for a port register. In shift the tester's scan_in and
+scan_out timing is 4.0 ns either side of the chain's clock, as the
+Whitney-GMP specification (section Port budgets) gives. The smallest hold
+slack of the block in shift, 10.1 ps at FF in run F9, is that of scan_in[2]
+into the head of chain 2.
 
 The shift constraints time the paths from the rx capture flops to the
 core_clk lane registers for setup only. In shift they end on D pins that the
-scan mux ignores, and the rx trees are about 160 ps shorter than core_clk's.
+scan mux ignores, and the rx trees are about 170 ps shorter than core_clk's.
 A capture cycle with all clocks aligned at the pins would therefore race on
 these paths. A tester must pulse rx_clkN and core_clk in separate capture
 cycles, or mask the lane registers.
@@ -395,23 +484,59 @@ them from above.
 The grid of the block is sized for a static drop of at most 3% per rail
 (21 mV of 0.70 V at the typical corner) inside this level, with 1.5 mW
 assumed for each of the 15 SRAM macros. The sizing is derived in the
-Whitney-GMP specification, section Power grid. The static drop measured by
-sign-off run F6 (commit 4f94b08) with the supplies ideal at the M7 straps is
-listed below.
+Whitney-GMP specification, section Power grid. The grid and the straps of
+release 1.2 are those of 1.1. The static drop measured by sign-off run F9
+(commit 587825c) with the supplies ideal at the M7 straps is listed below,
+with that of release run R5 beside it.
 
-====== ========== ========== ========================================
-Rail   Drop       Of 0.70 V  Worst point (um)
-====== ========== ========== ========================================
-VDD    16.0 mV    2.29%      u_delay_line.g_bank[2], (115.684, 112.896)
-VSS    18.3 mV    2.61%      u_delay_line.g_bank[2], (115.684, 112.128)
-====== ========== ========== ========================================
+====== ========== ========== ============================================ ==========================
+Rail   Drop       Of 0.70 V  Worst point (um)                             Release 1.1 (R5)
+====== ========== ========== ============================================ ==========================
+VDD    15.9 mV    2.28%      u_delay_line.g_bank[1], (115.684, 96.096)    16.0 mV, 2.29%
+VSS    18.2 mV    2.60%      u_delay_line.g_bank[2], (115.684, 112.128)   18.3 mV, 2.61%
+====== ========== ========== ============================================ ==========================
 
-The drop is that of the workload test, in which the block draws 91.2 mW at
-TT. Of this, 75.7 mW is the macros', taken from their typical-only Liberty
-views with the 1.5 mW per macro of the limits added, so both figures are
-estimates. The activity comes from a simulation without cell delays, so
-glitch power is left out. The chip's own drop down to the M7 straps adds to
-this, and the chip must keep the two together within its own limit.
+The drop is that of the workload test. The chip's own drop down to the M7
+straps adds to it, and the chip must keep the two together within its own
+limit.
+
+The power is given for two runs of the testbench, both at TT in functional
+mode on the final database of F9. The workload figure is that of the
+sign-off command's power check on the workload test (19.8 us of activity).
+The capture-armed figure comes from ``make power-capture``, which runs the
+same power check alone with the activity of the testbench's capture test
+(``+test=capture +rx_phase0=200 +rx_phase1=400 +axi_delay=120``, 141.9 us),
+in which the capture store is armed, triggered and read back. The split
+below is the one that the sign-off command reports, in mW.
+
+======================= ================ ================ ================
+Group                   1.2, workload    1.2, capture     1.1, workload
+                        (F9)             armed (F9)       (R5)
+======================= ================ ================ ================
+Clock                   3.58             3.33             3.58
+Sequential              8.97             7.78             8.88
+Combinational           3.02             1.71             3.05
+Macro                   40.81            41.13            75.75
+Total                   56.38            53.95            91.26
+Internal                26.60            25.51            61.42
+Switching               5.31             3.98             5.37
+Leakage                 1.97             1.97             1.97
+Macros, fixed 1.5 mW    22.50            22.50            22.50
+======================= ================ ================ ================
+
+The first four groups add up to the total. The internal, switching and
+leakage powers cover what the cell and SRAM Liberty views give, and the
+1.5 mW per macro that the sign-off limits add for the 15 macros (22.5 mW)
+stands outside them, so these three and the fixed 22.5 mW add up to the
+total. Gating the macro clocks takes the macros from 75.75 to 40.81 mW on
+the workload. With the capture store armed the macros draw 0.3 mW more,
+and the cells draw less than on the workload. No capture-armed figure was
+measured for release 1.1.
+
+Every figure of this section is an estimate. The SRAM views of the kit are
+typical only and give the macros' power only as far as their Liberty
+states it, and the activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 M7 bands
 ========
@@ -419,38 +544,47 @@ M7 bands
 Three vertical bands of M7 are kept free of every shape of the block, for the
 other port's SerDes-to-FEC buses. They run over the full height of the block.
 Each is one ninth of the core width wide and centred at one sixth, one half
-and five sixths of the core width. The bands of the layout of commit 4f94b08
-are listed below, with x measured from the die's west edge.
+and five sixths of the core width. The bands of the final DEF of run F9
+(commit 587825c), which are those of release 1.1, are listed below with x
+measured from the die's west edge.
 
 ====== ============ ================== =========
 Band   Centre       x (um)             Width
 ====== ============ ================== =========
 1      1/6 of core  23.18 to 44.20     21.02 um
 2      1/2 of core  86.23 to 107.25    21.02 um
-3      5/6 of core  149.29 to 170.30   21.02 um
+3      5/6 of core  149.28 to 170.30   21.02 um
 ====== ============ ================== =========
 
-The layout measures of the final database of commit 4f94b08 find all three
-band blockages and no pin, wire or supply strap in a band. The LEF abstract
-of the same commit has no pin or obstruction on M7 inside these ranges. Its
-nearest M7 shapes leave 22.43 to 44.48, 86.11 to 107.46 and 149.15 to
-170.43 um open. The block's signals below M7 cross under the bands on M2 to
-M6.
+The layout measures of the final database of F9 find all three band
+blockages and no pin, wire or supply strap in a band. The LEF abstract of
+F9 has no pin or obstruction on M7 inside these ranges. Its nearest M7
+shapes leave 23.07 to 45.12, 86.11 to 107.84 and 149.15 to 170.43 um open
+(22.43 to 44.48, 86.11 to 107.46 and 149.15 to 170.43 um in release 1.1).
+The block's signals below M7 cross under the bands on M2 to M6.
 
 Figures not measured
 ====================
 
-The following are not measured on the layout of commit 4f94b08, and the
-chip must not take them as known.
+The following are not measured on the layout of release 1.2, and the chip
+must not take them as known.
 
+* The release run of 1.2 has not been made. The figures of these notes are
+  those of sign-off run F9, whose design that run will rebuild.
+* The sign-off command's frozen check did not run on 1.2, because it cannot
+  read a start that holds no cell. The pin plan check holds the final DEF
+  to 1.1's die, rows, tracks and pins in its place.
 * The duty cycle of tx_clkN at the pins is measured by no run.
 * The TT views are written but not checked. The hand-off SDC and model
   checks compare SS and FF only.
+* The difference between an SS file timed at FF and the block's own
+  constraints (`How the views are built`_) was measured on release 1.0
+  only.
 * No chip-level run has timed the block by its views, so the reconvergence
   credit that the chip's timer takes on the egress is not known.
 * Power, IR drop and every path through a macro rest on the typical-only
   SRAM views. The IR drop is static, with the supplies ideal at the M7
-  straps.
+  straps. The capture-armed power of release 1.1 was not measured.
 * The DRC deck of sign-off ran on 60 of the die's 300 windows. The kit has
   no LVS deck, so sign-off traced the GDS's metal and vias to the cells'
   pins and extracted no device.
