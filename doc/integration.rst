@@ -56,8 +56,8 @@ Release 1.1 added SCHED_END to release 1.0 as an ECO on 1.0's routed
 database, with 1.0's pins and placement.
 
 Releases 1.2 and 1.1 are compared below. The figures of 1.2 come from
-sign-off run F9 (commit 587825c), the design that the release run of 1.2
-will rebuild. Those of 1.1 come from its release run R5 (commit 374c2c6).
+sign-off run F9 (commit 587825c), whose final DEF the release run R6 of
+commit ab140b3 rebuilt to the same MD5. Those of 1.1 come from its release run R5 (commit 374c2c6).
 Utilization by the plan's definition is that of the layout measures, and
 the hold cells are those of the hold-buffer count, each on the final
 database of the same run. The outline was fixed at RTL freeze.
@@ -206,8 +206,8 @@ The views are made from the final database of the layout by ``make gds``
 and ``make views``, and are written to build/final and build/views. Each
 SDC and Liberty view serves one mode at one corner (SS is 0.63 V and 100 C).
 The views of release 1.2 described here are those of sign-off run F9
-(commit 587825c). The release run of 1.2 will build them again from a clean
-checkout. Against 1.1's views, the LEF keeps every pin and supply strap and
+(commit 587825c). The release run R6 built them again from a clean
+checkout of commit ab140b3, from the same final DEF. Against 1.1's views, the LEF keeps every pin and supply strap and
 differs in its obstructions, and the netlist, SPEF, SDC reference registers
 and Liberty views are those of the new layout. The Liberty views were not
 compared with 1.1's value by value.
@@ -569,8 +569,6 @@ Figures not measured
 The following are not measured on the layout of release 1.2, and the chip
 must not take them as known.
 
-* The release run of 1.2 has not been made. The figures of these notes are
-  those of sign-off run F9, whose design that run will rebuild.
 * The sign-off command's frozen check did not run on 1.2, because it cannot
   read a start that holds no cell. The pin plan check holds the final DEF
   to 1.1's die, rows, tracks and pins in its place.

@@ -434,9 +434,10 @@ constraints of 1.2 are those of 1.1.
 Open figures
 ============
 
-The figures above belong to the layout of run F9 (commit 587825c) and must
-be measured again on every new layout, the release run of 1.2 included.
-The following are not measured.
+The figures above belong to the layout of run F9 (commit 587825c), whose
+final DEF the release run R6 of commit ab140b3 rebuilt to the same MD5.
+They must be measured again on every new layout. The following are not
+measured.
 
 * The duty cycle of tx_clkN at the pins is measured by no run.
 * At TT the lanes are timed by sign-off alone. Sign-off run F9 gives an

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 and 1.1
+.. release.rst    Whitney-GMP releases 1.0 to 1.2
 .. ============================================================================
 
 =========================
@@ -7,6 +7,129 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 1.2
+===========
+
+Contents
+--------
+
+Release 1.2 is a re-spin of release 1.1 from the RTL, on 1.1's outline and
+pin plan, that recovers power and area. Its function is that of 1.1: the
+schedule loop end is folded into the RTL, the reference model and the
+testbench, and the testbench, its macro models and its case vectors are
+held as locked. It changes the items below against release 1.1.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Macro clocks                          seven clock gates for the fourteen clock pins of
+                                      the capture, schedule and history macros, each
+                                      enabled by the macros' own registered enable,
+                                      and each driving a BUFx12 between its macros
+Scan chains                           stitched by place as before, then ordered by
+                                      clock arrival behind the clock trees
+Spare cells                           432 cells in 36 clusters on a 6 x 6 grid,
+                                      inputs tied low, named spare_*
+Flow                                  slews repaired on the extracted wires, every
+                                      scan link out of an egress flop padded in the
+                                      routed repair, the ECO's procedures in
+                                      flow/load.tcl
+Pin plan                              signoff/pin_plan.def, 1.1's outline, rows and
+                                      pins, written by scripts/pin_plan.py
+Views                                 the same set as 1.1, made by make views
+===================================== ==================================================
+
+RTL freeze 1.2 is commit e78fe30, the merge of the macro clock gates. The
+workload power falls from 91.26 mW to 56.38 mW, almost all of it the
+macros' clock-pin energy, and the hold cells from 1,643 to 546.
+
+What was run
+------------
+
+The release commit is ab140b3. The release run R6 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` rebuilt the design from the RTL to the GDS
+and views in 811 s, ran the sign-off command and 18 own checks, and every
+step passed (19 of 19). The step's sign-off ended SIGNOFF OPEN with 29
+checks passed and the frozen check open on its pending row, and its final
+DEF equals that of sign-off run F9 (MD5 fb3807edde114c00eeea6ba6ce2181e2),
+whose figures the record check found again. ``signoff run
+signoff/whitney_gmp.toml --release`` then took 605 s and ended SIGNOFF
+FAIL, with every check passed but the frozen one, which the release bars
+count as failed although it is pending. Its frozen, goals and record lines
+and its last lines are excerpted below, with the figures line wrapped.
+
+::
+
+    ERROR frozen       0 of 1 items passed, 81 s
+            error run: .../frozen/start.v holds no cell in whitney_gmp [open: tool: ...]
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_throughput_gbps=128 bench_latency_cycles=22
+      bench_latency_spread_cycles=0 synth_cells=38469 die_area_um2=28993
+      core_area_um2=27529 cell_area_um2=6856.1 wire_length_um=3.3328e+05
+      power_mw=56.376 period_ns=1 setup_slack_ns=0.062086
+      hold_slack_ns=0.010061 timed_endpoints=40410 exceptions=7
+      excepted_endpoints=136 max_delays_ns=1
+    SIGNOFF FAIL whitney_gmp (not signed off): 29 passed; failed: frozen;
+      not applicable: antenna, rebuilt, levels, faults
+
+The frozen check writes its start DEF out as a netlist and stops on one
+without cells, and the frozen start of 1.2 is release 1.1's pin plan,
+which holds none by design. Release 1.2 is therefore not signed off by the
+command as a whole. ``make check-pin-plan`` passed in R6 in the frozen
+check's place, with the final DEF's die area, rows, tracks and 424 pins
+equal to the plan. The run records of F7 to F9 and R6 in runs/ give the
+runs of the re-spin and a table of 1.1 against 1.2.
+
+What was not checked
+--------------------
+
+Release 1.1's and 1.0's lists below hold for 1.2 as well, except that the
+change list of 1.1 no longer exists. In addition, the following were not
+checked, or only in part.
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+Frozen pin plan                   the sign-off command's frozen check cannot read a
+                                  start without cells; make check-pin-plan holds the
+                                  die area, rows, tracks and every pin of the final
+                                  DEF to the plan in its place
+Function of the gated macros      shown by the locked testbench only, since
+                                  equivalence compares the netlist with the same
+                                  gated RTL
+Capture-armed power               one run of the bench's capture test, an estimate
+                                  on the typical-only SRAM views
+Spare cells                       placed, tied and counted; no metal-only change
+                                  has used them
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 1.0's and 1.1's weaknesses below hold for 1.2 as well, but for those
+of 1.1's change list, its new flops linked in list order, its leaf load and
+its repeated procedures, which the re-spin removes. These are added:
+
+* Three mutants survive the bench (13, 21 and 107 of its draw), release
+  1.1's survivors under the arguments of the test plan. No mutant of the
+  draw lies on a macro gate's enable.
+* The gated registers arrive 7.3 ps after the free ones at SS, against 1.2
+  ps in 1.1 and the target of about 10 ps. Larger gates and gates moved up
+  the tree did not move the figure by more than 2 ps, and it varied from
+  5.7 to 12.9 ps between the layouts of the re-spin.
+* The scan links are 20,827 um long, against 15,496 um in the placed order,
+  because the order follows the tree. A link out of an egress flop cannot
+  be padded by the repair, only by the routed repair's own hold cell in
+  front of its SI pin.
+* In run L6, 24 of the 45 scan-link hold cells padded chain heads, which
+  the scan inputs' minimum delay of 0 from the register mean needs wherever
+  the head is placed. The 30 of F9 were not traced one by one.
+* The rx crossing hold cells rose from 74 to 148 on the new placement.
+* The spare tie cells each hold up to ten inputs, which the repair reports
+  as too many for one tie on every run and leaves, as they are kept.
 
 Release 1.1
 ===========

@@ -15,7 +15,7 @@ settings of the release run.
 Result
 ======
 
-Every own step passed, 20 of 21, and the sign-off command passed 28 checks
+Every own step passed, 18 of 19 steps, and the sign-off command passed 28 checks
 with frozen open on its pending row. It failed only the record check::
 
     fail power_mw: 56.376, recorded as 91.239 (within 1.82)
