@@ -379,9 +379,9 @@ the test or run that covers it. Bench runs are named by the testbench's
        as one stage, from a tree net within 130 um whose arrival gives the
        SRAM lead.
      - Sign-off's electrical and clock checks, the clock report's row for
-       each gate (its pins' arrival against the register mean, -47.9 to
-       -59.6 ps at SS in the integrated layout), and the hold cells by
-       cause (no SRAM-input hold cell, against 528 in the baseline F7).
+       each gate (its pins' arrival against the register mean, -48.4 to
+       -60.1 ps at SS in run F9), and the hold cells by cause (no
+       SRAM-input hold cell in F9 and R6, against 528 in the baseline F7).
    * - P3
      - A spare scan flop with tied inputs and no clock stops the stitcher,
        fails CI's floorplan check (every scan flop in a chain) and is an
@@ -413,8 +413,8 @@ the test or run that covers it. Bench runs are named by the testbench's
        100 um away, which loads the lane's data net with about 60 ps at SS
        against the lane's 51 ps func setup margin in the flow.
      - low
-     - The reorder keeps each link short as well as hold-safe, and a link
-       out of an egress flop goes to its nearest allowed flop.
+     - The reorder keeps each link short as well as hold-safe, and each
+       egress lane leaves its chain once, to a flop within 20 um.
      - Sign-off's port timing of the egress lanes, and the scan link
        length of each chain in the stitching report, placed order against
        final order.
