@@ -206,6 +206,43 @@ proc driver_of {net} {
     return NULL
 }
 
+# Source of a data pin through buffers and inverters: an input port or the
+# first other cell
+proc data_source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+            }
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The one flop whose D pin a net feeds, through buffers and inverters. Scan
+# inputs are not counted, so that the answer stays once the chains stand.
+proc sole_load_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { return NULL }
+        set inst [[lindex $loads 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master] && [[[lindex $loads 0] getMTerm] getName] eq "D"} { return $inst }
+        if {![regexp {^(INV|BUF|HB)} $master]} { return NULL }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return NULL
+}
+
 proc is_filler {inst} {
     string match FILLER* [[$inst getMaster] getName]
 }

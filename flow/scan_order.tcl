@@ -191,47 +191,15 @@ set under_placed [scan_inputs_under]
 
 # A first stage is fed from a port or a flop of another clock, and its QN
 # feeds, beside scan inputs, only the D pin of the next flop of its chain.
-proc scan_data_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            foreach bterm [$net getBTerms] { return $bterm }
-            return NULL
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
-        set net [[$inst findITerm A] getNet]
-    }
-    return NULL
-}
-
-proc scan_sole_data_load {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-            lappend loads $iterm
-        }
-        if {[llength $loads] != 1} { return NULL }
-        set inst [[lindex $loads 0] getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^SDF} $master] && [[[lindex $loads 0] getMTerm] getName] eq "D"} { return $inst }
-        if {![regexp {^(INV|BUF|HB)} $master]} { return NULL }
-        set net [[$inst findITerm Y] getNet]
-    }
-    return NULL
-}
-
 set second_of {}
 dict for {index chain} $scan_placed {
     set order [dict get $chain order]
     foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
-        set source [scan_data_source [$first findITerm D]]
+        set source [data_source_of [$first findITerm D]]
         if {$source eq "NULL"} continue
         if {[$source getTypeName] eq "dbInst" &&
             (![dict exists $chain_of $source] || [dict get $scan_placed [dict get $chain_of $source] clock] eq [dict get $chain clock])} continue
-        if {[scan_sole_data_load [[$first findITerm QN] getNet]] eq $second} {
+        if {[sole_load_of [[$first findITerm QN] getNet]] eq $second} {
             dict set second_of $first $second
         }
     }

@@ -62,36 +62,6 @@ proc is_gated {inst} {
     return 0
 }
 
-# Source of a data pin through buffers and inverters: a port or a flop
-proc data_source_of {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [source_of_net $net]
-        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return $driver }
-        set inst [$driver getInst]
-        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
-        set net [[$inst findITerm A] getNet]
-    }
-    return NULL
-}
-
-# The one flop whose D pin a net feeds, through buffers and inverters
-proc sole_load_of {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        if {[llength $loads] != 1} { return NULL }
-        set inst [[lindex $loads 0] getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^SDF} $master] && [[[lindex $loads 0] getMTerm] getName] eq "D"} { return $inst }
-        if {![regexp {^(INV|BUF|HB)} $master]} { return NULL }
-        set net [[$inst findITerm Y] getNet]
-    }
-    return NULL
-}
-
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -98,21 +98,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A register is gated when a clock gate lies between it and its port.
-proc is_gated {inst} {
-    set net [[$inst findITerm CLK] getNet]
+# The clock gate between a clock net and its port, through buffers and
+# inverters, or "" where there is none
+proc gate_of {net} {
     while {$net ne "NULL"} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL"} { return 0 }
+        if {$driver eq "NULL"} { return "" }
         set master [[$driver getMaster] getName]
-        if {[regexp {^ICG} $master]} { return 1 }
-        if {![regexp {^(BUF|INV)} $master]} { return 0 }
+        if {[regexp {^ICG} $master]} { return [$driver getName] }
+        if {![regexp {^(BUF|INV)} $master]} { return "" }
         set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return ""
+}
+
+# A register is gated when a clock gate lies between it and its port.
+proc is_gated {inst} {
+    expr {[gate_of [[$inst findITerm CLK] getNet]] ne ""}
 }
 
 proc times {items} { lmap item $items { lindex $item 1 } }
@@ -204,27 +209,11 @@ row "core_clk SRAM insertion" [llength $values] [tcl::mathfunc::max {*}$values] 
     [format "skew %.1f, mean %+.1f from registers" [spread $values] $offset]
 
 # Macro clock pins behind a gate, each against its clock's register mean
-proc gate_of {pin} {
-    set net [[$::block findITerm $pin] getNet]
-    while {$net ne "NULL"} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[regexp {^ICG} $master]} { return [$driver getName] }
-        if {![regexp {^(BUF|INV)} $master]} { return "" }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
 set gated_pins {}
 dict for {clock items} $srams {
     foreach item $items {
         lassign $item pin time
-        set gate [gate_of $pin]
+        set gate [gate_of [[$block findITerm $pin] getNet]]
         if {$gate ne ""} {
             dict lappend gated_pins "$gate $clock" [expr {$time - [dict get $means $clock]}]
         }
