@@ -325,7 +325,7 @@ while {$core_mean - $axi_mean > 10} {
 }
 
 # ----------------------------------------------------------------------------
-# Gated banks
+# SRAM clock pins
 # ----------------------------------------------------------------------------
 
 proc mean_arrival {pins scene clock} {
@@ -340,43 +340,6 @@ proc mean_arrival {pins scene clock} {
     }
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
-
-# Register clock pins behind a net, through the tree's buffers
-proc registers_behind {net} {
-    set pins {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^SDF} $master]} {
-                lappend pins [get_pins [$inst getName]/CLK]
-            } elseif {[regexp {^BUF} $master]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return $pins
-}
-
-# The builder balances gated branches against free ones coarsely. Larger
-# gates and gates moved up a level were tried here and moved the gated mean
-# by 2 ps at most, so the figure is only reported.
-set gated_pins {}
-foreach inst [$block getInsts] {
-    if {[regexp {^ICG} [[$inst getMaster] getName]] && ![dict exists $macro_gates $inst]} {
-        lappend gated_pins {*}[registers_behind [[$inst findITerm GCLK] getNet]]
-    }
-}
-set free_pins [registers_behind [port_net core_clk]]
-puts [format "cts: gated registers %+.1f ps from the free mean at SS" \
-          [expr {[mean_arrival $gated_pins slow core_clk] - [mean_arrival $free_pins slow core_clk]}]]
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
 
 # Nets of a clock's tree that feed other tree cells, with the arrival at
 # their driver at SS
@@ -473,13 +436,14 @@ for {set round 0} {$round < 3} {incr round} {
         set arrival [mean_arrival [list $pin] slow $clock]
         set stage [expr {$arrival - [lindex [dict get $feeders $clock $feeder] 1]}]
         dict set sram_pins $key [list $input $clock $pin $stage]
-        dict lappend offsets $clock [expr {$arrival - [dict get $means $clock]}]
+        dict set pin_offsets $key [expr {$arrival - [dict get $means $clock]}]
+        dict lappend offsets $clock [dict get $pin_offsets $key]
     }
 }
 dict for {key item} $sram_pins {
     lassign $item input clock pin stage
     puts [format "cts: %s on %s, stage %.1f ps, clock pin %+.1f ps from the registers' mean at SS" [lindex $key 0] \
-              [[$input getNet] getName] $stage [expr {[mean_arrival [list $pin] slow $clock] - [dict get $means $clock]}]]
+              [[$input getNet] getName] $stage [dict get $pin_offsets $key]]
 }
 dict for {clock values} $offsets {
     puts [format "cts: %d SRAM buffers and gates on %s, clock pins %+.1f to %+.1f ps from the registers' mean at SS" [llength $values] \
