@@ -128,6 +128,14 @@ its repeated procedures, which the re-spin removes. These are added:
   the scan inputs' minimum delay of 0 from the register mean needs wherever
   the head is placed. The 30 of F9 were not traced one by one.
 * The rx crossing hold cells rose from 74 to 148 on the new placement.
+* Commits ef2d6f5 and 504622e, after the release commit, fold repeated
+  netlist walks of the stitch, the scan order and the clock report and drop
+  a report-only measure at the tree stage. They rebuild R6's final DEF to
+  the same MD5, and the clock report, scan shift, scan order, hold cell and
+  floorplan checks pass on it, but no sign-off run was made of them.
+* The slew repair at global route asks for the case-held scan enable tree
+  too; on the layout of F8 that changed nothing, and the misses were
+  mended by the repair on the extracted wires.
 * The spare tie cells each hold up to ten inputs, which the repair reports
   as too many for one tie on every run and leaves, as they are kept.
 
