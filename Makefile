@@ -412,32 +412,34 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 		PICTURE_ROUTES=$(if $(filter route final,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-# Outline, rows and pins of a routed DEF as the pin plan that a later
-# layout keeps: make pin-plan PIN_PLAN_SOURCE=DEF PIN_PLAN_NAME="TEXT"
-PIN_PLAN := signoff/pin_plan.def
+# Outline, rows, tracks, macros and pins of a routed DEF as the plan that a
+# later layout keeps: make pin-plan PIN_PLAN_SOURCE=DEF PIN_PLAN_NAME="TEXT"
+PIN_PLAN      := signoff/pin_plan.def
+PIN_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
+                 fakeregfile_128x64.lef fakeregfile_32x46.lef)
 
 .PHONY: pin-plan check-pin-plan check-bad-pin-plan
 
 pin-plan:
 	@test -n "$(PIN_PLAN_SOURCE)" -a -n "$(PIN_PLAN_NAME)" || { echo "set PIN_PLAN_SOURCE and PIN_PLAN_NAME"; exit 1; }
-	python3 scripts/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --source "$(PIN_PLAN_NAME)"
+	python3 scripts/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --source "$(PIN_PLAN_NAME)" --lef $(PIN_PLAN_LEFS)
 
-# A stage's outline, rows and pins held to the plan, in place of the
-# sign-off's frozen check, which cannot read a start without cells
+# A stage's rows and track lines held to the plan; the sign-off's frozen
+# check judges the die, pins and macros, not these
 PIN_PLAN_STAGE ?= final
 
 check-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 	python3 scripts/pin_plan.py $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def $(PIN_PLAN) --compare
 
-# The check must refuse a layout with one pin moved; this target passes only
-# when it does.
+# The check must refuse a layout with one row's origin moved; this target
+# passes only when it does.
 check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 	sed -f tests/cases/pin_plan_bad.sed $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def > $(LAYOUT_DIR)/pin_plan_bad.def
 	@if python3 scripts/pin_plan.py $(LAYOUT_DIR)/pin_plan_bad.def $(PIN_PLAN) --compare > $(LAYOUT_DIR)/reports/pin_plan_bad.txt 2>&1; then \
-		echo "the pin plan check passed a moved pin"; exit 1; \
-	elif grep -q '^PINS .*MISSED' $(LAYOUT_DIR)/reports/pin_plan_bad.txt && grep -q 'differs: tx_valid1$$' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; then \
+		echo "the pin plan check passed a moved row"; exit 1; \
+	elif grep -q '^ROW .*MISSED' $(LAYOUT_DIR)/reports/pin_plan_bad.txt && grep -q 'differs: ROW ROW_100_2 ' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; then \
 		grep -E 'MISSED|differs' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; \
-		echo "the pin plan check refused the moved pin, as it must"; \
+		echo "the pin plan check refused the moved row, as it must"; \
 	else \
 		cat $(LAYOUT_DIR)/reports/pin_plan_bad.txt; exit 1; \
 	fi

@@ -1,93 +1,71 @@
 #!/usr/bin/env python3
 # ============================================================================
-# pin_plan.py    Outline, rows and pins of a routed DEF, as a pin plan DEF
+# pin_plan.py    Outline, macros and pins of a routed DEF, as a plan
 # ============================================================================
 #
-# Usage: pin_plan.py ROUTED.def PLAN.def --source TEXT
+# Usage: pin_plan.py ROUTED.def PLAN.def --source TEXT --lef MACRO.lef ...
 #        pin_plan.py LAYOUT.def PLAN.def --compare
 #
 # The plan keeps the header (design, units, die area), the rows, the routing
-# tracks and the PINS section of the routed DEF as they stand, and leaves out
-# every cell, via, blockage, net and wire. It is the frozen start of a layout
-# that keeps a released outline and pin plan. --source names the DEF that the
-# plan was taken from, in the plan's first lines.
+# tracks, the macros (components whose master is a CLASS BLOCK macro of the
+# given LEFs, as they stand) and the PINS section of the routed DEF, and
+# leaves out every standard cell, via, blockage, net and wire. It is the
+# frozen start of a layout that keeps a released floorplan. --source names
+# the DEF that the plan was taken from, in the plan's first lines.
 #
-# With --compare, the plan is taken from LAYOUT.def and held to the committed
-# PLAN.def line by line: die area, rows, tracks, and every pin with its
-# shapes, place and order. It stands in for the sign-off's frozen check,
-# which cannot read a start that holds no cell.
+# With --compare, the rows and track lines of LAYOUT.def are held to the
+# committed PLAN.def line by line. The sign-off's frozen check judges the
+# die, core, pins, pin order and macro places, but not rows or tracks.
 #
-# The script fails on a DEF without a die area, rows or pins, and on a PINS
-# count that differs from the pins read.
+# The script fails on a DEF without a die area, rows, tracks or pins, on a
+# PINS count that differs from the pins read, and on a plan without macros.
 
 import argparse
 import re
 import sys
 
 KEEP_LINES = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS")
+COMPARED = ("ROW", "TRACKS")
 
 
 def fail(message):
     sys.exit("pin_plan: " + message)
 
 
-def pin_names(lines):
-    return [line.split()[1] for line in lines if line.lstrip().startswith("- ")]
+def block_macros(lef_paths):
+    masters = set()
+    for path in lef_paths:
+        current = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    current = words[1]
+                elif words[:2] == ["CLASS", "BLOCK"] and current:
+                    masters.add(current)
+    return masters
 
 
-def compare(body, plan_path, layout_path):
-    with open(plan_path) as plan:
-        planned = [line for line in plan if not line.startswith("#")]
-    report = []
-    for kind in ("DIEAREA", "ROW", "TRACKS"):
-        ours = [line for line in body if line.startswith(kind + " ")]
-        theirs = [line for line in planned if line.startswith(kind + " ")]
-        result = "pass" if ours == theirs else "MISSED"
-        report.append("%-8s %6d of %6d lines equal  %s" % (kind, sum(a == b for a, b in zip(ours, theirs)), len(theirs), result))
-    ours_pins = body[body.index(next(l for l in body if l.startswith("PINS "))):-1]
-    theirs_pins = planned[planned.index(next(l for l in planned if l.startswith("PINS "))):-1]
-    names, planned_names = pin_names(ours_pins), pin_names(theirs_pins)
-    report.append("%-8s %6d of %6d pins, order %s  %s" % (
-        "PINS", len(names), len(planned_names), "equal" if names == planned_names else "differs",
-        "pass" if ours_pins == theirs_pins else "MISSED"))
-    moved = []
-    if ours_pins != theirs_pins:
-        shapes = {}
-        for side, lines in (("layout", ours_pins), ("plan", theirs_pins)):
-            current = "PINS"
-            for line in lines:
-                if line.lstrip().startswith("- "):
-                    current = line.split()[1]
-                shapes.setdefault(current, {}).setdefault(side, []).append(line)
-        moved = [name for name, sides in shapes.items() if sides.get("layout") != sides.get("plan")]
-    print("Pin plan of %s against %s" % (layout_path, plan_path))
-    print("\n".join(report))
-    for name in moved[:10]:
-        print("  differs: %s" % name)
-    if body != planned:
-        sys.exit("pin_plan: the layout's outline, rows or pins differ from the plan")
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed")
-    parser.add_argument("plan")
-    parser.add_argument("--source", help="the DEF named in the plan's first lines")
-    parser.add_argument("--compare", action="store_true", help="hold LAYOUT.def to the plan")
-    args = parser.parse_args()
-    if args.compare == bool(args.source):
-        fail("give either --source or --compare")
-
-    head, pins = [], []
-    in_pins = False
+def read_def(path):
+    head, pins, components = [], [], []
+    section = None
     pins_declared = None
-    with open(args.routed) as routed:
+    with open(path) as routed:
         for line in routed:
-            word = line.split(None, 1)[0] if line.strip() else ""
-            if in_pins:
+            words = line.split()
+            word = words[0] if words else ""
+            if section == "PINS":
                 pins.append(line)
-                if word == "END" and line.split()[1:2] == ["PINS"]:
-                    in_pins = False
+                if word == "END" and words[1:2] == ["PINS"]:
+                    section = None
+                continue
+            if section == "COMPONENTS":
+                if word == "END" and words[1:2] == ["COMPONENTS"]:
+                    section = None
+                elif word == "-":
+                    components.append(line)
+                elif components:
+                    components[-1] += line
                 continue
             if word == "PINS":
                 match = re.match(r"PINS (\d+) ;", line.strip())
@@ -95,31 +73,91 @@ def main():
                     fail("unreadable PINS line: " + line.strip())
                 pins_declared = int(match.group(1))
                 pins.append(line)
-                in_pins = True
+                section = "PINS"
+            elif word == "COMPONENTS":
+                section = "COMPONENTS"
             elif word in KEEP_LINES:
                 head.append(line)
 
-    rows = sum(1 for line in head if line.startswith("ROW "))
     if not any(line.startswith("DIEAREA ") for line in head):
-        fail("no DIEAREA in " + args.routed)
-    if rows == 0:
-        fail("no ROW in " + args.routed)
-    if pins_declared is None or in_pins:
-        fail("no complete PINS section in " + args.routed)
+        fail("no DIEAREA in " + path)
+    for kind in COMPARED:
+        if not any(line.startswith(kind + " ") for line in head):
+            fail("no %s in %s" % (kind, path))
+    if pins_declared is None or section is not None:
+        fail("no complete PINS section in " + path)
     pin_count = sum(1 for line in pins if line.lstrip().startswith("- "))
     if pin_count != pins_declared:
         fail("PINS declares %d pins, %d read" % (pins_declared, pin_count))
+    return head, pins, components
 
-    body = head + pins + ["END DESIGN\n"]
+
+def compare(head, plan_path, layout_path):
+    with open(plan_path) as plan:
+        planned = [line for line in plan if not line.startswith("#")]
+    print("Rows and tracks of %s against %s" % (layout_path, plan_path))
+    missed = False
+    for kind in COMPARED:
+        ours = [line for line in head if line.startswith(kind + " ")]
+        theirs = [line for line in planned if line.startswith(kind + " ")]
+        if not theirs:
+            fail("no %s in %s" % (kind, plan_path))
+        equal = sum(a == b for a, b in zip(ours, theirs))
+        result = "pass" if ours == theirs else "MISSED"
+        missed |= ours != theirs
+        print("%-8s %6d of %6d lines equal  %s" % (kind, equal, len(theirs), result))
+        for mine, planned_line in zip(ours, theirs):
+            if mine != planned_line:
+                print("  differs: %s" % mine.strip())
+                break
+        if len(ours) != len(theirs):
+            print("  %d lines in the layout, %d in the plan" % (len(ours), len(theirs)))
+    if missed:
+        sys.exit("pin_plan: the layout's rows or tracks differ from the plan")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed")
+    parser.add_argument("plan")
+    parser.add_argument("--source", help="the DEF named in the plan's first lines")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs whose CLASS BLOCK macros the plan keeps")
+    parser.add_argument("--compare", action="store_true", help="hold LAYOUT.def's rows and tracks to the plan")
+    args = parser.parse_args()
+    if args.compare == bool(args.source):
+        fail("give either --source or --compare")
+
+    head, pins, components = read_def(args.routed)
     if args.compare:
-        compare(body, args.plan, args.routed)
+        compare(head, args.plan, args.routed)
         return
 
+    masters = block_macros(args.lef)
+    if not masters:
+        fail("no CLASS BLOCK macro in the LEFs given")
+    macros = [line for line in components if line.split()[2] in masters]
+    if not macros:
+        fail("no macro of %s in %s" % (", ".join(sorted(masters)), args.routed))
+    unplaced = [line.split()[1] for line in macros if "+ FIXED" not in line]
+    if unplaced:
+        fail("macros not FIXED: " + ", ".join(unplaced))
+
+    rows = sum(1 for line in head if line.startswith("ROW "))
+    header = [line for line in head if not line.startswith(("ROW ", "TRACKS "))]
+    body = (header + [line for line in head if line.startswith("ROW ")]
+            + [line for line in head if line.startswith("TRACKS ")]
+            + ["COMPONENTS %d ;\n" % len(macros)] + macros + ["END COMPONENTS\n"]
+            + pins + ["END DESIGN\n"])
+    if header + [line for line in head if line.startswith(("ROW ", "TRACKS "))] != head:
+        fail("unexpected order of header, rows and tracks in " + args.routed)
+
     with open(args.plan, "w") as plan:
-        plan.write("# Generated by scripts/pin_plan.py from %s: outline, rows, tracks\n" % args.source)
-        plan.write("# and pins only, no cell and no wire. Do not edit; run the script again.\n")
+        plan.write("# Generated by scripts/pin_plan.py from %s: outline,\n" % args.source)
+        plan.write("# rows, tracks, the %d macros and the pins, no standard cell and no wire.\n" % len(macros))
+        plan.write("# Do not edit; run the script again.\n")
         plan.writelines(body)
-    print("pin_plan: %d rows, %d pins from %s" % (rows, pin_count, args.source))
+    print("pin_plan: %d rows, %d macros, %d pins from %s" % (
+        rows, len(macros), sum(1 for line in pins if line.lstrip().startswith("- ")), args.source))
 
 
 if __name__ == "__main__":

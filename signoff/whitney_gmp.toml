@@ -67,16 +67,18 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
 
 # --------------------------------------------------------------------------
-# Frozen start: the outline and pin plan of release 1.1
+# Frozen start: the floorplan of release 1.1
 # --------------------------------------------------------------------------
 
-# Release 1.2 is a re-spin on the same die and pins, so that the chip's
-# floorplan does not change. The plan holds no cell and no wire
-# (scripts/pin_plan.py, from release 1.1's final DEF).
+# Release 1.2 is a re-spin on the same die, pins and macro places, so that
+# the chip's floorplan does not change. The plan holds 1.1's rows, tracks,
+# pins and the 15 macros as FIXED components, and no standard cell or wire
+# (scripts/pin_plan.py, from release 1.1's final DEF). With the macros the
+# only start cells, placement keeps every macro where 1.1 has it.
 [frozen]
 start  = "signoff/pin_plan.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "re-spin of release 1.1 on its outline and pin plan"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "re-spin of release 1.1 on its outline, pin plan and macro places"
 
 # --------------------------------------------------------------------------
 # Goals of release 1.2

@@ -1,5 +1,5 @@
 # ============================================================================
-# pin_plan_bad.sed    Moves one tx pin along the east edge
+# pin_plan_bad.sed    Moves one row's origin by one site
 # ============================================================================
 
-/^    - tx_valid1 /,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 90000 )/
+s/^ROW ROW_100_2 asap7sc7p5t 19980 /ROW ROW_100_2 asap7sc7p5t 20034 /
