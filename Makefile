@@ -638,32 +638,65 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 1.3, a metal-only ECO on release 1.2.1
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step is a make variable step_NAME holding its command. Every step of
-# the list runs, whatever failed before it, and its output goes to
-# DIR/NAME.log. The list ends in a count.
+# Each step is a make variable step_NAME holding its command. Every step of a
+# list runs, whatever failed before it, and its output goes to DIR/NAME.log.
+# Each release's list ends in a count of its own, and the run in the count of
+# both.
 SUB_MAKE = $(MAKE) --no-print-directory
 
-# $(call run_steps,STEPS,DIR)
+# $(call run_steps,RELEASE,STEPS,DIR), counted into passed and failed
 define run_steps
-@rm -rf $(2) && mkdir -p $(2); \
-	passed=0; failed=0; \
-	$(foreach step,$(1), \
-	start=$$(date +%s); \
-	if $(step_$(step)) > $(2)/$(step).log 2>&1; then \
-		passed=$$((passed + 1)); \
-		echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
-	else \
-		failed=$$((failed + 1)); \
-		tail -15 $(2)/$(step).log | sed 's/^/    /'; \
-		echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(2)/$(step).log)"; \
-	fi;) \
+rm -rf $(3) && mkdir -p $(3); \
+release_passed=$$passed; release_failed=$$failed; \
+$(foreach step,$(2), \
+start=$$(date +%s); \
+if $(step_$(step)) > $(3)/$(step).log 2>&1; then \
+	passed=$$((passed + 1)); \
+	echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
+else \
+	failed=$$((failed + 1)); \
+	tail -15 $(3)/$(step).log | sed 's/^/    /'; \
+	echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(3)/$(step).log)"; \
+fi;) \
+echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
+endef
+
+# $(call run_releases,STEPS,DIR,ECO_STEPS,ECO_DIR)
+define run_releases
+	@passed=0; failed=0; \
+	$(call run_steps,1.2.1,$(1),$(2)) \
+	$(call run_steps,1.3,$(3),$(4)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
+# $(call run_beside,STEPS,DIR,ECO_STEPS,ECO_DIR)
+# The sign-off command keeps little more than one core busy in the function
+# checks, so the ECO's list runs beside 1.2.1's and is printed after it. The
+# patched copy is made first, so that the two lists never write the same
+# content stamps at once.
+define run_beside
+	@$(SUB_MAKE) eco-sources > /dev/null 2>&1 || true
+	@passed=0; failed=0; \
+	( $(call run_steps,1.3,$(3),$(4)) echo "$$passed $$failed" > $(4).count ) > $(4).out 2>&1 & \
+	$(call run_steps,1.2.1,$(1),$(2)) \
+	wait; cat $(4).out; \
+	read eco_passed eco_failed < $(4).count; \
+	passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Release 1.2.1
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 step_place              = $(SUB_MAKE) place
@@ -692,13 +725,22 @@ step_check-pin-plan         = $(SUB_MAKE) check-pin-plan
 step_check-bad-pin-plan     = $(SUB_MAKE) check-bad-pin-plan
 step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail
 
-# Continuous integration, through placement
-CI_STEPS  := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
-CI_DIR    := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants,coverage
+# Release 1.3, whose layout checks read the ECO's final stage. The braces
+# send both commands of eco-function to its log.
+step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
+                                  --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
+step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
+
+# Continuous integration, through placement for 1.2.1 and on the patched
+# sources for 1.3
+CI_STEPS     := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
+CI_DIR       := $(BUILD)/ci
+CI_ECO_STEPS := eco-function eco-check-bad-bench
+CI_ECO_DIR   := $(BUILD)/ci_eco
+CI_CHECKS    := lock,design,bench,mutants,coverage
 
 ci: | $(BUILD)
-	$(call run_steps,$(CI_STEPS),$(CI_DIR))
+	$(call run_beside,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
 
 # Full sign-off from the RTL to the GDS: the command and the own checks
 SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan check-bad-scan-order \
@@ -708,5 +750,8 @@ SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan ch
                  check-pin-plan check-bad-pin-plan
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
+SIGNOFF_ECO_STEPS :=
+SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
+
 signoff: | $(BUILD)
-	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))
+	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))
