@@ -730,6 +730,9 @@ step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_de
 step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
                                   --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
 step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
+step_eco-full                   = $(SUB_MAKE) eco-signoff-run
+$(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-base xcheck check-bad-xcheck, \
+	$(eval step_eco-$(check) = $$(SUB_MAKE) eco-$(check)))
 
 # Continuous integration, through placement for 1.2.1 and on the patched
 # sources for 1.3
@@ -750,8 +753,18 @@ SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan ch
                  check-pin-plan check-bad-pin-plan
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
-SIGNOFF_ECO_STEPS :=
+# The ECO's list: its sign-off, the base comparison and the changed paths,
+# then 1.2.1's own checks on the ECO's database
+SIGNOFF_ECO_STEPS := eco-full eco-check-bad-base eco-timing \
+                     $(addprefix eco-,$(filter-out full check-bad-bench,$(SIGNOFF_STEPS))) eco-check-bad-bench \
+                     eco-check eco-check-bad-floorplan
 SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
 
 signoff: | $(BUILD)
 	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))
+
+# The ECO's list alone, on the release 1.2.1 database as it stands
+signoff-eco: | $(BUILD)
+	@passed=0; failed=0; \
+	$(call run_steps,1.3,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR)) \
+	test $$failed -eq 0
