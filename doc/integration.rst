@@ -23,13 +23,14 @@ Whitney-GMP interface document.
 Release 1.2 is a re-spin of the block from its RTL on the outline and pin
 plan of release 1.1. It keeps 1.1's function, with the schedule loop end
 (SCHED_END) now part of the RTL, and lowers the power. Its ports, pins, pin
-order, outline and die are those of 1.1. The layout's pin plan check holds
-the final DEF's die area, rows, tracks and all 424 pins, with their shapes
-and order, to 1.1's plan, and the 424 pins of the LEF abstract equal those
-of 1.1's LEF. The sign-off command's frozen check cannot read a start that
-holds no cell, so that item is pending with its reason and the pin plan
-check stands in for it. The chip's floorplan, pin plan and power plan need
-no change. The following changes concern the chip team.
+order, outline, die and macro places are those of 1.1. Release 1.2.1
+changes no design file: the sign-off command's frozen check holds the final
+DEF's ports, pins with their shapes and order, die and core, and the places
+of the 15 macros to a plan taken from 1.1's final DEF, and the layout's pin
+plan check holds its 1,792 rows and 32 track lines to the same plan. The 424
+pins of the LEF abstract equal those of 1.1's LEF. The chip's floorplan, pin
+plan and power plan need no change. The following changes concern the chip
+team.
 
 * The clock pins of the capture, schedule and history macros are gated.
   Seven clock gates drive fourteen SRAM clock pins, each through a BUFx12
@@ -569,9 +570,6 @@ Figures not measured
 The following are not measured on the layout of release 1.2, and the chip
 must not take them as known.
 
-* The sign-off command's frozen check did not run on 1.2, because it cannot
-  read a start that holds no cell. The pin plan check holds the final DEF
-  to 1.1's die, rows, tracks and pins in its place.
 * The duty cycle of tx_clkN at the pins is measured by no run.
 * The TT views are written but not checked. The hand-off SDC and model
   checks compare SS and FF only.

@@ -689,8 +689,8 @@ input that it must refuse.
 ==================================== ====================================== ==========================================
 Check                                Bad input                              Result
 ==================================== ====================================== ==========================================
-Pin plan (make check-pin-plan)       final DEF with tx_valid1 moved on the  PINS MISSED, tx_valid1 named
-                                     east edge (pin_plan_bad.sed)           (make check-bad-pin-plan)
+Rows, tracks (make check-pin-plan)   final DEF with row ROW_100_2 moved by  ROW MISSED, ROW_100_2 named
+                                     one site (pin_plan_bad.sed)            (make check-bad-pin-plan)
 Scan trace, order and polarity       chain report with flops 10 and 11 of   chain 7 differs from the report at flop
                                      chain 7 swapped (scan_order_swap.sed)  10 (make check-bad-scan-order)
 Hold cells by cause, limits          final database of commit 5a6ec76,      scan links 682 over 100, total 1,185
