@@ -99,10 +99,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Twice the nets that the change list touches
+# Twice the 65 nets that the change list touches (eco/change_list.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 130
 
 # Release 1.2's goals
 [[goal]]
