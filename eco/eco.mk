@@ -44,7 +44,8 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(call hash,$(SYNTH_SCRIPT) $(FUNC_SDC))
 
 # The patched bench must refuse a decode of code 62 for 63, a code 63 that
 # leaves out one injection class, and one that reads bit 0 of event 18 alone.
-ECO_BAD_BENCH ?=
+ECO_BAD_BENCH ?= eco_code62:event_counters:trigger eco_class_missing:frame_capture:trigger \
+                 eco_sh_bit0:gmp_pkg:trigger
 
 .PHONY: eco-check-bad-bench
 
