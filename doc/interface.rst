@@ -146,7 +146,7 @@ N is N_COUNTERS (PARAM[7:0]).
 Address                  Name             Access  Reset        Content
 ======================== ================ ======= ============ =============================================
 0x0000                   ID               RO      0x474D5031   block identity
-0x0004                   PARAM            RO      see fields   N_COUNTERS and latency
+0x0004                   PARAM            RO      see fields   N_COUNTERS, latency, revision (release 1.3)
 0x0008                   CONTROL          RW      0            injection enable, clear, snapshot
 0x000C                   STATUS           RO      0            frame, lock and capture state
 0x0010                   CM               RO      0            Cm of the current frame, last good sum of CnD
@@ -185,6 +185,7 @@ Register         Bits      Field                 Meaning
 ================ ========= ===================== ===========================================================
 PARAM            [7:0]     n_counters            N_COUNTERS built (24 to 48)
 PARAM            [15:8]    latency               pin-to-pin latency in core cycles, 22
+PARAM            [19:16]   revision              1 from release 1.3, 0 up to release 1.2.1
 CONTROL          [0]       inject_enable         injection from the schedule on
 CONTROL          [1]       clear (W1)            clear every live counter
 CONTROL          [2]       snapshot (W1)         request a history snapshot
@@ -204,8 +205,8 @@ SCHED_HI         [31:0]    high                  write commits, read returns ent
 SCHED_START      [7:0]     start                 entry fetched at the first frame after inject_enable rises
 SCHED_END        [7:0]     end_entry             last entry of the loop; the fetch after it fetches SCHED_START
 SCHED_END        [8]       end_enable            1 turns the schedule at end_entry, 0 runs it modulo 256
-TRIGGER          [5:0]     trig_out_select       event shown on trig_out
-TRIGGER          [13:8]    capture_select        event that triggers capture
+TRIGGER          [5:0]     trig_out_select       event shown on trig_out, 63 any injection (release 1.3)
+TRIGGER          [13:8]    capture_select        event that triggers capture, 63 as for trig_out_select
 TRIGGER          [16]      capture_source        0 trig_in, 1 the event of capture_select
 CAPTURE          [0]       arm                   write 1 to arm, reads 1 while armed
 CAPTURE          [25:16]   post_count            words written after the trigger word
@@ -222,9 +223,12 @@ COUNTER_HIGH     [15:0]    high                  bits [47:32] latched by the las
 ================ ========= ===================== ===========================================================
 
 The event codes are those of the events and counters section of the
-specification. The schedule entry format is given in its error injection
-section. INJ_JC, INJ_SH and INJ_FCS are cleared only by a core reset, not by
-CONTROL.clear. A core reset returns every RW register to 0.
+specification. From release 1.3 code 63 stands for any applied injection at
+the two trigger selects, and a counter whose select is 63 still counts
+nothing. The schedule entry format is given in its error injection section.
+INJ_JC, INJ_SH and INJ_FCS are cleared only by a core reset, not by
+CONTROL.clear. A core reset returns every RW register to 0, so TRIGGER
+never selects code 63 after a reset.
 
 Memory access rules
 ===================

@@ -471,12 +471,25 @@ Code  Event                   Source            Max
 20    injection missed        error_injector    1
 21    trig_in                 trigger input     1
 22    delay-line check error  delay_line        1
-23-63 reserved (never count)  none              0
+23-62 reserved (never count)  none              0
+63    any applied injection   events 17 to 19   0
 ===== ======================= ================= =======
 
 The trig_in event counts each core cycle in which trig_in is high. trig_out is
 registered, and is high in the cycle after each cycle in which the event
 selected by TRIGGER[5:0] occurred.
+
+Release 1.3 gives code 63, reserved until then, a meaning at the two trigger
+selects only, TRIGGER[5:0] for trig_out and TRIGGER[13:8] for the capture
+when TRIGGER[16] is 1. There it stands for any applied injection and occurs
+in each cycle in which the count of event 17, 18 or 19 is not zero. The
+whole count of event 18 is read, because a cycle that applies the last
+sync-header target of frame n in block 0 and the first of frame n + 1 in
+block 1 counts 2, whose bit 0 is 0. Code 63 is otherwise seen as any other
+event. trig_out is high in the next cycle, and the capture triggers exactly
+as it would for code 17, 18 or 19 alone. A counter whose select is 63 still
+counts nothing. The reset values of TRIGGER are unchanged, so code 63 is
+never selected after a reset.
 
 N_COUNTERS live counters of 48 bits each select one event. In every cycle
 each adds the count of its event, two cycles after the event (the selected
@@ -493,6 +506,10 @@ synthesis gave 33,565 cells (8,194 registers) at N_COUNTERS = 32 and 39,719
 cells (9,346 registers) at 48. With the cells that scan, the clock trees and
 timing repair add, only the top of the range comes near 50,000, so
 N_COUNTERS is 48. PARAM[7:0] reports the value built.
+
+From release 1.3 PARAM[19:16] holds the revision of the design, which is 0
+up to release 1.2.1 and 1 from release 1.3. Software reads it to learn
+whether code 63 is served at the trigger selects.
 
 Capture
 =======
