@@ -706,3 +706,181 @@ report of the tree stage, which gives every chain's order in full. The
 trace holds each chain flop by flop to that report, and the trace of the
 final netlist against the stitch's report of the placed order fails at the
 first flop of every chain.
+
+Release 1.3
+===========
+
+Release 1.3 is a metal-only ECO on release 1.2.1. It gives code 63 a meaning
+at the two trigger selects (any applied injection) and adds the revision
+field PARAM[19:16], as the events and counters section of the specification
+describes. As for release 1.1, the RTL, model and testbench of the
+repository stay as they are. Each change is a patch in ``eco/`` that ``make
+eco-sources`` applies to a copy, and every result of this section comes from
+that copy and the sign-off configuration of release 1.3
+(``signoff/whitney_gmp_eco.toml``).
+
+Testbench changes
+-----------------
+
+Every run reads PARAM after the power-up reset. The bench now expects
+revision 1 in bits [19:16] and 0 in bits [31:20], with N_COUNTERS and the
+latency as before. The locked bench fails every run on the patched RTL with
+``PARAM unused bits 0001``, and the patched bench fails on release 1.2.1's
+RTL with ``PARAM reports revision 0``, followed in the trigger run by
+trig_out and capture errors under code 63.
+
+The sign-off command takes at most twelve runs. The two case runs of release
+1.2 therefore share one entry, which runs c01 to c09 with rx_clk0 at 300 ps
+and rx_clk1 at 150 ps, and the new run takes the phases of the former second
+case entry.
+
+Trigger run
+-----------
+
+The trigger run generates one stream at the full rate with Cm at 190, so that
+the client stream crosses every frame end without a stuff gap. Injection
+runs from entry 40 in frame 3 of the stream. Frame 3 has a justification
+injection alone, frames 4 and 5 put the sync-header and then the FCS target
+ahead of the others, frame 6 mixes all three, and from frame 7 on every
+class names index 0. The stream is run three more times,
+replayed after a core reset, with the select under test changed, as listed
+below. Every AXI access of a pass falls at the same stream offset and on the
+same axi_clk phase in each pass, so the four passes differ only in TRIGGER.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Pass
+     - Drives
+     - Checks
+   * - Code 63
+     - The generated stream, recorded, with code 63 at both selects
+       (TRIGGER = 0x13F3F)
+     - Every flip on its target as in every run, the counters against the
+       bench's counts (the three counters at select 63 read 0), INJ_JC,
+       INJ_SH and INJ_FCS
+   * - Codes 17, 18, 19
+     - The recorded ingress after a core reset, with one code at both
+       selects
+     - Egress exact to the recorded pass, the counters and injection counts
+       of the recorded pass
+   * - Across a reset
+     - Code 63 at both selects and the capture armed, a core reset in
+       mid-traffic, TRIGGER read in the first axi_clk cycle after core_rst_n
+       rises, two frames of injection, then code 63 written again
+     - SLVERR with data 0 while the control side sees the reset, then
+       TRIGGER 0. STATUS and CAPTURE_POS 0. trig_out low and the capture
+       untriggered under the reset value, trig_out high in at least one
+       cycle and in no more cycles than flips after the write, capture
+       triggered and frozen
+
+Once the four passes have run, the bench compares them as follows.
+
+* trig_out under code 63 must equal, in every cycle of the stream, the OR of
+  trig_out under codes 17, 18 and 19.
+* Under codes 17 and 19, trig_out must be high in as many cycles as flips of
+  the class. Under code 18 it must be high in one cycle fewer than the
+  sync-header flips, because one cycle applies two.
+* The capture is armed at word 800 of each frame, which makes ten windows.
+  In each window CAPTURE_POS under code 63 must equal that of the code whose
+  trigger entry is the lowest, and must not be valid when no code triggered.
+  Each class must be the earliest in at least one window (justification in
+  one, sync header in seven and FCS in two).
+
+An arm that meets a written word counts that word as entry 0 or not, by
+whether the store was armed or frozen when the arm was written. The passes
+leave the store in different states, and the entries then differed by one.
+Before each arm the bench therefore writes a capture on valid words
+(code 1), which freezes the store in every pass alike. The interface document
+does not say which word becomes entry 0 after an arm.
+
+Two sync-header injections in one cycle
+---------------------------------------
+
+Frame 7 of the stream ends on a lone idle target X. From the end of frame 6
+on, two idles follow each terminate, which makes no idle target, and the last
+Ethernet frame before X is cut to length so that its terminate falls two
+blocks before X. Idles follow X, and the first idle target Y of frame 8 is
+the block after X, behind 0 to 2 alignment markers. Both frames name index
+0, and the markers place Y so that Y and the block after it complete one
+client word, so that X and Y are decided in one cycle. The stream of the
+trigger run needed one marker. Every frame holds an even number of halves,
+so frame 8 starts a client word, and without markers Y and its next block
+complete in the same word only when X starts in the last three bits of
+frame 7. At Cm 188 or 189 the stuff of group 1 delays Y by about seven
+cycles, so X misses its deadline and no such pair can be made.
+
+Reference model
+---------------
+
+The model gains code 63, the revision field and the time of the injection
+events. trigger_fires and counter_step give what a trigger select and a
+counter take from one cycle's counts, and trigger_cycles gives the cycles in
+which trig_out is high for codes 17 to 19 and 63, from the flip-table writes
+of the applied injections. Five unit tests cover code 63 on each class,
+event 18 read whole, a counter at select 63, code 62, the frame end that
+applies two sync-header targets in one cycle, and PARAM. The copy holds no
+case files, so its six case tests are skipped, and the other 57 pass. Run
+with the committed cases beside the copy, all 63 pass. A model that read
+bit 0 of event 18 alone failed two of the new tests, and one that left the
+FCS class out failed two.
+
+Checks seen to fail
+-------------------
+
+``make eco-check-bad-bench`` applies the three recipes below to the patched
+copy and passes only when the trigger run ends in BENCH FAIL for each. With
+eco_sh_bit0.sed made harmless (bits [1:0] of event 18 in place of bit 0),
+the bench passed it and the target failed, as it must.
+
+===================== =============== ========= ===================================================
+Bad input             Module          Check     First error in the trigger run
+===================== =============== ========= ===================================================
+eco_code62.sed        event_counters  trig_out  stream cycle 3352, trig_out 0 under code 63 and 1
+                                                under code 17
+eco_class_missing.sed frame_capture   capture   window 2, CAPTURE_POS 0x80A40102 under code 63 and
+                                                0x801D007B under code 19, the earliest
+eco_sh_bit0.sed       gmp_pkg         both      stream cycle 7664, trig_out 0 under code 63 and 1
+                                                under code 18, and window 5 under code 18
+===================== =============== ========= ===================================================
+
+Nine further edits of the patched copy were run by hand in the trigger run on
+the project's simulator, and each ended BENCH FAIL. They leave out each
+class at trig_out, read bit 0 of event 18 at trig_out alone and at the
+capture alone, decode code 62 at the capture, leave out the justification or
+sync-header class at the capture, and reset TRIGGER[5:0] to 63.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's lock, design, bench, mutants and coverage checks ran
+on the patched copy at commit 32a5270 (folder build/signoff/func_try), with
+the default draw. Every check passed. The bars and results are listed below
+beside those of release 1.2.
+
+============================= ================ ================== ==================
+Measure                       Bar              Run F9 (1.2)       Release 1.3
+============================= ================ ================== ==================
+Mutants caught, all           26 of 30 (85%)   28 of 30 (93.3%)   28 of 30 (93.3%)
+Mutants caught, control       14 of 20 (70%)   19 of 20 (95.0%)   19 of 20 (95.0%)
+Lines covered                 90%              99.4%              99.4% (1,523 of 1,532)
+Branches covered              90%              97.9%              97.9% (524 of 535)
+============================= ================ ================== ==================
+
+One mutant of the draw falls in the new logic. Number 102, the OR of the
+three injection counts stuck at 0 in the trig_out path, is caught by the
+trigger run. Mutant 16 was proved equivalent, as before. The survivors are
+13 and 21, for the reasons of section 7, and 108, the enable of
+read_upper_q inverted, which is release 1.2's 107 and survives for the same
+reason. Every line and branch of the new logic is covered. The point of
+gmp_positions that clamps a Cm above 190 is not reached, as before.
+
+In the bench check the twelve runs took 17.1 s of wall time together, the
+trigger run 1.52 s.
+
+The twelve runs also passed on the synthesized netlist of the patched copy
+(``make eco-synth``, 38,264 cells), on the project's simulator with the kit's
+cell models and without timing, as the scan and reset benches run netlists.
+The Makefile has no target for this run. The sign-off command's gate-level
+simulation and the netlist of the metal-only change were not run here.
