@@ -824,7 +824,8 @@ applies two sync-header targets in one cycle, and PARAM. The copy holds no
 case files, so its six case tests are skipped, and the other 57 pass. Run
 with the committed cases beside the copy, all 63 pass. A model that read
 bit 0 of event 18 alone failed two of the new tests, and one that left the
-FCS class out failed two.
+FCS class out failed two. The ``ci`` target runs the model's tests on the
+repository's model only, not on the copy.
 
 Checks seen to fail
 -------------------
@@ -875,6 +876,13 @@ trigger run. Mutant 16 was proved equivalent, as before. The survivors are
 read_upper_q inverted, which is release 1.2's 107 and survives for the same
 reason. Every line and branch of the new logic is covered. The point of
 gmp_positions that clamps a Cm above 190 is not reached, as before.
+
+A second draw (``--seed 2``, folder build/signoff/func_seed2, design and
+mutants checks only) caught 27 of 30 mutants (90.0%) and 17 of 20 control
+mutants (85.0%), with two proved equivalent. Its one mutant in the new logic,
+the same OR stuck at 0, is caught by the trigger run. Its six survivors lie
+outside the new logic (client_compactor, two inverted gate clocks,
+ingress, pcs_block_sync and axi_lite_slave), and were not examined further.
 
 In the bench check the twelve runs took 17.1 s of wall time together, the
 trigger run 1.52 s.
