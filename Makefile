@@ -730,6 +730,7 @@ step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_de
 step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
                                   --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
 step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
+step_eco-model                  = $(SUB_MAKE) eco-model
 step_eco-full                   = $(SUB_MAKE) eco-signoff-run
 $(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-base xcheck check-bad-xcheck, \
 	$(eval step_eco-$(check) = $$(SUB_MAKE) eco-$(check)))
@@ -738,7 +739,7 @@ $(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-base xcheck check-bad-xche
 # sources for 1.3
 CI_STEPS     := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
 CI_DIR       := $(BUILD)/ci
-CI_ECO_STEPS := eco-function eco-check-bad-bench
+CI_ECO_STEPS := eco-model eco-function eco-check-bad-bench
 CI_ECO_DIR   := $(BUILD)/ci_eco
 CI_CHECKS    := lock,design,bench,mutants,coverage
 

@@ -9,14 +9,18 @@
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_COPIED   := $(RTL) tb/whitney_gmp_tb.sv $(sort $(wildcard model/*.py model/tests/*.py))
+ECO_COPIED   := $(RTL) tb/whitney_gmp_tb.sv $(sort $(wildcard model/*.py model/tests/*.py tests/cases/*.hex))
 ECO_RTL      := $(RTL:rtl/%=$(ECO_SRC)/rtl/%)
 ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_NETLIST  := $(ECO_SYNTH)/whitney_gmp.v
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-model
 
 eco-sources: $(ECO_SRC)/applied
+
+# The patched model's unit tests, the committed case vectors among them
+eco-model: eco-sources
+	cd $(ECO_SRC) && python3 -m unittest discover -s model/tests -t .
 
 # The copy is made anew whenever a copied file or a patch changes.
 $(ECO_SRC)/applied: $(call hash,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)))
