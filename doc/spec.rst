@@ -1060,6 +1060,73 @@ TIELOx1    2       72
 Total      12      432
 ========== ======= ============
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 builds code 63 and the PARAM revision from 28 spare gates of
+release 1.2.1's layout, with no cell added, removed, moved or resized. The
+change list is eco/change_list.tcl, derived from the patched RTL and its
+synthesis and proved equal to it by the sign-off command. Three registers
+change. The D nets of all three run up to M6 (45 um to trig_out's flop), so
+each register is changed at the inputs of the last gate ahead of its D pin,
+whose nets lie on M1 to M4 only, and the D nets keep their wires.
+
+================== ================ ==========================================
+Register           Last gate        New term at the gate's inputs
+================== ================ ==========================================
+trig_out           AND3 (reset,     both data inputs take the table entry
+                   select, table)   ORed with TRIGGER[5:0] = 63 and any
+                                    injection
+trigger_now        AND2 (reset,     the data input takes the multiplexer ORed
+                   multiplexer)     with TRIGGER[13:8] = 63, TRIGGER[16] and
+                                    any injection
+simple_read_q[16]  NAND2 (two       one input is cleared when the access
+                   terms)           decodes PARAM, which sets the bit
+================== ================ ==========================================
+
+The OR of the six injection count bits (any injection) is built once and
+serves both triggers. AOI21 and OAI21 gates with A1 and A2 joined serve as
+NOR2 and NAND2. Sources are taken at flop outputs, or behind an inverter
+where a flop's own net reaches M5, so that every net that the change
+touches lies on M1 to M4 before and after it. The clusters used are listed
+below with the gates taken. Distances are from the cluster's first cell to
+the register and to its last gate, in um.
+
+========== ========================= ====================== ==========================
+Cluster    Serves                    Register / last gate   Gates taken
+========== ========================= ====================== ==========================
+spare_3_2  any injection, capture    65.4/19.3, 13.6/13.0   2 NAND2, 2 NOR2, AOI21,
+                                                            OAI21, 2 INV
+spare_3_3  any injection, trig_out,  61.4/22.7, 17.6/17.7,  2 NAND2, 2 NOR2, AOI21,
+           capture, PARAM            24.3/22.2              OAI21, 2 INV
+spare_4_2  trig_out select decode    41.1/30.1              NAND2, 2 NOR2, AOI21
+spare_2_2  capture select decode     35.2/37.3              NAND2, 2 NOR2, AOI21
+spare_4_3  PARAM register decode     48.6/46.5              2 NAND2, 2 NOR2
+========== ========================= ====================== ==========================
+
+The change touches 65 nets: 28 new nets, 24 source nets, the three nets
+whose gate pin moves and the ten tie nets of the five clusters. Each is
+routed again on M2 to M4, and every other net keeps its wires. The spares
+left after release 1.3 are given below by type. Clusters spare_3_2 and
+spare_3_3 keep only their BUFx4 and XOR2x2, spare_4_2 and spare_2_2 keep
+two INVx2, a NAND2x1, an OAI21x1, a BUFx4 and an XOR2x2, spare_4_3 keeps
+two INVx2, an AOI21x1, an OAI21x1, a BUFx4 and an XOR2x2, and the other 31
+clusters are whole.
+
+========== ============ =========== ==========
+Cell       Release 1.2  Used in 1.3 Left
+========== ============ =========== ==========
+INVx2      72           4           68
+BUFx4      36           0           36
+NAND2x1    72           8           64
+NOR2x1     72           10          62
+AOI21x1    36           4           32
+OAI21x1    36           2           34
+XOR2x2     36           0           36
+TIELOx1    72           0           72
+Total      432          28          404
+========== ============ =========== ==========
+
 Scan
 ====
 

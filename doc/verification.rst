@@ -820,12 +820,10 @@ counter take from one cycle's counts, and trigger_cycles gives the cycles in
 which trig_out is high for codes 17 to 19 and 63, from the flip-table writes
 of the applied injections. Five unit tests cover code 63 on each class,
 event 18 read whole, a counter at select 63, code 62, the frame end that
-applies two sync-header targets in one cycle, and PARAM. The copy holds no
-case files, so its six case tests are skipped, and the other 57 pass. Run
-with the committed cases beside the copy, all 63 pass. A model that read
-bit 0 of event 18 alone failed two of the new tests, and one that left the
-FCS class out failed two. The ``ci`` target runs the model's tests on the
-repository's model only, not on the copy.
+applies two sync-header targets in one cycle, and PARAM. The copy holds the
+committed case vectors, and ``make eco-model``, a step of ``make ci``, runs
+all 63 tests on it. A model that read bit 0 of event 18 alone failed two of
+the new tests, and one that left the FCS class out failed two.
 
 Checks seen to fail
 -------------------
