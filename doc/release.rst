@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 1.2
+.. release.rst    Whitney-GMP releases 1.0 to 1.3
 .. ============================================================================
 
 =========================
@@ -7,6 +7,49 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 1.2.1
+=============
+
+Contents
+--------
+
+Release 1.2.1 is release 1.2's design, layout and figures with a frozen
+start that the sign-off command reads. No RTL, flow script or constraint
+changes, and the final DEF is release 1.2's (MD5
+fb3807edde114c00eeea6ba6ce2181e2).
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Frozen start                          signoff/pin_plan.def gains the 15 macros as FIXED
+                                      components, with the names, places and
+                                      orientations of 1.1's final DEF (run R5, MD5
+                                      2468c25a34257623e20483895c0e62b7)
+Sign-off configuration                keeps ports, pins, pin order, outline and
+                                      placement; signoff/pending is removed
+Pin plan check                        holds the final DEF's 1,792 rows and 32 track
+                                      lines to the plan, which the frozen check does
+                                      not judge; its bad input is a moved row
+===================================== ==================================================
+
+What was run
+------------
+
+The release commit is ac670ea. The release run R7 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` passed all 19 steps in 910 s, and its
+sign-off ended SIGNOFF PASS with 30 checks passed, the frozen check's five
+items among them. The final DEF has release 1.2's MD5. ``signoff run
+signoff/whitney_gmp.toml --release`` then passed in 1,182 s with release set
+and nothing left out (SIGNOFF PASS, 30 passed). R7 is also the sign-off run
+of the two refactoring commits after release 1.2, ef2d6f5 and 504622e.
+
+What was not checked
+--------------------
+
+Release 1.2's list holds for 1.2.1, but for the frozen pin plan, which the
+sign-off command now reads.
 
 Release 1.2
 ===========

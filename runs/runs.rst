@@ -45,6 +45,7 @@ F8    79f333a      sign-off   42,773       +64.6     0         +9.8      0      
 L6    b3ebbb1      routed     42,513       +21.4     0         +25.4     0          0         6,756 + 7,188
 F9    587825c      sign-off   42,483       +62.1     0         +10.1     0          0         6,856 + 7,188
 R6    ab140b3      release    42,483       +62.1     0         +10.1     0          0         6,856 + 7,188
+R7    ac670ea      release    42,483       +62.1     0         +10.1     0          0         6,856 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -67,3 +68,4 @@ Records
 * `L4 and L6, scan chains ordered by clock arrival <l6_scan_order.rst>`_
 * `F9, sign-off of the re-spin <f9_respin_signoff.rst>`_
 * `R6, the release run of 1.2 <r6_release.rst>`_
+* `R7, the release run of 1.2.1 <r7_release.rst>`_
