@@ -44,8 +44,13 @@ set outputs {}
 foreach {name master pins} $cells {
     lappend outputs [get_pins $name/Y]
 }
+# On the start database the spares drive nothing, and no path runs through.
 set worst [find_timing_paths -through $outputs -path_delay max -group_path_count 1]
-puts $channel [format "%-12s %-4s %10.1f" "spares" $corner [get_property [lindex $worst 0] slack]]
+if {[llength $worst]} {
+    puts $channel [format "%-12s %-4s %10.1f" "spares" $corner [get_property [lindex $worst 0] slack]]
+} else {
+    puts $channel [format "%-12s %-4s %10s" "spares" $corner "no path"]
+}
 close $channel
 
 report_checks -through $outputs -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
