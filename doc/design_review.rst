@@ -16,8 +16,10 @@ and each was shown by a failing case. C1 to C5 are hazards of the design
 itself that the specification settles. G1 to G6 came from a review of the
 first full pass (sign-off run F3), and A1 to A4 from the review of the
 amendment that answers it. E1 to E5 came from the review of the schedule
-loop end, the ECO that makes release 1.1, and P1 to P6 from the review of
-the power and area re-spin that makes release 1.2. Every finding is listed below with its fix and
+loop end, the ECO that makes release 1.1, P1 to P6 from the review of the
+power and area re-spin that makes release 1.2, and T1 to T5 from the review
+of the frozen start of release 1.2.1 and the metal-only ECO that makes
+release 1.3. Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
 
@@ -429,3 +431,63 @@ the test or run that covers it. Bench runs are named by the testbench's
        chosen within the port-register rule.
      - Sign-off's port skew item, and the clock report's scan port register
        row.
+   * - T1
+     - trig_out's new D term has eleven inputs, at least ten two-input
+       merges against the eight of a cluster, and only two clusters lie
+       within 30 um of trig_out's flop. A plan that builds both triggers
+       from the spares nearest their registers runs out.
+     - high
+     - Each register is changed at the last gate ahead of its D pin, beside
+       the trigger multiplexers, since the D nets run up to M6. Clusters
+       spare_3_2 and spare_3_3 lie 13 to 23 um from those gates and hold
+       the final stages. The OR of the injection counts is built once for
+       both triggers, and the select and register decodes take one cluster
+       each: 28 gates in five clusters. The change list names the spare of
+       each gate, and the change stage writes each cluster's distance from
+       its register and last gate. The changed paths are timed at SS and FF
+       before anything is routed.
+     - The change stage's cluster table (run M1), make eco-timing on the
+       changed and on the routed database (run M1), the ECO sign-off's
+       slack and frozen base_layers items (runs M3 and R8).
+   * - T2
+     - The ECO's start is 1.2.1's routed database as make rebuilds it. A
+       later flow or tool change that moves a cell moves the start and the
+       ECO together, and base_layers still passes.
+     - high
+     - Before the change stage, make compares the rebuilt final DEF's MD5
+       with release 1.2's (fb3807edde114c00eeea6ba6ce2181e2, run R6) and
+       stops on a difference.
+     - The comparison in every make signoff (run R8), and make
+       eco-check-bad-base, which feeds it the final DEF with one spare
+       cell moved by a site and passes only when it refuses.
+   * - T3
+     - Event 18 counts 2 in a cycle that applies the last target of one
+       frame and the first of the next, so a decode of bit 0 of each count
+       misses that cycle, and a bench that checks only the code and the
+       classes passes it.
+     - medium
+     - Code 63 reads every bit of the three counts, bit 1 of events 17 and
+       19 as well, since their flops stand in the netlist. The bench drives
+       a cycle with two applied sync-header injections under code 63 at
+       both selects.
+     - The bench's trigger run, and make eco-check-bad-bench, whose
+       recipe eco_sh_bit0.sed reads bit 0 of event 18 alone.
+   * - T4
+     - The frozen check judges pins, pin order, outline and placement, not
+       rows or tracks, so a re-spin with a moved track origin or flipped
+       rows would pass once the pin plan check is removed.
+     - low
+     - The pin plan check stays, held to the 1,792 rows and 32 track lines
+       of the plan.
+     - make check-pin-plan and its refusal of a moved row (make
+       check-bad-pin-plan), on 1.2.1 and on the ECO (runs R7 and R8).
+   * - T5
+     - A 1.2 part stores and reads back TRIGGER = 63 as a 1.3 part does,
+       and ID and PARAM are equal, so software written for 1.3 arms the
+       capture on code 63 on a 1.2 part and waits for ever.
+     - low
+     - PARAM[19:16] is a revision field, 0 up to 1.2.1 and 1 from 1.3,
+       built from spares of spare_4_3 and spare_3_3 beside the read-back.
+     - The PARAM read that opens every bench run on the patched RTL, the
+       ECO sign-off's gate-level runs, equivalence and RTL comparison of
+       the ECO's netlist (runs M3 and R8).
