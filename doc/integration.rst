@@ -53,6 +53,21 @@ team.
   reference registers of the SDC views and the Liberty views are new
   (`Views`_).
 
+Release 1.3 is a metal-only ECO on release 1.2.1. It changes nothing at
+the pins or in the floorplan. Ports, pins and their order, the outline,
+every cell with its place (fill and spares included) and every shape from
+V4 up are those of 1.2.1, as the sign-off command's frozen check shows, and
+28 spare gates are joined to the logic by new wiring on M1 to M4. The new
+masks fit only wafers made with release 1.2's base layers (final DEF MD5
+fb3807edde114c00eeea6ba6ce2181e2), which the build checks before the
+change. The changes concern software. Event code 63 at TRIGGER[5:0] and
+TRIGGER[13:8] fires on any applied injection, and PARAM[19:16] reads 1, the
+revision, where 1.2.1 reads 0 (Whitney-GMP interface document). The LEF
+abstract and pins are unchanged. The netlist, SPEF, SDC views and Liberty
+views are rebuilt from the ECO's database, and the lane slacks by port lie
+within 0.2 ps of 1.2.1's. The chip's scan patterns need no change, since
+no flop was added and the chains are those of 1.2.
+
 Release 1.1 added SCHED_END to release 1.0 as an ECO on 1.0's routed
 database, with 1.0's pins and placement.
 

@@ -22,6 +22,14 @@ the pins and the margins measured on the layout of release 1.2, sign-off
 run F9 (commit 587825c), with those of release 1.1, release run R5 (commit
 374c2c6), beside them where the two are compared.
 
+Releases 1.2.1 and 1.3 change no lane path. Release 1.2.1 is 1.2's layout,
+and release 1.3 adds 28 spare gates and 65 rerouted nets inside the core,
+away from the lane flops and pins. On the ECO's database of run M3 every
+lane's slack by port, from the flow's timing at SS and FF in both modes
+(make lane-slack), lies within 0.2 ps of 1.2.1's, so the figures below hold
+for both releases. The tree and port-register figures were not measured
+again beyond the clock report, whose core_clk figures moved by under 1 ps.
+
 Sources
 -------
 
