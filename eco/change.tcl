@@ -3,7 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow load.tcl]
-source [file join [file dirname [info script]] change_list.tcl]
+# A check's bad input may name another change list.
+if {[info exists ::env(ECO_CHANGE_LIST)]} {
+    source $::env(ECO_CHANGE_LIST)
+} else {
+    source [file join [file dirname [info script]] change_list.tcl]
+}
 
 read_db $build/start.odb
 set block [ord::get_db_block]

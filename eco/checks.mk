@@ -78,3 +78,47 @@ eco-picture: eco-final
 	PICTURE_DEF=$(ECO_LAYOUT_DIR)/final.def PICTURE_NETS=$(ECO_LAYOUT_DIR)/reports/change_nets.txt \
 		PICTURE_FILE=doc/layout_eco_close.jpg \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO's own steps on bad inputs
+# ----------------------------------------------------------------------------
+
+# The changed-path report must refuse the routed ECO timed against a core
+# clock of 850 ps, and name trig_out; this target passes only when it does.
+ECO_BAD_DIR := $(ECO_LAYOUT_DIR)/bad
+
+.PHONY: eco-check-bad-timing eco-check-bad-layers
+
+eco-check-bad-timing: eco-final
+	@mkdir -p $(ECO_BAD_DIR)
+	sed -f tests/cases/eco_period_850.sed $(FUNC_SDC) > $(ECO_BAD_DIR)/period_850.sdc
+	@! cmp -s $(FUNC_SDC) $(ECO_BAD_DIR)/period_850.sdc || { echo "eco_period_850.sed changed nothing"; exit 1; }
+	@if env FLOW_BUILD=$(abspath $(ECO_LAYOUT_DIR)) FLOW_SDC=$(abspath $(ECO_BAD_DIR)/period_850.sdc) \
+			ECO_TIMING_STAGE=final ECO_TIMING_CORNER=SS ECO_TIMING_NAME=timing_bad \
+			$(LAYOUT) eco/timing.tcl > $(ECO_BAD_DIR)/timing.log 2>&1; then \
+		echo "the changed-path report passed a missed path"; exit 1; \
+	elif grep -q '^trig_out .*MISSED$$' $(ECO_LAYOUT_DIR)/reports/timing_bad.txt; then \
+		grep MISSED $(ECO_LAYOUT_DIR)/reports/timing_bad.txt; \
+		echo "the changed-path report refused the missed path, as it must"; \
+	else \
+		tail -5 $(ECO_BAD_DIR)/timing.log; exit 1; \
+	fi
+
+# The route stage must refuse a change that touches a net with wiring on V4
+# or above, here the capture source taken at its flop's own net; this target
+# passes only when it names that net.
+eco-check-bad-layers: $(ECO_LAYOUT_DIR)/start.odb
+	@mkdir -p $(ECO_BAD_DIR)/layers/reports
+	sed -f tests/cases/eco_source_m5.sed eco/change_list.tcl > $(ECO_BAD_DIR)/layers/change_list.tcl
+	@! cmp -s eco/change_list.tcl $(ECO_BAD_DIR)/layers/change_list.tcl || { echo "eco_source_m5.sed changed nothing"; exit 1; }
+	ln -sfn $(abspath $(ECO_LAYOUT_DIR)/start.odb) $(ECO_BAD_DIR)/layers/start.odb
+	env FLOW_BUILD=$(abspath $(ECO_BAD_DIR)/layers) ECO_CHANGE_LIST=$(abspath $(ECO_BAD_DIR)/layers/change_list.tcl) \
+		$(LAYOUT) eco/change.tcl > $(ECO_BAD_DIR)/layers/change.log 2>&1 || { tail -5 $(ECO_BAD_DIR)/layers/change.log; exit 1; }
+	@if env FLOW_BUILD=$(abspath $(ECO_BAD_DIR)/layers) $(LAYOUT) eco/route.tcl > $(ECO_BAD_DIR)/layers/route.log 2>&1; then \
+		echo "the route stage passed a touched net on M5"; exit 1; \
+	elif grep -q '^route: touched nets with wiring on V4 or above: .*_09265_' $(ECO_BAD_DIR)/layers/route.log; then \
+		grep '^route: touched' $(ECO_BAD_DIR)/layers/route.log; \
+		echo "the route stage refused the touched net on M5, as it must"; \
+	else \
+		tail -5 $(ECO_BAD_DIR)/layers/route.log; exit 1; \
+	fi

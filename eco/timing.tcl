@@ -26,16 +26,18 @@ if {$stage eq "final"} {
 # Changed registers and the spares' outputs
 # ----------------------------------------------------------------------------
 
-set report $build/reports/timing_${stage}_$corner.txt
+set name [expr {[info exists ::env(ECO_TIMING_NAME)] ? $::env(ECO_TIMING_NAME) : "timing_${stage}_$corner"}]
+set report $build/reports/$name.txt
 set channel [open $report w]
-puts $channel [format "%-12s %-4s %10s %10s" register corner "setup (ps)" "hold (ps)"]
+puts $channel [format "%-12s %-4s %10s %10s  %s" register corner "setup (ps)" "hold (ps)" result]
 set missed 0
 dict for {register flop} $registers {
     set pin [get_pins "[string map {[ \\[ ] \\]} $flop]/D"]
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
     set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
-    puts $channel [format "%-12s %-4s %10.1f %10.1f" $register $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
+    set result [expr {$setup < 0 || $hold < 0 ? "MISSED" : "met"}]
+    puts $channel [format "%-12s %-4s %10.1f %10.1f  %s" $register $corner $setup $hold $result]
+    if {$result eq "MISSED"} {
         incr missed
     }
 }
