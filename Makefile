@@ -732,7 +732,7 @@ step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signo
 step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
 step_eco-model                  = $(SUB_MAKE) eco-model
 step_eco-full                   = $(SUB_MAKE) eco-signoff-run
-$(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-timing check-bad-base check-bad-layers xcheck check-bad-xcheck, \
+$(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-timing check-bad-base check-bad-layers check-bad-change xcheck check-bad-xcheck, \
 	$(eval step_eco-$(check) = $$(SUB_MAKE) eco-$(check)))
 
 # Continuous integration, through placement for 1.2.1 and on the patched
@@ -756,7 +756,7 @@ SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
 # The ECO's list: its sign-off, the base comparison and the changed paths,
 # then 1.2.1's own checks on the ECO's database
-SIGNOFF_ECO_STEPS := eco-full eco-check-bad-base eco-timing eco-check-bad-timing eco-check-bad-layers \
+SIGNOFF_ECO_STEPS := eco-full eco-check-bad-base eco-check-bad-change eco-timing eco-check-bad-timing eco-check-bad-layers \
                      $(addprefix eco-,$(filter-out full check-bad-bench,$(SIGNOFF_STEPS))) eco-check-bad-bench \
                      eco-check eco-check-bad-floorplan
 SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco

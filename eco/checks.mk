@@ -87,7 +87,7 @@ eco-picture: eco-final
 # clock of 850 ps, and name trig_out; this target passes only when it does.
 ECO_BAD_DIR := $(ECO_LAYOUT_DIR)/bad
 
-.PHONY: eco-check-bad-timing eco-check-bad-layers
+.PHONY: eco-check-bad-timing eco-check-bad-layers eco-check-bad-change
 
 eco-check-bad-timing: eco-final
 	@mkdir -p $(ECO_BAD_DIR)
@@ -121,4 +121,21 @@ eco-check-bad-layers: $(ECO_LAYOUT_DIR)/start.odb
 		echo "the route stage refused the touched net on M5, as it must"; \
 	else \
 		tail -5 $(ECO_BAD_DIR)/layers/route.log; exit 1; \
+	fi
+
+# The change stage must refuse a change list that leaves an input of a used
+# spare on its tie net; this target passes only when it names that input.
+eco-check-bad-change: $(ECO_LAYOUT_DIR)/start.odb
+	@mkdir -p $(ECO_BAD_DIR)/change/reports
+	sed -f tests/cases/eco_input_left.sed eco/change_list.tcl > $(ECO_BAD_DIR)/change/change_list.tcl
+	@! cmp -s eco/change_list.tcl $(ECO_BAD_DIR)/change/change_list.tcl || { echo "eco_input_left.sed changed nothing"; exit 1; }
+	ln -sfn $(abspath $(ECO_LAYOUT_DIR)/start.odb) $(ECO_BAD_DIR)/change/start.odb
+	@if env FLOW_BUILD=$(abspath $(ECO_BAD_DIR)/change) ECO_CHANGE_LIST=$(abspath $(ECO_BAD_DIR)/change/change_list.tcl) \
+			$(LAYOUT) eco/change.tcl > $(ECO_BAD_DIR)/change/change.log 2>&1; then \
+		echo "the change stage passed a spare input left on its tie"; exit 1; \
+	elif grep -q '^change: spare_3_2_10/A2 is left on spare_3_2_tie' $(ECO_BAD_DIR)/change/change.log; then \
+		grep '^change: ' $(ECO_BAD_DIR)/change/change.log | grep -v 'last gate\|spare gates'; \
+		echo "the change stage refused the spare input left on its tie, as it must"; \
+	else \
+		tail -5 $(ECO_BAD_DIR)/change/change.log; exit 1; \
 	fi
