@@ -1,9 +1,9 @@
 .. ============================================================================
-.. m1_metal_eco.rst    Runs M1 to M3, the metal-only ECO of release 1.3
+.. m1_metal_eco.rst    Runs M1 to M4, the metal-only ECO of release 1.3
 .. ============================================================================
 
 ==================================================
-M1 to M3, the metal-only ECO of release 1.3
+M1 to M4, the metal-only ECO of release 1.3
 ==================================================
 
 Release 1.3 builds code 63 and the PARAM revision from 28 spare gates of
@@ -72,13 +72,23 @@ M3, the ECO sign-off
 
 Run M3 (commit e030df8, the bench patch applied) passed every check but
 record, for which runs/signoff.csv had no row of the ECO's configuration
-yet. The record was then written from the same database and committed. Its
-frozen and goals lines were::
+yet. Its frozen and goals lines were::
 
     PASS  frozen       11 of 11 items passed, 160 s
     PASS  goals        16 of 16 items passed, 0 s
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for whitney_gmp_eco: run once with --record, and commit it
+
+Run M4 (commit da7cb43) signed off the same database with ``--record``,
+which wrote the 16 recorded figures of the ECO's configuration into
+runs/signoff.csv::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS whitney_gmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's synthesized netlist of M3 and M4 was made on four threads and has
+38,249 cells, where a run on eight threads may differ by a few tens, within
+the record's 2%.
 
 Release 1.2.1 against 1.3
 =========================
