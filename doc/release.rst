@@ -8,6 +8,105 @@ Whitney-GMP releases
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Contents
+--------
+
+Release 1.3 is a metal-only ECO on release 1.2.1. It gives event code 63 a
+meaning at the two trigger selects, any applied injection, and adds the
+revision field PARAM[19:16], which reads 1. Release 1.2.1's RTL, model,
+testbench, flow scripts and constraints stay as they are, and make still
+rebuilds 1.2.1's database. The release is made of the items below.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Function                              eco/rtl.patch, eco/model.patch and eco/tb.patch,
+                                      applied by make to copies under build/eco/src
+Bench                                 the PARAM read expects revision 1; a trigger run
+                                      that mixes the three injection classes under
+                                      code 63 and replays them under 17, 18 and 19;
+                                      refusals of code 62, a class left out and bit 0
+                                      of event 18 read alone
+Change list                           eco/change_list.tcl, 28 spare gates in five
+                                      clusters, 65 nets touched
+Layout                                the change stage, the changed-path timing at SS
+                                      and FF, routing of the touched nets on M2 to M4
+                                      with every other net held, the splice, and 1.2.1's
+                                      final, GDS and view steps on the ECO's folder
+Base                                  make stops before the change unless the rebuilt
+                                      base DEF is release 1.2's (MD5 fb3807ed...)
+Sign-off                              signoff/whitney_gmp_eco.toml: frozen start the
+                                      rebuilt 1.2.1 DEF, base layers and V4 to M7 kept,
+                                      no cell added, removed, moved or resized, at most
+                                      130 nets rerouted, and 1.2's goals
+===================================== ==================================================
+
+No cell was added, removed, moved or resized, and 65 nets were rerouted.
+Every shape from V4 up is 1.2.1's, so seven masks change: M1 to M4 and the
+cuts V1 to V3. The workload power (56.38 mW), IR drop and the setup and hold
+slacks of the block are those of 1.2.1 within 0.6 ps. The changed paths lose
+up to 111 ps of setup slack at SS and keep at least +130.4 ps.
+
+What was run
+------------
+
+The release commit is 1f85ab2. The release run R8 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` rebuilt release 1.2.1, compared its final
+DEF with release 1.2's, made the change and passed all 45 steps in 1,598 s,
+19 of 1.2.1 and 26 of 1.3, with both of its sign-offs ending SIGNOFF PASS.
+``signoff run --release`` then passed on both configurations (727 s and
+612 s), with release set and nothing left out. The ECO's frozen check kept
+ports, pins, pin order, outline, base layers and V4 to M7 with 0 changes
+each, with 0 cells added, removed, moved or resized and 65 nets rerouted.
+The run records of M1 to M4 and R8 in runs/ give the runs of the ECO and a
+table of 1.2.1 against 1.3. The bench, model and function sign-off of the
+patched copy are described in the test plan (section Release 1.3).
+
+What was not checked
+--------------------
+
+Release 1.2.1's list holds for 1.3 as well. In addition, the following were
+not checked, or only in part.
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+Gate-level bench with delays      the sign-off command's gate-level runs and the
+                                  simulator's netlist runs are without cell delays
+Second mutant draw                six survivors of a draw with seed 2 lie outside the
+                                  new logic and were not examined
+Antenna rules on the new wires    not judged by the sign-off command for this kit
+TT views                          written, not checked, as in 1.2
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 1.2.1's weaknesses hold for 1.3 as well. These are added:
+
+* The change list is written by hand from the patched RTL and its
+  synthesis. Only the equivalence and RTL checks of the sign-off command tie
+  the two.
+* Clusters spare_3_2 and spare_3_3, beside the trigger multiplexers, keep
+  only a BUFx4 and an XOR2x2 each, so a later change there must reach a
+  cluster 30 um or more away.
+* The bad inputs of the route and change checks name nets and spares of
+  1.2.1's database by their synthesis names, which stay fixed only because
+  the base comparison holds that database.
+* The interface document does not say which word becomes capture entry 0
+  when an arm meets a written word. The bench freezes the store before each
+  arm to step round it.
+* After the reset in the trigger run, trig_out is checked loosely (between
+  one pulse and the number of flips), since flips in flight at the reset are
+  lost. The exact checks are in the recorded passes.
+* The ECO's synthesized netlist, used for equivalence only, misses 1 GHz by
+  45 ps in synthesis's own estimate (FLOW-040), against 25 to 30 ps for
+  1.2.1's. The layout is not made from it.
+
 Release 1.2.1
 =============
 
