@@ -273,8 +273,9 @@ its repeated procedures, which the re-spin removes. These are added:
 * Commits ef2d6f5 and 504622e, after the release commit, fold repeated
   netlist walks of the stitch, the scan order and the clock report and drop
   a report-only measure at the tree stage. They rebuild R6's final DEF to
-  the same MD5, and the clock report, scan shift, scan order, hold cell and
-  floorplan checks pass on it, but no sign-off run was made of them.
+  the same MD5. Their sign-off runs are a rebuild of 4ccc579 from a clean
+  checkout, which ended SIGNOFF OPEN on the frozen row as R6 did, and the
+  release run R7 of 1.2.1, which passed.
 * The slew repair at global route asks for the case-held scan enable tree
   too; on the layout of F8 that changed nothing, and the misses were
   mended by the repair on the extracted wires.
