@@ -850,6 +850,23 @@ class at trig_out, read bit 0 of event 18 at trig_out alone and at the
 capture alone, decode code 62 at the capture, leave out the justification or
 sync-header class at the capture, and reset TRIGGER[5:0] to 63.
 
+The layout change has checks of its own, each run in ``make signoff`` with
+the bad input below, which it must refuse (run R8).
+
+==================================== ====================================== ==========================================
+Check                                Bad input                              Result
+==================================== ====================================== ==========================================
+Base DEF against release 1.2's MD5   1.2.1's final DEF with spare_0_0_0     the comparison stops
+(make eco-check-bad-base)            moved by one site (eco_base_moved.sed)
+Change stage, spare inputs           change list with an OAI21 input left   spare_3_2_10/A2 named, stage stops
+(make eco-check-bad-change)          on its tie (eco_input_left.sed)
+Route stage, kept layers             change list that takes the capture     _09265_ named, stage stops
+(make eco-check-bad-layers)          source at its flop's net, which
+                                     reaches M6 (eco_source_m5.sed)
+Changed-path timing                  the ECO's database timed with core_clk trig_out -19.6 ps at SS, MISSED
+(make eco-check-bad-timing)          at 850 ps (eco_period_850.sed)
+==================================== ====================================== ==========================================
+
 Mutants and coverage
 --------------------
 
