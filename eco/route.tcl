@@ -2,10 +2,8 @@
 # route.tcl    Routing of the changed nets, every other wire held
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] .. flow load.tcl]
 
-set build   $::env(FLOW_BUILD)
 set touched_file $build/reports/change_nets.txt
 
 # ----------------------------------------------------------------------------
@@ -98,15 +96,7 @@ set drc_report $build/reports/route.drc.txt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
 
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-} else {
-    puts stderr "route: no router report $drc_report"
-    exit 1
-}
+set violations [router_violations $drc_report]
 puts "route: $violations violations left by the router"
 if {$violations} {
     exit 1

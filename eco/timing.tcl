@@ -11,10 +11,7 @@ set corner $::env(ECO_TIMING_CORNER)
 set stage  $::env(ECO_TIMING_STAGE)
 set clock_tree_built 1
 
-read_views {} $corner
-read_db $build/$stage.odb
-read_constraints $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+read_stage $stage {} $corner
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
     read_spef $build/final.spef

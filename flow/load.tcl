@@ -46,12 +46,12 @@ proc read_views {{corners {}} {code SS}} {
 
 # With corners the constraints form the mode func, beside which the shift
 # mode can be added.
-proc read_stage {name {corners {}}} {
+proc read_stage {name {corners {}} {code SS}} {
     global build
     if {[llength $corners]} {
         define_corners {*}$corners
     }
-    read_views $corners
+    read_views $corners $code
     read_db $build/$name.odb
     if {[llength $corners]} {
         set_mode func
@@ -267,6 +267,22 @@ proc wire_states {} {
         }
     }
     return $states
+}
+
+# Violations in a router report, which the router writes even when clean.
+# A missing report, or one with text but no violation in it, is an error.
+proc router_violations {report} {
+    if {![file exists $report]} {
+        error "no router report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    if {!$violations && [string trim $text] ne ""} {
+        error "router report $report not understood"
+    }
+    return $violations
 }
 
 # "KEY COUNT, ..." of a dictionary of counts, sorted by key

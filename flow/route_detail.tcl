@@ -32,12 +32,7 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+set violations [router_violations $drc_report]
 puts "route_detail: $violations violations left by the router"
 
 if {[catch {check_placement -verbose -report_file_name $build/reports/route_detail.placement.txt}]} {

@@ -275,21 +275,11 @@ set ends_after [hold_ends]
 
 set failures {}
 
-# The router writes its report even when clean. A report with text but no
-# violation in it cannot be read and fails the stage.
-if {![file exists $drc_report]} {
-    lappend failures "no router report $drc_report"
+if {[catch {router_violations $drc_report} violations]} {
+    lappend failures $violations
     set violations unknown
-} else {
-    set channel [open $drc_report]
-    set text [read $channel]
-    close $channel
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    if {!$violations && [string trim $text] ne ""} {
-        lappend failures "router report $drc_report not understood"
-    } elseif {$violations} {
-        lappend failures "$violations violations left by the router"
-    }
+} elseif {$violations} {
+    lappend failures "$violations violations left by the router"
 }
 
 if {[catch {check_placement -verbose -report_file_name $build/reports/route_eco.placement.txt}]} {
