@@ -63,7 +63,10 @@ DEF with release 1.2's, made the change and passed all 45 steps in 1,598 s,
 ports, pins, pin order, outline, base layers and V4 to M7 with 0 changes
 each, with 0 cells added, removed, moved or resized and 65 nets rerouted.
 The run records of M1 to M4 and R8 in runs/ give the runs of the ECO and a
-table of 1.2.1 against 1.3. The bench, model and function sign-off of the
+table of 1.2.1 against 1.3. Commit 4ab0f47, after the release commit, folds
+three readers of the router's report into one procedure. Run R9 repeated the
+release run on it, with every step and both --release runs passing and both
+final DEFs unchanged. The bench, model and function sign-off of the
 patched copy are described in the test plan (section Release 1.3).
 
 What was not checked

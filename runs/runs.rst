@@ -51,6 +51,7 @@ M2    f5d1212      sign-off   42,483       +62.0     0         +10.1     0      
 M3    e030df8      sign-off   42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
 M4    da7cb43      sign-off   42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
 R8    1f85ab2      release    42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
+R9    4ab0f47      sign-off   42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -76,3 +77,4 @@ Records
 * `R7, the release run of 1.2.1 <r7_release.rst>`_
 * `M1 to M4, the metal-only ECO of release 1.3 <m1_metal_eco.rst>`_
 * `R8, the release run of 1.3 <r8_release.rst>`_
+* `R9, sign-off of the router-report refactor <r9_refactor.rst>`_
