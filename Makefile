@@ -571,13 +571,16 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 	fi
 
 # The bench must refuse RTL whose capture address gate opens on writes only,
-# RTL that serves history reads while a snapshot is written, and RTL whose
-# capture macro clock gate opens a cycle early; this target
-# passes only when each run ends in BENCH FAIL. Each item is a recipe, the
-# module that it patches and the bench run that must refuse it.
+# RTL that serves history reads while a snapshot is written, RTL whose
+# capture macro clock gate opens a cycle early, and three faults of event
+# code 63: decoded as 62, FCS left out of the capture's code, and bit 0 alone
+# of the sync-header injection count read. This target passes only when each
+# run ends in BENCH FAIL. Each item is a recipe, the module that it patches
+# and the bench run that must refuse it.
 BENCH_DIR     := $(SIM_DIR)/bench
 BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers \
-                 macro_gate_early:frame_capture:capture
+                 macro_gate_early:frame_capture:capture trigger_code62:event_counters:trigger \
+                 trigger_class_missing:frame_capture:trigger trigger_sh_bit0:gmp_pkg:trigger
 BENCH_TB      ?= tb/whitney_gmp_tb.sv
 BENCH_RTL_DIR ?= rtl
 
@@ -638,19 +641,12 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Release 1.3, a metal-only ECO on release 1.2.1
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each step is a make variable step_NAME holding its command. Every step of a
-# list runs, whatever failed before it, and its output goes to DIR/NAME.log.
-# Each release's list ends in a count of its own, and the run in the count of
-# both.
+# list runs, whatever failed before it, and its output goes to DIR/NAME.log,
+# and the list ends in a count of its steps.
 SUB_MAKE = $(MAKE) --no-print-directory
 
 # $(call run_steps,RELEASE,STEPS,DIR), counted into passed and failed
@@ -670,33 +666,13 @@ fi;) \
 echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
 endef
 
-# $(call run_releases,STEPS,DIR,ECO_STEPS,ECO_DIR)
-define run_releases
+# $(call run_list,RELEASE,STEPS,DIR)
+define run_list
 	@passed=0; failed=0; \
-	$(call run_steps,1.2.1,$(1),$(2)) \
-	$(call run_steps,1.3,$(3),$(4)) \
-	echo "$$passed passed, $$failed failed"; \
+	$(call run_steps,$(1),$(2),$(3)) \
 	test $$failed -eq 0
 endef
 
-# $(call run_beside,STEPS,DIR,ECO_STEPS,ECO_DIR)
-# The sign-off command keeps little more than one core busy in the function
-# checks, so the ECO's list runs beside 1.2.1's and is printed after it. The
-# patched copy is made first, so that the two lists never write the same
-# content stamps at once.
-define run_beside
-	@$(SUB_MAKE) eco-sources > /dev/null 2>&1 || true
-	@passed=0; failed=0; \
-	( $(call run_steps,1.3,$(3),$(4)) echo "$$passed $$failed" > $(4).count ) > $(4).out 2>&1 & \
-	$(call run_steps,1.2.1,$(1),$(2)) \
-	wait; cat $(4).out; \
-	read eco_passed eco_failed < $(4).count; \
-	passed=$$((passed + eco_passed)); failed=$$((failed + eco_failed)); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
-
-# Release 1.2.1
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 step_place              = $(SUB_MAKE) place
@@ -725,26 +701,13 @@ step_check-pin-plan         = $(SUB_MAKE) check-pin-plan
 step_check-bad-pin-plan     = $(SUB_MAKE) check-bad-pin-plan
 step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail
 
-# Release 1.3, whose layout checks read the ECO's final stage. The braces
-# send both commands of eco-function to its log.
-step_eco-function               = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
-                                  --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_eco; }
-step_eco-check-bad-bench        = $(SUB_MAKE) eco-check-bad-bench
-step_eco-model                  = $(SUB_MAKE) eco-model
-step_eco-full                   = $(SUB_MAKE) eco-signoff-run
-$(foreach check,$(ECO_LAYOUT_CHECKS) timing check-bad-timing check-bad-base check-bad-layers check-bad-change xcheck check-bad-xcheck, \
-	$(eval step_eco-$(check) = $$(SUB_MAKE) eco-$(check)))
-
-# Continuous integration, through placement for 1.2.1 and on the patched
-# sources for 1.3
+# Continuous integration, through placement
 CI_STEPS     := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
 CI_DIR       := $(BUILD)/ci
-CI_ECO_STEPS := eco-model eco-function eco-check-bad-bench
-CI_ECO_DIR   := $(BUILD)/ci_eco
 CI_CHECKS    := lock,design,bench,mutants,coverage
 
 ci: | $(BUILD)
-	$(call run_beside,$(CI_STEPS),$(CI_DIR),$(CI_ECO_STEPS),$(CI_ECO_DIR))
+	$(call run_list,2.0,$(CI_STEPS),$(CI_DIR))
 
 # Full sign-off from the RTL to the GDS: the command and the own checks
 SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan check-bad-scan-order \
@@ -754,18 +717,5 @@ SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan ch
                  check-pin-plan check-bad-pin-plan
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
 
-# The ECO's list: its sign-off, the base comparison and the changed paths,
-# then 1.2.1's own checks on the ECO's database
-SIGNOFF_ECO_STEPS := eco-full eco-check-bad-base eco-check-bad-change eco-timing eco-check-bad-timing eco-check-bad-layers \
-                     $(addprefix eco-,$(filter-out full check-bad-bench,$(SIGNOFF_STEPS))) eco-check-bad-bench \
-                     eco-check eco-check-bad-floorplan
-SIGNOFF_ECO_DIR   := $(BUILD)/signoff_steps_eco
-
 signoff: | $(BUILD)
-	$(call run_releases,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR))
-
-# The ECO's list alone, on the release 1.2.1 database as it stands
-signoff-eco: | $(BUILD)
-	@passed=0; failed=0; \
-	$(call run_steps,1.3,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR)) \
-	test $$failed -eq 0
+	$(call run_list,2.0,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))

@@ -88,8 +88,8 @@
       "+test=decode +rx_phase0=450 +rx_phase1=150 +rx_delay0=450 +rx_delay1=450",
       "+test=registers +rx_phase0=150 +rx_phase1=450 +axi_delay=450",
       "+test=gapped +seed=7 +rx_phase0=450 +rx_phase1=450 +rx_delay0=120 +rx_delay1=120",
-      "+test=case +case=c01_clean,c02_rate_inject,c03_rowgap_inject,c04_overhead,c05_lock +rx_phase0=300 +rx_phase1=150",
-      "+test=case +case=c06_markers,c07_two_frames,c08_every_inject,c09_burst_inject +rx_phase0=150 +rx_phase1=300"
+      "+test=case +case=c01_clean,c02_rate_inject,c03_rowgap_inject,c04_overhead,c05_lock,c06_markers,c07_two_frames,c08_every_inject,c09_burst_inject +rx_phase0=300 +rx_phase1=150",
+      "+test=trigger +rx_phase0=150 +rx_phase1=300 +rx_delay0=450 +rx_delay1=120 +axi_delay=200"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,6 +78,10 @@ EV_TRIG_IN = 21
 EV_DELAY_CHECK_ERROR = 22
 NUM_EVENTS = 23
 
+# Release 1.3: code 63 at a trigger select fires on any applied injection.
+# A counter with select 63 still counts nothing.
+EV_ANY_INJECTION = 63
+
 EVENT_NAMES = [
     "none", "valid_word", "frame_start", "marker_error", "lane_mismatch",
     "crc8_error", "crc5_error", "cm_change", "cm_fail", "client_word",
@@ -91,6 +95,17 @@ CLASS_SH = "sh"
 CLASS_FCS = "fcs"
 CLASS_ORDER = {CLASS_JC: 0, CLASS_SH: 1, CLASS_FCS: 2}
 INJECTED_EVENT = {CLASS_JC: EV_INJECTED_JC, CLASS_SH: EV_INJECTED_SH, CLASS_FCS: EV_INJECTED_FCS}
+
+# ----------------------------------------------------------------------------
+# PARAM
+# ----------------------------------------------------------------------------
+
+# Revision field PARAM[19:16]: 0 up to release 1.2.1, 1 from release 1.3
+REVISION = 1
+
+
+def param_value(n_counters, revision=REVISION):
+    return (revision << 16) | (LATENCY << 8) | n_counters
 
 
 # ----------------------------------------------------------------------------
@@ -583,6 +598,38 @@ def inject(candidates, schedule, schedule_start, enable, frame_count, counts, sc
                 counts[EV_INJECTION_MISSED] += 1
                 missed.append((frame, kinds))
     return flips, applied_list, missed
+
+
+# ----------------------------------------------------------------------------
+# Counter and trigger selects
+# ----------------------------------------------------------------------------
+
+def counter_step(counts, select):
+    return counts[select] if 0 < select < NUM_EVENTS else 0
+
+
+# Event 18 counts up to 2 in a cycle, so the whole count is read, never bit 0.
+def trigger_fires(counts, select):
+    if select == EV_ANY_INJECTION:
+        return any(counts[INJECTED_EVENT[kind]] for kind in CLASS_ORDER)
+    return counter_step(counts, select) != 0
+
+
+# Events 17 to 19 by cycle, each counted in the cycle of its flip-table write
+def injection_events(applied):
+    events = defaultdict(lambda: [0] * NUM_EVENTS)
+    for candidate in applied:
+        events[candidate.decision][INJECTED_EVENT[candidate.kind]] += 1
+    return events
+
+
+# trig_out is high in the cycle after each cycle of its event. Only the
+# injection events are timed, so the select must be 17, 18, 19 or 63.
+def trigger_cycles(applied, select):
+    if select not in (EV_ANY_INJECTION, *INJECTED_EVENT.values()):
+        raise ValueError("select {} is not timed by the model".format(select))
+    events = injection_events(applied)
+    return sorted(cycle + 1 for cycle, counts in events.items() if trigger_fires(counts, select))
 
 
 # ----------------------------------------------------------------------------

@@ -72,7 +72,7 @@ module core_registers (
   localparam int          COUNTERS    = gmp_pkg::N_COUNTERS;
   localparam int          INDEX_BITS  = $clog2(COUNTERS);
   localparam logic [31:0] ID_VALUE    = 32'h474D_5031;
-  localparam logic [31:0] PARAM_VALUE = {16'd0, 8'(gmp_pkg::LATENCY), 8'(COUNTERS)};
+  localparam logic [31:0] PARAM_VALUE = {12'd0, gmp_pkg::REVISION, 8'(gmp_pkg::LATENCY), 8'(COUNTERS)};
 
   typedef enum logic [4:0] {
     REG_UNMAPPED,

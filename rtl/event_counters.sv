@@ -76,11 +76,16 @@ module event_counters (
   // Trigger output
   // ---------------------------------------------------------------------------
 
+  // Code 63 serves the trigger only, never a counter.
+  logic trig_any_injection;
+
+  assign trig_any_injection = (trig_out_select == gmp_pkg::EV_ANY_INJECTION) && gmp_pkg::any_injection(event_count);
+
   always_ff @(posedge core_clk) begin
     if (core_reset)
       trig_out <= 1'b0;
     else
-      trig_out <= |event_table[trig_out_select];
+      trig_out <= (|event_table[trig_out_select]) || trig_any_injection;
   end
 
 endmodule

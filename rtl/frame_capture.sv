@@ -47,6 +47,7 @@ module frame_capture (
   // ---------------------------------------------------------------------------
 
   logic [63:0][1:0] event_table;
+  logic             trigger_any_injection;
   logic             trigger_now;
 
   always_comb begin
@@ -55,13 +56,17 @@ module frame_capture (
       event_table[e] = event_count[e];
   end
 
+  assign trigger_any_injection = (trigger_event_select == gmp_pkg::EV_ANY_INJECTION)
+                                 && gmp_pkg::any_injection(event_count);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       trig_in_event <= 1'b0;
       trigger_now   <= 1'b0;
     end else begin
       trig_in_event <= trig_in;
-      trigger_now   <= trigger_source_event ? (|event_table[trigger_event_select]) : trig_in_event;
+      trigger_now   <= trigger_source_event ? ((|event_table[trigger_event_select]) || trigger_any_injection)
+                                            : trig_in_event;
     end
   end
 

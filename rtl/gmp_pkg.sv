@@ -70,7 +70,17 @@ package gmp_pkg;
     EV_INJECTED_FCS      = 6'd19,
     EV_INJECTION_MISSED  = 6'd20,
     EV_TRIG_IN           = 6'd21,
-    EV_DELAY_CHECK_ERROR = 6'd22
+    EV_DELAY_CHECK_ERROR = 6'd22,
+    EV_ANY_INJECTION     = 6'd63
   } event_e;
+
+  // Revision field of PARAM[19:16]
+  localparam logic [3:0] REVISION = 4'd1;
+
+  // Code 63 at a trigger select: any applied injection of events 17 to 19.
+  // Every bit of each count is read, since event 18 can count two.
+  function automatic logic any_injection(input logic [NUM_EVENTS-1:0][1:0] count);
+    any_injection = |{count[EV_INJECTED_JC], count[EV_INJECTED_SH], count[EV_INJECTED_FCS]};
+  endfunction
 
 endpackage

@@ -326,6 +326,54 @@ class InjectorTest(unittest.TestCase):
         self.assertEqual(wm.entry_fields(wm.make_entry(reserved=(1 << 64) - 1), wm.CLASS_FCS), (0, 0))
 
 
+class TriggerSelectTest(unittest.TestCase):
+
+    def counts(self, **events):
+        counts = [0] * wm.NUM_EVENTS
+        for code, count in events.items():
+            counts[int(code[1:])] = count
+        return counts
+
+    def test_any_injection_fires_on_each_class(self):
+        for code in (wm.EV_INJECTED_JC, wm.EV_INJECTED_SH, wm.EV_INJECTED_FCS):
+            self.assertTrue(wm.trigger_fires(self.counts(**{"e%d" % code: 1}), wm.EV_ANY_INJECTION))
+        self.assertFalse(wm.trigger_fires(self.counts(e16=1, e20=1, e21=1), wm.EV_ANY_INJECTION))
+        self.assertFalse(wm.trigger_fires(self.counts(e17=1, e18=2, e19=1), 62))
+
+    def test_two_sync_headers_read_whole(self):
+        counts = self.counts(e18=2)
+        self.assertTrue(wm.trigger_fires(counts, wm.EV_ANY_INJECTION))
+        self.assertTrue(wm.trigger_fires(counts, wm.EV_INJECTED_SH))
+
+    def test_counter_at_63_counts_nothing(self):
+        counts = [2] * wm.NUM_EVENTS
+        self.assertEqual(wm.counter_step(counts, wm.EV_ANY_INJECTION), 0)
+        self.assertEqual(wm.counter_step(counts, 0), 0)
+        self.assertEqual(wm.counter_step(counts, wm.EV_INJECTED_SH), 2)
+
+    def test_frame_boundary_gives_two_sync_headers(self):
+        # the last target of frame 0 and the first of frame 1, decided together
+        counts = [0] * wm.NUM_EVENTS
+        listed = [candidate(wm.CLASS_SH, 110, 100, 0, 1), candidate(wm.CLASS_SH, 110, 104, 1, 2),
+                  wm.Candidate(wm.CLASS_JC, 60, 58, 121, 0, 0), candidate(wm.CLASS_FCS, 150, 140, 1, 3)]
+        schedule = [wm.make_entry(jc=6, sh=0, fcs=0)] * 2 + [0] * (wm.SCHEDULE_ENTRIES - 2)
+        _, applied, _ = wm.inject(listed, schedule, 0, True, 2, counts)
+        self.assertEqual(wm.injection_events(applied)[110][wm.EV_INJECTED_SH], 2)
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_SH), [111])
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_JC), [61])
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_ANY_INJECTION), [61, 111, 151])
+        with self.assertRaises(ValueError):
+            wm.trigger_cycles(applied, wm.EV_FRAME_START)
+
+    def test_param_revision(self):
+        value = wm.param_value(48)
+        self.assertEqual(value & 0xFF, 48)
+        self.assertEqual((value >> 8) & 0xFF, wm.LATENCY)
+        self.assertEqual((value >> 16) & 0xF, 1)
+        self.assertEqual(value >> 20, 0)
+        self.assertEqual(wm.param_value(48, revision=0), 0x1630)
+
+
 def coded_blocks(kinds, seed=5):
     rng = random.Random(seed)
     state = rng.getrandbits(58)

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_sh_bit0.sed    Reads bit 0 alone of the sync-header injection count
+# trigger_sh_bit0.sed    Reads bit 0 alone of the sync-header injection count
 # ============================================================================
 
 # Event 18 counts 2 in a cycle that applies the last target of one frame
