@@ -20,6 +20,21 @@ export FLOW_NETLIST   = $(abspath $(NETLIST))
 export FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_THREADS   = $(THREADS)
 
+# ----------------------------------------------------------------------------
+# Grades
+# ----------------------------------------------------------------------------
+
+# One layout serves two speed grades, each with a sign-off configuration of
+# its name: whitney_gmp at 1.0 GHz and whitney_gmp_1100mhz at 1.1 GHz. The
+# constraints read the core period in ps from CORE_PERIOD_PS. Synthesis and
+# layout work at the faster grade's period; the hand-off views and the
+# checks that depend on the period take GRADE.
+IMPL_PERIOD_PS := 909
+GRADE          ?= whitney_gmp
+grade_period    = $(or $(if $(filter whitney_gmp,$(1)),1000),$(if $(filter whitney_gmp_1100mhz,$(1)),909),$(error unknown grade $(1)))
+GRADE_PERIOD_PS = $(call grade_period,$(GRADE))
+export CORE_PERIOD_PS = $(IMPL_PERIOD_PS)
+
 .PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -40,7 +55,14 @@ $(HASH_DIR)/%.sha256: % FORCE | $(BUILD)
 $(BUILD):
 	@if [ -L $@ ]; then mkdir -p "$$(readlink $@)"; else mkdir -p $@; fi
 
-FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC))
+# The implementation period, as a file rewritten only when it changes
+PERIOD_STAMP := $(HASH_DIR)/period_ps.txt
+
+$(PERIOD_STAMP): FORCE | $(BUILD)
+	@mkdir -p $(dir $@)
+	@echo $(IMPL_PERIOD_PS) | cmp -s - $@ 2>/dev/null || echo $(IMPL_PERIOD_PS) > $@
+
+FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)) $(PERIOD_STAMP)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -48,7 +70,7 @@ FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_S
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call hash,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC))
+$(NETLIST): $(call hash,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC)) $(PERIOD_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -86,7 +108,7 @@ $(eval $(call stage,finish,$(call hash,$(LAYOUT_DIR)/eco.odb),final))
 # Clock trees at the slow and fast corner, one session each
 CLOCK_REPORT = $(LAYOUT) scripts/clock_report.tcl
 
-.PHONY: clock-report check-bad-clocks
+.PHONY: clock-report check-bad-clocks check-bad-tx-duty
 
 # The routed database is read with its extracted parasitics
 CLOCK_STAGE ?= final
@@ -144,6 +166,23 @@ check-bad-hold-buffers: $(LAYOUT_DIR)/final.odb
 		tail -5 $(LAYOUT_DIR)/reports/hold_buffers_bad.log; exit 1; \
 	fi
 
+# The report must refuse a forwarded clock on hold buffers, whose falling
+# edge lags; this target passes only when lane 1 misses the duty bound at SS
+# and lane 0 still meets it.
+check-bad-tx-duty: $(LAYOUT_DIR)/final.odb
+	$(LAYOUT) tests/cases/tx_clock_duty.tcl > $(LAYOUT_DIR)/tx_clock_duty.log 2>&1
+	@if CLOCK_DB=$(abspath $(LAYOUT_DIR)/tx_clock_duty.odb) CLOCK_CORNER=slow \
+			CLOCK_SPEF=$(abspath $(LAYOUT_DIR)/final.spef) $(CLOCK_REPORT) \
+			> $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log 2>&1; then \
+		echo "clock_report passed a forwarded clock on hold buffers"; exit 1; \
+	elif grep -q '^tx_clk1 added duty distortion .*MISSED' $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log \
+			&& grep -q '^tx_clk0 added duty distortion .* met ' $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log; then \
+		grep 'duty distortion' $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log; \
+		echo "clock_report refused the forwarded clock on hold buffers, as it must"; \
+	else \
+		tail -5 $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log; exit 1; \
+	fi
+
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place_detail.odb
@@ -171,9 +210,13 @@ VIEW_DIR     := $(BUILD)/views
 VIEW_MODES   := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_SCENES  := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
-VIEWS        := $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef $(VIEW_SCENES:%=_%.sdc) $(VIEW_SCENES:%=_%.lib))
+# Netlist, parasitics and abstract serve both grades; the constraints and
+# timing models of each mode and corner are the grade's, named by it.
+VIEWS        := $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef) \
+                $(addprefix $(VIEW_DIR)/$(GRADE)_,$(VIEW_SCENES:%=%.sdc) $(VIEW_SCENES:%=%.lib))
 # $(call scene_of,MODE_CORNER)
-scene_of      = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1)))
+scene_of      = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) \
+                VIEW_NAME=$(GRADE)_$(1) CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
 
 gds: $(GDS_DIR)/whitney_gmp.gds
 
@@ -186,11 +229,11 @@ views: $(VIEWS)
 
 # Plain constraints of each mode and corner, port delays placed against the
 # routed tree as a session at that corner alone places them
-$(VIEW_SCENES:%=$(VIEW_DIR)/whitney_gmp_%.sdc): $(VIEW_DIR)/whitney_gmp_%.sdc: \
+$(VIEW_SCENES:%=$(VIEW_DIR)/$(GRADE)_%.sdc): $(VIEW_DIR)/$(GRADE)_%.sdc: \
 		$(call hash,$(LAYOUT_DIR)/final.odb flow/handoff_sdc.tcl) $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/handoff_sdc_$*.log 2>&1 \
-		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/handoff_sdc_$*.log | tail -20; exit 1; }
+	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/handoff_sdc_$(GRADE)_$*.log 2>&1 \
+		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/handoff_sdc_$(GRADE)_$*.log | tail -20; exit 1; }
 
 $(VIEW_DIR)/whitney_gmp.v $(VIEW_DIR)/whitney_gmp.spef: $(VIEW_DIR)/whitney_gmp.%: $(call hash,$(LAYOUT_DIR)/final.odb)
 	@mkdir -p $(VIEW_DIR)
@@ -204,10 +247,10 @@ $(VIEW_DIR)/whitney_gmp.lef: $(call hash,$(LAYOUT_DIR)/final.odb flow/abstract.t
 # One session for each mode and corner, from the constraints of the same.
 # A static pattern keeps the stamps of the constraints, which make would
 # otherwise delete as intermediate files and so rebuild every model.
-$(VIEW_SCENES:%=$(VIEW_DIR)/whitney_gmp_%.lib): $(VIEW_DIR)/whitney_gmp_%.lib: \
-		$(call hash,$(LAYOUT_DIR)/final.odb flow/timing_model.tcl $(VIEW_DIR)/whitney_gmp_%.sdc) $(FLOW_COMMON)
-	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$*.log 2>&1 \
-		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/timing_model_$*.log | tail -20; exit 1; }
+$(VIEW_SCENES:%=$(VIEW_DIR)/$(GRADE)_%.lib): $(VIEW_DIR)/$(GRADE)_%.lib: \
+		$(call hash,$(LAYOUT_DIR)/final.odb flow/timing_model.tcl $(VIEW_DIR)/$(GRADE)_%.sdc) $(FLOW_COMMON)
+	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(GRADE)_$*.log 2>&1 \
+		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/timing_model_$(GRADE)_$*.log | tail -20; exit 1; }
 
 # Netlist of the placed design, scan chains stitched
 PLACED_NETLIST := $(LAYOUT_DIR)/place_detail.v
@@ -229,8 +272,8 @@ clean-layout:
 
 # Each check times the routed netlist, or the model in a one-instance
 # wrapper, one mode and corner a session, and compares the slack by port.
-VIEW_CHECK_DIR     := $(VIEW_DIR)/check
-VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_DIR     := $(VIEW_DIR)/check/$(GRADE)
+VIEW_CHECK_CORNERS := SS TT FF
 VIEW_SESSIONS      := $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_CORNERS:%=$(mode)_%))
 VIEW_TIMED         := $(addprefix $(VIEW_DIR)/whitney_gmp,.v .spef) scripts/port_slack.tcl $(FLOW_COMMON)
 MODEL_WRAPPER      := $(VIEW_CHECK_DIR)/whitney_gmp_model.v
@@ -247,7 +290,7 @@ model_design = SLACK_NETLIST=$(abspath $(MODEL_WRAPPER)) SLACK_TOP=whitney_gmp_m
 # $(call port_slack,CORNER,SDC,REPORT,DESIGN)
 define port_slack
 @mkdir -p $(dir $(3))
-SLACK_CORNER=$(1) SLACK_SDC=$(abspath $(2)) SLACK_REPORT=$(abspath $(3)) $(4) \
+CORE_PERIOD_PS=$(GRADE_PERIOD_PS) SLACK_CORNER=$(1) SLACK_SDC=$(abspath $(2)) SLACK_REPORT=$(abspath $(3)) $(4) \
 	$(LAYOUT) scripts/port_slack.tcl > $(basename $(3)).log 2>&1 \
 	|| { grep -E "Error|ERROR|^[a-z_]+: " $(basename $(3)).log | tail -20; exit 1; }
 endef
@@ -266,17 +309,17 @@ $(VIEW_CHECK_DIR)/flow_$(1)_$(2).txt: $(VIEW_TIMED) $(call mode_sdc,$(1))
 	$$(call port_slack,$(2),$(call mode_sdc,$(1)),$$@,$$(FLAT_DESIGN))
 
 $(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc &: $(VIEW_TIMED) \
-		$(VIEW_DIR)/whitney_gmp_$(1)_$(2).sdc $(VIEW_CHECK_DIR)/drivers_$(1).sdc
-	$$(call port_slack,$(2),$(VIEW_DIR)/whitney_gmp_$(1)_$(2).sdc,$(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt, \
+		$(VIEW_DIR)/$(GRADE)_$(1)_$(2).sdc $(VIEW_CHECK_DIR)/drivers_$(1).sdc
+	$$(call port_slack,$(2),$(VIEW_DIR)/$(GRADE)_$(1)_$(2).sdc,$(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt, \
 		$$(FLAT_DESIGN) SLACK_EXTRA_SDC=$(abspath $(VIEW_CHECK_DIR)/drivers_$(1).sdc) \
 		SLACK_NUMBERS=$(abspath $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc))
 
 $(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(VIEW_TIMED) $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc
 	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(FLAT_DESIGN))
 
-$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(MODEL_WRAPPER) $(VIEW_DIR)/whitney_gmp_$(1)_$(2).lib $(VIEW_DIR)/whitney_gmp.lef \
+$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(MODEL_WRAPPER) $(VIEW_DIR)/$(GRADE)_$(1)_$(2).lib $(VIEW_DIR)/whitney_gmp.lef \
 		$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc scripts/port_slack.tcl $(FLOW_COMMON)
-	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(call model_design,$(VIEW_DIR)/whitney_gmp_$(1)_$(2).lib))
+	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(call model_design,$(VIEW_DIR)/$(GRADE)_$(1)_$(2).lib))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_session,$(mode),$(corner)))))
 
@@ -285,10 +328,26 @@ $(MODEL_WRAPPER): $(VIEW_DIR)/whitney_gmp.v scripts/model_wrapper.tcl
 	tclsh scripts/model_wrapper.tcl $< $@
 
 # Per-bit slack spread of each lane, from the flow's timing by port
-.PHONY: lane-slack
+.PHONY: lane-slack check-bad-lane-slack
 
 lane-slack: $(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/flow_%.txt)
-	@python3 scripts/lane_slack.py $(VIEW_CHECK_DIR)
+	@python3 scripts/lane_slack.py $(VIEW_CHECK_DIR) --sessions $(VIEW_SESSIONS)
+
+# The report must refuse an egress bit with negative setup slack; this
+# target passes only when it does.
+check-bad-lane-slack: $(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/flow_%.txt) tests/cases/lane_slack_bad.sed
+	@rm -rf $(VIEW_CHECK_DIR)/bad_lane && mkdir -p $(VIEW_CHECK_DIR)/bad_lane
+	cp $(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/flow_%.txt) $(VIEW_CHECK_DIR)/bad_lane/
+	sed -f tests/cases/lane_slack_bad.sed $(VIEW_CHECK_DIR)/flow_func_SS.txt > $(VIEW_CHECK_DIR)/bad_lane/flow_func_SS.txt
+	@! cmp -s $(VIEW_CHECK_DIR)/flow_func_SS.txt $(VIEW_CHECK_DIR)/bad_lane/flow_func_SS.txt || { echo "lane_slack_bad.sed changed nothing"; exit 1; }
+	@if python3 scripts/lane_slack.py $(VIEW_CHECK_DIR)/bad_lane --sessions $(VIEW_SESSIONS) > $(VIEW_CHECK_DIR)/bad_lane/report.txt 2>&1; then \
+		echo "lane_slack passed a negative egress slack"; exit 1; \
+	elif grep -q '^tx0 *func *SS *setup .*MISSED' $(VIEW_CHECK_DIR)/bad_lane/report.txt; then \
+		grep MISSED $(VIEW_CHECK_DIR)/bad_lane/report.txt; \
+		echo "lane_slack refused the negative egress slack, as it must"; \
+	else \
+		cat $(VIEW_CHECK_DIR)/bad_lane/report.txt; exit 1; \
+	fi
 
 # Slack by port under the hand-off constraints within 1 ps of the flow's, at
 # the corner that both name
@@ -299,9 +358,9 @@ check-handoff-sdc: $(foreach kind,flow handoff,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DI
 
 # The check must refuse hand-off constraints with one port delay moved; this
 # target passes only when it does.
-BAD_HANDOFF := $(VIEW_CHECK_DIR)/bad/whitney_gmp_func_SS.sdc
+BAD_HANDOFF := $(VIEW_CHECK_DIR)/bad/$(GRADE)_func_SS.sdc
 
-check-bad-handoff-sdc: $(VIEW_DIR)/whitney_gmp_func_SS.sdc $(VIEW_CHECK_DIR)/flow_func_SS.txt $(VIEW_CHECK_DIR)/drivers_func.sdc \
+check-bad-handoff-sdc: $(VIEW_DIR)/$(GRADE)_func_SS.sdc $(VIEW_CHECK_DIR)/flow_func_SS.txt $(VIEW_CHECK_DIR)/drivers_func.sdc \
 		$(VIEW_TIMED) scripts/check_handoff_sdc.tcl scripts/slack_report.tcl tests/cases/handoff_sdc_bad.sed
 	@mkdir -p $(dir $(BAD_HANDOFF))
 	sed -f tests/cases/handoff_sdc_bad.sed $< > $(BAD_HANDOFF)
@@ -329,11 +388,11 @@ check-timing-model: $(foreach kind,flat model,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR
 # made about 1 ns slower, and a list of known differences with one bound
 # below its measure and one entry that nothing uses. This target passes only
 # when it refuses all three.
-BAD_MODEL       := $(VIEW_CHECK_DIR)/bad/whitney_gmp_func_SS.lib
+BAD_MODEL       := $(VIEW_CHECK_DIR)/bad/$(GRADE)_func_SS.lib
 BAD_KNOWN       := $(VIEW_CHECK_DIR)/bad/timing_model_known.txt
 BAD_LIST_REPORT := $(VIEW_CHECK_DIR)/bad/timing_model_list.txt
 
-check-bad-timing-model: $(VIEW_DIR)/whitney_gmp_func_SS.lib $(VIEW_CHECK_DIR)/flat_func_SS.txt $(VIEW_CHECK_DIR)/model_func_SS.txt \
+check-bad-timing-model: $(VIEW_DIR)/$(GRADE)_func_SS.lib $(VIEW_CHECK_DIR)/flat_func_SS.txt $(VIEW_CHECK_DIR)/model_func_SS.txt \
 		$(MODEL_WRAPPER) $(VIEW_CHECK_DIR)/numbers_func_SS.sdc $(MODEL_KNOWN) scripts/check_timing_model.tcl scripts/slack_report.tcl \
 		tests/cases/timing_model_bad.sed tests/cases/timing_model_known_bad.sed
 	@mkdir -p $(dir $(BAD_MODEL))
@@ -402,7 +461,7 @@ check-bad-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	fi
 
 early: $(LAYOUT_DIR)/place_detail.odb
-	signoff run signoff/whitney_gmp.toml --early $(LAYOUT_DIR)/place_detail.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(GRADE).toml --early $(LAYOUT_DIR)/place_detail.def --out $(BUILD)/signoff/early_$(GRADE)
 
 # Layout picture for the README, drawn from a stage's DEF, with the wires
 # of a routed stage
@@ -442,6 +501,31 @@ check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 		echo "the pin plan check refused the moved row, as it must"; \
 	else \
 		cat $(LAYOUT_DIR)/reports/pin_plan_bad.txt; exit 1; \
+	fi
+
+# The 1.1 GHz grade's design file, written from design.json, and its check
+GRADE_DESIGN := design_1100mhz.json
+
+.PHONY: grade-design check-grade-design check-bad-grade-design
+
+grade-design:
+	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
+
+check-grade-design:
+	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare
+
+# The check must refuse a grade file whose bench runs drifted from
+# design.json; this target passes only when it does.
+check-bad-grade-design: | $(BUILD)
+	sed -f tests/cases/grade_design_bad.sed $(GRADE_DESIGN) > $(BUILD)/grade_design_bad.json
+	@! cmp -s $(GRADE_DESIGN) $(BUILD)/grade_design_bad.json || { echo "grade_design_bad.sed changed nothing"; exit 1; }
+	@if python3 scripts/grade_design.py design.json $(BUILD)/grade_design_bad.json --compare > $(BUILD)/grade_design_bad.txt 2>&1; then \
+		echo "grade_design passed a drifted run list"; exit 1; \
+	elif grep -q 'differs: /bench/plusargs\[1\]' $(BUILD)/grade_design_bad.txt; then \
+		grep differs $(BUILD)/grade_design_bad.txt; \
+		echo "grade_design refused the drifted run list, as it must"; \
+	else \
+		cat $(BUILD)/grade_design_bad.txt; exit 1; \
 	fi
 
 # Power of the final database with the capture store armed, from the
@@ -666,13 +750,30 @@ fi;) \
 echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
 endef
 
-# $(call run_list,RELEASE,STEPS,DIR)
-define run_list
+# $(call run_beside,NAME,STEPS,DIR,OTHER_NAME,OTHER_STEPS,OTHER_DIR)
+# The sign-off command keeps little more than one core busy in the function
+# checks, so the second list runs beside the first and is printed after it.
+define run_beside
 	@passed=0; failed=0; \
+	( $(call run_steps,$(4),$(5),$(6)) echo "$$passed $$failed" > $(6).count ) > $(6).out 2>&1 & \
 	$(call run_steps,$(1),$(2),$(3)) \
+	wait; cat $(6).out; \
+	read other_passed other_failed < $(6).count; \
+	passed=$$((passed + other_passed)); failed=$$((failed + other_failed)); \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
+# $(call run_after,STEPS,DIR,OTHER_STEPS,OTHER_DIR), one list after the other
+define run_after
+	@passed=0; failed=0; \
+	$(call run_steps,1.0 GHz,$(1),$(2)) \
+	$(call run_steps,1.1 GHz,$(3),$(4)) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Steps of the 1.0 GHz grade and of the layout
 step_model              = python3 -m unittest discover -s model/tests -t .
 step_function           = signoff run signoff/whitney_gmp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 step_place              = $(SUB_MAKE) place
@@ -683,6 +784,7 @@ step_early              = $(SUB_MAKE) early
 step_full               = $(SUB_MAKE) gds views && signoff run signoff/whitney_gmp.toml --out $(BUILD)/signoff/full
 step_clock-report       = $(SUB_MAKE) clock-report CLOCK_STAGE=final
 step_check-bad-clocks   = $(SUB_MAKE) check-bad-clocks
+step_check-bad-tx-duty  = $(SUB_MAKE) check-bad-tx-duty
 step_scan-shift         = $(SUB_MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 step_check-bad-scan     = $(SUB_MAKE) check-bad-scan
 step_check-bad-scan-order = $(SUB_MAKE) check-bad-scan-order
@@ -697,25 +799,48 @@ step_check-handoff-sdc      = $(SUB_MAKE) check-handoff-sdc
 step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
 step_check-timing-model     = $(SUB_MAKE) check-timing-model
 step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
+step_lane-slack             = $(SUB_MAKE) lane-slack
+step_check-bad-lane-slack   = $(SUB_MAKE) check-bad-lane-slack
 step_check-pin-plan         = $(SUB_MAKE) check-pin-plan
 step_check-bad-pin-plan     = $(SUB_MAKE) check-bad-pin-plan
 step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail
+step_check-grade-design     = $(SUB_MAKE) check-grade-design
+step_check-bad-grade-design = $(SUB_MAKE) check-bad-grade-design
 
-# Continuous integration, through placement
-CI_STEPS     := model function check-bad-bench place check check-bad-floorplan ci-pin-plan equiv early
-CI_DIR       := $(BUILD)/ci
-CI_CHECKS    := lock,design,bench,mutants,coverage
+# Steps of the 1.1 GHz grade, on the same layout
+GRADE_1100 := GRADE=whitney_gmp_1100mhz
+step_function-1100mhz          = signoff run signoff/whitney_gmp_1100mhz.toml --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_1100mhz
+step_early-1100mhz             = $(SUB_MAKE) early $(GRADE_1100)
+step_full-1100mhz              = $(SUB_MAKE) gds views $(GRADE_1100) && \
+                                 signoff run signoff/whitney_gmp_1100mhz.toml --out $(BUILD)/signoff/full_1100mhz
+step_check-handoff-sdc-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_1100)
+step_check-timing-model-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_1100)
+step_lane-slack-1100mhz        = $(SUB_MAKE) lane-slack $(GRADE_1100)
+
+# Continuous integration: the function checks of both grades beside the
+# layout through placement at the implementation period, with the early
+# checks of both grades
+CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz
+CI_DIR          := $(BUILD)/ci
+CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz
+CI_LAYOUT_DIR   := $(BUILD)/ci_layout
+CI_CHECKS       := lock,design,bench,mutants,coverage
+CI_CHECKS_1100  := lock,design,bench
 
 ci: | $(BUILD)
-	$(call run_list,2.0,$(CI_STEPS),$(CI_DIR))
+	$(call run_beside,function,$(CI_STEPS),$(CI_DIR),layout,$(CI_LAYOUT_STEPS),$(CI_LAYOUT_DIR))
 
-# Full sign-off from the RTL to the GDS: the command and the own checks
-SIGNOFF_STEPS := full clock-report check-bad-clocks scan-shift check-bad-scan check-bad-scan-order \
+# Full sign-off from the RTL to the GDS at both grades: the command and the
+# own checks, the 1.1 GHz grade's after the 1.0 GHz grade's
+SIGNOFF_STEPS := full clock-report check-bad-clocks check-bad-tx-duty scan-shift check-bad-scan check-bad-scan-order \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
                  check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model \
-                 check-pin-plan check-bad-pin-plan
+                 lane-slack check-bad-lane-slack check-pin-plan check-bad-pin-plan \
+                 check-grade-design check-bad-grade-design
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
+SIGNOFF_1100_STEPS := full-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz lane-slack-1100mhz
+SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
 
 signoff: | $(BUILD)
-	$(call run_list,2.0,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))
+	$(call run_after,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))

@@ -4,8 +4,20 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 1000
-set axi_period  2000
+# The core period in ps is the grade's: 1000 at 1.0 GHz, 909 at 1.1 GHz.
+# Each sign-off configuration passes it in its func mode's vars, and the
+# build sets the same variable for synthesis, layout and the checks. What
+# follows the period is computed from it below; the pin timing of the
+# lanes, AXI and the trigger stays in ps.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period < 800 || $core_period > 1000} {
+    error "func.sdc: CORE_PERIOD_PS $core_period is not a period of 800 to 1000 ps"
+}
+set half_period [expr {$core_period / 2.0}]
+set axi_period  [expr {2 * $core_period}]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -30,9 +42,11 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
 # The edge sits at the centre of its 150 to 450 ps window after core_clk. The
 # half-width of 150 ps goes into the inter-clock uncertainty, on top of the
-# clocks' own 30 and 8 ps, which it replaces.
+# clocks' own 30 and 8 ps, which it replaces. The window is given in ps at
+# the pins, so the rising edge stays at 300 ps at either grade and only the
+# falling edge follows the period.
 foreach lane {0 1} {
-    create_clock -name rx_clk$lane -period $core_period -waveform {300 800} [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period $core_period -waveform [list 300 [expr {300 + $half_period}]] [get_ports rx_clk$lane]
     set_clock_uncertainty -setup 30 [get_clocks rx_clk$lane]
     set_clock_uncertainty -hold  8  [get_clocks rx_clk$lane]
     set_clock_uncertainty -setup 180 -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
@@ -46,14 +60,16 @@ foreach lane {0 1} {
 # ----------------------------------------------------------------------------
 
 # Forwarded clocks are inverted core_clk on the output ports. core_clk's duty
-# cycle may run 48 to 52%, which moves the falling edge by 20 ps, so that is
-# added to the setup and hold uncertainty of the egress paths.
+# cycle may run 48 to 52%, which moves the falling edge by 2% of the period
+# (20 ps at 1.0 GHz, 18.2 ps at 1.1 GHz), so that is added to the setup and
+# hold uncertainty of the egress paths.
+set duty_term [expr {0.02 * $core_period}]
 foreach lane {0 1} {
     create_generated_clock -name tx_clk$lane -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_clk$lane]
     set_clock_uncertainty -setup 30 [get_clocks tx_clk$lane]
     set_clock_uncertainty -hold  8  [get_clocks tx_clk$lane]
-    set_clock_uncertainty -setup 50 -from [get_clocks core_clk] -to [get_clocks tx_clk$lane]
-    set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks tx_clk$lane]
+    set_clock_uncertainty -setup [expr {30 + $duty_term}] -from [get_clocks core_clk] -to [get_clocks tx_clk$lane]
+    set_clock_uncertainty -hold  [expr {8 + $duty_term}]  -from [get_clocks core_clk] -to [get_clocks tx_clk$lane]
 }
 
 # ----------------------------------------------------------------------------
@@ -134,8 +150,9 @@ set_output_delay {*}$core_side -min 0   [get_ports trig_out]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Resets are asynchronous at the pins, so only the wire into each synchronizer is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Resets are asynchronous at the pins, so only the wire into each
+# synchronizer is bounded, by one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 # An asynchronous pin has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
@@ -144,7 +161,8 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 2 shift on rx_clk0, rx_clk1 and axi_clk, the others on core_clk.
-# Their SI pins stay timed while scan_en is 0.
+# Their SI pins stay timed while scan_en is 0, at half a core period like
+# every other func port without a budget of its own.
 for {set chain 0} {$chain < 16} {incr chain} {
     set shift_clock [lindex {rx_clk0 rx_clk1 axi_clk} $chain]
     if {$shift_clock eq ""} {
@@ -155,8 +173,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         axi_clk  { set chain_side $axi_side }
         default  { set chain_side [at_mean_arrival $shift_clock] }
     }
-    set_input_delay  {*}$chain_side -max 500 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_side -max $half_period [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$chain_side -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_side -max 500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -max $half_period [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_side -min 0   [get_ports "scan_out\[$chain\]"]
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl    Clock insertion, skew and port register offsets
+# clock_report.tcl    Clock insertion, skew, port offsets and forwarded duty
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow load.tcl]
@@ -290,17 +290,76 @@ foreach group [lsort [dict keys $groups]] {
     row "$group port registers from mean" $count $worst [dict get $limits port_offset] $worst_register
 }
 
+# ----------------------------------------------------------------------------
+# Forwarded clock duty cycle
+# ----------------------------------------------------------------------------
+
+# A lane may add as much duty-cycle distortion as core_clk's own allowance
+# of 2% of the period, so that tx_clkN stays within 46 to 54% at its pin.
+set duty_bound_pct 2.0
+
+# Slack summary of func, taken before the forwarded clocks are retimed
+sta::with_output_to_variable slack_summary {
+    report_wns -digits 1
+    report_tns -digits 1
+    report_wns -min -digits 1
+    report_tns -min -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# The timer gives no path to a generated clock's own port, and its arrival
+# at the core_clk pin is the ideal edge, without the driving cell. Each
+# lane's clock is therefore timed as data from the core_clk pin to its port.
+# That drops the tx_clkN constraints, so these rows must come last.
+foreach lane {0 1} {
+    delete_generated_clock [get_clocks tx_clk$lane]
+    set_output_delay 0 -clock core_clk [get_ports tx_clk$lane]
+}
+
+# Late arrival of one edge at the port and of the core_clk edge that
+# launches it at the core_clk pin
+proc forward_arrivals {port edge} {
+    set paths [find_timing_paths -${edge}_to [get_ports $port] -path_delay max]
+    set points [expr {[llength $paths] ? [[lindex $paths 0] points] : {}}]
+    if {[llength $points] < 2 || [get_full_name [[lindex $points 0] pin]] ne "core_clk"
+        || [get_full_name [[lindex $points end] pin]] ne $port} {
+        puts stderr "clock_report: no path from the core_clk pin to a $edge at $port"
+        exit 1
+    }
+    lmap point [list [lindex $points 0] [lindex $points end]] { sta::time_sta_ui [$point arrival] }
+}
+
+set period $::env(CORE_PERIOD_PS)
+set core_fall [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]
+foreach lane {0 1} {
+    lassign [forward_arrivals tx_clk$lane rise] launch_fall port_rise
+    lassign [forward_arrivals tx_clk$lane fall] launch_rise port_fall
+    if {$launch_fall < $core_fall || $launch_rise >= $core_fall} {
+        puts stderr "clock_report: tx_clk$lane is not core_clk inverted"
+        exit 1
+    }
+    set rise [expr {$port_rise - $launch_fall}]
+    set fall [expr {$port_fall - $launch_rise}]
+    set difference [expr {$rise - $fall}]
+
+    # High time with core_clk at exactly 50% at its pin
+    set high [expr {$period / 2.0 - $difference}]
+    row "tx_clk$lane added duty distortion" 1 [expr {abs($difference)}] [expr {$duty_bound_pct * $period / 100.0}] \
+        [format "late, rise %.1f, fall %.1f, difference %+.1f, high %.1f ps (%.2f%%)" \
+             $rise $fall $difference $high [expr {100.0 * $high / $period}]]
+}
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
 puts "Clock report at $corner ([file tail $database])\n"
 puts [format "%-34s %6s %9s %7s  %-6s %s" Item Pins Value Limit Result Detail]
 puts [string repeat - 100]
 puts [join $rows \n]
 puts ""
-report_wns -digits 1
-report_tns -digits 1
-report_wns -min -digits 1
-report_tns -min -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+puts -nonewline $slack_summary
 
 if {$failed} {
     puts stderr "clock_report: a figure at $corner misses its limit"

@@ -57,13 +57,21 @@ def main():
                 high = values[-1][0]
                 rows.append((lane, mode, corner, kind, low, high, high - low, worst))
 
-    print("====== ====== ====== ====== ========== ========== ========== ================")
-    print("Lane   Mode   Corner Check  Worst (ps) Best (ps)  Spread     Worst bit")
-    print("====== ====== ====== ====== ========== ========== ========== ================")
+    rule = "====== ====== ====== ====== ========== ========== ========== ================ ======"
+    print(rule)
+    print("Lane   Mode   Corner Check  Worst (ps) Best (ps)  Spread     Worst bit        Window")
+    print(rule)
+    missed = 0
     for lane, mode, corner, kind, low, high, spread, worst in sorted(rows):
-        print(f"{lane:<6} {mode:<6} {corner:<6} {kind:<6} {low:10.1f} {high:10.1f} {spread:10.1f} {worst}")
-    print("====== ====== ====== ====== ========== ========== ========== ================")
-
+        verdict = "met"
+        if low < 0:
+            verdict = "MISSED"
+            missed += 1
+        print(f"{lane:<6} {mode:<6} {corner:<6} {kind:<6} {low:10.1f} {high:10.1f} {spread:10.1f} {worst:<16} {verdict}")
+    print(rule)
+    if missed:
+        print(f"lane_slack: {missed} lane checks with negative slack")
+        sys.exit(1)
 
 if __name__ == "__main__":
     main()

@@ -18,9 +18,12 @@ gds   = "build/final/whitney_gmp.gds"
 # Modes
 # --------------------------------------------------------------------------
 
+# The constraints take the core period in ps from CORE_PERIOD_PS; the
+# grade of this configuration is 1.0 GHz.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
