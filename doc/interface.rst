@@ -44,7 +44,7 @@ axi_awaddr       16     in     axi_clk      write byte address
 axi_awvalid      1      in     axi_clk      write address valid
 axi_awready      1      out    axi_clk      write address accepted
 axi_wdata        32     in     axi_clk      write data
-axi_wstrb        4      in     axi_clk      ignored, every write stores the whole word
+axi_wstrb        4      in     axi_clk      0000 makes an empty write, else whole word
 axi_wvalid       1      in     axi_clk      write data valid
 axi_wready       1      out    axi_clk      write data accepted
 axi_bresp        2      out    axi_clk      write response, OKAY (00) or SLVERR (10)
@@ -121,7 +121,8 @@ data. It serves one access at a time, as follows.
   together must not rely on their order.
 * No new access is accepted until the response of the current one has been
   taken (axi_bready or axi_rready).
-* axi_wstrb is ignored, and every write stores all 32 bits.
+* A write with at least one strobe of axi_wstrb high stores all 32 bits. A
+  write with every strobe low changes nothing and completes with OKAY.
 * An address with bits [1:0] not zero, and an unmapped address, complete with
   SLVERR. A read then returns 0 and a write changes nothing.
 * A write to a read-only register, to HISTORY_ENTRY or to CAPTURE_ENTRY is
@@ -209,10 +210,10 @@ TRIGGER          [5:0]     trig_out_select       event shown on trig_out, 63 any
 TRIGGER          [13:8]    capture_select        event that triggers capture, 63 as for trig_out_select
 TRIGGER          [16]      capture_source        0 trig_in, 1 the event of capture_select
 CAPTURE          [0]       arm                   write 1 to arm, reads 1 while armed
-CAPTURE          [25:16]   post_count            words written after the trigger word
+CAPTURE          [25:16]   post_count            words written after the trigger word, taken at the arm
 CAPTURE_POS      [9:0]     trigger_entry         entry of the trigger word
 CAPTURE_POS      [25:16]   trigger_position      row x 239 + word (0 to 955), 1023 if unknown
-CAPTURE_POS      [31]      valid                 a trigger has been recorded since arming
+CAPTURE_POS      [31]      valid                 a trigger has been recorded since arming ([25:0] valid)
 HISTORY          [15:0]    period                snapshot every period frames, 0 off
 HISTORY_STATUS   [7:0]     write_pointer         entry of the next snapshot's first write
 HISTORY_STATUS   [8]       busy                  snapshot in progress
@@ -254,6 +255,17 @@ stored 16-byte word (bits [127:96]) and word 3 holds bytes 12 to 15. The
 entries before the trigger entry, modulo 1,024, hold the words that preceded
 the trigger word, as far as they were written after arming.
 
+A CAPTURE write with arm 1 starts a new capture in any state. The arm acts in
+the cycle in which the core completes the write (the arm cycle), before the
+write response is given. A word written into the store in the arm cycle
+belongs to the capture that the arm ends. Entry 0 holds the first valid word
+merged in or after the arm cycle when a capture was running, and the first
+one merged after it when the store was idle or frozen. The arm clears
+CAPTURE_POS.valid but not trigger_entry and trigger_position, which keep the
+previous capture's values until the new trigger word, so software reads them
+only with valid at 1. Triggers in the arm cycle and the other rules are given
+in the arm cycle section of the Whitney-GMP specification.
+
 History
 -------
 
@@ -279,7 +291,7 @@ Requests that meet
 ==================
 
 The outcomes when two requests meet on one address or resource are listed
-below.
+below. The capture rows follow the arm cycle section of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +325,10 @@ below.
    * - inject_enable written with 0 during a frame
      - No further flip is written and no missed event is counted. Flips
        already in the flip table still leave with their words.
+   * - Two injection targets in one word
+     - The first flip written is kept. A later target in that word is not
+       eligible and is not counted toward the k of its class. Targets
+       decided in one cycle never share a word.
    * - HISTORY_ENTRY read of an entry of the snapshot being written
      - The read completes with SLVERR and data 0. This holds for every entry
        from the snapshot's first entry to N_COUNTERS - 1 past it, from before
@@ -326,18 +342,42 @@ below.
        snapshot
      - One snapshot is taken for all requests that meet. A request made
        during a snapshot starts one more snapshot after it ends.
+   * - HISTORY written while periodic snapshots run
+     - The count of frame starts is not restarted. The next periodic
+       snapshot comes at the first frame start that brings the count since
+       the last periodic snapshot to the new period or beyond.
    * - CONTROL write with clear and snapshot both 1
      - The counters are cleared first, and the snapshot records the counts
        since the clear.
    * - CONTROL.clear during a snapshot
      - The entries written after the clear hold the cleared counts.
+   * - CONTROL.clear and an event in the same cycle
+     - The event is not counted, and neither is a count still in flight.
+       The counters hold only the events of later cycles.
    * - CAPTURE_ENTRY read while armed, or while triggered and not yet frozen
      - SLVERR with data 0. The capture goes on undisturbed.
    * - CAPTURE_ENTRY read before any capture has frozen, or after a core
        reset
      - SLVERR with data 0.
-   * - CAPTURE.arm written while armed or frozen
-     - A new capture starts from entry 0, and CAPTURE_POS.valid is cleared.
+   * - CAPTURE.arm written while a capture runs, with a word written in the
+       arm cycle
+     - The word is written at the running capture's next entry and is not
+       part of the new capture. Entry 0 holds the first valid word merged in
+       or after the arm cycle. CAPTURE_POS.valid is cleared.
+   * - CAPTURE.arm written while the store is idle or frozen
+     - Entry 0 holds the first valid word merged after the arm cycle.
+       CAPTURE_POS.valid is cleared.
+   * - CAPTURE.arm written as the last post-trigger word is written
+     - The arm wins. The store does not freeze, and the new capture starts.
+   * - Capture trigger in the arm cycle, or waiting for a word at the arm
+     - Dropped. A trigger in a later cycle, before entry 0 is written, makes
+       entry 0 the trigger word.
+   * - CAPTURE written with arm 0 during a capture
+     - post_count reads back the new value at once. The running capture
+       keeps the count taken at its arm and is not disarmed.
+   * - TRIGGER written during a capture
+     - Events from the cycle after the write are judged by the new selects.
+       A trigger already recorded, or waiting for a word, stands.
    * - COUNTER_LOW read of a counter that increments in the same cycle
      - LOW and the shadow come from the value of one cycle.
    * - COUNTER_HIGH read without a preceding COUNTER_LOW read
@@ -346,6 +386,10 @@ below.
    * - COUNTER_SELECT written while its counter counts
      - Events from the cycle after the write are counted under the new
        select. The counter is not cleared.
+   * - Several events of one trigger select in one cycle, such as two
+       injection classes under code 63
+     - trig_out is high for one cycle, and the capture sees one trigger. A
+       counter adds the whole count of its own event.
    * - CONTROL.clear and a counter read
      - They cannot meet, because both are AXI accesses and the port serves
        one at a time.

@@ -494,10 +494,12 @@ never selected after a reset.
 N_COUNTERS live counters of 48 bits each select one event. In every cycle
 each adds the count of its event, two cycles after the event (the selected
 count is registered before the add). A counter wraps at 2^48. All counters
-clear on a core reset and on CONTROL.clear, which also drops counts already
-in flight. Changing a select does not clear its counter. Reads of the 48-bit
-value over the 32-bit bus are made consistent by a per-counter shadow of the
-high half, as the interface specification describes.
+clear on a core reset and on CONTROL.clear. The clear acts in the cycle in
+which the core completes the CONTROL write and drops the counts still in
+flight, so a counter then holds only the events of later cycles. Changing a
+select does not clear its counter. Reads of the 48-bit value over the 32-bit
+bus are made consistent by a per-counter shadow of the high half, as the
+interface specification describes.
 
 N_COUNTERS is the sizing parameter of the block. It is planned at 32 and
 accepted from 24 to 48. The first synthesis counts cells, and N_COUNTERS is
@@ -533,6 +535,43 @@ The store is read over AXI only while frozen. Arming again starts a new
 capture. A core reset disarms the store, and its contents can no longer be
 read until the next capture freezes.
 
+Arm cycle
+---------
+
+The arm acts in one core cycle, the arm cycle, which is the cycle in which the
+core completes the CAPTURE write, before the write response is given. A valid
+word is written into the store in the cycle after its lane merge, and only
+when the store is armed in both cycles. The outcomes of the requests that can
+meet the arm are listed below.
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+Store armed, word written in the     The word (merged in the cycle before) is written at the
+arm cycle                            next entry of the capture that the arm ends, and is not
+                                     part of the new capture.
+Store armed at the arm               Entry 0 holds the first valid word merged in or after the
+                                     arm cycle.
+Store idle or frozen at the arm      Nothing is written in the arm cycle, and the word merged
+                                     in it is not stored. Entry 0 holds the first valid word
+                                     merged after the arm cycle.
+Last post-trigger word written in    The arm wins. The store does not freeze, and the new
+the arm cycle                        capture starts as above.
+Trigger reaching the store in the    Ignored, and so is a trigger that was waiting for a word.
+arm cycle                            A trigger in a later cycle, before entry 0 is written,
+                                     makes entry 0 the trigger word (trig_in held high does).
+==================================== ==========================================================
+
+From the cycle after the arm cycle until the new trigger word is written,
+STATUS reads armed 1, triggered 0 and frozen 0, and CAPTURE_POS[31] reads 0.
+The arm does not clear CAPTURE_POS[25:0], which keep the trigger entry and
+position of the previous capture (0 after a core reset) until then. The
+post-trigger count is taken from CAPTURE[25:16] in the arm cycle. A later
+CAPTURE write with arm 0 changes the count read back but not the running
+capture, and it does not disarm the store, which only a core reset does. A
+TRIGGER write acts on events from the cycle in which the core completes it,
+and a trigger already recorded or waiting for a word stands.
+
 History
 =======
 
@@ -552,14 +591,17 @@ Bits     Content
 ======== ===================================================
 
 A snapshot is requested at every HISTORY-th frame start (0 is off) and by
-CONTROL.snapshot. A request that arrives while a snapshot runs waits for its
-end, and further requests merge with it. When a snapshot ends, the write
-pointer advances by N_COUNTERS and the count of snapshots taken by one. The
-core shows hist_busy and the snapshot's first entry as held levels to the
-axi_clk side, from at least one core cycle before the first write to at least
-two cycles after the last, and a read of any entry of that snapshot is
-refused. A core reset clears the write pointer and the count but keeps the
-entries.
+CONTROL.snapshot. The count of frame starts restarts only at a periodic
+request and holds while the period is 0, and a HISTORY write leaves it as it
+is. After a write the next periodic request therefore comes at the first frame
+start that brings the count to the new period or beyond. A request that
+arrives while a snapshot runs waits for its end, and further requests merge
+with it. When a snapshot ends, the write pointer advances by N_COUNTERS and
+the count of snapshots taken by one. The core shows hist_busy and the
+snapshot's first entry as held levels to the axi_clk side, from at least one
+core cycle before the first write to at least two cycles after the last, and a
+read of any entry of that snapshot is refused. A core reset clears the write
+pointer and the count but keeps the entries.
 
 Resets
 ======

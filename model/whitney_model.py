@@ -633,6 +633,83 @@ def trigger_cycles(applied, select):
 
 
 # ----------------------------------------------------------------------------
+# Capture store
+# ----------------------------------------------------------------------------
+
+CAPTURE_ENTRIES = 1024
+NO_POSITION = 1023
+
+
+# Stepped once per core cycle with the word in the lane-merge register, the
+# arm and the trigger as each reaches the store. A word is written in the
+# cycle after its merge, and only if the store is armed in both cycles.
+class CaptureStore:
+    def __init__(self):
+        self.entries = [None] * CAPTURE_ENTRIES
+        self.post_count = 0
+        self.armed = False
+        self.triggered = False
+        self.frozen = False
+        self.trigger_entry = 0
+        self.trigger_position = 0
+        self.pointer = 0
+        self.remaining = 0
+        self.waiting = False
+        self.staged = None
+
+    def step(self, word=None, arm=False, trigger=False):
+        written = self.staged if self.armed else None
+        self.staged = word if self.armed else None
+
+        # The word written in the arm cycle goes to the old capture's entry
+        if written is not None:
+            self.entries[self.pointer] = written
+        if arm:
+            self.armed = True
+            self.triggered = False
+            self.frozen = False
+            self.waiting = False
+            self.pointer = 0
+            self.remaining = self.post_count
+            return
+
+        if written is None:
+            self.waiting |= self.armed and not self.triggered and trigger
+            return
+
+        if not self.triggered and (trigger or self.waiting):
+            self.triggered = True
+            self.waiting = False
+            self.trigger_entry = self.pointer
+            self.trigger_position = NO_POSITION if written.position is None else written.position
+            freeze = self.remaining == 0
+        elif self.triggered:
+            freeze = self.remaining == 1
+            self.remaining -= 1
+        else:
+            freeze = False
+        self.pointer = (self.pointer + 1) % CAPTURE_ENTRIES
+        if freeze:
+            self.armed = False
+            self.frozen = True
+
+    def status(self):
+        return (self.frozen << 4) | (self.triggered << 3) | (self.armed << 2)
+
+    def capture_register(self):
+        return (self.post_count << 16) | self.armed
+
+    def capture_position(self):
+        return (self.triggered << 31) | (self.trigger_position << 16) | self.trigger_entry
+
+    # None stands for SLVERR. Word 0 holds bytes 0 to 3.
+    def read(self, entry, index):
+        if not self.frozen:
+            return None
+        return int.from_bytes(self.entries[entry].data[4 * index:4 * index + 4], "big")
+
+
+# ----------------------------------------------------------------------------
 # Egress
 # ----------------------------------------------------------------------------
 
