@@ -18,6 +18,9 @@ if {![string is double -strict $core_period] || $core_period < 800 || $core_peri
 }
 set half_period [expr {$core_period / 2.0}]
 set axi_period  [expr {2 * $core_period}]
+# Ports without a budget of their own get half a period, up to the whole ps
+# (455 ps at 1.1 GHz).
+set port_budget [expr {ceil($half_period)}]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -161,8 +164,8 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 2 shift on rx_clk0, rx_clk1 and axi_clk, the others on core_clk.
-# Their SI pins stay timed while scan_en is 0, at half a core period like
-# every other func port without a budget of its own.
+# Their SI pins stay timed while scan_en is 0, with the budget of every
+# other func port that has none of its own.
 for {set chain 0} {$chain < 16} {incr chain} {
     set shift_clock [lindex {rx_clk0 rx_clk1 axi_clk} $chain]
     if {$shift_clock eq ""} {
@@ -173,8 +176,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         axi_clk  { set chain_side $axi_side }
         default  { set chain_side [at_mean_arrival $shift_clock] }
     }
-    set_input_delay  {*}$chain_side -max $half_period [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_side -max $port_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$chain_side -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_side -max $half_period [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -max $port_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_side -min 0   [get_ports "scan_out\[$chain\]"]
 }

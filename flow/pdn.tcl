@@ -41,11 +41,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 
 # The macros' supply pins are M4 rails, reached by M5 straps over each one
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+set halo [lrepeat 4 [expr {$macro_halo / 2}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -halo $halo \
+    -cells [lmap master $macro_masters { if {$master in $dense_macros} continue; set master }]
 stripe macros M5 $macro_strap
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense_macros -halo $halo
+stripe dense_macros M5 $dense_strap
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
 
 pdngen
 
