@@ -183,6 +183,19 @@ check-bad-tx-duty: $(LAYOUT_DIR)/final.odb
 		tail -5 $(LAYOUT_DIR)/reports/clock_tx_duty_bad.log; exit 1; \
 	fi
 
+# Near-failing func paths of a stage by class, at SS, for the run records:
+# make path-classes CLASS_STAGE=cts
+CLASS_STAGE ?= final
+CLASS_SPEF   = $(if $(filter final,$(CLASS_STAGE)),CLASS_SPEF=$(abspath $(LAYOUT_DIR)/final.spef))
+
+.PHONY: path-classes
+
+path-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb
+	@CLASS_DB=$(abspath $<) CLASS_CORNER=SS $(CLASS_SPEF) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(LAYOUT) scripts/path_classes.tcl \
+		> $(LAYOUT_DIR)/reports/path_classes_$(CLASS_STAGE)_$(GRADE).txt 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/reports/path_classes_$(CLASS_STAGE)_$(GRADE).txt; exit 1; }
+	@sed -n '/^Path classes/,$$p' $(LAYOUT_DIR)/reports/path_classes_$(CLASS_STAGE)_$(GRADE).txt
+
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place_detail.odb
@@ -751,8 +764,9 @@ echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) 
 endef
 
 # $(call run_beside,NAME,STEPS,DIR,OTHER_NAME,OTHER_STEPS,OTHER_DIR)
-# The sign-off command keeps little more than one core busy in the function
-# checks, so the second list runs beside the first and is printed after it.
+# The sign-off command keeps little more than one core busy for most of a
+# run, so the second list runs beside the first and is printed after it.
+# Whatever both lists read is built before they start.
 define run_beside
 	@passed=0; failed=0; \
 	( $(call run_steps,$(4),$(5),$(6)) echo "$$passed $$failed" > $(6).count ) > $(6).out 2>&1 & \
@@ -760,15 +774,6 @@ define run_beside
 	wait; cat $(6).out; \
 	read other_passed other_failed < $(6).count; \
 	passed=$$((passed + other_passed)); failed=$$((failed + other_failed)); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
-
-# $(call run_after,STEPS,DIR,OTHER_STEPS,OTHER_DIR), one list after the other
-define run_after
-	@passed=0; failed=0; \
-	$(call run_steps,1.0 GHz,$(1),$(2)) \
-	$(call run_steps,1.1 GHz,$(3),$(4)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
@@ -831,7 +836,8 @@ ci: | $(BUILD)
 	$(call run_beside,function,$(CI_STEPS),$(CI_DIR),layout,$(CI_LAYOUT_STEPS),$(CI_LAYOUT_DIR))
 
 # Full sign-off from the RTL to the GDS at both grades: the command and the
-# own checks, the 1.1 GHz grade's after the 1.0 GHz grade's
+# own checks, the 1.1 GHz grade's beside the 1.0 GHz grade's, on the layout,
+# GDS and shared views built first
 SIGNOFF_STEPS := full clock-report check-bad-clocks check-bad-tx-duty scan-shift check-bad-scan check-bad-scan-order \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
@@ -842,5 +848,10 @@ SIGNOFF_DIR   := $(BUILD)/signoff_steps
 SIGNOFF_1100_STEPS := full-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz lane-slack-1100mhz
 SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
 
+.PHONY: layout-views
+
+layout-views: $(GDS_DIR)/whitney_gmp.gds $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef)
+
 signoff: | $(BUILD)
-	$(call run_after,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))
+	@$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 || { tail -20 $(BUILD)/layout_views.log; exit 1; }
+	$(call run_beside,1.0 GHz,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),1.1 GHz,$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))
