@@ -17,9 +17,10 @@ itself that the specification settles. G1 to G6 came from a review of the
 first full pass (sign-off run F3), and A1 to A4 from the review of the
 amendment that answers it. E1 to E5 came from the review of the schedule
 loop end, the ECO that makes release 1.1, P1 to P6 from the review of the
-power and area re-spin that makes release 1.2, and T1 to T5 from the review
+power and area re-spin that makes release 1.2, T1 to T5 from the review
 of the frozen start of release 1.2.1 and the metal-only ECO that makes
-release 1.3. Every finding is listed below with its fix and
+release 1.3, and H1 to H4 from the review of the 1.1 GHz speed grade of
+release 2.0. Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
 
@@ -491,3 +492,52 @@ the test or run that covers it. Bench runs are named by the testbench's
      - The PARAM read that opens every bench run on the patched RTL, the
        ECO sign-off's gate-level runs, equivalence and RTL comparison of
        the ECO's netlist (runs M3 and R8).
+   * - H1
+     - The egress window is half a period less 380 ps on each side, 74.5 ps
+       at 1.1 GHz. The Liberty view has no reconvergence credit on the
+       shared core_clk tree, so at SS its setup plus hold is negative
+       whatever the placement of the clock against the data.
+     - high
+     - The target at 1.1 GHz is the window met in sign-off and in the flow's
+       flat timing at SS and FF. The view's shortfall is stated in the lane
+       data sheet, and the hand-off tells the chip to time the egress lanes
+       flat from the netlist and SPEF. At 1.0 GHz the view keeps the
+       window met.
+     - The lane slack report at both grades (make lane-slack, with its
+       refusal make check-bad-lane-slack), the model check of the views at
+       SS, TT and FF of both grades (make check-timing-model), and the
+       output items of both sign-offs (runs G1 and R10).
+   * - H2
+     - The constraints add 20 ps for core_clk's 48 to 52% duty cycle to the
+       egress uncertainty. A plan that assumed 50% would drop the term at
+       both grades, since they read one constraint file.
+     - medium
+     - The duty term is 2% of the period, computed from CORE_PERIOD_PS
+       (20 ps at 1.0 GHz, 18.2 ps at 1.1 GHz), and both grades state 48 to
+       52%. The duty-cycle distortion that the tree adds to tx_clkN is
+       measured at the pins and held to 2% of the period.
+     - The hand-off SDC check at both grades (make check-handoff-sdc), the
+       egress items of both sign-offs, and the forwarded clock rows of the
+       clock report with their refusal (make check-bad-tx-duty), runs G1
+       and R10.
+   * - H3
+     - The sign-off command appends the first clock's period from the
+       design file to every bench run and checks the workload against the
+       constraints' period, so one design file at 1.0 ns makes the
+       1.1 GHz configuration measure 128.0 Gb/s and fail.
+     - medium
+     - The 1.1 GHz configuration names design_1100mhz.json, with its clocks
+       at 0.909 and 1.818 ns and a claimed 140.8 Gb/s, written from
+       design.json by scripts/grade_design.py. Both carry 1.3's twelve runs.
+     - make check-grade-design and its refusal of a drifted run
+       (make check-bad-grade-design), and the bench, power and goal items
+       of both sign-offs (runs G1 and R10).
+   * - H4
+     - A fixed 1,000 ps reset bound fails the grade's 0.909 ns limit, and
+       an rx_clkN rising edge scaled with the period would model 123 to
+       423 ps, leave 423 to 450 ps untimed and add hold cells.
+     - low
+     - The reset bound is one core period. rx_clkN rises at 300 ps at both
+       grades and only its falling edge follows the period.
+     - The sdc, exceptions and crossings items of both sign-offs (runs G1
+       and R10).

@@ -645,19 +645,52 @@ has first seen low.
 Clocks and constraints
 ======================
 
+Speed grades
+------------
+
+One layout serves two speed grades, which parts are sorted into at test.
+The mission grade runs core_clk at 1.0 GHz and the fast grade at 1.1 GHz
+(period T = 0.909 ns). The grades share the pins, the outline, the power
+budget, the latency of 22 core cycles and every function. The pin timing
+belongs to the framer, the FEC and the chip, so it stays in picoseconds at
+both grades. The figures that follow the period are listed below.
+
+============================== ================ ================ ======================
+Figure                         1.0 GHz          1.1 GHz          Rule
+============================== ================ ================ ======================
+core_clk, rx_clkN, tx_clkN     1.000 ns         0.909 ns         T
+axi_clk                        2.000 ns         1.818 ns         2T
+rx_clkN falling edge           800 ps           754.5 ps         300 ps + T/2
+Duty-cycle term on the egress  20 ps            18.2 ps          2% of T
+Other func ports               500 ps           455 ps           T/2, up to the ps
+Reset pins into synchronizer   1.000 ns         0.909 ns         T
+Latency, 22 core cycles        22 ns            20 ns            22T
+Throughput                     128.0 Gb/s       140.8 Gb/s       128 bits each cycle
+SRAM macro power (estimate)    1.5 mW           1.65 mW          scaled with the clock
+============================== ================ ================ ======================
+
+The constraint files read T in ps from the variable CORE_PERIOD_PS, which
+each grade's sign-off configuration sets, and compute every figure above
+from it. Synthesis and layout work at 0.909 ns, so the mission grade has
+91 ps more on every path whose budget follows the period. The rx_clkN rising
+edge stays at 300 ps at both grades, because it is the centre of a window
+given in picoseconds. The egress window is half a period less 380 ps on
+each side, 120 ps at 1.0 GHz and 74.5 ps at 1.1 GHz, and is the fast grade's
+structural limit (see Egress window).
+
 Clocks
 ------
 
 The clocks and the relation that the constraints model are listed below.
-None is asynchronous.
+None is asynchronous. T is the grade's period.
 
 ============= ========== ======= ========================================== =============================================
 Clock         Source     Period  Relation at the pins                       Constraint
 ============= ========== ======= ========================================== =============================================
-core_clk      port       1.0 ns  main, duty cycle 48 to 52%                  create_clock
-rx_clk0, 1    port       1.0 ns  rises 150 to 450 ps after core_clk          create_clock, rising edge at 300 ps
-tx_clk0, 1    output     1.0 ns  core_clk inverted, forwarded with the lane  create_generated_clock -invert on the port
-axi_clk       port       2.0 ns  core_clk / 2, rising edges within 20 ps     create_clock, edges aligned with core_clk
+core_clk      port       T       main, duty cycle 48 to 52%                  create_clock
+rx_clk0, 1    port       T       rises 150 to 450 ps after core_clk          create_clock, rising edge at 300 ps
+tx_clk0, 1    output     T       core_clk inverted, forwarded with the lane  create_generated_clock -invert on the port
+axi_clk       port       2T      core_clk / 2, rising edges within 20 ps     create_clock, edges aligned with core_clk
 ============= ========== ======= ========================================== =============================================
 
 The rx window is modelled as an edge at its centre (300 ps) with the
@@ -668,7 +701,7 @@ crossing at both ends of the window. The axi_clk pin skew of 20 ps is the
 limit that chip integration must hold between axi_clk and core_clk at the
 pins. The core_clk duty-cycle limit matters only to the egress, because the
 tx_clkN rising edge is the core_clk falling edge, and it moves that edge by up
-to 20 ps either way.
+to 2% of the period either way.
 
 Inter-clock uncertainty
 -----------------------
@@ -677,19 +710,20 @@ The uncertainties below replace the clocks' own 30 ps (setup) and 8 ps (hold)
 on the paths named, so each includes them. The rx and axi crossings are
 constrained in both directions.
 
-========================== ======= ====== =============================================
-Paths                      Setup   Hold   Origin
-========================== ======= ====== =============================================
-within any clock           30 ps   8 ps   jitter and margin
-rx_clkN to and from core   180 ps  158 ps 150 ps window half-width
-axi_clk to and from core   50 ps   28 ps  20 ps pin-skew limit
-core_clk to tx_clkN        50 ps   28 ps  20 ps from the 48 to 52% duty-cycle limit
-========================== ======= ====== =============================================
+========================== ======== ======== =============================================
+Paths                      Setup    Hold     Origin
+========================== ======== ======== =============================================
+within any clock           30 ps    8 ps     jitter and margin
+rx_clkN to and from core   180 ps   158 ps   150 ps window half-width
+axi_clk to and from core   50 ps    28 ps    20 ps pin-skew limit
+core_clk to tx_clkN        50 ps    28 ps    20 ps (2% of T) from the 48 to 52% duty cycle
+same, at 1.1 GHz           48.2 ps  26.2 ps  18.2 ps (2% of T)
+========================== ======== ======== =============================================
 
 The egress is thereby timed at both extremes of the duty cycle. On the rx
-crossing the setup check sees the rx edge at 450 ps (520 ps left for the path
-and setup) and the hold check sees it at 150 ps (142 ps of margin before the
-path).
+crossing at 1.0 GHz the setup check sees the rx edge at 450 ps (520 ps left
+for the path and setup, 429 ps at 1.1 GHz) and the hold check sees it at
+150 ps (142 ps of margin before the path).
 
 Port budgets
 ------------
@@ -706,9 +740,9 @@ rx_*              rx_clkN pin      input changes 120 to 450 ps after the edge
 tx_*              tx_clkN pin      output stable 380 ps either side of the edge
 axi_*             axi_clk          900 ps input and output delay
 trig_in, trig_out core_clk         450 ps input and output delay
-scan_in, scan_out core_clk         500 ps in func, 4.0 ns in shift
-core_rst_n        first sync stage 1.0 ns maximum delay, no hold relation
-axi_rst_n         first sync stage 1.0 ns maximum delay, no hold relation
+scan_in, scan_out core_clk         T/2 in func (500 or 455 ps), 4.0 ns in shift
+core_rst_n        first sync stage T maximum delay, no hold relation
+axi_rst_n         first sync stage T maximum delay, no hold relation
 ================= ================ ============================================
 
 The reset pins are asynchronous, so they carry only a maximum delay into the
@@ -725,19 +759,26 @@ by cells that match the data's clock-to-output and output buffer (about
 65 ps at SS), so the mismatch stays small at SS and FF. The budget below is
 an estimate until the tx port report of a routed layout replaces it.
 
-=============================================== ======== ========
-Item                                            Setup    Hold
-=============================================== ======== ========
-Half window                                     120 ps   120 ps
-Uncertainty                                     -30 ps   -8 ps
-Duty-cycle limit                                -20 ps   -20 ps
-OCV, 10% of 350 ps shared insertion             -35 ps   -35 ps
-Left for data-to-clock mismatch                 35 ps    57 ps
-=============================================== ======== ========
+=============================================== ======== ======== ========== ==========
+Item                                            Setup    Hold     Setup      Hold
+                                                1.0 GHz  1.0 GHz  1.1 GHz    1.1 GHz
+=============================================== ======== ======== ========== ==========
+Half window, T/2 - 380 ps                       120 ps   120 ps   74.5 ps    74.5 ps
+Uncertainty                                     -30 ps   -8 ps    -30 ps     -8 ps
+Duty-cycle limit, 2% of T                       -20 ps   -20 ps   -18.2 ps   -18.2 ps
+OCV, 10% of 350 ps shared insertion             -35 ps   -35 ps   -35 ps     -35 ps
+Left for data-to-clock mismatch                 35 ps    57 ps    -8.7 ps    13.3 ps
+=============================================== ======== ======== ========== ==========
 
-Without the matched delay the setup check failed by about 25 ps at SS. No
-credit is taken for the shared part of the
-tree, because the clock is itself the data at the port.
+Without the matched delay the setup check failed by about 25 ps at SS. The
+budget takes no credit for the shared part of the tree, because the clock
+is itself the data at the port, so at 1.1 GHz it closes only with the
+reconvergence credit that flat timing gives on the shared core_clk tree
+(about 20 ps at SS). Sign-off and flat timing from the netlist and SPEF
+carry that credit; a Liberty view of the block cannot, and reads the window
+short at 1.1 GHz. The duty-cycle distortion that the tree adds to tx_clkN
+is timed in the same paths, since rise and fall are timed apart, and is
+held to 2% of the period at the pin.
 
 Modes
 -----

@@ -907,3 +907,209 @@ The twelve runs also passed on the synthesized netlist of the patched copy
 cell models and without timing, as the scan and reset benches run netlists.
 The Makefile has no target for this run. The sign-off command's gate-level
 simulation and the netlist of the metal-only change were not run here.
+
+Release 2.0
+===========
+
+Release 2.0 folds release 1.3's function into the RTL, model and testbench,
+and adds a 1.1 GHz speed grade on the same layout. The RTL, model and bench
+of the repository are 1.3's patched copies, and design.json carries 1.3's
+twelve runs. The 1.1 GHz grade's configuration names design_1100mhz.json,
+which scripts/grade_design.py writes from design.json with the clocks at
+0.909 and 1.818 ns and a claimed 140.8 Gb/s, so that the sign-off command
+runs the bench at the grade's period.
+
+Bench at both grades
+--------------------
+
+The sign-off command runs each bench run with +period_ns of the design
+file's first clock, so the twelve runs pass at 1.0 ns in the 1.0 GHz
+configuration and at 0.909 ns in the 1.1 GHz one. Both passed in run G1 and
+in the record runs of G2, with a latency of 22 cycles and no spread over the
+injection settings, at 128.0 and 140.8 Gb/s.
+
+Simultaneous requests
+---------------------
+
+The specification now gives the outcome wherever two requests meet on one
+resource, the capture's arm cycle among them (section Arm cycle). The model
+gained a cycle-level capture store, which was compared with the RTL's
+frame_capture over two random runs of 20,000 cycles in a scratch
+testbench, with 140 and 873 arms, and agreed in every cycle. Eleven unit
+tests in model/tests/test_contention.py cover the arm meeting a written
+word, an arm from idle or frozen, the arm against the freeze, triggers in
+and after the arm cycle, post_count taken at the arm, reads only while
+frozen, two injection targets in one word and two event classes in one
+cycle. Each failed on a broken copy of the model. The locked testbench does
+not drive an arm while a capture runs, an arm at the freeze or a trigger in
+the arm cycle, so these outcomes are checked on the model only, and the
+gap stays open for a later bench.
+
+Second mutant draw
+------------------
+
+The seed-2 draw on the folded 2.0 sources (``signoff run
+signoff/whitney_gmp.toml --only design,mutants --seed 2``) caught 27 of 30
+mutants (90.0%) and 17 of 20 control mutants (85.0%), after control mutants
+92 and 94 were proved equivalent and replaced. These are the figures of the
+seed-2 draw of release 1.3 (section Release 1.3, Mutants and coverage). The one mutant of the draw in
+release 1.3's logic, number 103 (the OR of the three injection counts stuck
+at 0), is caught by the trigger run. The mutants check took 379 s on three
+cores.
+
+Each survivor was also simulated beside the unchanged design under all
+twelve runs, on the project's simulator, in a scratch copy of the testbench
+kept outside the repository. Every output port was compared 50 ps after each
+edge of core_clk and axi_clk. These are called the side-by-side runs below.
+With no mutant on, they found no difference.
+
+The six survivors are listed below with their numbers in the draw.
+
+====== ================ ========================================= ========== ==========================================
+Number Module           Change                                    Verdict    Reason
+====== ================ ========================================= ========== ==========================================
+18     client_compactor c_valid set to 1 under core reset         gap, open  lock is gained at another cycle after
+                                                                             each core reset
+22     clock_gate       core_clk inverted at the clock pin of the equivalent same data loaded half a cycle early, and
+                        shadow gate of counter 11                            not read in that half cycle
+23     regfile_32x46    core_clk inverted at the write clock of   equivalent entry written half a cycle early, and
+                        delay-line register file 2                           read 15 cycles later
+90     ingress          marker stuck at 0 in the next_row update  gap, open  row number kept across an early marker
+99     pcs_block_sync   bit 8 of the lock search's header count   gap, open  invalid headers not cleared at the end
+                        stuck at 0                                           of a 1,024-header window
+106    axi_lite_slave   write-response test stuck at 1 for        gap, open  axi_bresp changes while axi_bvalid is
+                        axi_bresp alone                                      low
+====== ================ ========================================= ========== ==========================================
+
+The four gaps stay open, because the testbench is locked in this release.
+Release 1.3's test plan counts mutant 23 among two inverted gate clocks. It inverts the
+write clock of a register file, and only mutant 22 is at a clock gate.
+
+Mutant 18 makes the compactor set c_valid under core reset instead of
+clearing it. c_valid is then high in the first cycle after each core reset,
+and the block sync takes the stale word as client data. Its pointer leaves
+reset at 66 instead of 128 and one stale header is searched, so the hunt for
+block lock starts from another bit and gains lock at another cycle. The
+client-word event of that cycle is not counted, because the same reset
+clears every counter, trigger select and capture select. In the side-by-side
+runs lock was gained at 3,300.5 ns on the design and 3,567.5 ns on the
+mutant in the workload run, and at 2,146.5 ns and 2,474.5 ns in the capture
+run. The capture run reads STATUS at 2,202 ns, which gives 0x7 on the design
+and 0x5 on the mutant, but its check masks STATUS with 0x1C and leaves
+block_lock out. No port differed in the other eleven runs. A check of
+STATUS[1], or of trig_out under event 10, at a cycle where the bench's lock
+tracker expects lock would expose the mutant.
+
+Mutant 22 inverts core_clk at the clock pin of the shadow gate of counter
+11. The gate latches its enable while its clock is low, which is now while
+core_clk is high, and its output rises at the falling edge of core_clk. The
+enable (core_reset, or shadow_load_q with the counter's bit of
+counter_hit_q) and the shadow's input (counter_read_q[47:32]) change only at
+rising edges of core_clk. A load enabled in the cycle before rising edge E
+therefore happens at the falling edge half a cycle before E, with the same
+data. The shadow is read only into shadow_read_q at the end of a DECODE
+cycle, and shadow_load_q is high only in SELECT. A read at E can meet the
+early load only when a core reset begins in the DECODE cycle of an access.
+That access is ended by the reset, and shadow_read_q is loaded again in the
+DECODE cycle of each later access before a SELECT uses it. No port differed
+in the side-by-side runs.
+
+Mutant 23 inverts core_clk at the write clock of delay-line register file 2,
+which holds entry bits 92 to 137 (data bits 127 to 92, the lane valid and
+frame bits and the stamp). Write enable and mask are tied high, and the
+address (in_stamp) and data come from registers on the rising edge. Each
+entry is therefore written at the falling edge half a cycle before its
+normal write, with the same address and data. Only a read of the same
+address at that rising edge could see the difference. read_stamp and
+in_stamp are loaded at the same edge from the same m_stamp, and read_stamp
+trails by 15, so the two 5-bit addresses differ in every cycle, during and
+after a core reset as well. No port differed in the side-by-side runs.
+
+Mutant 90 removes the marker branch from the update of next_row alone.
+next_word, next_row_end and next_frame_start still restart at word 1 of row
+0, but next_row keeps its value, or steps at a row end. A marker in its
+expected place finds next_row already wrapped to 0 with next_row_end low, and
+after a core reset next_row is 0, so only an early marker that does not fall
+on the last word of a row shows the change. The decode run sends one, the
+restart at word 61 of row 1 (20,955.5 ns). The rows after it are numbered
+from 1, the client positions come from the wrong row, and block lock is lost.
+In the side-by-side runs the final counter read of the decode run differs on
+the design and the mutant, as listed below.
+
+==================== ========== ==========
+Event                Design     Mutant
+==================== ========== ==========
+Client words         15,536     15,533
+Lock gained          4          5
+Lock lost            3          4
+Sync-header errors   196        261
+Alignment markers    333        329
+Decode errors        192        275
+Good frames          2,381      2,353
+==================== ========== ==========
+
+That read is compared only for lane mismatches, marker errors and the four
+overhead counts. Traffic stops 200 words into the new frame, before any
+overhead is decoded in a wrong row. A compare of the client-word or block
+counts after the restart would expose the mutant.
+
+Mutant 99 holds bit 8 of the header count of the lock search at 0. The count
+then wraps at 256 and never reaches 1,023. Once locked, the invalid-header
+count is cleared only when lock is gained or lost, not at the end of each
+window of 1,024 headers, so the mutant loses lock at the 65th invalid header
+since lock was gained. The specification requires 65 within one window
+(section 64B/66B blocks). The hunt is not affected, because an unlocked search gains
+lock at a count of 63. The decode run holds the pattern that exposes it. In
+the side-by-side runs the frame ended by an invalid header left one invalid
+header counted, the design cleared it at the next window end (13,968.5 ns)
+and the mutant kept it, and the mutant lost lock one header early (18,261.5
+ns against 18,262.5 ns). The final counter read gives 196 sync-header errors
+on the design and 195 on the mutant. That read is not compared for
+sync-header errors, and the run's compare of all counters comes before the
+loss of lock. A run that holds lock through 40 invalid headers, then more
+than 1,024 valid ones, then 30 more invalid headers keeps lock on the design
+and loses it on the mutant.
+
+Mutant 106 makes axi_bresp take access_response in each CORE_WAIT cycle, for
+reads as well as writes. axi_bvalid and the state machine are unchanged, and
+a write response still loads axi_bresp in the cycle that sets axi_bvalid, so
+axi_bresp equals the design's whenever axi_bvalid is high. While axi_bvalid
+is low the design holds the last write response and the mutant follows the
+core side's answers. After an OKAY write, a read that the core answers with
+SLVERR (an unmapped address such as 0x004C, a capture entry before any
+capture, or a core-side read during a core reset) drives axi_bresp to 10
+with axi_bvalid low. The command's own proof found such a difference five
+cycles into its trace. In the side-by-side runs axi_bresp differed in the
+resets, capture, registers and trigger runs, never with axi_bvalid high. The
+testbench samples axi_bresp only with axi_bvalid, as an AXI4-Lite master
+does, and the interface document (section Control port) does not state what axi_bresp
+carries between responses. A check that axi_bresp holds while axi_bvalid is
+low would expose the mutant, but it would hold the design to behaviour that
+no document states.
+
+Checks seen to fail
+-------------------
+
+The checks added for the grades are run in ``make signoff`` with the bad
+inputs below, which they must refuse.
+
+==================================== ====================================== ==========================================
+Check                                Bad input                              Result
+==================================== ====================================== ==========================================
+Grade design file against            design_1100mhz.json with one bench     /bench/plusargs[1] named, MISSED
+design.json (make                    run's rx phase moved
+check-bad-grade-design)              (grade_design_bad.sed)
+Lane windows (make                   the flow's port report with            tx0 func SS setup -3.0 ps, MISSED
+check-bad-lane-slack)                tx_data0[5] at -3 ps setup
+                                     (lane_slack_bad.sed)
+Forwarded clock duty (make           lane 1's three delay cells swapped     tx_clk1 59.9 ps against 18.2 ps, MISSED,
+check-bad-tx-duty)                   for HB4xp67 hold buffers               with tx_clk0 still met
+                                     (tx_clock_duty.tcl)
+==================================== ====================================== ==========================================
+
+The model check of the timing views now runs at TT as well as at SS and FF,
+at both grades. Its known differences of the egress ports and the resets at
+TT were measured on run G1's layout and hold at both grades, because they
+do not depend on the period. Six differences of 5.2 to 5.9 ps on AXI valid
+inputs in shift were listed for G1's layout and were gone on G2's, where
+the check refused them as stale entries until they were removed.
