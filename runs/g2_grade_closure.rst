@@ -9,7 +9,7 @@ G2, layout of release 2.0 at both grades
 G2 answers the two findings of run G1 and is the layout of release 2.0. It
 was built at commit 40e7517 in the build folder on eight threads, and each
 grade's configuration judged it with ``--record``, which wrote the figures
-of runs/signoff.csv. Commit 8f5b8b1 and later change no input of the
+of runs/signoff.csv. The commits after it change no input of the
 layout.
 
 Fixes
