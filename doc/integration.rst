@@ -12,8 +12,10 @@ Block
 =====
 
 Whitney-GMP is the through-mode GMP monitor and error injector of one 100G
-test port. It is built as one flat level, whitney_gmp, in ASAP7 at 1.0 GHz,
-and the chip holds two instances of it, one for each port. The two instances
+test port. It is built as one flat level, whitney_gmp, in ASAP7, and from
+release 2.0 one layout serves two speed grades, core_clk at 1.0 GHz and at
+1.1 GHz (section Speed grades). The chip holds two instances of it, one for
+each port. The two instances
 are identical and share no signal. Each takes its port's ingress lanes on the
 west edge, drives its port's egress lanes on the east edge, and has its own
 AXI4-Lite port, clocks, resets, trigger and scan pins on the north edge. The
@@ -130,6 +132,57 @@ In release 1.2 no SRAM input needs a hold cell. The gated macro clock pins
 reach the macros 48.4 to 60.8 ps ahead of their clock's register mean at SS
 (clock report of F9). The scan link cells fell with the new chain order.
 
+Speed grades
+============
+
+Release 2.0 is a re-spin from the RTL with release 1.3's function, on 1.3's
+die, pins, pin order and macro places, so it drops into the chip's
+floorplan unchanged. Parts are sorted by speed at test. One layout is
+signed off at the mission grade (1.0 GHz) and at the fast grade (1.1 GHz),
+and each grade has its own hand-off constraints and Liberty views. The
+netlist, SPEF, LEF and GDS are the same for both. The chip must hold the
+figures below at the pins of each instance, for the grade of the part.
+
+=============================== ======================== ========================
+Figure                          1.0 GHz                  1.1 GHz
+=============================== ======================== ========================
+core_clk, rx_clkN period        1.000 ns                 0.909 ns
+axi_clk period                  2.000 ns                 1.818 ns
+core_clk duty cycle             48 to 52%                48 to 52%
+rx_clkN after core_clk          150 to 450 ps            150 to 450 ps
+rx data after rx_clkN           120 to 450 ps            120 to 450 ps
+tx data around tx_clkN          380 ps either side       380 ps either side
+tx_clkN high time at the pin    at least 46.8%           at least 46.8%
+AXI and trigger budgets         900 ps and 450 ps        900 ps and 450 ps
+Other func ports                500 ps                   455 ps
+Reset pins into synchronizers   1.000 ns                 0.909 ns
+Workload power (estimate)       56.4 mW                  61.8 mW
+Static IR drop in the block     2.16% (VSS)              2.37% (VSS)
+Egress timing at the chip       Liberty view or flat     flat only
+=============================== ======================== ========================
+
+At 1.1 GHz the egress lanes must be timed flat, from the hand-off netlist
+and SPEF with the grade's SDC of the corner. The Liberty views of the grade
+read the egress window 11.8 ps (setup) and 11.9 ps (hold) short at SS,
+because an arc cannot carry the clock reconvergence credit on the core_clk
+tree that tx_clkN shares with the lane's flops, while flat timing meets it
+with +8.2 and +10.6 ps. Every other port may be timed by the views at
+either grade. The lane timing data sheet gives each lane's margins by
+grade, corner and analysis, and the tx_clkN duty-cycle figures.
+
+The views of each grade carry its name: whitney_gmp_MODE_CORNER.sdc and
+.lib for 1.0 GHz, and whitney_gmp_1100mhz_MODE_CORNER.sdc and .lib for
+1.1 GHz, for the modes func and shift at SS, TT and FF. A 1.1 GHz file
+holds the grade's periods and budgets and must not be used for a 1.0 GHz
+part, nor the reverse. The shift views of both grades time scan shift at
+10 ns and differ only in their names and headers. The grade's IR drop takes 1.65 mW for
+each SRAM macro, 1.5 mW scaled with the clock.
+
+The figures of release 2.0 are those of run G2 (commit 40e7517), whose
+sign-offs ended SIGNOFF PASS at both grades. The sections below describe
+the views and the figures of release 1.2, which release 2.0 keeps in
+structure, and the release note names the run that rebuilt 2.0's views.
+
 Pins
 ====
 
@@ -143,11 +196,13 @@ checking them.
 =========== ========= ======================================================================
 Clock       Period    Relation at the pins
 =========== ========= ======================================================================
-core_clk    1.0 ns    duty cycle 48 to 52%
-rx_clkN     1.0 ns    rising edge 150 to 450 ps after a rising edge of core_clk
-axi_clk     2.0 ns    core_clk / 2, rising edge within 20 ps of a rising edge of core_clk
-tx_clkN     1.0 ns    output, core_clk inverted and forwarded with the lane
+core_clk    T         duty cycle 48 to 52%
+rx_clkN     T         rising edge 150 to 450 ps after a rising edge of core_clk
+axi_clk     2T        core_clk / 2, rising edge within 20 ps of a rising edge of core_clk
+tx_clkN     T         output, core_clk inverted and forwarded with the lane
 =========== ========= ======================================================================
+
+T is 1.0 ns for the 1.0 GHz grade and 0.909 ns for the 1.1 GHz grade.
 
 The rx window is the phase range that the rx_clkN to core_clk crossing is
 timed for. The 20 ps on axi_clk is the pin skew that the axi_clk to core_clk

@@ -28,9 +28,9 @@ a lane is the first bit sent.
 ================ ====== ====== ============ ===================================================
 Port             Width  Dir    Timed by     Description
 ================ ====== ====== ============ ===================================================
-core_clk         1      in                  core clock, 1.0 GHz
+core_clk         1      in                  core clock, 1.0 or 1.1 GHz by grade
 core_rst_n       1      in     async        core reset, active low
-rx_clkN          1      in                  lane N forwarded clock, 1.0 GHz
+rx_clkN          1      in                  lane N forwarded clock, as core_clk
 rx_dataN         64     in     rx_clkN      lane N data
 rx_validN        1      in     rx_clkN      lane N carries a word
 rx_frameN        1      in     rx_clkN      frame marker, with word 0 of row 0
@@ -71,16 +71,18 @@ Clocks, resets and lane timing
 Clocks
 ------
 
-The clock relations that chip integration must hold at the pins are listed
-below.
+The block comes in two speed grades, sorted at test: core_clk at 1.0 GHz
+(T = 1.0 ns) and at 1.1 GHz (T = 0.909 ns). The clock relations that chip
+integration must hold at the pins are listed below. They are the same in
+picoseconds at both grades.
 
 ========== ========= ======================================================
 Clock      Period    Relation at the pins
 ========== ========= ======================================================
-core_clk   1.0 ns    duty cycle 48 to 52%
-rx_clkN    1.0 ns    rises 150 to 450 ps after core_clk
-tx_clkN    1.0 ns    core_clk inverted, driven by the block
-axi_clk    2.0 ns    rising edge within 20 ps of a core_clk rising edge
+core_clk   T         duty cycle 48 to 52%
+rx_clkN    T         rises 150 to 450 ps after core_clk
+tx_clkN    T         core_clk inverted, driven by the block
+axi_clk    2T        rising edge within 20 ps of a core_clk rising edge
 ========== ========= ======================================================
 
 In scan shift every clock runs at 10 ns with scan_en and scan_mode at 1.

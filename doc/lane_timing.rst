@@ -17,18 +17,125 @@ clock in the middle of the group). An ingress lane is captured by 66 flops
 on its own rx_clkN beside its pins and passed to core_clk by the lane
 register one stage on. An egress lane leaves from 66 output flops on
 core_clk, and its clock tx_clkN is core_clk inverted and forwarded from the
-leaf that clocks those flops. This data sheet gives each lane's window at
-the pins and the margins measured on the layout of release 1.2, sign-off
-run F9 (commit 587825c), with those of release 1.1, release run R5 (commit
-374c2c6), beside them where the two are compared.
+leaf that clocks those flops.
 
-Releases 1.2.1 and 1.3 change no lane path. Release 1.2.1 is 1.2's layout,
-and release 1.3 adds 28 spare gates and 65 rerouted nets inside the core,
-away from the lane flops and pins. On the ECO's database of run M3 every
-lane's slack by port, from the flow's timing at SS and FF in both modes
-(make lane-slack), lies within 0.2 ps of 1.2.1's, so the figures below hold
-for both releases. The tree and port-register figures were not measured
-again beyond the clock report, whose core_clk figures moved by under 1 ps.
+Release 2.0 serves two speed grades from one layout, core_clk at 1.0 GHz
+and at 1.1 GHz. Its figures at both grades are given in the first section
+below, from the layout of run G2 (commit 40e7517). The sections after it
+describe the lane structure, which release 2.0 keeps, with the figures of
+release 1.2, sign-off run F9 (commit 587825c), and of release 1.1, release
+run R5 (commit 374c2c6), where the two were compared. Releases 1.2.1 and
+1.3 kept 1.2's lane paths.
+
+Release 2.0 at both grades
+==========================
+
+Windows at the pins
+-------------------
+
+The pin windows are given in picoseconds and are the same at both grades.
+The egress window at the pins is half a period less 380 ps on each side of
+the tx_clkN edge, and the duty-cycle term of core_clk (2% of the period)
+comes off both sides, so the grade's shorter period takes 45.5 ps off each
+side. The windows are listed below.
+
+============================== ============== ==============
+Figure                         1.0 GHz        1.1 GHz
+============================== ============== ==============
+rx data after rx_clkN          120 to 450 ps  120 to 450 ps
+rx_clkN after core_clk         150 to 450 ps  150 to 450 ps
+tx data stable around tx_clkN  380 ps         380 ps
+Egress half window, T/2 - 380  120 ps         74.5 ps
+Duty-cycle term, 2% of T       20 ps          18.2 ps
+Egress uncertainty, setup/hold 50 / 28 ps     48.2 / 26.2 ps
+============================== ============== ==============
+
+Egress margins
+--------------
+
+The egress margins are listed below for the worse bit of each lane, as
+setup / hold in ps. Sign-off is the sign-off command's worst output check
+over both lanes. Flow flat is the flow's timing of the routed netlist with
+its SPEF (``make lane-slack``), which is what the chip sees when it times
+the block flat. The view is the Liberty model of the grade, mode func, in a
+one-instance wrapper under the same port delays (``make
+check-timing-model``).
+
+====== ====== =============== =============== =============== =============== =============== ===============
+Lane   Corner Sign-off        Sign-off        Flow flat       Flow flat       View            View
+              1.0 GHz         1.1 GHz         1.0 GHz         1.1 GHz         1.0 GHz         1.1 GHz
+====== ====== =============== =============== =============== =============== =============== ===============
+both   SS     +65.0 / +66.8   +21.3 / +23.1   -               -               -               -
+0      SS     -               -               +51.9 / +54.2   +8.2 / +10.6    +31.8 / +31.8   -11.8 / -11.9
+1      SS     -               -               +51.9 / +56.1   +8.2 / +12.4    +32.0 / +33.7   -11.7 / -10.0
+0      TT     -               -               +57.2 / +63.3   +13.5 / +19.6   +41.3 / +47.2   -2.4 / +3.5
+1      TT     -               -               +56.7 / +65.4   +13.0 / +21.7   +40.8 / +49.3   -2.9 / +5.6
+0      FF     -               -               +59.6 / +68.6   +15.9 / +24.9   +46.7 / +55.5   +3.0 / +11.8
+1      FF     -               -               +58.4 / +70.9   +14.7 / +27.3   +45.4 / +58.0   +1.7 / +14.3
+both   TT     +65.4 / +71.7   +21.7 / +28.0   -               -               -               -
+both   FF     +64.8 / +59.8   +21.1 / +31.0   -               -               -               -
+====== ====== =============== =============== =============== =============== =============== ===============
+
+The sign-off hold figure at FF and 1.0 GHz (+59.8 ps) is trig_out's, the
+worst output hold of the block; the egress ports have more. The window is
+met in sign-off and in flat timing at every corner of both grades. At 1.1
+GHz the Liberty views read it short at SS and TT: at SS by 11.8 ps of setup
+and 11.9 ps of hold (lane 0), and the sum of setup and hold is -23.7 ps
+(lane 0) and -21.7 ps (lane 1). The view gives the egress ports about 22 ps
+less at SS than flat timing does, at either grade, because flat timing
+credits the clock reconvergence on the core_clk tree that tx_clkN shares
+with the lane's flops (about 260 ps of shared insertion), and a Liberty arc
+cannot carry that credit. The sum does not depend on where the forwarded
+clock sits against the data, so no balancing of the lane recovers it. The
+chip must therefore time the egress lanes of a 1.1 GHz part flat, from the
+hand-off netlist and SPEF with the grade's SDC of the corner, and may use
+the Liberty views for every other port. At 1.0 GHz the views keep the
+window met.
+
+Ingress margins
+---------------
+
+The ingress margins, from the flow's flat timing of the lane's capture
+flops against the pin window, are listed below as setup / hold in ps.
+Setup follows the period, because the window ends at 450 ps whatever the
+grade, and hold does not.
+
+====== ======= =============== ===============
+Lane   Corner  1.0 GHz         1.1 GHz
+====== ======= =============== ===============
+0      SS      +463.5 / +76.2  +372.5 / +76.2
+1      SS      +465.7 / +85.9  +374.7 / +85.9
+0      FF      +500.0 / +88.0  +409.0 / +88.0
+1      FF      +499.3 / +93.3  +408.3 / +93.3
+====== ======= =============== ===============
+
+Forwarded clock duty cycle
+--------------------------
+
+The clock tree adds duty-cycle distortion to tx_clkN, because the core_clk
+tree passes a falling edge more slowly than a rising one. The clock report
+times the core_clk pin to each tx_clkN port for both edges, with late
+arrivals and the flow's extraction, and holds the difference to 2% of the
+period. The figures are listed below in ps.
+
+====== ======= =============== =============== =============== ====================
+Lane   Corner  Rise at pin     Fall at pin     Difference      High time, 1.1 GHz
+====== ======= =============== =============== =============== ====================
+0      SS      346.2           335.5           10.7            443.8 ps (48.82%)
+1      SS      343.6           332.8           10.8            443.7 ps (48.82%)
+0      FF      206.5           198.0           8.5             446.0 ps (49.07%)
+1      FF      203.7           195.3           8.4             446.1 ps (49.08%)
+====== ======= =============== =============== =============== ====================
+
+Rise is tx_clkN's rising edge after core_clk's falling edge at its pin, and
+fall is its falling edge after core_clk's rising edge. Almost all of the
+difference comes from the shared core_clk tree ahead of the lane's leaf;
+the lane's inverter and delay cells added 0.4 ps on G1's layout. With core_clk at 50%
+at the pin, tx_clkN is high for 48.8% of the period at SS, and with
+core_clk's own 48 to 52% it stays within 46.8 to 50.8%. The egress checks
+already time each edge through its own path, so the distortion needs no
+term of its own in the window. It is part of the lane budget that the FEC
+receives: a tx_clkN high time of at least 46.8% of the period.
 
 Sources
 -------

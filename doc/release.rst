@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 1.3
+.. release.rst    Whitney-GMP releases 1.0 to 2.0
 .. ============================================================================
 
 =========================
@@ -7,6 +7,110 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 2.0
+===========
+
+Contents
+--------
+
+Release 2.0 is a re-spin from the RTL with release 1.3's function, and adds
+a 1.1 GHz speed grade. Parts are sorted by speed at test, so one layout, on
+1.3's die, pins, pin order and macro places, is signed off at both grades.
+The release is made of the items below.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Function                              1.3's RTL and model patches folded into rtl/ and
+                                      model/, the locked bench of 1.3 in tb/, design.json
+                                      with 1.3's twelve runs; PARAM[19:16] stays 1
+Constraints                           the core period from CORE_PERIOD_PS; half a
+                                      period, the 2% duty term, rx_clkN's falling edge,
+                                      axi_clk and the reset bound follow it, the pin
+                                      timing stays in ps
+Grades                                signoff/whitney_gmp.toml at 1.0 GHz,
+                                      signoff/whitney_gmp_1100mhz.toml at 1.1 GHz with
+                                      design_1100mhz.json (scripts/grade_design.py)
+Layout                                synthesis and layout at 909 ps on 1.2.1's frozen
+                                      start; the delay-line register files get M5
+                                      straps at half the pitch
+Views                                 SDC and Liberty per mode and corner for each
+                                      grade, named by it; netlist, SPEF, LEF and GDS
+                                      shared
+Own checks                            views checked at SS, TT and FF at both grades;
+                                      lane windows judged; tx_clkN duty distortion
+                                      measured; grade design file held to design.json
+Specification                         speed grades, the arm cycle and the outcome of
+                                      every pair of requests that meet on a resource
+===================================== ==================================================
+
+No macro moved, and the eco/ folder, its configuration and its make
+include left main. The 432 spare cells are placed as in 1.2, all free.
+
+What was run
+------------
+
+Run B1 rebuilt the folded RTL with the flow of 1.2.1 at 1.0 GHz, the
+"before" column of the release. Run G1 built the first layout at 909 ps:
+no path failed, the near-failing paths by class are in its record, and its
+sign-off at 1.1 GHz failed the sdc item (a port budget of 454.5 ps against
+455) and read 2.86% of drop at the delay-line register files. Run G2 mended
+both and is the release layout. Its two sign-offs, run with ``--record``,
+ended SIGNOFF PASS, and every own check passed on its database. The records
+of B1, G1 and G2 in runs/ give report lines, fixes and figures, and G2's
+record gives 1.3 against 2.0 at both grades. The seed-2 mutant draw was
+repeated on the folded sources and its six survivors were examined (test
+plan, section Release 2.0).
+
+What was not checked
+--------------------
+
+Release 1.3's list holds for 2.0 as well, but for the TT views and the
+second mutant draw, which are now checked and examined. In addition, the
+following were not checked, or only in part.
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+Gate-level bench with delays      the sign-off command's gate-level runs and the
+                                  simulator's netlist runs are without cell delays
+Arm cycle in the bench            the locked bench drives no arm while a capture runs,
+                                  no arm at the freeze and no trigger in the arm
+                                  cycle; the outcomes are tested on the model only
+Seed-2 survivors 18, 90, 99, 106  gaps of the locked bench, listed in the test plan
+Egress window, Liberty view,      read 11.8 ps (setup) and 11.9 ps (hold) short at SS,
+1.1 GHz                           because the view has no reconvergence credit; stated,
+                                  not met, and timed flat instead
+Antenna rules                     not judged by the sign-off command for this kit
+tx_clkN duty at the chip          the block's added distortion is measured (10.8 ps
+                                  at SS); the chip's own tree is not
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 1.3's weaknesses hold for 2.0 as well, but for those of the
+metal-only change (its hand-written change list, the nearly used spare
+clusters and the bad inputs named by synthesis names), which the re-spin
+removes, and the entry 0 of the capture, which the specification now
+gives. These are added:
+
+* The egress window at 1.1 GHz has +8.2 ps of setup and +10.6 ps of hold in
+  the flow's flat timing at SS, the thinnest margin of the grade. Its split
+  between setup and hold follows the tree builder's leaf choice: the three
+  layouts built at 909 ps read +9.2, +3.4 and +8.2 ps of setup, with the
+  sum of setup and hold between 15 and 19 ps.
+* The delay-line register files still hold the worst drop at both grades
+  (16.6 mV at 1.1 GHz), in their own strap and via connection.
+* Four survivors of the seed-2 draw are gaps of the locked bench (test plan,
+  section Second mutant draw). Mutant 106 shows only in axi_bresp while
+  axi_bvalid is low, which no document defines.
+* The interface now documents that a write with every strobe of axi_wstrb
+  low changes nothing, as the RTL has done since release 1.0; earlier
+  documents said that the strobes were ignored.
+* The model check's known differences were measured on G1 and G2; a
+  layout whose shift-mode differences exceed 5 ps again needs new entries.
 
 Release 1.3
 ===========

@@ -23,8 +23,9 @@ scheduled kind. Nothing in the decode pipeline can stall or delay the through
 path.
 
 The chip holds two instances, one for each test port. The block is built flat
-in ASAP7 at 1.0 GHz, with 15 SRAM macros and 43,291 placed cells in its last
-layout, against the 50,000 estimated. It is controlled over AXI4-Lite on a
+in ASAP7 with 15 SRAM macros, and one layout serves a 1.0 GHz and a 1.1 GHz
+speed grade (section Speed grades), with 43,182 placed cells in release
+2.0's layout, against the 50,000 estimated. It is controlled over AXI4-Lite on a
 clock of half the core rate. The RTL was frozen at commit 989a6ed, and again
 at commit c4603b1 after the clock gates (section Clock gating) that the
 review of the first full pass asked for. A later change to rtl/ needs a

@@ -9,7 +9,9 @@ Whitney-GMP runs
 Each row is one run of the flow or of the sign-off command. For a sign-off
 run, WNS and hold are the worst over both modes and all corners. For the
 other runs they are at the slow corner in func unless the record says
-otherwise. A dash marks a figure that the stage does not produce.
+otherwise. A dash marks a figure that the stage does not produce. From
+release 2.0 on, the stage of a sign-off run names the grade whose
+configuration judged it.
 
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 Run   Commit       Stage      Cells        WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC       Area (um2)
@@ -52,6 +54,10 @@ M3    e030df8      sign-off   42,483       +62.0     0         +10.1     0      
 M4    da7cb43      sign-off   42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
 R8    1f85ab2      release    42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
 R9    4ab0f47      sign-off   42,483       +62.0     0         +10.1     0          0         6,856 + 7,188
+B1    68f1525      1.0 GHz    42,065       +63.9     0         +9.8      0          0         6,741 + 7,188
+G1    1e8d282      1.1 GHz    42,939       +21.7     0         +9.8      0          0         6,850 + 7,188
+G2    40e7517      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+G2    40e7517      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -78,3 +84,6 @@ Records
 * `M1 to M4, the metal-only ECO of release 1.3 <m1_metal_eco.rst>`_
 * `R8, the release run of 1.3 <r8_release.rst>`_
 * `R9, sign-off of the router-report refactor <r9_refactor.rst>`_
+* `B1, baseline of release 2.0 at 1.0 GHz <b1_grade_baseline.rst>`_
+* `G1, first layout at 1.1 GHz <g1_grade_trial.rst>`_
+* `G2, layout of release 2.0 at both grades <g2_grade_closure.rst>`_
