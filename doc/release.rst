@@ -63,6 +63,16 @@ record gives 1.3 against 2.0 at both grades. The seed-2 mutant draw was
 repeated on the folded sources and its six survivors were examined (test
 plan, section Release 2.0).
 
+The release commit is ab2bdb9. The release run R10 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` passed all 28 steps in 1,337 s, 24 of the
+1.0 GHz list and 4 of the 1.1 GHz list, and both sign-offs ended SIGNOFF
+PASS with 30 checks passed, lock and record among them. ``signoff run
+--release`` then passed on signoff/whitney_gmp.toml (about 890 s) and on
+signoff/whitney_gmp_1100mhz.toml (888 s), with release set and
+nothing left out. The final DEF is G2's (MD5 203a2045...). The run record
+of R10 gives the table of 1.3 against 2.0 at both grades.
+
 What was not checked
 --------------------
 

@@ -58,6 +58,8 @@ B1    68f1525      1.0 GHz    42,065       +63.9     0         +9.8      0      
 G1    1e8d282      1.1 GHz    42,939       +21.7     0         +9.8      0          0         6,850 + 7,188
 G2    40e7517      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
 G2    40e7517      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
+R10   ab2bdb9      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+R10   ab2bdb9      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -87,3 +89,4 @@ Records
 * `B1, baseline of release 2.0 at 1.0 GHz <b1_grade_baseline.rst>`_
 * `G1, first layout at 1.1 GHz <g1_grade_trial.rst>`_
 * `G2, layout of release 2.0 at both grades <g2_grade_closure.rst>`_
+* `R10, the release run of 2.0 <r10_release.rst>`_
