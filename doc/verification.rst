@@ -792,8 +792,9 @@ An arm that meets a written word counts that word as entry 0 or not, by
 whether the store was armed or frozen when the arm was written. The passes
 leave the store in different states, and the entries then differed by one.
 Before each arm the bench therefore writes a capture on valid words
-(code 1), which freezes the store in every pass alike. The interface document
-does not say which word becomes entry 0 after an arm.
+(code 1), which freezes the store in every pass alike. Up to release 1.3
+the interface document did not say which word becomes entry 0 after an arm.
+From release 2.0 the specification gives it (section Arm cycle).
 
 Two sync-header injections in one cycle
 ---------------------------------------
