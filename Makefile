@@ -786,7 +786,9 @@ step_check              = $(SUB_MAKE) check
 step_check-bad-floorplan = $(SUB_MAKE) check-bad-floorplan
 step_equiv              = $(SUB_MAKE) equiv
 step_early              = $(SUB_MAKE) early
-step_full               = $(SUB_MAKE) gds views && signoff run signoff/whitney_gmp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+# The braces send every command of a step to its log.
+step_full               = { $(SUB_MAKE) gds views && signoff run signoff/whitney_gmp.toml -j $(SIGNOFF_JOBS) \
+                          --out $(BUILD)/signoff/full; }
 step_clock-report       = $(SUB_MAKE) clock-report CLOCK_STAGE=final
 step_check-bad-clocks   = $(SUB_MAKE) check-bad-clocks
 step_check-bad-tx-duty  = $(SUB_MAKE) check-bad-tx-duty
@@ -816,8 +818,8 @@ step_check-bad-grade-design = $(SUB_MAKE) check-bad-grade-design
 GRADE_1100 := GRADE=whitney_gmp_1100mhz
 step_function-1100mhz          = signoff run signoff/whitney_gmp_1100mhz.toml --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_1100mhz
 step_early-1100mhz             = $(SUB_MAKE) early $(GRADE_1100)
-step_full-1100mhz              = $(SUB_MAKE) gds views $(GRADE_1100) && \
-                                 signoff run signoff/whitney_gmp_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full_1100mhz
+step_full-1100mhz              = { $(SUB_MAKE) gds views $(GRADE_1100) && \
+                                 signoff run signoff/whitney_gmp_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full_1100mhz; }
 step_check-handoff-sdc-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_1100)
 step_check-timing-model-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_1100)
 step_lane-slack-1100mhz        = $(SUB_MAKE) lane-slack $(GRADE_1100)
