@@ -96,8 +96,8 @@ set m5_strap        {0.12 0.072 5.4 0.30}
 set m6_strap        {0.288 0.096 5.4 0.513}
 set m7_strap        {0.544 0.128 10.8 1.0}
 set macro_strap     {0.12 0.072 2.16 0.54}
-# The delay-line register files draw as much as the large SRAMs from a
-# sixth of their area, so their straps stand at half the pitch.
+# The delay-line register files are the smallest macros and draw as much
+# as the largest, so their straps stand at half the pitch.
 set dense_macros    {fakeregfile_32x46}
 set dense_strap     {0.12 0.072 1.08 0.27}
 

@@ -72,7 +72,7 @@ Every one of the three worst nodes is a delay-line register file
 (fakeregfile_32x46, 6.08 by 16.8 um), at 18.6 to 20.0 mV, where the other
 twelve macros read 0.9 to 3.7 mV and the standard cells at most 5.6 mV.
 Each register file draws the 1.65 mW of a large SRAM through the straps
-that cross a sixth of its area, so the drop lies in its own strap, via and
+that cross its 102 um2, a seventh of a capture SRAM's area, so the drop lies in its own strap, via and
 M6 connection, not in the core grid between the M7 bands. Run G2 doubles
 its M5 straps.
 

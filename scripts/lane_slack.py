@@ -73,5 +73,6 @@ def main():
         print(f"lane_slack: {missed} lane checks with negative slack")
         sys.exit(1)
 
+
 if __name__ == "__main__":
     main()
