@@ -113,3 +113,8 @@ The make output of the view building in the two full steps went to the
 run's main log and not to the steps' own logs, because a step's
 redirection holds only the last command of the step (the sign-off run).
 The steps' verdicts and the sign-off logs are not affected.
+Commit 8a397f9 sends it to the steps' logs. Run R11, ``make signoff`` on a
+clean checkout of commit 7b9a30b beside the locked limits, passed all 28
+steps in 1,366 s with both sign-offs SIGNOFF PASS (30 checks passed each)
+and the final DEF's MD5 unchanged, and the steps' logs held the view
+building.

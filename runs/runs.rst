@@ -60,6 +60,8 @@ G2    40e7517      1.0 GHz    43,182       +64.8     0         +9.5      0      
 G2    40e7517      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 R10   ab2bdb9      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
 R10   ab2bdb9      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
+R11   7b9a30b      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+R11   7b9a30b      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
