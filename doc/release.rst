@@ -75,7 +75,7 @@ of R10 gives the table of 1.3 against 2.0 at both grades.
 
 The commits after the release commit send the view building of the two
 full steps to their own logs, reword a comment of the grid settings and
-two documents. Run R11 repeated ``make signoff`` on a clean checkout of
+change documents. Run R11 repeated ``make signoff`` on a clean checkout of
 commit 7b9a30b in the same way: all 28 steps passed in 1,366 s, both
 sign-offs ended SIGNOFF PASS with 30 checks passed, and the final DEF was
 unchanged.
