@@ -26,13 +26,15 @@ export FLOW_THREADS   = $(THREADS)
 
 # One layout serves two speed grades, each with a sign-off configuration of
 # its name: whitney_gmp at 1.0 GHz and whitney_gmp_1100mhz at 1.1 GHz. The
-# constraints read the core period in ps from CORE_PERIOD_PS. Synthesis and
-# layout work at the faster grade's period; the hand-off views and the
-# checks that depend on the period take GRADE.
-IMPL_PERIOD_PS := 909
+# constraints read the core period in ps from CORE_PERIOD_PS, which each
+# configuration sets in its func mode's vars and the build reads from there.
+# Synthesis and layout work at the faster grade's period; the hand-off views
+# and the checks that depend on the period take GRADE.
+grade_period    = $(or $(shell sed -n 's/^vars *= *{ *CORE_PERIOD_PS *= *"\([0-9.]*\)" *}/\1/p' signoff/$(1).toml 2>/dev/null), \
+                       $(error no CORE_PERIOD_PS in signoff/$(1).toml))
+IMPL_PERIOD_PS := $(call grade_period,whitney_gmp_1100mhz)
 GRADE          ?= whitney_gmp
-grade_period    = $(or $(if $(filter whitney_gmp,$(1)),1000),$(if $(filter whitney_gmp_1100mhz,$(1)),909),$(error unknown grade $(1)))
-GRADE_PERIOD_PS = $(call grade_period,$(GRADE))
+GRADE_PERIOD_PS := $(call grade_period,$(GRADE))
 export CORE_PERIOD_PS = $(IMPL_PERIOD_PS)
 
 .PHONY: synth floorplan place netlist equiv check check-bad-floorplan early picture ci signoff clean-layout FORCE
