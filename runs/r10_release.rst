@@ -10,6 +10,24 @@ R10 is the release run of release 2.0. It took a clean checkout of the
 release commit ab2bdb9, with an empty build folder and an empty HOME,
 beside the locked limits, on eight threads.
 
+Rehearsal
+=========
+
+Before R10, ``make signoff`` ran on a clean checkout of commit 1c1ba1c,
+outside the project's folder (so the lock item was not applicable), while
+a CI run went on beside it. 27 of 28 steps passed, the 1.1 GHz sign-off
+among them, but the 1.0 GHz sign-off was killed for memory 269 s in::
+
+    Killed
+    FAIL full (269 s, see build/signoff_steps/full.log)
+
+Two sign-offs side by side, each using every core for its mutant builds,
+and the CI run's sign-off checks beside them had exhausted the 48 GB of the
+machine. Commit ab2bdb9 gives each of the two sign-offs of ``make signoff``
+seven cores, which also bounds their memory. Two CI runs on clean
+checkouts with HOME unset (commits 38c896a and, later, 9d081db and
+d191225) passed 13 of 13 steps.
+
 Steps
 =====
 
