@@ -5,7 +5,7 @@
 EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_GROUPS   = SIMPLE_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
                  AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
-EQUIV_MACROS   = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
+EQUIV_MACROS   = $(MACROS)
 EQUIV_LIBS     = $(foreach flavour,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,$(subst %,$(flavour),$(EQUIV_GROUPS)))) \
                  $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(EQUIV_MACROS)))
 EQUIV_WALL    ?= 1200
@@ -30,7 +30,7 @@ equiv_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 define prove_equal
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@echo "== equiv"
-	@$(REFERENCE) --top $(4) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(7)) \
+	@$(REFERENCE) --top $(4) $(addprefix -D ,$(DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(7)) \
 		--findings $(1)/findings.txt -o $(1)/in/ref.v $(8) > $(1)/reference.log 2>&1 \
 		|| { tail -20 $(1)/reference.log; exit 1; }
 	@sed $(foreach port,$(7),-e '/^ *$(port),$$/d' -e 's/^\( *\)output\( \[[0-9]*:[0-9]*\]\)\{0,1\} $(port);$$/\1wire\2 $(port);/') \

@@ -19,7 +19,8 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour]
     }
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} {
+# The variant's macros and defines come from its design file.
+foreach macro $env(FLOW_MACROS) {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -33,7 +34,11 @@ set_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_*}
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top whitney_gmp {*}$rtl_files
+set defines {}
+foreach name $env(FLOW_DEFINES) {
+    lappend defines -define $name
+}
+read_rtl -top whitney_gmp {*}$defines {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
