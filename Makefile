@@ -2,17 +2,55 @@
 # Makefile    Synthesis, floorplan, placement and checks of whitney_gmp
 # ============================================================================
 
+# B's layout runs on seven threads of its own cores, so that it can go beside
+# 2.0's and repeats exactly at that count.
+ifeq ($(VARIANT),b)
+THREADS ?= 7
+CPUS    ?= 8-14
+endif
+
 include tools/tools.mk
 
-BUILD       := build
+# ----------------------------------------------------------------------------
+# Variants
+# ----------------------------------------------------------------------------
+
+# Release 2.0's block (base) and derivative B share one RTL. B's design file
+# adds the 256 x 128 wrapper, the define that selects it and its own macros.
+# Each variant builds in a folder of its own and names its hand-off files
+# after its sign-off level; both keep the cell name whitney_gmp.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+DESIGN  := design.json
+BUILD   := build
+LEVEL   := whitney_gmp
+else ifeq ($(VARIANT),b)
+DESIGN  := design_b.json
+BUILD   := build/b
+LEVEL   := whitney_gmp_b
+else
+$(error VARIANT is base or b, not $(VARIANT))
+endif
+
+# $(call design_list,KEY): a list of the design file
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
+                  $(DESIGN) $(1))
+RTL     ?= $(call design_list,files)
+DEFINES := $(call design_list,defines)
+MACROS  := $(call design_list,macros)
+$(if $(strip $(RTL)),,$(error no sources in $(DESIGN)))
+$(if $(strip $(MACROS)),,$(error no macros in $(DESIGN)))
+
 SYNTH_DIR   := $(BUILD)/synth
 LAYOUT_DIR  := $(BUILD)/layout
 HASH_DIR    := $(BUILD)/hash
 NETLIST     := $(SYNTH_DIR)/whitney_gmp.v
 FUNC_SDC    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
-RTL         ?= rtl/gmp_pkg.sv $(filter-out rtl/gmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+export FLOW_VARIANT   = $(VARIANT)
+export FLOW_MACROS    = $(MACROS)
+export FLOW_DEFINES   = $(DEFINES)
 export FLOW_BUILD     = $(abspath $(LAYOUT_DIR))
 export FLOW_SDC       = $(abspath $(FUNC_SDC))
 export FLOW_SHIFT_SDC = $(abspath $(SHIFT_SDC))
@@ -33,7 +71,7 @@ export FLOW_THREADS   = $(THREADS)
 grade_period    = $(or $(shell sed -n 's/^vars *= *{ *CORE_PERIOD_PS *= *"\([0-9.]*\)" *}/\1/p' signoff/$(1).toml 2>/dev/null), \
                        $(error no CORE_PERIOD_PS in signoff/$(1).toml))
 IMPL_PERIOD_PS := $(call grade_period,whitney_gmp_1100mhz)
-GRADE          ?= whitney_gmp
+GRADE          ?= $(LEVEL)
 GRADE_PERIOD_PS := $(call grade_period,$(GRADE))
 export CORE_PERIOD_PS = $(IMPL_PERIOD_PS)
 
@@ -64,7 +102,15 @@ $(PERIOD_STAMP): FORCE | $(BUILD)
 	@mkdir -p $(dir $@)
 	@echo $(IMPL_PERIOD_PS) | cmp -s - $@ 2>/dev/null || echo $(IMPL_PERIOD_PS) > $@
 
-FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)) $(PERIOD_STAMP)
+# The variant, its macros and defines, likewise
+VARIANT_STAMP := $(HASH_DIR)/variant.txt
+VARIANT_TEXT   = $(VARIANT): $(MACROS): $(DEFINES): $(FLOW_CAPTURE_PLAN)
+
+$(VARIANT_STAMP): FORCE | $(BUILD)
+	@mkdir -p $(dir $@)
+	@echo "$(VARIANT_TEXT)" | cmp -s - $@ 2>/dev/null || echo "$(VARIANT_TEXT)" > $@
+
+FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)) $(PERIOD_STAMP) $(VARIANT_STAMP)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,7 +118,7 @@ FLOW_COMMON := $(call hash,flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_S
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call hash,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC)) $(PERIOD_STAMP)
+$(NETLIST): $(call hash,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC)) $(PERIOD_STAMP) $(VARIANT_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -82,18 +128,25 @@ $(NETLIST): $(call hash,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC)) $(PERIOD_STAMP)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# stage name, previous checkpoint, own checkpoint where it is not the name
+# stage name, previous checkpoint, own checkpoint where it is not the name,
+# script where it is not the name's
 define stage
-$(LAYOUT_DIR)/$(or $(3),$(1)).odb: $(2) $(call hash,flow/$(1).tcl) $(FLOW_COMMON)
+$(LAYOUT_DIR)/$(or $(3),$(1)).odb: $(2) $(call hash,flow/$(or $(4),$(1)).tcl) $(FLOW_COMMON)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	@echo "== $(1)"
 	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(LAYOUT_DIR)/reports/$(1).time \
-		$(LAYOUT) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+		$(LAYOUT) flow/$(or $(4),$(1)).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 		|| { grep -E "Error|ERROR|^[a-z_]+: " $(LAYOUT_DIR)/$(1).log | tail -20; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/$(1).time
 endef
 
+# B's floorplan reads 2.0's outline and pins from its start plan.
+START_PLAN_B := signoff/pin_plan_b.def
+ifeq ($(VARIANT),b)
+$(eval $(call stage,floorplan,$(call hash,$(NETLIST) $(START_PLAN_B)),,floorplan_b))
+else
 $(eval $(call stage,floorplan,$(call hash,$(NETLIST))))
+endif
 $(eval $(call stage,pdn,$(call hash,$(LAYOUT_DIR)/floorplan.odb)))
 $(eval $(call stage,scan_insert,$(call hash,$(LAYOUT_DIR)/pdn.odb)))
 $(eval $(call stage,place_global,$(call hash,$(LAYOUT_DIR)/scan_insert.odb)))
@@ -107,7 +160,8 @@ $(eval $(call stage,route_detail,$(call hash,$(LAYOUT_DIR)/route_global.odb),rou
 $(eval $(call stage,route_eco,$(call hash,$(LAYOUT_DIR)/route.odb),eco))
 $(eval $(call stage,finish,$(call hash,$(LAYOUT_DIR)/eco.odb),final))
 
-# Clock trees at the slow and fast corner, one session each
+# Clock trees at the slow and fast corner, one session each, with the egress
+# window and the duty bound taken at the grade's period
 CLOCK_REPORT = $(LAYOUT) scripts/clock_report.tcl
 
 .PHONY: clock-report check-bad-clocks check-bad-tx-duty
@@ -118,7 +172,7 @@ CLOCK_SPEF   = $(if $(filter final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(LAYOUT
 
 clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	@status=0; for corner in slow fast; do \
-		CLOCK_DB=$(abspath $<) CLOCK_CORNER=$$corner $(CLOCK_SPEF) $(CLOCK_REPORT) \
+		CLOCK_DB=$(abspath $<) CLOCK_CORNER=$$corner $(CLOCK_SPEF) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(CLOCK_REPORT) \
 			> $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || status=1; \
 		sed -n '/^Clock report/,$$p' $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$$corner.log; \
 	done; exit $$status
@@ -227,15 +281,15 @@ VIEW_CORNERS := SS TT FF
 VIEW_SCENES  := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 # Netlist, parasitics and abstract serve both grades; the constraints and
 # timing models of each mode and corner are the grade's, named by it.
-VIEWS        := $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef) \
+VIEWS        := $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef) \
                 $(addprefix $(VIEW_DIR)/$(GRADE)_,$(VIEW_SCENES:%=%.sdc) $(VIEW_SCENES:%=%.lib))
 # $(call scene_of,MODE_CORNER)
 scene_of      = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) \
                 VIEW_NAME=$(GRADE)_$(1) CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
 
-gds: $(GDS_DIR)/whitney_gmp.gds
+gds: $(GDS_DIR)/$(LEVEL).gds
 
-$(GDS_DIR)/whitney_gmp.gds: $(call hash,$(LAYOUT_DIR)/final.odb flow/stream.py)
+$(GDS_DIR)/$(LEVEL).gds: $(call hash,$(LAYOUT_DIR)/final.odb flow/stream.py) $(VARIANT_STAMP)
 	@mkdir -p $(GDS_DIR)
 	klayout -zz -r flow/stream.py -rd def=$(LAYOUT_DIR)/final.def -rd gds=$@ -rd top=whitney_gmp \
 		> $(GDS_DIR)/stream.log 2>&1 || { tail -20 $(GDS_DIR)/stream.log; exit 1; }
@@ -250,13 +304,13 @@ $(VIEW_SCENES:%=$(VIEW_DIR)/$(GRADE)_%.sdc): $(VIEW_DIR)/$(GRADE)_%.sdc: \
 	VIEW_DIR=$(abspath $(VIEW_DIR)) $(call scene_of,$*) $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/handoff_sdc_$(GRADE)_$*.log 2>&1 \
 		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/handoff_sdc_$(GRADE)_$*.log | tail -20; exit 1; }
 
-$(VIEW_DIR)/whitney_gmp.v $(VIEW_DIR)/whitney_gmp.spef: $(VIEW_DIR)/whitney_gmp.%: $(call hash,$(LAYOUT_DIR)/final.odb)
+$(VIEW_DIR)/$(LEVEL).v $(VIEW_DIR)/$(LEVEL).spef: $(VIEW_DIR)/$(LEVEL).%: $(call hash,$(LAYOUT_DIR)/final.odb)
 	@mkdir -p $(VIEW_DIR)
 	cp $(LAYOUT_DIR)/final.$* $@
 
-$(VIEW_DIR)/whitney_gmp.lef: $(call hash,$(LAYOUT_DIR)/final.odb flow/abstract.tcl) $(FLOW_COMMON)
+$(VIEW_DIR)/$(LEVEL).lef: $(call hash,$(LAYOUT_DIR)/final.odb flow/abstract.tcl) $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(abspath $(VIEW_DIR)) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_NAME=$(LEVEL) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 		|| { grep -E "Error|ERROR|^[a-z_]+: " $(VIEW_DIR)/abstract.log | tail -20; exit 1; }
 
 # One session for each mode and corner, from the constraints of the same.
@@ -290,17 +344,17 @@ clean-layout:
 VIEW_CHECK_DIR     := $(VIEW_DIR)/check/$(GRADE)
 VIEW_CHECK_CORNERS := SS TT FF
 VIEW_SESSIONS      := $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_CORNERS:%=$(mode)_%))
-VIEW_TIMED         := $(addprefix $(VIEW_DIR)/whitney_gmp,.v .spef) scripts/port_slack.tcl $(FLOW_COMMON)
+VIEW_TIMED         := $(addprefix $(VIEW_DIR)/$(LEVEL),.v .spef) scripts/port_slack.tcl $(FLOW_COMMON)
 MODEL_WRAPPER      := $(VIEW_CHECK_DIR)/whitney_gmp_model.v
 MODEL_KNOWN        := scripts/timing_model_known.txt
 mode_sdc            = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 session_reports     = $(foreach session,$(VIEW_SESSIONS),"$(subst _, ,$(session))" $(foreach kind,$(1),$(VIEW_CHECK_DIR)/$(kind)_$(session).txt))
 
-FLAT_DESIGN  = SLACK_NETLIST=$(abspath $(VIEW_DIR)/whitney_gmp.v) SLACK_TOP=whitney_gmp \
-               SLACK_SPEF=$(abspath $(VIEW_DIR)/whitney_gmp.spef)
+FLAT_DESIGN  = SLACK_NETLIST=$(abspath $(VIEW_DIR)/$(LEVEL).v) SLACK_TOP=whitney_gmp \
+               SLACK_SPEF=$(abspath $(VIEW_DIR)/$(LEVEL).spef)
 # $(call model_design,LIBERTY)
 model_design = SLACK_NETLIST=$(abspath $(MODEL_WRAPPER)) SLACK_TOP=whitney_gmp_model \
-               SLACK_ABSTRACT=$(abspath $(VIEW_DIR)/whitney_gmp.lef) SLACK_MODEL=$(abspath $(1))
+               SLACK_ABSTRACT=$(abspath $(VIEW_DIR)/$(LEVEL).lef) SLACK_MODEL=$(abspath $(1))
 
 # $(call port_slack,CORNER,SDC,REPORT,DESIGN)
 define port_slack
@@ -332,13 +386,13 @@ $(VIEW_CHECK_DIR)/handoff_$(1)_$(2).txt $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc 
 $(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(VIEW_TIMED) $(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc
 	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(FLAT_DESIGN))
 
-$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(MODEL_WRAPPER) $(VIEW_DIR)/$(GRADE)_$(1)_$(2).lib $(VIEW_DIR)/whitney_gmp.lef \
+$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(MODEL_WRAPPER) $(VIEW_DIR)/$(GRADE)_$(1)_$(2).lib $(VIEW_DIR)/$(LEVEL).lef \
 		$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc scripts/port_slack.tcl $(FLOW_COMMON)
 	$$(call port_slack,$(2),$(VIEW_CHECK_DIR)/numbers_$(1)_$(2).sdc,$$@,$$(call model_design,$(VIEW_DIR)/$(GRADE)_$(1)_$(2).lib))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_session,$(mode),$(corner)))))
 
-$(MODEL_WRAPPER): $(VIEW_DIR)/whitney_gmp.v scripts/model_wrapper.tcl
+$(MODEL_WRAPPER): $(VIEW_DIR)/$(LEVEL).v scripts/model_wrapper.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	tclsh scripts/model_wrapper.tcl $< $@
 
@@ -481,16 +535,16 @@ early: $(LAYOUT_DIR)/place_detail.odb
 # Layout picture for the README, drawn from a stage's DEF, with the wires
 # of a routed stage
 PICTURE_STAGE ?= final
+PICTURE_NAME  ?= $(if $(filter b,$(VARIANT)),b_)$(PICTURE_STAGE)
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
-	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=doc/layout_$(PICTURE_STAGE).jpg \
+	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=doc/layout_$(PICTURE_NAME).jpg \
 		PICTURE_ROUTES=$(if $(filter route final,$(PICTURE_STAGE)),1,0) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 # Outline, rows, tracks, macros and pins of a routed DEF as the plan that a
 # later layout keeps: make pin-plan PIN_PLAN_SOURCE=DEF PIN_PLAN_NAME="TEXT"
 PIN_PLAN      := signoff/pin_plan.def
-PIN_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef \
-                 fakeregfile_128x64.lef fakeregfile_32x46.lef)
+PIN_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(MACROS)))
 
 .PHONY: pin-plan check-pin-plan check-bad-pin-plan
 
@@ -518,16 +572,65 @@ check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 		cat $(LAYOUT_DIR)/reports/pin_plan_bad.txt; exit 1; \
 	fi
 
-# The 1.1 GHz grade's design file, written from design.json, and its check
+# B's start: 2.0's plan without the capture macros, written from the plan
+# by its generator and held to it
+.PHONY: pin-plan-b check-pin-plan-b check-macro-names check-bad-macro-names
+
+PLAN_B_MAKE = python3 scripts/pin_plan.py $(PIN_PLAN) $(1) --source "$(PIN_PLAN) without the capture macros" \
+              --drop u_frame_capture. --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(BASE_MACROS)))
+BASE_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+pin-plan-b:
+	$(call PLAN_B_MAKE,$(START_PLAN_B))
+
+check-pin-plan-b: | $(BUILD)
+	@$(call PLAN_B_MAKE,$(BUILD)/pin_plan_b.def) > /dev/null
+	@if cmp -s $(START_PLAN_B) $(BUILD)/pin_plan_b.def; then \
+		echo "$(START_PLAN_B) equals the plan written again from $(PIN_PLAN): met"; \
+	else \
+		diff $(START_PLAN_B) $(BUILD)/pin_plan_b.def | head -10; \
+		echo "$(START_PLAN_B) differs from the plan written again from $(PIN_PLAN): MISSED"; exit 1; \
+	fi
+
+# Release 2.0's synthesized macros keep the instance names of the pin plan,
+# which its frozen start fixes by name.
+MACRO_NAMES = python3 scripts/macro_names.py
+
+check-macro-names: $(NETLIST)
+	@test "$(VARIANT)" = base || { echo "the macro names are release 2.0's: run with VARIANT=base"; exit 1; }
+	$(MACRO_NAMES) $(NETLIST) $(PIN_PLAN)
+
+# The check must refuse a netlist with one capture macro under a generate
+# scope; this target passes only when it does.
+check-bad-macro-names: $(NETLIST) tests/cases/macro_rename.sed
+	sed -f tests/cases/macro_rename.sed $(NETLIST) > $(SYNTH_DIR)/macro_rename.v
+	@! cmp -s $(NETLIST) $(SYNTH_DIR)/macro_rename.v || { echo "macro_rename.sed changed nothing"; exit 1; }
+	@if $(MACRO_NAMES) $(SYNTH_DIR)/macro_rename.v $(PIN_PLAN) > $(SYNTH_DIR)/macro_rename.txt 2>&1; then \
+		echo "macro_names passed a renamed macro"; exit 1; \
+	elif grep -q 'not in the plan: u_frame_capture.g_bank\[0\].genblk1.g_half\[0\]' $(SYNTH_DIR)/macro_rename.txt \
+			&& grep -q 'MISSED' $(SYNTH_DIR)/macro_rename.txt; then \
+		grep -E 'not in|MISSED' $(SYNTH_DIR)/macro_rename.txt; \
+		echo "macro_names refused the renamed macro, as it must"; \
+	else \
+		cat $(SYNTH_DIR)/macro_rename.txt; exit 1; \
+	fi
+
+# The design files of the 1.1 GHz grade and of derivative B, written from
+# design.json, and their check
 GRADE_DESIGN := design_1100mhz.json
+B_DESIGN     := design_b.json
 
 .PHONY: grade-design check-grade-design check-bad-grade-design
 
 grade-design:
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
+	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b
 
 check-grade-design:
-	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare
+	@status=0; \
+	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare || status=1; \
+	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b --compare || status=1; \
+	exit $$status
 
 # The check must refuse a grade file whose bench runs drifted from
 # design.json; this target passes only when it does.
@@ -709,6 +812,55 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# SRAM model lockstep
+# ----------------------------------------------------------------------------
+
+.PHONY: check-macro-model check-bad-macro-model
+
+# The 256 x 128 SRAM model must give the same rd_out in every cycle as two
+# 256 x 64 models side by side under random inputs.
+MACRO_CHECK_DIR   := $(SIM_DIR)/macro_model
+MACRO_CHECK_TB    := tb/macro_check/fakeram_lockstep_tb.sv
+MACRO_CHECK_MODEL ?= tb/macro_models/fakeram_256x128.v
+MACRO_CHECK_HALF  := tb/macro_models/fakeram_256x64.v
+macro_lockstep     = $(call simulate,fakeram_lockstep_tb,,$(MACRO_CHECK_TB) $(1) $(MACRO_CHECK_HALF)) > $(2) 2>&1
+
+check-macro-model:
+	@mkdir -p $(MACRO_CHECK_DIR)
+	@status=0; \
+	$(call macro_lockstep,$(MACRO_CHECK_MODEL),$(MACRO_CHECK_DIR)/lockstep.log) || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(MACRO_CHECK_DIR)/lockstep.log)" = "LOCKSTEP PASS" ]; then \
+		grep '^lockstep: ' $(MACRO_CHECK_DIR)/lockstep.log; \
+		tail -n 1 $(MACRO_CHECK_DIR)/lockstep.log; \
+	else \
+		echo "lockstep bench on $(MACRO_CHECK_MODEL) exited $$status:"; \
+		tail -n 15 $(MACRO_CHECK_DIR)/lockstep.log; exit 1; \
+	fi
+
+# The bench must refuse a model that writes with ce_in low; this target
+# passes only when it does.
+MACRO_NO_CE := $(MACRO_CHECK_DIR)/no_ce/$(notdir $(MACRO_CHECK_MODEL))
+
+check-bad-macro-model:
+	@mkdir -p $(dir $(MACRO_NO_CE))
+	sed -f tests/cases/macro_model_no_ce.sed $(MACRO_CHECK_MODEL) > $(MACRO_NO_CE)
+	@! cmp -s $(MACRO_CHECK_MODEL) $(MACRO_NO_CE) || { echo "macro_model_no_ce.sed changed nothing"; exit 1; }
+	@status=0; \
+	$(call macro_lockstep,$(MACRO_NO_CE),$(MACRO_CHECK_DIR)/no_ce.log) || status=$$?; \
+	last=$$(tail -n 1 $(MACRO_CHECK_DIR)/no_ce.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "LOCKSTEP FAIL" ] \
+			&& grep -q '^ERROR: cycle [0-9]* address 0x[0-9a-f]*: fakeram_256x128 rd_out ' $(MACRO_CHECK_DIR)/no_ce.log; then \
+		grep -m 2 '^ERROR: cycle ' $(MACRO_CHECK_DIR)/no_ce.log; \
+		echo "the lockstep bench refused macro_model_no_ce, as it must"; \
+	elif [ "$$last" = "LOCKSTEP PASS" ]; then \
+		echo "the lockstep bench passed macro_model_no_ce"; \
+		tail -n 5 $(MACRO_CHECK_DIR)/no_ce.log; exit 1; \
+	else \
+		echo "lockstep bench on $(MACRO_NO_CE) exited $$status:"; \
+		tail -n 5 $(MACRO_CHECK_DIR)/no_ce.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Own measures
 # ----------------------------------------------------------------------------
 
@@ -718,7 +870,7 @@ MEASURE_STAGE     ?= place_detail
 MEASURE_BAD_STAGE ?= place_detail
 MEASURE_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
                      $(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                     fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
+                     $(addsuffix .lef,$(MACROS)))
 MEASURES           = python3 scripts/measures.py --lef $(MEASURE_LEFS) --
 
 measures: $(LAYOUT_DIR)/$(MEASURE_STAGE).odb
@@ -765,13 +917,15 @@ fi;) \
 echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
 endef
 
-# $(call run_beside,NAME,STEPS,DIR,OTHER_NAME,OTHER_STEPS,OTHER_DIR)
+# $(call run_beside,NAME,STEPS,DIR,OTHER_NAME,OTHER_STEPS,OTHER_DIR[,THIRD_NAME,THIRD_STEPS,THIRD_DIR])
 # The sign-off command keeps little more than one core busy for most of a
-# run, so the second list runs beside the first and is printed after it.
-# Whatever both lists read is built before they start.
+# run, so the second list runs beside the first and is printed after it. A
+# third list runs after the second, so that no more than two sign-offs run
+# at once. Whatever the lists read is built before they start.
 define run_beside
 	@passed=0; failed=0; \
-	( $(call run_steps,$(4),$(5),$(6)) echo "$$passed $$failed" > $(6).count ) > $(6).out 2>&1 & \
+	( $(call run_steps,$(4),$(5),$(6)) $(if $(7),$(call run_steps,$(7),$(8),$(9))) \
+	  echo "$$passed $$failed" > $(6).count ) > $(6).out 2>&1 & \
 	$(call run_steps,$(1),$(2),$(3)) \
 	wait; cat $(6).out; \
 	read other_passed other_failed < $(6).count; \
@@ -816,6 +970,32 @@ step_ci-pin-plan            = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_de
 step_check-grade-design     = $(SUB_MAKE) check-grade-design
 step_check-bad-grade-design = $(SUB_MAKE) check-bad-grade-design
 
+# Steps of derivative B, on its own layout
+VARIANT_B := VARIANT=b
+step_function-b         = signoff run signoff/whitney_gmp_b.toml --only $(CI_CHECKS) --out $(BUILD)/b/signoff/ci
+step_place-b            = $(SUB_MAKE) place $(VARIANT_B)
+step_check-b            = $(SUB_MAKE) check $(VARIANT_B)
+step_check-bad-floorplan-b = $(SUB_MAKE) check-bad-floorplan $(VARIANT_B)
+step_ci-pin-plan-b      = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail $(VARIANT_B)
+step_equiv-b            = $(SUB_MAKE) equiv $(VARIANT_B)
+step_early-b            = $(SUB_MAKE) early $(VARIANT_B)
+step_check-pin-plan-b   = $(SUB_MAKE) check-pin-plan-b
+step_check-macro-names  = $(SUB_MAKE) check-macro-names
+step_check-bad-macro-names = $(SUB_MAKE) check-bad-macro-names
+step_check-macro-model  = $(SUB_MAKE) check-macro-model
+step_check-bad-macro-model = $(SUB_MAKE) check-bad-macro-model
+step_full-b             = { $(SUB_MAKE) gds views $(VARIANT_B) && \
+                          signoff run signoff/whitney_gmp_b.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full; }
+step_clock-report-b     = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(VARIANT_B)
+step_scan-shift-b       = $(SUB_MAKE) scan-shift $(VARIANT_B) SCAN_NETLIST=$(BUILD)/b/layout/final.v
+step_xcheck-b           = $(SUB_MAKE) xcheck $(VARIANT_B) XCHECK_NETLIST=$(BUILD)/b/layout/final.v
+step_measures-b         = $(SUB_MAKE) measures MEASURE_STAGE=final $(VARIANT_B)
+step_hold-buffers-b     = $(SUB_MAKE) hold-buffers $(VARIANT_B)
+step_check-handoff-sdc-b = $(SUB_MAKE) check-handoff-sdc $(VARIANT_B)
+step_check-timing-model-b = $(SUB_MAKE) check-timing-model $(VARIANT_B)
+step_lane-slack-b       = $(SUB_MAKE) lane-slack $(VARIANT_B)
+step_check-pin-plan-b-final = $(SUB_MAKE) check-pin-plan $(VARIANT_B)
+
 # Steps of the 1.1 GHz grade, on the same layout
 GRADE_1100 := GRADE=whitney_gmp_1100mhz
 step_function-1100mhz          = signoff run signoff/whitney_gmp_1100mhz.toml --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_1100mhz
@@ -829,9 +1009,12 @@ step_lane-slack-1100mhz        = $(SUB_MAKE) lane-slack $(GRADE_1100)
 # Continuous integration: the function checks of both grades beside the
 # layout through placement at the implementation period, with the early
 # checks of both grades
-CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz
+CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz \
+                   check-macro-model check-bad-macro-model check-pin-plan-b function-b
 CI_DIR          := $(BUILD)/ci
-CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz
+CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
+                   check-macro-names check-bad-macro-names \
+                   place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
 CI_CHECKS       := lock,design,bench,mutants,coverage
 CI_CHECKS_1100  := lock,design,bench
@@ -855,11 +1038,21 @@ SIGNOFF_DIR   := $(BUILD)/signoff_steps
 SIGNOFF_JOBS  ?= 7
 SIGNOFF_1100_STEPS := full-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz lane-slack-1100mhz
 SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
+SIGNOFF_B_STEPS    := full-b clock-report-b scan-shift-b xcheck-b measures-b hold-buffers-b \
+                      check-handoff-sdc-b check-timing-model-b lane-slack-b check-pin-plan-b-final \
+                      check-pin-plan-b check-macro-model check-bad-macro-model check-macro-names check-bad-macro-names
+SIGNOFF_B_DIR      := $(BUILD)/signoff_steps_b
 
 .PHONY: layout-views
 
-layout-views: $(GDS_DIR)/whitney_gmp.gds $(addprefix $(VIEW_DIR)/whitney_gmp,.lef .v .spef)
+layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef)
 
+# B's layout is built beside 2.0's, on cores of its own. Two sign-offs run at
+# a time: 2.0's at 1.0 GHz beside B's, and 2.0's at 1.1 GHz after B's.
 signoff: | $(BUILD)
-	@$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 || { tail -20 $(BUILD)/layout_views.log; exit 1; }
-	$(call run_beside,1.0 GHz,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),1.1 GHz,$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))
+	@status=0; \
+	$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 & \
+	$(SUB_MAKE) layout-views $(VARIANT_B) > $(BUILD)/layout_views_b.log 2>&1 || status=1; \
+	wait $$! || status=1; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/layout_views.log $(BUILD)/layout_views_b.log; exit 1; fi
+	$(call run_beside,1.0 GHz,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),B,$(SIGNOFF_B_STEPS),$(SIGNOFF_B_DIR),1.1 GHz,$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))

@@ -95,9 +95,17 @@ set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks axi_
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+
+# The macro views are typical only and take 10% either way. Their masters
+# are taken from the design's memories rather than named, so that a variant
+# with other macros derates each of its own and names none it lacks.
+set macro_masters {}
+foreach macro [get_cells -hierarchical -filter is_memory] {
+    lappend macro_masters [get_property $macro ref_name]
+}
+foreach master [lsort -unique $macro_masters] {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$master]
 }
 
 # ----------------------------------------------------------------------------

@@ -132,6 +132,10 @@ data. It serves one access at a time, as follows.
 * A history read completes within 4 axi_clk cycles of its acceptance, and any
   other access within 16.
 * Register bits not listed read as 0.
+* While axi_bvalid is low, axi_bresp holds the response of the last write,
+  and while axi_rvalid is low, axi_rdata and axi_rresp hold those of the
+  last read. After axi_rst_n all three are 0 (OKAY, data 0) until the first
+  response of their channel.
 
 Registers other than the history entries are held on core_clk and reached
 through a handshake of held levels between the two clock domains.

@@ -9,6 +9,7 @@ read_db $build/final.odb
 
 set block [ord::get_db_block]
 set views $::env(VIEW_DIR)
+set name  $::env(VIEW_NAME)
 
 # The band blockages would be written as obstructions, and the other port's
 # buses must pass there. This session is never saved, so they are removed.
@@ -25,7 +26,7 @@ if {[llength $bands] != [llength $band_centres]} {
     exit 1
 }
 
-write_abstract_lef $views/whitney_gmp.lef
+write_abstract_lef $views/$name.lef
 
 # ----------------------------------------------------------------------------
 # Check
@@ -34,7 +35,7 @@ write_abstract_lef $views/whitney_gmp.lef
 # No pin or obstruction of the abstract on M7 inside a band
 set layer ""
 set blocked 0
-set channel [open $views/whitney_gmp.lef]
+set channel [open $views/$name.lef]
 foreach line [split [read $channel] \n] {
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
     if {$layer ne $band_layer || ![regexp {^\s*RECT\s+(\S+)\s+\S+\s+(\S+)} $line -> x0 x1]} continue

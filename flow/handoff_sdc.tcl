@@ -72,11 +72,14 @@ proc record {line args} {
 }
 
 proc command_text {words} {
-    global mark
+    global mark handle
     set text {}
     foreach word $words {
         if {[string first $mark $word] > 0 || [regexp -all $mark $word] > 1} {
             error "a query result is used as a value in \"[lindex $words 0]\""
+        }
+        if {[string first $handle $word] >= 0} {
+            error "an object of the routed design is used as a value in \"[lindex $words 0]\""
         }
         if {[string index $word 0] eq $mark} {
             lappend text "\[[string range $word 1 end]\]"
@@ -89,10 +92,35 @@ proc command_text {words} {
     join $text " "
 }
 
+# A filtered query is answered from the routed design instead, because the
+# constraints walk its objects, as they do to find the macro masters. Each
+# object stays in this session behind a handle that only get_property and
+# get_name can read, so none of them reaches the file.
+set handle \x02
+set objects {}
+
 proc query {args} {
-    global mark
+    global mark handle objects
     set words [lmap word $args { regsub -all {\s+} [string trim $word] " " }]
-    return $mark[list {*}$words]
+    if {"-filter" ni $words} {
+        return $mark[list {*}$words]
+    }
+    set found [{*}$words]
+    if {![llength $found] && "-quiet" ni $words} {
+        error "$words matches nothing in the routed design"
+    }
+    lmap object $found {
+        lappend objects $object
+        string cat $handle [expr {[llength $objects] - 1}]
+    }
+}
+
+proc resolved {command word args} {
+    global handle objects
+    if {![regexp "^$handle\\d+\$" $word]} {
+        error "$command reads an object of a filtered query only"
+    }
+    $command [lindex $objects [string range $word 1 end]] {*}$args
 }
 
 proc nested {file} {
@@ -112,6 +140,9 @@ interp alias $reader nested {} nested
 foreach name {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
               all_inputs all_outputs all_clocks all_registers} {
     interp alias $reader $name {} query $name
+}
+foreach name {get_property get_name get_full_name} {
+    interp alias $reader $name {} resolved $name
 }
 $reader eval [list set constraints $constraints]
 $reader eval {

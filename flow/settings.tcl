@@ -8,7 +8,9 @@
 
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set flavours        {L R SL}
-set macro_masters   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
+# The variant and its macros, from its design file by way of the build
+set variant         $::env(FLOW_VARIANT)
+set macro_masters   $::env(FLOW_MACROS)
 set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
 set lef_dir         $platform_dir/lef
@@ -64,6 +66,16 @@ set delay_line_x    0.60
 set north_gap       0.0
 set history_x       0.36
 set schedule_east   22.0
+
+# Derivative B reads 2.0's outline, pins and other macros from its start
+# plan. Its four capture banks stand as two facing pairs, either side by
+# side in the middle of the south edge (row) or one under each half (split,
+# left edges from the core's west edge in um).
+set start_plan      signoff/pin_plan_b.def
+set capture_plan    [expr {[info exists ::env(FLOW_CAPTURE_PLAN)] ? $::env(FLOW_CAPTURE_PLAN) : "row"}]
+set capture_channel 13.824
+set capture_gap     10.8
+set capture_split_x {19.84 122.84}
 
 # ----------------------------------------------------------------------------
 # Pins

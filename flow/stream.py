@@ -11,7 +11,10 @@ import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 flavours = ["L", "R", "SL"]
-macros = ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_32x46"]
+# The variant's macros, as its design file names them
+macros = os.environ.get("FLOW_MACROS", "").split()
+if not macros:
+    sys.exit("stream: FLOW_MACROS names no macro")
 
 # The kit draws no SRAM: its fake macros stay empty cells, which sign-off
 # takes as black boxes with their LEF pins.

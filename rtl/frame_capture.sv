@@ -259,6 +259,23 @@ module frame_capture (
   // Macros
   // ---------------------------------------------------------------------------
 
+  // The define selects one 256 x 128 macro for each bank in place of a pair
+  // of 256 x 64. It is a preprocessor choice, not a generate branch, so the
+  // instance names of the pairs stay as released.
+`ifdef CAPTURE_256X128
+  logic [BANKS-1:0][127:0] macro_read_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sram_256x128 u_sram (
+      .clock        (pair_macro_clock[b]),
+      .chip_enable  (pair_chip_enable_q[b]),
+      .write_enable (pair_write_enable_q[b]),
+      .address      (pair_address_q[b]),
+      .write_data   (pair_write_data_q[b]),
+      .read_data    (macro_read_data[b])
+    );
+  end
+`else
   // half 0 holds bytes 0 to 7 of the word
   logic [BANKS-1:0][1:0][63:0] macro_read_data;
 
@@ -274,6 +291,7 @@ module frame_capture (
       );
     end
   end
+`endif
 
   // ---------------------------------------------------------------------------
   // Read return
@@ -304,7 +322,12 @@ module frame_capture (
     read_word_stage2 <= read_word_stage1;
   end
 
+`ifdef CAPTURE_256X128
+  assign selected_half = read_word_stage2[1] ? macro_read_data[read_bank_stage2][63:0]
+                                             : macro_read_data[read_bank_stage2][127:64];
+`else
   assign selected_half = macro_read_data[read_bank_stage2][read_word_stage2[1]];
+`endif
 
   always_ff @(posedge core_clk) begin
     if (read_stage2)

@@ -64,11 +64,17 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# Macros of each variant by master; the capture store is the first
+set expected [dict get {
+    base {fakeram_256x64 8 fakeram7_256x32 2 fakeregfile_128x64 2 fakeregfile_32x46 3}
+    b    {fakeram_256x128 4 fakeram7_256x32 2 fakeregfile_128x64 2 fakeregfile_32x46 3}
+} $variant]
 set counts {}
 foreach inst $macros { dict incr counts [[$inst getMaster] getName] }
-judge macro_count [expr {[llength $macros] == 15 && [dict get $counts fakeram_256x64] == 8 &&
-                         [dict get $counts fakeregfile_32x46] == 3 && [dict get $counts fakeram7_256x32] == 2 &&
-                         [dict get $counts fakeregfile_128x64] == 2}] $counts
+set total 0
+dict for {master count} $expected { incr total $count }
+judge macro_count [expr {[lsort -stride 2 $counts] eq [lsort -stride 2 $expected]}] \
+    "$counts ($total macros for $variant)"
 
 set bad {}
 foreach inst $macros {
@@ -91,11 +97,15 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 judge macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 
+set capture_master [lindex $expected 0]
+set capture_count  [lindex $expected 1]
 set flush 0
 foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [[$inst getBBox] yMin] == [$core yMin]} { incr flush }
+    if {[[$inst getMaster] getName] eq $capture_master && [string match u_frame_capture.* [$inst getName]]
+        && [[$inst getBBox] yMin] == [$core yMin]} { incr flush }
 }
-judge capture_row [expr {$flush == 8}] "$flush of 8 capture macros on the south edge of the core"
+judge capture_row [expr {$flush == $capture_count}] \
+    "$flush of $capture_count capture macros ($capture_master) on the south edge of the core"
 
 # Keep-out: no standard cell within the halo of a macro
 set halo [ord::microns_to_dbu $macro_halo]

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 
 set database $::env(CLOCK_DB)
 set corner   $::env(CLOCK_CORNER)
+# The grade's core period, at which the constraints time the egress window
+# and the duty bound is taken
+set period   $::env(CORE_PERIOD_PS)
 
 # ----------------------------------------------------------------------------
 # Limits (ps)
@@ -330,7 +333,6 @@ proc forward_arrivals {port edge} {
     lmap point [list [lindex $points 0] [lindex $points end]] { sta::time_sta_ui [$point arrival] }
 }
 
-set period $::env(CORE_PERIOD_PS)
 set core_fall [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]
 foreach lane {0 1} {
     lassign [forward_arrivals tx_clk$lane rise] launch_fall port_rise
@@ -354,7 +356,7 @@ foreach lane {0 1} {
 # Output
 # ----------------------------------------------------------------------------
 
-puts "Clock report at $corner ([file tail $database])\n"
+puts "Clock report at $corner ([file tail $database]), core period $period ps\n"
 puts [format "%-34s %6s %9s %7s  %-6s %s" Item Pins Value Limit Result Detail]
 puts [string repeat - 100]
 puts [join $rows \n]

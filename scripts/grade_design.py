@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # ============================================================================
-# grade_design.py    Design file of the 1.1 GHz grade from design.json
+# grade_design.py    Design files of the grade and derivative B
 # ============================================================================
 # The sign-off command appends the first clock's period to every bench run
 # and checks the workload against the constraints' period, so each grade
 # names a design file of its own. Both carry the same sources, runs and
 # model; only the clocks and the claimed throughput follow the grade.
+# Derivative B keeps the clocks, runs and claim, and adds the 256 x 128
+# wrapper, the define that selects it and its macro in place of the 256 x 64.
 #
-#   grade_design.py design.json design_1100mhz.json            write it
-#   grade_design.py design.json design_1100mhz.json --compare  hold it to design.json
+#   grade_design.py design.json design_1100mhz.json                  write it
+#   grade_design.py design.json design_1100mhz.json --compare        hold it to design.json
+#   grade_design.py design.json design_b.json --kind b [--compare]   the same for B
 
 import argparse
 import json
@@ -21,6 +24,25 @@ GRADE_THROUGHPUT_GBPS = 140.8
 HEADER_KEY = "_generated"
 HEADER = ("Written by scripts/grade_design.py from design.json; "
           "edit design.json and run make grade-design")
+
+# Derivative B
+B_WRAPPER = "rtl/sram_256x128.sv"
+B_DEFINE = "CAPTURE_256X128"
+B_MACROS = {"fakeram_256x64": "fakeram_256x128"}
+
+
+def derivative_b(design):
+    out = json.loads(json.dumps(design))
+    if B_WRAPPER in out["files"] or out.get("defines"):
+        raise SystemExit(f"derivative: design.json already holds {B_WRAPPER} or defines")
+    package, sources = out["files"][0], out["files"][1:]
+    out["files"] = [package] + sorted(sources + [B_WRAPPER])
+    out["defines"] = [B_DEFINE]
+    missing = [name for name in B_MACROS if name not in out["macros"]]
+    if missing:
+        raise SystemExit(f"derivative: design.json names no {missing}")
+    out["macros"] = [B_MACROS.get(name, name) for name in out["macros"]]
+    return {HEADER_KEY: HEADER, **out}
 
 
 def graded(design):
@@ -61,9 +83,10 @@ def main():
     parser.add_argument("source")
     parser.add_argument("grade")
     parser.add_argument("--compare", action="store_true")
+    parser.add_argument("--kind", choices=["grade", "b"], default="grade")
     args = parser.parse_args()
     with open(args.source) as channel:
-        want = graded(json.load(channel))
+        want = (derivative_b if args.kind == "b" else graded)(json.load(channel))
     if not args.compare:
         with open(args.grade, "w") as channel:
             channel.write(json.dumps(want, indent=2) + "\n")
@@ -76,7 +99,8 @@ def main():
     for item in found:
         print(f"grade design: {args.grade} differs: {item}")
     print(f"grade design: {args.grade} against {args.source}: "
-          + ("MISSED" if found else "met, clocks and claim of the grade, all else equal"))
+          + ("MISSED" if found else ("met, sources, defines and macros of B, all else equal" if args.kind == "b"
+                                     else "met, clocks and claim of the grade, all else equal")))
     return 1 if found else 0
 
 

@@ -83,3 +83,31 @@ foreach delay {max min} {
     }
     puts ""
 }
+
+# ----------------------------------------------------------------------------
+# Capture macros
+# ----------------------------------------------------------------------------
+
+# Writes end at the capture macros' inputs, reads start at their outputs.
+set capture_macros [lsearch -all -inline -glob [lmap cell [get_cells -hierarchical -filter is_memory] { get_full_name $cell }] u_frame_capture.*]
+if {![llength $capture_macros]} {
+    puts stderr "path_classes: no capture macro found"
+    exit 1
+}
+set write_pins [get_pins -quiet [lmap cell $capture_macros { string cat $cell /* }] -filter "direction == input"]
+set read_pins  [get_pins -quiet [lmap cell $capture_macros { string cat $cell /* }] -filter "direction == output"]
+puts [format "Capture macros: %d\n" [llength $capture_macros]]
+puts [format "%-6s %-12s %10s  %s" Check Paths "Worst ps" "Worst path"]
+puts [string repeat - 110]
+foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    foreach {kind option pins} [list write -to $write_pins read -through $read_pins] {
+        set path [lindex [find_timing_paths -path_delay $delay $option $pins -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts stderr "path_classes: no capture $kind path"
+            exit 1
+        }
+        puts [format "%-6s %-12s %10.1f  %s -> %s" $check "capture $kind" [get_property $path slack] \
+                  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}

@@ -17,8 +17,13 @@
 # committed PLAN.def line by line. The sign-off's frozen check judges the
 # die, core, pins, pin order and macro places, but not rows or tracks.
 #
+# --drop leaves out the macros whose instance names start with a prefix, for
+# the start of a derivative that keeps the outline and pins but places those
+# macros anew.
+#
 # The script fails on a DEF without a die area, rows, tracks or pins, on a
-# PINS count that differs from the pins read, and on a plan without macros.
+# PINS count that differs from the pins read, on a plan without macros and
+# on a --drop prefix that matches no macro.
 
 import argparse
 import re
@@ -123,6 +128,7 @@ def main():
     parser.add_argument("--source", help="the DEF named in the plan's first lines")
     parser.add_argument("--lef", nargs="+", default=[], help="LEFs whose CLASS BLOCK macros the plan keeps")
     parser.add_argument("--compare", action="store_true", help="hold LAYOUT.def's rows and tracks to the plan")
+    parser.add_argument("--drop", help="leave out the macros whose instance names start with this")
     args = parser.parse_args()
     if args.compare == bool(args.source):
         fail("give either --source or --compare")
@@ -138,6 +144,11 @@ def main():
     macros = [line for line in components if line.split()[2] in masters]
     if not macros:
         fail("no macro of %s in %s" % (", ".join(sorted(masters)), args.routed))
+    if args.drop:
+        kept = [line for line in macros if not line.split()[1].startswith(args.drop)]
+        if len(kept) == len(macros):
+            fail("no macro starts with " + args.drop)
+        macros = kept
     unplaced = [line.split()[1] for line in macros if "+ FIXED" not in line]
     if unplaced:
         fail("macros not FIXED: " + ", ".join(unplaced))
