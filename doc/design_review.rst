@@ -541,3 +541,51 @@ the test or run that covers it. Bench runs are named by the testbench's
        grades and only its falling edge follows the period.
      - The sdc, exceptions and crossings items of both sign-offs (runs G1
        and R10).
+   * - D1
+     - A generate branch on a package constant would put release 2.0's
+       eight capture macros under a new scope, change 2.0's final DEF and
+       fail its frozen placement, and the bench would elaborate the
+       untaken branch.
+     - high
+     - The define CAPTURE_256X128 selects the capture macros and half
+       select of frame_capture by the preprocessor, which adds no scope.
+       design.json and 2.0's sources lists are unchanged; B's design file
+       adds the wrapper and the define.
+     - make check-macro-names (2.0's synthesized macro names against the
+       pin plan) and its refusal of a macro under a generate scope
+       (make check-bad-macro-names), both in CI. 2.0's synthesized netlist
+       was seen byte-identical and its final DEF at MD5 203a2045... after
+       the change (run V1's session).
+   * - D2
+     - Macro names were fixed in the constraints, settings, synthesis,
+       equivalence, GDS merge, view steps and floorplan check, and the
+       pins were derived from the top of the capture row.
+     - medium
+     - One list of macro masters per variant, the design file's, read by
+       every step. The constraints derate the masters of the instantiated
+       memories by query. B's floorplan reads 2.0's pins from its start
+       plan, and the floorplan check knows the variant.
+     - B's frozen ports, pins, pin order and outline items (run V1, both
+       plans) and the floorplan check with its refusal on B's layout in
+       CI. The hand-off SDC check of the macro derate is not yet written
+       (open).
+   * - D3
+     - B's CI would leave out mutants, coverage and the floorplan check.
+     - medium
+     - CI runs for B what it runs for 2.0.
+     - The CI list (function-b, place-b, check-b, check-bad-floorplan-b,
+       ci-pin-plan-b, equiv-b, early-b).
+   * - D4
+     - B's only new bench model lies outside the lock.
+     - medium
+     - The model of fakeram_256x128 is checked in lockstep against two
+       locked 256 x 64 models under random enables, addresses and data.
+     - make check-macro-model and its refusal of a model that writes with
+       ce_in low (make check-bad-macro-model), both in CI.
+   * - D5
+     - The plan credited halos to utilization.
+     - low
+     - Utilization by the plan's definition counts no halo and stays near
+       2.0's.
+     - The floorplan check's utilization item on B's layout (run V1 and
+       later B runs).
