@@ -20,7 +20,8 @@ loop end, the ECO that makes release 1.1, P1 to P6 from the review of the
 power and area re-spin that makes release 1.2, T1 to T5 from the review
 of the frozen start of release 1.2.1 and the metal-only ECO that makes
 release 1.3, and H1 to H4 from the review of the 1.1 GHz speed grade of
-release 2.0. Every finding is listed below with its fix and
+release 2.0, and D1 to D5 from the review of derivative B (release 2.1).
+Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
 

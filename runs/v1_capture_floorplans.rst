@@ -10,8 +10,10 @@ Derivative B holds the capture store in four fakeram_256x128 (16.72 x
 84.0 um). Standing on the south edge they reach y = 86.2 um, above the
 bottom of lane 1's pins (67.8 um) and of release 2.0's delay-line column
 (70.8 um), so 2.0's thin capture row cannot be kept. Both arrangements of
-the plan were built from the same netlist (commit of this record's parent
-work, the B sources selected by CAPTURE_256X128) with 2.0's flow and
+the plan were built from the same sources, those committed in 04c8c11,
+except that the constraints found the macro masters by get_lib_cells
+-of_objects over the memories, which derates the same masters as the
+committed query, with 2.0's flow and
 settings at the layout period of 909 ps, scan, clock gates, OCV and
 uncertainty in. Both read 2.0's outline, rows, tracks and pins from the
 start plan signoff/pin_plan_b.def.
