@@ -1014,7 +1014,7 @@ CI_STEPS        := model function check-bad-bench check-grade-design check-bad-g
 CI_DIR          := $(BUILD)/ci
 CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
                    check-macro-names check-bad-macro-names \
-                   place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b
+                   place-b check-b check-bad-floorplan-b equiv-b early-b
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
 CI_CHECKS       := lock,design,bench,mutants,coverage
 CI_CHECKS_1100  := lock,design,bench
