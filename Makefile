@@ -32,9 +32,9 @@ else
 $(error VARIANT is base or b, not $(VARIANT))
 endif
 
-# $(call design_list,KEY): a list of the design file
+# $(call design_list,KEY[,FILE]): a list of the variant's design file, or of FILE
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
-                  $(DESIGN) $(1))
+                  $(or $(2),$(DESIGN)) $(1))
 RTL     ?= $(call design_list,files)
 DEFINES := $(call design_list,defines)
 MACROS  := $(call design_list,macros)
@@ -419,11 +419,39 @@ check-bad-lane-slack: $(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/flow_%.txt) tests/case
 	fi
 
 # Slack by port under the hand-off constraints within 1 ps of the flow's, at
-# the corner that both name
+# the corner that both name, and the hand-off constraints of every mode and
+# corner derating each macro master that the netlist instantiates
+HANDOFF_SDCS := $(VIEW_SCENES:%=$(VIEW_DIR)/$(GRADE)_%.sdc)
+macro_derate  = python3 scripts/check_macro_derate.py $(VIEW_DIR)/$(LEVEL).v $(1) > $(2) 2>&1
+
 check-handoff-sdc: $(foreach kind,flow handoff,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/$(kind)_%.txt)) \
-		scripts/check_handoff_sdc.tcl scripts/slack_report.tcl
-	@tclsh scripts/check_handoff_sdc.tcl $(call session_reports,flow handoff) > $(VIEW_CHECK_DIR)/handoff_sdc.txt; \
-		status=$$?; cat $(VIEW_CHECK_DIR)/handoff_sdc.txt; exit $$status
+		$(HANDOFF_SDCS) $(VIEW_DIR)/$(LEVEL).v scripts/check_handoff_sdc.tcl scripts/slack_report.tcl \
+		scripts/check_macro_derate.py
+	@status=0; \
+	$(call macro_derate,$(HANDOFF_SDCS),$(VIEW_CHECK_DIR)/macro_derate.txt) || status=1; \
+	cat $(VIEW_CHECK_DIR)/macro_derate.txt; echo; \
+	tclsh scripts/check_handoff_sdc.tcl $(call session_reports,flow handoff) > $(VIEW_CHECK_DIR)/handoff_sdc.txt || status=1; \
+	cat $(VIEW_CHECK_DIR)/handoff_sdc.txt; exit $$status
+
+# The check must refuse hand-off constraints in which the capture macro's
+# master lacks its derate; this target passes only when it does.
+BAD_DERATE := $(VIEW_CHECK_DIR)/bad_derate/$(GRADE)_func_SS.sdc
+
+.PHONY: check-bad-handoff-derate
+
+check-bad-handoff-derate: $(VIEW_DIR)/$(GRADE)_func_SS.sdc $(VIEW_DIR)/$(LEVEL).v scripts/check_macro_derate.py \
+		tests/cases/handoff_sdc_no_derate.sed
+	@mkdir -p $(dir $(BAD_DERATE))
+	sed -f tests/cases/handoff_sdc_no_derate.sed $< > $(BAD_DERATE)
+	@! cmp -s $< $(BAD_DERATE) || { echo "handoff_sdc_no_derate.sed changed nothing"; exit 1; }
+	@if $(call macro_derate,$(BAD_DERATE),$(dir $(BAD_DERATE))macro_derate.txt); then \
+		echo "check_macro_derate passed a capture macro without its derate"; exit 1; \
+	elif grep -Eq '^$(GRADE)_func_SS.sdc +fakeram_256x(64|128) .*MISSED$$' $(dir $(BAD_DERATE))macro_derate.txt; then \
+		grep MISSED $(dir $(BAD_DERATE))macro_derate.txt; \
+		echo "check_macro_derate refused the capture macro without its derate, as it must"; \
+	else \
+		cat $(dir $(BAD_DERATE))macro_derate.txt; exit 1; \
+	fi
 
 # The check must refuse hand-off constraints with one port delay moved; this
 # target passes only when it does.
@@ -553,19 +581,31 @@ pin-plan:
 	python3 scripts/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --source "$(PIN_PLAN_NAME)" --lef $(PIN_PLAN_LEFS)
 
 # A stage's rows and track lines held to the plan; the sign-off's frozen
-# check judges the die, pins and macros, not these
+# check judges the die, pins and macros, not these. B cuts its rows around
+# its own macros, so its rows are held to the site grid of its start plan
+# and its tracks line by line.
 PIN_PLAN_STAGE ?= final
+ifeq ($(VARIANT),b)
+PIN_PLAN_COMPARE := $(START_PLAN_B) --compare --grid
+PIN_PLAN_BAD     := pin_plan_grid_bad
+PIN_PLAN_MISSED  := differs at y 29160:
+else
+PIN_PLAN_COMPARE := $(PIN_PLAN) --compare
+PIN_PLAN_BAD     := pin_plan_bad
+PIN_PLAN_MISSED  := differs: ROW ROW_100_2 
+endif
 
 check-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
-	python3 scripts/pin_plan.py $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def $(PIN_PLAN) --compare
+	python3 scripts/pin_plan.py $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def $(PIN_PLAN_COMPARE)
 
-# The check must refuse a layout with one row's origin moved; this target
-# passes only when it does.
-check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
-	sed -f tests/cases/pin_plan_bad.sed $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def > $(LAYOUT_DIR)/pin_plan_bad.def
-	@if python3 scripts/pin_plan.py $(LAYOUT_DIR)/pin_plan_bad.def $(PIN_PLAN) --compare > $(LAYOUT_DIR)/reports/pin_plan_bad.txt 2>&1; then \
+# The check must refuse a layout with one row's origin moved (off the site
+# grid for B); this target passes only when it does.
+check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb tests/cases/$(PIN_PLAN_BAD).sed
+	sed -f tests/cases/$(PIN_PLAN_BAD).sed $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def > $(LAYOUT_DIR)/pin_plan_bad.def
+	@! cmp -s $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).def $(LAYOUT_DIR)/pin_plan_bad.def || { echo "$(PIN_PLAN_BAD).sed changed nothing"; exit 1; }
+	@if python3 scripts/pin_plan.py $(LAYOUT_DIR)/pin_plan_bad.def $(PIN_PLAN_COMPARE) > $(LAYOUT_DIR)/reports/pin_plan_bad.txt 2>&1; then \
 		echo "the pin plan check passed a moved row"; exit 1; \
-	elif grep -q '^ROW .*MISSED' $(LAYOUT_DIR)/reports/pin_plan_bad.txt && grep -q 'differs: ROW ROW_100_2 ' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; then \
+	elif grep -q '^ROW .*MISSED' $(LAYOUT_DIR)/reports/pin_plan_bad.txt && grep -q '$(PIN_PLAN_MISSED)' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; then \
 		grep -E 'MISSED|differs' $(LAYOUT_DIR)/reports/pin_plan_bad.txt; \
 		echo "the pin plan check refused the moved row, as it must"; \
 	else \
@@ -577,19 +617,39 @@ check-bad-pin-plan: $(LAYOUT_DIR)/$(PIN_PLAN_STAGE).odb
 .PHONY: pin-plan-b check-pin-plan-b check-macro-names check-bad-macro-names
 
 PLAN_B_MAKE = python3 scripts/pin_plan.py $(PIN_PLAN) $(1) --source "$(PIN_PLAN) without the capture macros" \
-              --drop u_frame_capture. --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(BASE_MACROS)))
-BASE_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+              --drop u_frame_capture. --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(call design_list,macros,design.json)))
+# $(call plan_b_compare,PLAN): PLAN against the plan written again from 2.0's
+define plan_b_compare
+if cmp -s $(1) $(BUILD)/pin_plan_b.def; then \
+	echo "$(1) equals the plan written again from $(PIN_PLAN): met"; \
+else \
+	diff $(1) $(BUILD)/pin_plan_b.def | head -10; \
+	echo "$(1) differs from the plan written again from $(PIN_PLAN): MISSED"; exit 1; \
+fi
+endef
 
 pin-plan-b:
 	$(call PLAN_B_MAKE,$(START_PLAN_B))
 
 check-pin-plan-b: | $(BUILD)
 	@$(call PLAN_B_MAKE,$(BUILD)/pin_plan_b.def) > /dev/null
-	@if cmp -s $(START_PLAN_B) $(BUILD)/pin_plan_b.def; then \
-		echo "$(START_PLAN_B) equals the plan written again from $(PIN_PLAN): met"; \
+	@$(call plan_b_compare,$(START_PLAN_B))
+
+# The comparison must refuse a start plan with one pin moved; this target
+# passes only when it does.
+.PHONY: check-bad-pin-plan-b
+
+check-bad-pin-plan-b: | $(BUILD)
+	@$(call PLAN_B_MAKE,$(BUILD)/pin_plan_b.def) > /dev/null
+	sed -f tests/cases/pin_plan_b_bad.sed $(START_PLAN_B) > $(BUILD)/pin_plan_b_bad.def
+	@! cmp -s $(START_PLAN_B) $(BUILD)/pin_plan_b_bad.def || { echo "pin_plan_b_bad.sed changed nothing"; exit 1; }
+	@if ( $(call plan_b_compare,$(BUILD)/pin_plan_b_bad.def) ) > $(BUILD)/pin_plan_b_bad.txt 2>&1; then \
+		echo "the start plan comparison passed a moved pin"; exit 1; \
+	elif grep -q 'differs from the plan written again .*: MISSED$$' $(BUILD)/pin_plan_b_bad.txt; then \
+		cat $(BUILD)/pin_plan_b_bad.txt; \
+		echo "the start plan comparison refused the moved pin, as it must"; \
 	else \
-		diff $(START_PLAN_B) $(BUILD)/pin_plan_b.def | head -10; \
-		echo "$(START_PLAN_B) differs from the plan written again from $(PIN_PLAN): MISSED"; exit 1; \
+		cat $(BUILD)/pin_plan_b_bad.txt; exit 1; \
 	fi
 
 # Release 2.0's synthesized macros keep the instance names of the pin plan,
@@ -811,6 +871,53 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	done; \
 	exit $$status
 
+# The extra bench checks the arm cycle, the block lock, the frame marker and
+# what the AXI responses hold while their valid is low. It must refuse each
+# of these recipes in the run named; this target passes only when every run
+# ends in BENCH FAIL and the unchanged RTL passes all four runs.
+EXTRA_DIR   := $(SIM_DIR)/extra
+EXTRA_TB    := tb/extra/whitney_gmp_extra_tb.sv
+EXTRA_RUNS  := arm lock marker response
+BAD_EXTRA   := extra_arm_idle_word:frame_capture:arm extra_arm_lost_word:frame_capture:arm \
+               extra_arm_freeze:frame_capture:arm extra_arm_trigger:frame_capture:arm \
+               extra_arm_waiting:frame_capture:arm extra_arm_post_count:frame_capture:arm \
+               extra_lock_stale_word:client_compactor:lock extra_window_count:pcs_block_sync:lock \
+               extra_marker_row:ingress:marker extra_bresp_follows:axi_lite_slave:response \
+               extra_rdata_follows:axi_lite_slave:response
+extra_run    = $(call simulate,whitney_gmp_extra_tb,,$(EXTRA_TB) $(1) $(RTL_CELL_MODELS) $(MACRO_MODELS)) +test=$(2)
+
+.PHONY: check-bad-extra-bench
+
+check-bad-extra-bench: $(RTL_CELL_MODELS) | $(BUILD)
+	@mkdir -p $(EXTRA_DIR); status=0; \
+	for run in $(EXTRA_RUNS); do \
+		$(call extra_run,$(RTL),$$run) > $(EXTRA_DIR)/$$run.log 2>&1; \
+		if grep -q '^BENCH PASS' $(EXTRA_DIR)/$$run.log; then \
+			echo "the extra bench passed the RTL in +test=$$run"; \
+		else \
+			tail -5 $(EXTRA_DIR)/$$run.log; echo "the extra bench failed the RTL in +test=$$run"; status=1; \
+		fi; \
+	done; \
+	for item in $(BAD_EXTRA); do \
+		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
+		mkdir -p $(EXTRA_DIR)/$$recipe; \
+		sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $(EXTRA_DIR)/$$recipe/$$module.sv; \
+		if cmp -s rtl/$$module.sv $(EXTRA_DIR)/$$recipe/$$module.sv; then \
+			echo "$$recipe.sed changed nothing"; status=1; continue; \
+		fi; \
+		files=$$(echo $(RTL) | sed "s|rtl/$$module.sv|$(EXTRA_DIR)/$$recipe/$$module.sv|"); \
+		$(call extra_run,$$files,$$run) > $(EXTRA_DIR)/$$recipe.log 2>&1; \
+		if grep -q '^BENCH FAIL' $(EXTRA_DIR)/$$recipe.log; then \
+			grep -m 1 '^ERROR' $(EXTRA_DIR)/$$recipe.log || true; \
+			echo "the extra bench refused $$recipe in +test=$$run, as it must"; \
+		elif grep -q '^BENCH PASS' $(EXTRA_DIR)/$$recipe.log; then \
+			echo "the extra bench passed $$recipe"; status=1; \
+		else \
+			tail -5 $(EXTRA_DIR)/$$recipe.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # SRAM model lockstep
 # ----------------------------------------------------------------------------
@@ -960,6 +1067,8 @@ step_hold-buffers       = $(SUB_MAKE) hold-buffers
 step_check-bad-hold-buffers = $(SUB_MAKE) check-bad-hold-buffers
 step_check-handoff-sdc      = $(SUB_MAKE) check-handoff-sdc
 step_check-bad-handoff-sdc  = $(SUB_MAKE) check-bad-handoff-sdc
+step_check-bad-handoff-derate = $(SUB_MAKE) check-bad-handoff-derate
+step_check-bad-extra-bench  = $(SUB_MAKE) check-bad-extra-bench
 step_check-timing-model     = $(SUB_MAKE) check-timing-model
 step_check-bad-timing-model = $(SUB_MAKE) check-bad-timing-model
 step_lane-slack             = $(SUB_MAKE) lane-slack
@@ -980,6 +1089,7 @@ step_ci-pin-plan-b      = $(SUB_MAKE) check-pin-plan PIN_PLAN_STAGE=place_detail
 step_equiv-b            = $(SUB_MAKE) equiv $(VARIANT_B)
 step_early-b            = $(SUB_MAKE) early $(VARIANT_B)
 step_check-pin-plan-b   = $(SUB_MAKE) check-pin-plan-b
+step_check-bad-pin-plan-b = $(SUB_MAKE) check-bad-pin-plan-b
 step_check-macro-names  = $(SUB_MAKE) check-macro-names
 step_check-bad-macro-names = $(SUB_MAKE) check-bad-macro-names
 step_check-macro-model  = $(SUB_MAKE) check-macro-model
@@ -992,9 +1102,11 @@ step_xcheck-b           = $(SUB_MAKE) xcheck $(VARIANT_B) XCHECK_NETLIST=$(BUILD
 step_measures-b         = $(SUB_MAKE) measures MEASURE_STAGE=final $(VARIANT_B)
 step_hold-buffers-b     = $(SUB_MAKE) hold-buffers $(VARIANT_B)
 step_check-handoff-sdc-b = $(SUB_MAKE) check-handoff-sdc $(VARIANT_B)
+step_check-bad-handoff-derate-b = $(SUB_MAKE) check-bad-handoff-derate $(VARIANT_B)
 step_check-timing-model-b = $(SUB_MAKE) check-timing-model $(VARIANT_B)
 step_lane-slack-b       = $(SUB_MAKE) lane-slack $(VARIANT_B)
 step_check-pin-plan-b-final = $(SUB_MAKE) check-pin-plan $(VARIANT_B)
+step_check-bad-pin-plan-b-final = $(SUB_MAKE) check-bad-pin-plan $(VARIANT_B)
 
 # Steps of the 1.1 GHz grade, on the same layout
 GRADE_1100 := GRADE=whitney_gmp_1100mhz
@@ -1010,11 +1122,12 @@ step_lane-slack-1100mhz        = $(SUB_MAKE) lane-slack $(GRADE_1100)
 # layout through placement at the implementation period, with the early
 # checks of both grades
 CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz \
-                   check-macro-model check-bad-macro-model check-pin-plan-b function-b
+                   check-macro-model check-bad-macro-model check-pin-plan-b check-bad-pin-plan-b \
+                   check-bad-extra-bench function-b
 CI_DIR          := $(BUILD)/ci
 CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
                    check-macro-names check-bad-macro-names \
-                   place-b check-b check-bad-floorplan-b equiv-b early-b
+                   place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
 CI_CHECKS       := lock,design,bench,mutants,coverage
 CI_CHECKS_1100  := lock,design,bench
@@ -1028,7 +1141,8 @@ ci: | $(BUILD)
 SIGNOFF_STEPS := full clock-report check-bad-clocks check-bad-tx-duty scan-shift check-bad-scan check-bad-scan-order \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
-                 check-handoff-sdc check-bad-handoff-sdc check-timing-model check-bad-timing-model \
+                 check-handoff-sdc check-bad-handoff-sdc check-bad-handoff-derate \
+                 check-timing-model check-bad-timing-model check-bad-extra-bench \
                  lane-slack check-bad-lane-slack check-pin-plan check-bad-pin-plan \
                  check-grade-design check-bad-grade-design
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
@@ -1039,8 +1153,9 @@ SIGNOFF_JOBS  ?= 7
 SIGNOFF_1100_STEPS := full-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz lane-slack-1100mhz
 SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
 SIGNOFF_B_STEPS    := full-b clock-report-b scan-shift-b xcheck-b measures-b hold-buffers-b \
-                      check-handoff-sdc-b check-timing-model-b lane-slack-b check-pin-plan-b-final \
-                      check-pin-plan-b check-macro-model check-bad-macro-model check-macro-names check-bad-macro-names
+                      check-handoff-sdc-b check-bad-handoff-derate-b check-timing-model-b lane-slack-b \
+                      check-pin-plan-b-final check-bad-pin-plan-b-final check-pin-plan-b check-bad-pin-plan-b \
+                      check-macro-model check-bad-macro-model check-macro-names check-bad-macro-names
 SIGNOFF_B_DIR      := $(BUILD)/signoff_steps_b
 
 .PHONY: layout-views

@@ -15,7 +15,12 @@
 #
 # With --compare, the rows and track lines of LAYOUT.def are held to the
 # committed PLAN.def line by line. The sign-off's frozen check judges the
-# die, core, pins, pin order and macro places, but not rows or tracks.
+# die, core, pins, pin order and macro places, but not rows or tracks. With
+# --grid as well, the tracks are held line by line and the rows only to the
+# plan's site grid: the same site, step, row heights and orientations, and
+# every row's origin on a site of the plan's rows at its height. A
+# derivative that places macros anew cuts its rows around them, so that the
+# rows themselves differ.
 #
 # --drop leaves out the macros whose instance names start with a prefix, for
 # the start of a derivative that keeps the outline and pins but places those
@@ -97,16 +102,50 @@ def read_def(path):
     return head, pins, components
 
 
-def compare(head, plan_path, layout_path):
+ROW_LINE = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$")
+
+
+def row_grid(lines, path):
+    """{y: [(site, orientation, step, x modulo step), ...]} of the ROW lines,
+    one entry for each grid that the rows at that height use."""
+    grid = {}
+    for line in lines:
+        found = ROW_LINE.match(line.strip())
+        if not found:
+            fail("unread ROW line in %s: %s" % (path, line.strip()))
+        _, site, x, y, orientation, _, step = found.groups()
+        key = (site, orientation, int(step), int(x) % int(step))
+        keys = grid.setdefault(int(y), [])
+        if key not in keys:
+            keys.append(key)
+    return {y: sorted(keys) for y, keys in grid.items()}
+
+
+def compare_grid(ours, theirs):
+    mine, planned = row_grid(ours, "the layout"), row_grid(theirs, "the plan")
+    equal = sum(mine.get(y) == key for y, key in planned.items())
+    passed = mine == planned
+    print("%-8s %6d of %6d row heights on the plan's grid  %s" % ("ROW", equal, len(planned), "pass" if passed else "MISSED"))
+    for y in sorted(set(mine) | set(planned)):
+        if mine.get(y) != planned.get(y):
+            print("  differs at y %d: layout %s, plan %s" % (y, mine.get(y), planned.get(y)))
+            break
+    return not passed
+
+
+def compare(head, plan_path, layout_path, grid=False):
     with open(plan_path) as plan:
         planned = [line for line in plan if not line.startswith("#")]
-    print("Rows and tracks of %s against %s" % (layout_path, plan_path))
+    print("Rows and tracks of %s against %s%s" % (layout_path, plan_path, ", rows by site grid" if grid else ""))
     missed = False
     for kind in COMPARED:
         ours = [line for line in head if line.startswith(kind + " ")]
         theirs = [line for line in planned if line.startswith(kind + " ")]
         if not theirs:
             fail("no %s in %s" % (kind, plan_path))
+        if grid and kind == "ROW":
+            missed |= compare_grid(ours, theirs)
+            continue
         equal = sum(a == b for a, b in zip(ours, theirs))
         result = "pass" if ours == theirs else "MISSED"
         missed |= ours != theirs
@@ -128,14 +167,17 @@ def main():
     parser.add_argument("--source", help="the DEF named in the plan's first lines")
     parser.add_argument("--lef", nargs="+", default=[], help="LEFs whose CLASS BLOCK macros the plan keeps")
     parser.add_argument("--compare", action="store_true", help="hold LAYOUT.def's rows and tracks to the plan")
+    parser.add_argument("--grid", action="store_true", help="with --compare, hold the rows to the plan's site grid only")
     parser.add_argument("--drop", help="leave out the macros whose instance names start with this")
     args = parser.parse_args()
     if args.compare == bool(args.source):
         fail("give either --source or --compare")
+    if args.grid and not args.compare:
+        fail("--grid goes with --compare")
 
     head, pins, components = read_def(args.routed)
     if args.compare:
-        compare(head, args.plan, args.routed)
+        compare(head, args.plan, args.routed, args.grid)
         return
 
     masters = block_macros(args.lef)

@@ -50,6 +50,19 @@ name  = "fakeregfile_32x46"
 model = ["tb/macro_models/fakeregfile_32x46.v"]
 
 # --------------------------------------------------------------------------
+# Extra bench
+# --------------------------------------------------------------------------
+
+# The arm cycle, the block lock after a core reset, the row number after an
+# early frame marker, and what the AXI response outputs hold while their
+# valid is low. It counts for mutants and coverage; the locked bench alone
+# judges a release.
+[[extra_bench]]
+top      = "whitney_gmp_extra_tb"
+files    = ["tb/extra/whitney_gmp_extra_tb.sv"]
+plusargs = ["+test=arm", "+test=lock", "+test=marker", "+test=response"]
+
+# --------------------------------------------------------------------------
 # Inserted logic
 # --------------------------------------------------------------------------
 
