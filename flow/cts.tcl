@@ -376,11 +376,11 @@ proc nearest_feeder {feeders x y target reach} {
 
 # SRAM inputs need about 50 ps of hold at every corner, and the paths into
 # and out of the macros have over 300 ps of setup to spare. The SRAM clock
-# pins therefore lead their registers' mean arrival by sram_lead at SS, which
-# saves the hold cells. Each macro gets a buffer of its own beside its pin,
-# fed from the nearby tree net whose arrival suits it. A gated macro pair's
-# gate takes the buffer's place, and its stage runs through both cells.
-set sram_lead   50.0
+# pins therefore lead their registers' mean arrival by sram_lead at SS (a
+# setting of the variant), which saves the hold cells. Each macro gets a
+# buffer of its own beside its pin, fed from the nearby tree net whose
+# arrival suits it. A gated macro pair's gate takes the buffer's place, and
+# its stage runs through both cells.
 set sram_nets   {}
 set sram_pins   {}
 foreach item $macro_clocks {

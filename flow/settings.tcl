@@ -77,6 +77,12 @@ set capture_channel 13.824
 set capture_gap     10.8
 set capture_split_x {19.84 122.84}
 
+# SRAM clock pins lead their registers' mean arrival by this much at SS
+# (clock tree stage). B's capture macros share less of the tree with their
+# write registers than 2.0's pairs, so that 50 ps left two banks' data pins
+# under the hold margin at FF and cost 238 hold cells (run V2).
+set sram_lead       [dict get {base 50.0 b 75.0} $variant]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
