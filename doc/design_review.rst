@@ -567,15 +567,20 @@ the test or run that covers it. Bench runs are named by the testbench's
        memories by query. B's floorplan reads 2.0's pins from its start
        plan, and the floorplan check knows the variant.
      - B's frozen ports, pins, pin order and outline items (run V1, both
-       plans) and the floorplan check with its refusal on B's layout in
-       CI. The hand-off SDC check of the macro derate is not yet written
-       (open).
+       plans, and B's sign-offs), the floorplan check with its refusal on
+       B's layout in CI, and the hand-off SDC check, which fails on an
+       instantiated macro master without its derate (make
+       check-handoff-sdc, refusal make check-bad-handoff-derate, in both
+       variants' lists of make signoff).
    * - D3
      - B's CI would leave out mutants, coverage and the floorplan check.
      - medium
      - CI runs for B what it runs for 2.0.
-     - The CI list (function-b, place-b, check-b, check-bad-floorplan-b,
-       ci-pin-plan-b, equiv-b, early-b).
+     - The CI list (function-b with mutants and coverage, place-b,
+       check-b, check-bad-floorplan-b, ci-pin-plan-b, equiv-b, early-b).
+       B's rows are cut around its own macros, so ci-pin-plan-b holds them
+       to the start plan's site grid and the tracks line by line (refusal
+       make check-bad-pin-plan VARIANT=b in B's list of make signoff).
    * - D4
      - B's only new bench model lies outside the lock.
      - medium

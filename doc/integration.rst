@@ -634,6 +634,45 @@ shapes leave 23.07 to 45.12, 86.11 to 107.84 and 149.15 to 170.43 um open
 (22.43 to 44.48, 86.11 to 107.46 and 149.15 to 170.43 um in release 1.1).
 The block's signals below M7 cross under the bands on M2 to M6.
 
+Derivative B
+============
+
+Derivative B (release 2.1) holds the capture store in four 256 x 128 SRAMs
+in place of eight 256 x 64 (Whitney-GMP specification, section Derivative
+B) and drops into release 2.0's slot: the same outline (193.482 x 149.85
+um), pins, pin shapes and pin order, proved against 2.0's plan by the
+sign-off command's frozen items in B's configuration. B's LEF has 2.0's
+size and its 424 pins with the same shapes, the M7 supply straps included,
+compared pin by pin at commit 031c435; only the obstructions differ. Its
+function, registers, latency and clocks are 2.0's, so the chip's
+constraints, drivers and software serve both.
+
+Both variants carry the cell name whitney_gmp in their GDS, LEF, netlist
+and Liberty views, so a chip holds one of them, never both. B is signed off
+at 1.0 GHz only; it has no 1.1 GHz grade. Its views are built by ``make gds
+views VARIANT=b`` into build/b/final and build/b/views and are named after
+its sign-off level:
+
+=========== ========================================= ==========================================
+View        File                                      Content and use
+=========== ========================================= ==========================================
+GDS         whitney_gmp_b.gds                         as 2.0's, four capture SRAMs as empty cells
+LEF         whitney_gmp_b.lef                         abstract, 2.0's pins and supply straps
+Netlist     whitney_gmp_b.v                           routed netlist, for flat timing
+SPEF        whitney_gmp_b.spef                        parasitics of the routed database
+SDC         whitney_gmp_b_MODE_CORNER.sdc             func and shift at SS, TT and FF
+Liberty     whitney_gmp_b_MODE_CORNER.lib             func and shift at SS, TT and FF
+=========== ========================================= ==========================================
+
+The views are built and checked as 2.0's (sections How the views are built
+and Checks of the views), each SDC and Liberty view in a session of its
+own corner. The hand-off constraints derate every macro master that the
+netlist instantiates by 10% either way, fakeram_256x128 among them, and
+the check of the hand-off constraints fails on a master without it. At
+chip assembly the four fakeram_256x128 cells are filled from the SRAM's own
+layout. A chip's IR-drop analysis takes 3.0 mW for each of them, the power
+of the two 256 x 64 that each replaces.
+
 Figures not measured
 ====================
 

@@ -137,6 +137,44 @@ already time each edge through its own path, so the distortion needs no
 term of its own in the window. It is part of the lane budget that the FEC
 receives: a tx_clkN high time of at least 46.8% of the period.
 
+Derivative B at 1.0 GHz
+-----------------------
+
+Derivative B keeps 2.0's pins, pin windows and lane logic; its lanes are
+laid out anew around the capture row (run V2, commit 031c435, final DEF
+MD5 42f84601...). Its figures are taken as 2.0's, at the list's own period
+of 1,000 ps, and are listed below as setup / hold in ps for the worse bit of
+each lane. The sign-off figures are the sign-off command's worst output
+checks over both lanes (the hold at FF is axi_rdata[16]'s, the worst output
+hold of the block).
+
+====== ====== =============== =============== =============== ===============
+Lane   Corner Sign-off        Flow flat       View            Flow flat,
+                                                              909 ps
+====== ====== =============== =============== =============== ===============
+both   SS     +64.8 / +66.7   -               -               -
+0      SS     -               +50.3 / +52.2   +30.0 / +29.2   +6.7 / +8.5
+1      SS     -               +49.2 / +52.5   +28.3 / +29.0   +5.5 / +8.9
+0      TT     -               +56.9 / +62.0   +40.7 / +45.8   +13.2 / +18.3
+1      TT     -               +55.8 / +62.3   +39.3 / +45.5   +12.2 / +18.7
+0      FF     -               +59.2 / +68.0   +46.1 / +54.8   +15.5 / +24.4
+1      FF     -               +58.3 / +68.4   +44.9 / +54.8   +14.6 / +24.7
+both   TT     +66.1 / +71.8   -               -               -
+both   FF     +65.8 / +60.4   -               -               -
+====== ====== =============== =============== =============== ===============
+
+The window is met in sign-off, in flat timing and in the Liberty views at
+every corner. The last column times B's layout at the layout period (909
+ps) with the 1.1 GHz constraints, the way 2.0's egress figures at that
+period are recorded; B has no 1.1 GHz grade, so it is a figure, not a
+target. It follows the tree builder's leaf choice as 2.0's does (+3.4 to
++9.2 ps of setup over 2.0's layouts at 909 ps). The ingress margins at SS
+are +476.5 / +94.8 ps (lane 0) and +462.2 / +88.9 ps (lane 1). The
+forwarded clocks' added duty distortion is 9.5 and 9.4 ps at SS and 7.9
+and 8.3 ps at FF (clock report), inside 2% of the period. The rx lanes'
+insertion is 62.6 and 67.9 ps with 1.1 and 1.3 ps of skew, and the tx
+lanes' output flops have 3.0 and 3.7 ps of skew.
+
 Sources
 -------
 

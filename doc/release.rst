@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 2.0
+.. release.rst    Whitney-GMP releases 1.0 to 2.1
 .. ============================================================================
 
 =========================
@@ -7,6 +7,104 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 2.1
+===========
+
+Contents
+--------
+
+Release 2.1 adds derivative B, level whitney_gmp_b: the block for a tester
+chip that takes it in release 2.0's slot with fewer, larger capture
+memories. Release 2.0 stays as released at both grades, with the same final
+DEF (MD5 203a2045...). The release is made of the items below.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Function                              none at the ports and registers; the capture
+                                      store of B in four fakeram_256x128, selected by
+                                      the define CAPTURE_256X128 (rtl/frame_capture.sv,
+                                      rtl/sram_256x128.sv)
+Design files                          design_b.json, written from design.json by
+                                      scripts/grade_design.py; design.json unchanged
+Configuration                         signoff/whitney_gmp_b.toml against the locked
+                                      signoff/whitney_gmp_b.limits.toml, 1.0 GHz only;
+                                      the extra bench named in it and in
+                                      signoff/whitney_gmp.toml
+Layout of B                           2.0's outline, rows, tracks and pins from the
+                                      start plan signoff/pin_plan_b.def; the capture
+                                      macros as two facing pairs in the middle of the
+                                      south edge (run V1); SRAM clock lead 75 ps at SS
+                                      (run V2)
+Views of B                            whitney_gmp_b.* in build/b: GDS, LEF, netlist,
+                                      SPEF, SDC and Liberty per mode at SS, TT, FF;
+                                      cell name whitney_gmp in both variants
+Own checks                            the macro derate of the hand-off constraints;
+                                      the 256 x 128 bench model in lockstep with two
+                                      256 x 64; 2.0's macro names against the pin plan;
+                                      B's start plan against its generator and its rows
+                                      on the plan's site grid; the extra bench and its
+                                      eleven refusals; the clock report states its
+                                      period
+Documents                             specification, integration notes, lane timing,
+                                      interface (response outputs while their valid is
+                                      low), test plan, design review D1 to D5
+===================================== ==================================================
+
+.. image:: layout_b_final.jpg
+   :width: 60%
+
+The picture is B's final routed layout (run V2, commit 031c435).
+
+What was run
+------------
+
+Run V1 built both capture floorplans of B to the routed database and chose
+the row. Run V2 closed B's hold cells (915 to 691, none at SRAM inputs) and
+ran B's sign-off with ``--record``: SIGNOFF PASS, 29 passed. Every own check
+of B's list passed on V2's layout, and the extra bench's mutant draws were
+run on both configurations (test plan, section Release 2.1). The records of
+V1 and V2 give report lines, fixes and figures, and V2's record gives 2.0
+against B at 1.0 GHz. The release run is recorded in runs/ (R12).
+
+What was not checked
+--------------------
+
+Release 2.0's list holds for 2.1, but for the arm cycle and the seed-2
+survivors, which the extra bench now checks outside a release. In addition:
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+B at 1.1 GHz                      B has no 1.1 GHz grade; its egress window at 909 ps
+                                  is recorded as a figure only (+5.5 / +8.5 ps at SS)
+The split floorplan of B          built to the routed database and compared (run V1),
+                                  not signed off in full
+Extra bench at a release          the locked bench alone judges a release; the extra
+                                  bench counts for mutants and coverage outside it
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 2.0's weaknesses hold for 2.1, but for the seed-2 survivors, which
+the extra bench now catches. These are added:
+
+* B's gated registers sit 7.1 ps after the free ones' mean at SS, inside the
+  10 ps rule; it is B's thinnest clock figure, and it rose from +2.1 ps when
+  the SRAM clock lead went from 50 to 75 ps.
+* B's rx crossings took 259 hold cells, 177 more than 2.0's.
+* The documents leave six points that the extra bench checks as the RTL
+  does (test plan, section Release 2.1): the arm cycle is not visible at the
+  pins, TRIGGER write timing is worded differently in the specification and
+  the interface document, the Cm after an early marker, the first marker
+  after a reset, the cycle of lock loss and the start of the first window
+  after lock, and CAPTURE[0] in the cycle of a freeze.
+* The extra bench repeats the locked bench's clock, reset and AXI driver
+  blocks, since it may not include the locked file.
+* The floorplan scripts of 2.0 and B repeat the band, macro legality and
+  tap steps instead of sharing one procedure.
 
 Release 2.0
 ===========

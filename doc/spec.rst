@@ -1251,3 +1251,55 @@ therefore return their input inverted and chains 0, 1 and 15 do not. The scan
 shift test expects that. scan_out[i] is scan_mode AND the tail of chain i,
 through a gate whose tail input is tied low in the RTL and connected when
 the chains are stitched.
+
+Derivative B
+============
+
+Derivative B (release 2.1, sign-off level whitney_gmp_b) is the block for a
+tester chip that takes it in release 2.0's slot with fewer, larger capture
+memories. Everything seen at the ports and registers is release 2.0's,
+cycle by cycle: function, PARAM with revision 1, latency 22, throughput,
+clocks, modes, pins, pin order and outline.
+
+Capture organization
+--------------------
+
+The capture store (1,024 x 128, section Capture) is held in four
+fakeram_256x128 macros (16.72 x 84.0 um, pins on the left edge on M4,
+supply pins as horizontal M4 stripes, so placed R0 or MY only), one for
+each depth bank, in place of 2.0's eight fakeram_256x64 (a pair of 64-bit
+halves per bank). Each bank's macro is written with the whole 128-bit word
+from the same pair registers as in 2.0 and read whole; the read return
+selects the 64-bit half from its output where 2.0 selects the half macro.
+The chip enable, write enable, address and write data registers, the macro
+clock gates and the read pipeline are 2.0's. The 11 macros of B are the four
+capture macros and 2.0's seven others: two fakeregfile_128x64 of the
+counter history, two fakeram7_256x32 of the injection schedule and three
+fakeregfile_32x46 of the delay line.
+
+Selection
+---------
+
+The define CAPTURE_256X128 selects B's organization in frame_capture, by
+the preprocessor around the macro instances and the half select, so that
+no generate scope is added and 2.0's macro instance names and build do not
+change. design.json builds 2.0. design_b.json, written from it by
+scripts/grade_design.py, adds rtl/sram_256x128.sv, the define and
+fakeram_256x128 in place of fakeram_256x64 in its list of macros. The
+module stays whitney_gmp in both, and every step that names macros reads
+the variant's list from its design file.
+
+Floorplan of B
+--------------
+
+B keeps 2.0's die (193.482 x 149.85 um), rows, tracks, pins, the three
+reserved M7 bands and the grid's plan with M5 straps over each macro; it
+reads the outline, rows, tracks, pins and the seven other macros from the
+start plan signoff/pin_plan_b.def, which scripts/pin_plan.py writes from
+2.0's plan without the capture macros. The four capture macros stand as two
+facing pairs side by side in the middle of the south edge (x = 44.1 to
+149.4 um), and the delay-line column stands above them (y = 91.8 to 142.2
+um). Run V1 chose this row over one pair under each half. B is laid out
+with 2.0's flow and settings at 909 ps, except that its SRAM clock pins
+lead their registers' mean by 75 ps at SS instead of 50 (run V2). B has the
+1.0 GHz grade only.

@@ -1114,3 +1114,140 @@ TT were measured on run G1's layout and hold at both grades, because they
 do not depend on the period. Six differences of 5.2 to 5.9 ps on AXI valid
 inputs in shift were listed for G1's layout and were gone on G2's, where
 the check refused them as stale entries until they were removed.
+
+Release 2.1
+===========
+
+Release 2.1 adds derivative B, which holds the capture store in four
+fakeram_256x128 (specification, section Derivative B). B runs the same
+locked bench, model and runs as release 2.0. Its own sign-off
+configuration names the 256 x 128 bench model, tb/macro_models/fakeram_256x128.v.
+
+Bench model of the 256 x 128 SRAM
+---------------------------------
+
+The model reads and writes only with ce_in high, applies the bit mask on
+writes and gives read data one cycle after the address, as the kit's
+Liberty view and the locked 256 x 64 model do. ``make check-macro-model``
+runs it in lockstep with two locked 256 x 64 models, one for each half of
+the word, under random chip enables, write enables, masks, addresses and
+data, and compares rd_out in every cycle. ``make check-bad-macro-model``
+runs the same check on a copy that writes with ce_in low
+(tests/cases/macro_model_no_ce.sed) and passes only when the check names a
+cycle where rd_out differs. Both are in CI.
+
+Extra bench
+-----------
+
+tb/extra/whitney_gmp_extra_tb.sv is a second bench of the same top,
+written from the specification and the interface document. It is named as
+[[extra_bench]] in signoff/whitney_gmp.toml and signoff/whitney_gmp_b.toml,
+so that it counts for mutants and coverage outside a release; the locked
+bench alone judges a release, and the 1.1 GHz configuration does not name
+it. It has four runs:
+
+* arm: an arm from idle with a word merged in the arm cycle, an arm while
+  a capture runs with a word written in the arm cycle, an arm in the cycle
+  of the freeze, a trigger that reaches the store in the arm cycle, a
+  trigger that waits for a word at the arm, and post_count taken at the
+  arm (specification, section Arm cycle).
+* lock: block lock gained after a core reset at the cycle that the first
+  64 valid headers give (trig_out under event 10), kept over 40 and 30
+  invalid headers that fall in two windows of 1,024 headers, lost once near
+  the cycle of the 65th invalid header within one window, and gained again
+  after a core reset in mid-traffic, with the counters of each part
+  compared (section 64B/66B blocks).
+* marker: the position that CAPTURE_POS gives a trigger word after a frame
+  marker that arrives early (a restart at row 1 word 61 and one at row 3
+  word 100), against the position that the stream gave the word.
+* response: axi_bresp, axi_rdata and axi_rresp hold the last response of
+  their channel while their valid is low, across reads and writes answered
+  SLVERR, core resets and an AXI reset (interface document, section
+  Control port).
+
+``make check-bad-extra-bench`` runs the four runs on the RTL, each of which
+must end in BENCH PASS, and then eleven recipes of tests/cases/extra_*.sed,
+each in the run named, each of which must end in BENCH FAIL. The runs took
+8 s in all on the project's simulator. The target is in CI and in the
+1.0 GHz list of ``make signoff``.
+
+================================= ================== ========== ====================================
+Recipe                            Module             Run        Change
+================================= ================== ========== ====================================
+extra_arm_idle_word               frame_capture      arm        stores the word of an idle arm cycle
+extra_arm_lost_word               frame_capture      arm        drops the word of the arm cycle
+extra_arm_freeze                  frame_capture      arm        the freeze wins over the arm
+extra_arm_trigger                 frame_capture      arm        keeps a trigger of the arm cycle
+extra_arm_waiting                 frame_capture      arm        keeps a waiting trigger at the arm
+extra_arm_post_count              frame_capture      arm        takes post_count at the trigger
+extra_lock_stale_word             client_compactor   lock       c_valid set under core reset
+extra_window_count                pcs_block_sync     lock       bit 8 of the header count held at 0
+extra_marker_row                  ingress            marker     row number kept across a marker
+extra_bresp_follows               axi_lite_slave     response   axi_bresp follows every answer
+extra_rdata_follows               axi_lite_slave     response   axi_rdata and axi_rresp follow
+================================= ================== ========== ====================================
+
+The mutants and coverage checks were run with the extra bench named, on
+commit 2ce70e6's sources (``signoff run signoff/whitney_gmp.toml --only
+design,bench,mutants,coverage`` in build/signoff/extra_default, the same on
+B's configuration in build/b/signoff/extra_default, and ``--only
+design,mutants --seed 2`` in build/signoff/extra_seed2).
+
+===================================== =============== =============== ===============
+Measure                               2.0, default    2.0, seed 2     B, default
+===================================== =============== =============== ===============
+Mutants caught, all                   28 of 30        28 of 30        28 of 30
+Mutants caught, control               19 of 20        20 of 20        19 of 20
+Same, the locked bench alone          93.3%, 95.0%    90.0%, 85.0%    93.3%, 95.0%
+Lines covered                         99.5% (1,525    -               99.5% (1,527
+                                      of 1,532)                       of 1,534)
+Branches covered                      98.1% (525      -               98.1% (527
+                                      of 535)                         of 537)
+===================================== =============== =============== ===============
+
+The seed-2 draw's survivors 18, 90, 99 and 106, the gaps of the locked
+bench listed for release 2.0, are caught by the extra bench: 18 and 99 by
+the lock run, 90 by the marker run and 106 by the response run. Its two
+remaining survivors are 22 and 23, the inverted gate and register-file
+clocks argued equivalent above; control mutants 92 and 94 were proved
+equivalent by the command. The default draw's survivors are unchanged (13
+and 21 of all, 108 of control on 2.0; the same changes, numbered 12, 20 and
+108, on B), since the extra bench reaches none of them.
+
+The documents leave six points open, which the extra bench checks as the
+RTL does and which are listed as open weaknesses:
+
+* the arm cycle is not visible at the pins, so the bench places an arm by
+  the AXI write's timing, which the documents give only to within a cycle;
+* the specification and the interface document word the timing of a
+  TRIGGER write differently;
+* neither says what Cm a frame takes after an early frame marker;
+* neither says which marker after a reset is taken as the first;
+* the cycle at which lock is declared lost and where the first window of
+  1,024 headers starts after lock are given by count, not by cycle;
+* CAPTURE[0] after a freeze is given for a read, not for the cycle of the
+  freeze itself.
+
+Checks of release 2.1 seen to fail
+----------------------------------
+
+==================================== ====================================== ==========================================
+Check                                Bad input                              Result
+==================================== ====================================== ==========================================
+Macro instance names of 2.0 against  2.0's netlist with one capture macro   the renamed macro named, MISSED
+the pin plan (make                   under a generate scope
+check-bad-macro-names)               (macro_rename.sed)
+Bench model lockstep (make           the 256 x 128 model writing with       a cycle with rd_out different, LOCKSTEP
+check-bad-macro-model)               ce_in low (macro_model_no_ce.sed)      FAIL
+Macro derate of the hand-off         the func SS constraints without the    the capture master MISSED
+constraints (make                    capture master's derate
+check-bad-handoff-derate)            (handoff_sdc_no_derate.sed)
+B's start plan against its           the plan with rx_data0[0] one track    differs, MISSED
+generator (make                      up (pin_plan_b_bad.sed)
+check-bad-pin-plan-b)
+B's rows on the plan's site grid     B's layout with one row half a site    the row height named, MISSED
+(make check-bad-pin-plan             off (pin_plan_grid_bad.sed)
+VARIANT=b)
+Extra bench (make                    eleven recipes above                   BENCH FAIL in each
+check-bad-extra-bench)
+==================================== ====================================== ==========================================

@@ -34,16 +34,16 @@ whitney_gmp_1100mhz,wire_length_um,320447
 whitney_gmp_b,bench_latency_cycles,22
 whitney_gmp_b,bench_latency_spread_cycles,0
 whitney_gmp_b,bench_throughput_gbps,128
-whitney_gmp_b,cell_area_um2,6866.79
+whitney_gmp_b,cell_area_um2,6845.19
 whitney_gmp_b,core_area_um2,27528.7
 whitney_gmp_b,die_area_um2,28993.3
 whitney_gmp_b,excepted_endpoints,136
 whitney_gmp_b,exceptions,7
-whitney_gmp_b,hold_slack_ns,0.009948
+whitney_gmp_b,hold_slack_ns,0.009883
 whitney_gmp_b,max_delays_ns,1
 whitney_gmp_b,period_ns,1
-whitney_gmp_b,power_mw,55.6882
-whitney_gmp_b,setup_slack_ns,0.063328
+whitney_gmp_b,power_mw,55.7149
+whitney_gmp_b,setup_slack_ns,0.064769
 whitney_gmp_b,synth_cells,38574
 whitney_gmp_b,timed_endpoints,40330
-whitney_gmp_b,wire_length_um,330320
+whitney_gmp_b,wire_length_um,329311
