@@ -103,8 +103,6 @@ the extra bench now catches. These are added:
   after lock, and CAPTURE[0] in the cycle of a freeze.
 * The extra bench repeats the locked bench's clock, reset and AXI driver
   blocks, since it may not include the locked file.
-* The floorplan scripts of 2.0 and B repeat the band, macro legality and
-  tap steps instead of sharing one procedure.
 
 Release 2.0
 ===========

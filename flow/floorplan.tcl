@@ -71,13 +71,7 @@ set core_y1 [expr {$core_margin + $core_h}]
 # M7 bands
 # ----------------------------------------------------------------------------
 
-# The other port's buses use these tracks, so nothing of this block may enter.
-set layer [[$db getTech] findLayer $band_layer]
-foreach centre $band_centres {
-    set x0 [expr {$core_x0 + ($centre - $band_width / 2) * $core_w}]
-    set x1 [expr {$core_x0 + ($centre + $band_width / 2) * $core_w}]
-    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x0] 0 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_h]
-}
+cut_bands $block $core_x0 $core_w $die_h
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -142,43 +136,14 @@ set x [snap [expr {$core_x0 + $history_x * $core_w - $pair_w / 2}] $site_w]
 set y [expr {$core_y0 + [snap_down [expr {$core_h - $north_gap - [height_of fakeregfile_128x64]}] $row_h]}]
 place_pair $history fakeregfile_128x64 $x $y $pin_channel
 
-# Every macro R0 or MY, inside the core, on the site grid and clear of the others
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
-        lappend macros $inst
-    }
-}
-set illegal {}
-set core [$block getCoreArea]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ni {R0 MY}} {
-        lappend illegal "[$inst getName] is [$inst getOrient]"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend illegal "[$inst getName] leaves the core"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set near [$other getBBox]
-        if {[$box xMax] > [$near xMin] && [$near xMax] > [$box xMin] && [$box yMax] > [$near yMin] && [$near yMax] > [$box yMin]} {
-            lappend illegal "[$inst getName] overlaps [$other getName]"
-        }
-    }
-}
-if {[llength $macros] != 15 || [llength $illegal]} {
-    puts stderr "floorplan: [llength $macros] macros placed, [join [lrange $illegal 0 4] {; }]"
-    exit 1
-}
+# Every macro R0 or MY, inside the core and clear of the others
+check_macros $block 15
 
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+place_taps
 
 # ----------------------------------------------------------------------------
 # Pins

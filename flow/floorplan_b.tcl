@@ -57,12 +57,7 @@ if {[llength $unplaced]} {
 # M7 bands
 # ----------------------------------------------------------------------------
 
-set layer [[$db getTech] findLayer $band_layer]
-foreach centre $band_centres {
-    set x0 [expr {$core_x0 + ($centre - $band_width / 2) * $core_w}]
-    set x1 [expr {$core_x0 + ($centre + $band_width / 2) * $core_w}]
-    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x0] 0 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_h]
-}
+cut_bands $block $core_x0 $core_w $die_h
 
 # ----------------------------------------------------------------------------
 # Capture banks
@@ -134,41 +129,13 @@ switch $capture_plan {
     }
 }
 
-# Every macro R0 or MY, inside the core, on the site grid and clear of the others
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
-        lappend macros $inst
-    }
-}
-set illegal {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ni {R0 MY}} {
-        lappend illegal "[$inst getName] is [$inst getOrient]"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend illegal "[$inst getName] leaves the core"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set near [$other getBBox]
-        if {[$box xMax] > [$near xMin] && [$near xMax] > [$box xMin] && [$box yMax] > [$near yMin] && [$near yMax] > [$box yMin]} {
-            lappend illegal "[$inst getName] overlaps [$other getName]"
-        }
-    }
-}
-if {[llength $macros] != 11 || [llength $illegal]} {
-    puts stderr "floorplan: [llength $macros] macros placed, [join [lrange $illegal 0 4] {; }]"
-    exit 1
-}
+# Every macro R0 or MY, inside the core and clear of the others
+check_macros $block 11
 
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+place_taps
 
 write_stage floorplan 1

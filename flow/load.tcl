@@ -309,3 +309,60 @@ proc extract_corners {} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Floorplan steps that both variants share
+# ----------------------------------------------------------------------------
+
+# The M7 bands over the whole height of the die. The other port's buses use
+# these tracks, so nothing of this block may enter.
+proc cut_bands {block core_x0 core_w die_h} {
+    global band_layer band_centres band_width
+    set layer [[[ord::get_db] getTech] findLayer $band_layer]
+    foreach centre $band_centres {
+        set x0 [expr {$core_x0 + ($centre - $band_width / 2) * $core_w}]
+        set x1 [expr {$core_x0 + ($centre + $band_width / 2) * $core_w}]
+        odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x0] 0 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_h]
+    }
+}
+
+# Every macro FIRM, R0 or MY, inside the core and clear of the others, and
+# as many as the variant has; the stage stops otherwise.
+proc check_macros {block count} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus FIRM
+            lappend macros $inst
+        }
+    }
+    set illegal {}
+    set core [$block getCoreArea]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend illegal "[$inst getName] is [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend illegal "[$inst getName] leaves the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$box xMax] > [$near xMin] && [$near xMax] > [$box xMin] && [$box yMax] > [$near yMin] && [$near yMax] > [$box yMin]} {
+                lappend illegal "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $macros] != $count || [llength $illegal]} {
+        puts stderr "floorplan: [llength $macros] macros placed, [join [lrange $illegal 0 4] {; }]"
+        exit 1
+    }
+}
+
+# Tap and end cells, kept a halo away from the macros
+proc place_taps {} {
+    global tap_distance tap_master macro_halo
+    tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
