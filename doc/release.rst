@@ -66,7 +66,19 @@ ran B's sign-off with ``--record``: SIGNOFF PASS, 29 passed. Every own check
 of B's list passed on V2's layout, and the extra bench's mutant draws were
 run on both configurations (test plan, section Release 2.1). The records of
 V1 and V2 give report lines, fixes and figures, and V2's record gives 2.0
-against B at 1.0 GHz. The release run is recorded in runs/ (R12).
+against B at 1.0 GHz.
+
+The release commit is 5aa6bc4. The release run R12 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` built both layouts and passed all 48 steps
+in 2,771 s (26 of 2.0's 1.0 GHz list, 18 of B's list, 4 of the 1.1 GHz
+list), and the three sign-offs ended SIGNOFF PASS with 30 checks passed,
+lock and record among them. ``signoff run --release`` then passed on
+signoff/whitney_gmp.toml (1,225 s), signoff/whitney_gmp_b.toml (1,213 s) and
+signoff/whitney_gmp_1100mhz.toml (1,240 s), with release set and nothing
+left out. 2.0's final DEF is G2's (MD5 203a2045...) and B's is V2's (MD5
+42f84601...). CI on a clean checkout of the same commit passed 27 of 27
+steps.
 
 What was not checked
 --------------------

@@ -66,6 +66,9 @@ V1    04c8c11      B row      43,929       +63.3     0         +9.9      0      
 V1    04c8c11      B split    43,532       +61.0     0         +9.9      0          0         6,840 + 7,188
 V2    33523f8      B 1.0 GHz  43,929       +63.3     0         +9.9      0          0         6,867 + 7,188
 V2    031c435      B 1.0 GHz  43,701       +64.8     0         +9.9      0          0         6,845 + 7,188
+R12   5aa6bc4      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+R12   5aa6bc4      B 1.0 GHz  43,701       +64.8     0         +9.9      0          0         6,845 + 7,188
+R12   5aa6bc4      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -98,3 +101,4 @@ Records
 * `R10, the release run of 2.0 <r10_release.rst>`_
 * `V1, the two capture floorplans of B <v1_capture_floorplans.rst>`_
 * `V2, hold cells and the full sign-off of B <v2_b_closure.rst>`_
+* `R12, the release run of 2.1 <r12_release.rst>`_
