@@ -426,7 +426,7 @@ macro_derate  = python3 scripts/check_macro_derate.py $(VIEW_DIR)/$(LEVEL).v $(1
 
 check-handoff-sdc: $(foreach kind,flow handoff,$(VIEW_SESSIONS:%=$(VIEW_CHECK_DIR)/$(kind)_%.txt)) \
 		$(HANDOFF_SDCS) $(VIEW_DIR)/$(LEVEL).v scripts/check_handoff_sdc.tcl scripts/slack_report.tcl \
-		scripts/check_macro_derate.py
+		scripts/check_macro_derate.py scripts/macro_names.py
 	@status=0; \
 	$(call macro_derate,$(HANDOFF_SDCS),$(VIEW_CHECK_DIR)/macro_derate.txt) || status=1; \
 	cat $(VIEW_CHECK_DIR)/macro_derate.txt; echo; \
@@ -439,7 +439,7 @@ BAD_DERATE := $(VIEW_CHECK_DIR)/bad_derate/$(GRADE)_func_SS.sdc
 
 .PHONY: check-bad-handoff-derate
 
-check-bad-handoff-derate: $(VIEW_DIR)/$(GRADE)_func_SS.sdc $(VIEW_DIR)/$(LEVEL).v scripts/check_macro_derate.py \
+check-bad-handoff-derate: $(VIEW_DIR)/$(GRADE)_func_SS.sdc $(VIEW_DIR)/$(LEVEL).v scripts/check_macro_derate.py scripts/macro_names.py \
 		tests/cases/handoff_sdc_no_derate.sed
 	@mkdir -p $(dir $(BAD_DERATE))
 	sed -f tests/cases/handoff_sdc_no_derate.sed $< > $(BAD_DERATE)
@@ -848,27 +848,34 @@ BENCH_RTL_DIR ?= rtl
 
 .PHONY: check-bad-bench
 
+# $(call refuse_recipes,BENCH,TOP,TB,ITEMS,DIR): each item RECIPE:MODULE:RUN
+# patches the module with tests/cases/RECIPE.sed, and the bench's run RUN on
+# the patched sources must end in BENCH FAIL; status is set to 1 otherwise.
+define refuse_recipes
+for item in $(4); do \
+	recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
+	mkdir -p $(5)/$$recipe; \
+	sed -f tests/cases/$$recipe.sed $(BENCH_RTL_DIR)/$$module.sv > $(5)/$$recipe/$$module.sv; \
+	if cmp -s $(BENCH_RTL_DIR)/$$module.sv $(5)/$$recipe/$$module.sv; then \
+		echo "$$recipe.sed changed nothing"; status=1; continue; \
+	fi; \
+	files=$$(echo $(RTL) | sed "s|$(BENCH_RTL_DIR)/$$module.sv|$(5)/$$recipe/$$module.sv|"); \
+	$(call simulate,$(2),,$(3) $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
+		+test=$$run > $(5)/$$recipe.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(5)/$$recipe.log; then \
+		grep -m 2 '^ERROR' $(5)/$$recipe.log || true; \
+		echo "$(1) refused $$recipe in +test=$$run, as it must"; \
+	elif grep -q '^BENCH PASS' $(5)/$$recipe.log; then \
+		echo "$(1) passed $$recipe"; status=1; \
+	else \
+		tail -5 $(5)/$$recipe.log; status=1; \
+	fi; \
+done;
+endef
+
 check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	@status=0; \
-	for item in $(BAD_BENCH); do \
-		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
-		mkdir -p $(BENCH_DIR)/$$recipe; \
-		sed -f tests/cases/$$recipe.sed $(BENCH_RTL_DIR)/$$module.sv > $(BENCH_DIR)/$$recipe/$$module.sv; \
-		if cmp -s $(BENCH_RTL_DIR)/$$module.sv $(BENCH_DIR)/$$recipe/$$module.sv; then \
-			echo "$$recipe.sed changed nothing"; status=1; continue; \
-		fi; \
-		files=$$(echo $(RTL) | sed "s|$(BENCH_RTL_DIR)/$$module.sv|$(BENCH_DIR)/$$recipe/$$module.sv|"); \
-		$(call simulate,whitney_gmp_tb,,$(BENCH_TB) $$files $(RTL_CELL_MODELS) $(MACRO_MODELS)) \
-			+test=$$run > $(BENCH_DIR)/$$recipe.log 2>&1; \
-		if grep -q '^BENCH FAIL' $(BENCH_DIR)/$$recipe.log; then \
-			grep -m 2 '^ERROR' $(BENCH_DIR)/$$recipe.log || true; \
-			echo "the bench refused $$recipe in +test=$$run, as it must"; \
-		elif grep -q '^BENCH PASS' $(BENCH_DIR)/$$recipe.log; then \
-			echo "the bench passed $$recipe"; status=1; \
-		else \
-			tail -5 $(BENCH_DIR)/$$recipe.log; status=1; \
-		fi; \
-	done; \
+	$(call refuse_recipes,the bench,whitney_gmp_tb,$(BENCH_TB),$(BAD_BENCH),$(BENCH_DIR)) \
 	exit $$status
 
 # The extra bench checks the arm cycle, the block lock, the frame marker and
@@ -898,24 +905,7 @@ check-bad-extra-bench: $(RTL_CELL_MODELS) | $(BUILD)
 			tail -5 $(EXTRA_DIR)/$$run.log; echo "the extra bench failed the RTL in +test=$$run"; status=1; \
 		fi; \
 	done; \
-	for item in $(BAD_EXTRA); do \
-		recipe=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
-		mkdir -p $(EXTRA_DIR)/$$recipe; \
-		sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $(EXTRA_DIR)/$$recipe/$$module.sv; \
-		if cmp -s rtl/$$module.sv $(EXTRA_DIR)/$$recipe/$$module.sv; then \
-			echo "$$recipe.sed changed nothing"; status=1; continue; \
-		fi; \
-		files=$$(echo $(RTL) | sed "s|rtl/$$module.sv|$(EXTRA_DIR)/$$recipe/$$module.sv|"); \
-		$(call extra_run,$$files,$$run) > $(EXTRA_DIR)/$$recipe.log 2>&1; \
-		if grep -q '^BENCH FAIL' $(EXTRA_DIR)/$$recipe.log; then \
-			grep -m 1 '^ERROR' $(EXTRA_DIR)/$$recipe.log || true; \
-			echo "the extra bench refused $$recipe in +test=$$run, as it must"; \
-		elif grep -q '^BENCH PASS' $(EXTRA_DIR)/$$recipe.log; then \
-			echo "the extra bench passed $$recipe"; status=1; \
-		else \
-			tail -5 $(EXTRA_DIR)/$$recipe.log; status=1; \
-		fi; \
-	done; \
+	$(call refuse_recipes,the extra bench,whitney_gmp_extra_tb,$(EXTRA_TB),$(BAD_EXTRA),$(EXTRA_DIR)) \
 	exit $$status
 
 # ----------------------------------------------------------------------------

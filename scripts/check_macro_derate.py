@@ -4,8 +4,9 @@
 """Every macro master that the hand-off netlist instantiates must carry the
 typical-only views' derate in each hand-off constraints file: an early cell
 derate of 0.90 or less and a late one of 1.10 or more, on the lib cells of
-that master. A macro is any cell type of the netlist that is not one of the
-kit's standard cells (named *_ASAP7_75t_L, _R or _SL).
+that master. The macros are those that macro_names.py finds: instances whose
+master is neither one of the kit's standard cells nor a module of the
+netlist.
 
     python3 scripts/check_macro_derate.py NETLIST SDC...
 
@@ -15,33 +16,19 @@ cannot be read, and on a netlist without macros or an empty list of files.
 
 import re
 import sys
+from collections import Counter
+
+from macro_names import netlist_macros
 
 EARLY_MAX = 0.90
 LATE_MIN = 1.10
 
-STD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 # set_timing_derate -early|-late VALUE -cell_delay [get_lib_cells */MASTER]
 MACRO_DERATE = re.compile(
     r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s+"
     r"\[get_lib_cells\s+\{?\*/([\w$]+)\}?\]\s*$")
 # set_timing_derate -early|-late VALUE -cell_delay -net_delay (every cell)
 GLOBAL_DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s+-net_delay\s*$")
-
-
-def netlist_macros(path):
-    macros = {}
-    with open(path) as channel:
-        for line in channel:
-            found = INSTANCE.match(line)
-            if not found or found.group(1) in KEYWORDS:
-                continue
-            cell = found.group(1)
-            if cell == "whitney_gmp" or STD_CELL.search(cell):
-                continue
-            macros[cell] = macros.get(cell, 0) + 1
-    return macros
 
 
 def sdc_derates(path):
@@ -66,7 +53,7 @@ def main(argv):
         print("check_macro_derate: give the hand-off netlist and one or more constraints files", file=sys.stderr)
         return 2
     netlist, files = argv[0], argv[1:]
-    macros = netlist_macros(netlist)
+    macros = Counter(netlist_macros(netlist).values())
     if not macros:
         print(f"check_macro_derate: {netlist} instantiates no macro", file=sys.stderr)
         return 1
