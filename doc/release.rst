@@ -80,6 +80,16 @@ left out. 2.0's final DEF is G2's (MD5 203a2045...) and B's is V2's (MD5
 42f84601...). CI on a clean checkout of the same commit passed 27 of 27
 steps.
 
+The commits after the release commit add the records of R12 and, in
+688bcff, let the bench's and the extra bench's refusals share one recipe
+loop and the macro derate check read the netlist's macros through
+macro_names.py. No flow file changed, so neither layout can move; the
+changed targets (check-bad-bench, check-bad-extra-bench, check-handoff-sdc
+at both grades and for B, check-bad-handoff-derate for 2.0 and B) were run
+again on the layouts of R12's final DEFs and passed, and CI on a clean
+checkout of 688bcff with HOME unset passed 27 of 27 steps. make signoff and
+the release runs were not repeated on 688bcff.
+
 What was not checked
 --------------------
 
