@@ -54,6 +54,37 @@ if {[llength $unplaced]} {
 }
 
 # ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+# The plan's rows are 2.0's, already cut around 2.0's eight capture macros.
+# Each row is laid again over the whole core width, at the plan's height and
+# orientation, and the taps cut them around B's own macros below.
+set site_dbu [$site getWidth]
+set sites    [expr {round($core_w / $site_w)}]
+set orients  [dict create]
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {[dict exists $orients $y] && [dict get $orients $y] ne [$row getOrient]} {
+        puts stderr "floorplan: rows at y = [um $y] um differ in orientation"
+        exit 1
+    }
+    dict set orients $y [$row getOrient]
+    odb::dbRow_destroy $row
+}
+set heights [lsort -integer [dict keys $orients]]
+if {[llength $heights] != round($core_h / $row_h)} {
+    puts stderr "floorplan: the plan has rows at [llength $heights] heights, the core [expr {round($core_h / $row_h)}]"
+    exit 1
+}
+set index 0
+foreach y $heights {
+    odb::dbRow_create $block ROW_$index $site [$core xMin] $y [dict get $orients $y] HORIZONTAL $sites $site_dbu
+    incr index
+}
+puts [format "floorplan: %d rows of %d sites over the core" $index $sites]
+
+# ----------------------------------------------------------------------------
 # M7 bands
 # ----------------------------------------------------------------------------
 

@@ -3,4 +3,6 @@
 #                          plan's site grid
 # ============================================================================
 
-s/^ROW ROW_100_2 asap7sc7p5t 19980 /ROW ROW_100_2 asap7sc7p5t 20007 /
+# ROW_100_1 starts at the core's west edge, in the south-west corner that
+# B's own rows fill
+s/^ROW ROW_100_1 asap7sc7p5t 2160 29160 /ROW ROW_100_1 asap7sc7p5t 2187 29160 /
