@@ -460,7 +460,8 @@ dict for {clock values} $offsets {
 # therefore fed from the tree net nearby whose arrival suits it best and
 # sized so that its flops see core_clk's mean at SS and FF or up to
 # lane_late after it. The forwarded clock comes from the same leaf, so the
-# func window stays as it was.
+# func window stays as it was. Where the variant names a lane feed, the leaf
+# hangs on that chain instead of a nearby tree net.
 set lane_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set lane_late  6.0
@@ -468,6 +469,19 @@ set lane_late  6.0
 # The leaf's own stage is measured each round and the feeder chosen again.
 set feeders [tree_feeders core_clk]
 set core_mean [mean_clock_arrival core_clk slow]
+
+# Root of core_clk's tree: the buffer that the port drives
+set root_net ""
+foreach iterm [[port_net core_clk] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+        set root_net [[[$iterm getInst] findITerm Y] getNet]
+        lassign [centre_of [$iterm getInst]] root_x root_y
+    }
+}
+if {[llength $lane_feed] && $root_net eq ""} {
+    puts stderr "cts: no buffer on the core_clk port net to feed the tx lanes from"
+    exit 1
+}
 foreach lane {0 1} {
     set leaf [$block findInst tx_leaf_buffer$lane]
     lassign [centre_of $leaf] leaf_x leaf_y
@@ -480,23 +494,65 @@ foreach lane {0 1} {
         }
     }
 
-    set leaf_stage 25.0
-    set tried {}
-    for {set round 0} {$round < 4} {incr round} {
-        set best [nearest_feeder $feeders $leaf_x $leaf_y [expr {$core_mean + $lane_late / 2 - $leaf_stage}] 80.0]
-        if {$best eq ""} {
-            puts stderr "cts: no core_clk tree net within 80 um of tx lane $lane's leaf"
-            exit 1
+    if {[llength $lane_feed]} {
+        # Corners of the feed's path, and each cell's share of its length
+        set path [list $root_x $root_y $root_x $lane_feed_y [expr {$leaf_x - 3.0}] $lane_feed_y [expr {$leaf_x - 3.0}] $leaf_y]
+        set length 0.0
+        set legs {}
+        for {set corner 0} {$corner < 6} {incr corner 2} {
+            lassign [lrange $path $corner [expr {$corner + 3}]] x0 y0 x1 y1
+            set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            lappend legs [list $x0 $y0 $x1 $y1 $leg]
+            set length [expr {$length + $leg}]
         }
-        if {$best in $tried} break
-        lappend tried $best
+        set masters [dict get $lane_feed $lane]
+        set net     $root_net
+        set index   0
+        foreach master $masters {
+            set along [expr {$length * ($index + 1) / double([llength $masters])}]
+            foreach leg $legs {
+                lassign $leg x0 y0 x1 y1 leg_length
+                if {$along <= $leg_length || $leg eq [lindex $legs end]} break
+                set along [expr {$along - $leg_length}]
+            }
+            set share [expr {$leg_length > 0 ? min(1.0, $along / $leg_length) : 1.0}]
+            set x [expr {$x0 + ($x1 - $x0) * $share}]
+            set y [expr {$y0 + ($y1 - $y0) * $share}]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] tx_feed${lane}_$index]
+            set next [odb::dbNet_create $block tx_feed${lane}_$index]
+            $next setSigType CLOCK
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $next
+            $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $cell setPlacementStatus PLACED
+            assign_ndr -ndr clock_trunk -net [$next getName]
+            set_dont_touch [get_cells [$cell getName]]
+            set net $next
+            incr index
+        }
         set input [$leaf findITerm A]
         $input disconnect
-        $input connect [$block findNet $best]
-        estimate_parasitics -placement
-        set leaf_stage [expr {[mean_arrival $flops slow core_clk] - [lindex [dict get $feeders $best] 1]}]
+        $input connect $net
+        set best $net
+    } else {
+        set leaf_stage 25.0
+        set tried {}
+        for {set round 0} {$round < 4} {incr round} {
+            set best [nearest_feeder $feeders $leaf_x $leaf_y [expr {$core_mean + $lane_late / 2 - $leaf_stage}] 80.0]
+            if {$best eq ""} {
+                puts stderr "cts: no core_clk tree net within 80 um of tx lane $lane's leaf"
+                exit 1
+            }
+            if {$best in $tried} break
+            lappend tried $best
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect [$block findNet $best]
+            estimate_parasitics -placement
+            set leaf_stage [expr {[mean_arrival $flops slow core_clk] - [lindex [dict get $feeders $best] 1]}]
+        }
+        set best [$block findNet $best]
     }
-    set best [$block findNet $best]
 
     # The smallest size that is not early at either corner, else the one
     # nearest that window
@@ -526,6 +582,17 @@ foreach lane {0 1} {
     set_dont_touch [get_cells tx_leaf_buffer$lane]
     puts [format "cts: tx lane %d leaf %s on %s, flops %+.1f ps at SS and %+.1f ps at FF from core_clk's mean" \
               $lane $choice [$best getName] [lindex $item 1] [lindex $item 2]]
+    foreach scene {slow fast} {
+        sta::with_output_to_variable text {
+            report_arrival -scene $scene -digits 3 tx_leaf_buffer$lane/Y
+        }
+        if {[regexp {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text -> rise]
+            && [regexp {\(core_clk v\) r ---:--- f [-\d.]+:([-\d.]+)} $text -> fall]} {
+            set fall [expr {$fall - [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]}]
+            puts [format "cts: tx lane %d leaf output at %s, rise %.1f ps, fall %.1f ps, fall after rise %+.1f ps" \
+                      $lane $scene $rise $fall [expr {$fall - $rise}]]
+        }
+    }
 }
 
 source [file join [file dirname [info script]] scan_order.tcl]

@@ -83,6 +83,17 @@ set capture_split_x {19.84 122.84}
 # under the hold margin at FF and cost 238 hold cells (run V2).
 set sram_lead       [dict get {base 50.0 b 75.0} $variant]
 
+# B feeds each egress lane leaf by a chain of its own from the root of
+# core_clk's tree, the same seven cells in every build, so that the rise and
+# fall at the leaf no longer follow the builder's tree. The chain runs south
+# from the root, east through the channel between the capture banks and the
+# delay line at lane_feed_y, and on to the leaf, where its last cell stands.
+# A chain with two inverters to cancel the buffers' gap lost 9 to 12 ps of
+# the egress window at SS (run V3).
+set feed_buffer     BUFx12f_ASAP7_75t_L
+set lane_feed       [dict get [list base {} b [list 0 [lrepeat 7 $feed_buffer] 1 [lrepeat 7 $feed_buffer]]] $variant]
+set lane_feed_y     88.9
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
