@@ -961,8 +961,8 @@ check-bad-macro-model:
 # Own measures
 # ----------------------------------------------------------------------------
 
-# Utilization, SLVT share, the M7 bands and the spare cells, read from a
-# stage's DEF
+# Utilization, SLVT share, the M7 bands, the spare cells and the site slots
+# left outside the rows, read from a stage's DEF
 MEASURE_STAGE     ?= place_detail
 MEASURE_BAD_STAGE ?= place_detail
 MEASURE_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -974,14 +974,15 @@ measures: $(LAYOUT_DIR)/$(MEASURE_STAGE).odb
 	@$(MEASURES) $(LAYOUT_DIR)/$(MEASURE_STAGE).def
 
 # The measures must refuse a layout with a band blockage gone, SLVT cells, a
-# wire in a band and one spare cell gone; this target passes only when they
-# do.
+# wire in a band, one spare cell gone and one row of the core gone. This
+# target passes only when exactly those five miss.
 check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	sed -f tests/cases/measures_bad.sed $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).def > $(LAYOUT_DIR)/measures_bad.def
 	@if $(MEASURES) $(LAYOUT_DIR)/measures_bad.def > $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		echo "measures passed a bad layout"; exit 1; \
-	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 4 ] \
-			&& grep -q '^spare cells .*MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt; then \
+	elif [ "$$(grep -c 'MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt)" -eq 5 ] \
+			&& grep -q '^spare cells .*MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt \
+			&& grep -q '^rowless sites .*MISSED$$' $(LAYOUT_DIR)/reports/measures_bad.txt; then \
 		grep MISSED $(LAYOUT_DIR)/reports/measures_bad.txt; \
 		echo "measures refused the bad layout, as they must"; \
 	else \

@@ -18,17 +18,24 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_SL$")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
-SETTING = re.compile(r"^set\s+(spare_\w+)\s+(?:\{([^}]*)\}|(\S+))", re.M)
+SETTING = re.compile(r"^set\s+(\w+)\s+(?:\{([^}]*)\}|(\S+))", re.M)
+PLACEMENT = re.compile(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+TURNED = ("E", "W", "FE", "FW")
+STRETCHES = 5
 
 
 # ----------------------------------------------------------------------------
-# Spare cell settings
+# Flow settings
 # ----------------------------------------------------------------------------
+
+def read_settings(path):
+    return {match.group(1): (match.group(2) if match.group(2) is not None else match.group(3)).split()
+            for match in SETTING.finditer(Path(path).read_text())}
+
 
 # Prefix, grid and mix of the spare clusters, as the flow reads them
 def read_spare_settings(path):
-    found = {match.group(1): (match.group(2) if match.group(2) is not None else match.group(3)).split()
-             for match in SETTING.finditer(Path(path).read_text())}
+    found = read_settings(path)
     missing = [name for name in ("spare_prefix", "spare_grid", "spare_flavour", "spare_mix") if name not in found]
     if missing:
         sys.exit(f"measures: {path} sets no {' '.join(missing)}")
@@ -38,6 +45,13 @@ def read_spare_settings(path):
                    for cell, count in zip(words[0::2], words[1::2])})
     clusters = {f"{row}_{column}" for row in range(rows) for column in range(columns)}
     return found["spare_prefix"][0], (columns, rows), mix, clusters
+
+
+def read_halo(path):
+    found = read_settings(path)
+    if "macro_halo" not in found:
+        sys.exit(f"measures: {path} sets no macro_halo")
+    return float(found["macro_halo"][0])
 
 
 # ----------------------------------------------------------------------------
@@ -116,6 +130,56 @@ def orient(x, y, orientation, dx, dy):
     }[orientation]
 
 
+# ----------------------------------------------------------------------------
+# Site slots outside the rows
+# ----------------------------------------------------------------------------
+
+# Whole slots of the site grid that lie in no row and outside the halos,
+# found per row position as intervals of site indices. A slot that a halo
+# covers only in part is taken as blocked, because a halo edge off the site
+# grid would otherwise leave slivers.
+def rowless_slots(rows, core, site_width, site_height, halos):
+    core_x0, core_x1, core_y0, core_y1 = core
+    columns = (core_x1 - core_x0) // site_width
+    levels = (core_y1 - core_y0) // site_height
+    blocked = [[] for _ in range(levels)]
+
+    for x, y, count, _, _, _ in rows:
+        if (x - core_x0) % site_width or (y - core_y0) % site_height:
+            sys.exit(f"measures: row at ({x} {y}) is off the site grid")
+        start = (x - core_x0) // site_width
+        blocked[(y - core_y0) // site_height].append((start, start + count))
+
+    for x0, y0, x1, y1 in halos:
+        low = min(columns, max(0, (x0 - core_x0) // site_width))
+        high = max(low, min(columns, -(-(x1 - core_x0) // site_width)))
+        for level in range(max(0, (y0 - core_y0) // site_height),
+                           min(levels, -(-(y1 - core_y0) // site_height))):
+            blocked[level].append((low, high))
+
+    gaps = []
+    for level, spans in enumerate(blocked):
+        reach = 0
+        for low, high in sorted(spans) + [(columns, columns)]:
+            if low > reach:
+                gaps.append((level, reach, low))
+            reach = max(reach, high)
+
+    # Equal gaps on adjacent rows join into one stretch
+    open_stretches = {}
+    stretches = []
+    for level, low, high in gaps:
+        stretch = open_stretches.get((low, high))
+        if stretch and stretch[3] == level:
+            stretch[3] = level + 1
+        else:
+            stretch = [low, high, level, level + 1]
+            open_stretches[(low, high)] = stretch
+            stretches.append(stretch)
+    stretches.sort(key=lambda stretch: (stretch[1] - stretch[0]) * (stretch[3] - stretch[2]), reverse=True)
+    return sum(high - low for _, low, high in gaps), stretches
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -124,6 +188,7 @@ def main():
     args = parser.parse_args()
 
     prefix, grid, mix, wanted_clusters = read_spare_settings(args.settings)
+    halo = read_halo(args.settings)
     sizes, blocks, via_layers = read_lef(args.lef)
     with open(args.def_file) as handle:
         text = handle.read()
@@ -133,6 +198,11 @@ def main():
     # Core, the rows' extent
     rows = [tuple(map(int, match)) for match in
             re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
+    if not rows or len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        sys.exit(f"measures: {args.def_file} has rows that cannot be read")
+    site_width = rows[0][4]
+    if any(row[3] != 1 or row[4] != site_width for row in rows):
+        sys.exit(f"measures: {args.def_file} has rows more than one site high or off a step of {site_width}")
     site_height = min(y2 - y1 for y1, y2 in zip(sorted({row[1] for row in rows}), sorted({row[1] for row in rows})[1:]))
     core_x0 = min(row[0] for row in rows)
     core_x1 = max(row[0] + row[2] * row[4] for row in rows)
@@ -152,6 +222,8 @@ def main():
     cells = slvt = 0
     spares = {}
     spare_area = 0.0
+    halos = []
+    margin = round(halo * units)
     for statement in statements(found["COMPONENTS"]):
         name, master = statement.split()[1:3]
         width, height = sizes[master]
@@ -160,6 +232,13 @@ def main():
             spare_area += width * height
         if master in blocks:
             macro_area += width * height
+            place = PLACEMENT.search(statement)
+            if not place:
+                sys.exit(f"measures: macro {name} is not placed")
+            x, y = int(place.group(1)), int(place.group(2))
+            across, up = (height, width) if place.group(3) in TURNED else (width, height)
+            halos.append((x - margin, y - margin,
+                          x + round(across * units) + margin, y + round(up * units) + margin))
         elif not PHYSICAL_ONLY.match(master):
             cell_area += width * height
             cells += 1
@@ -215,6 +294,10 @@ def main():
     off_mix = sorted(cluster for cluster, counts in spares.items() if counts != mix)
     missing = sorted(wanted_clusters - spares.keys())
 
+    # Rowless slots
+    empty_slots, stretches = rowless_slots(rows, (core_x0, core_x1, core_y0, core_y1), site_width, site_height, halos)
+    empty_area = empty_slots * site_width * site_height / units ** 2
+
     # Table
     rows_out = [
         ("utilization", f"{100 * utilization:.1f}%", f"at most {100 * UTILIZATION:.0f}%",
@@ -228,13 +311,14 @@ def main():
         ("spare clusters", f"{len(spares)} of {len(wanted_clusters)}", f"{grid[0]} x {grid[1]} grid", spares.keys() == wanted_clusters),
         ("spare cells", f"{spare_total}", f"{sum(mix.values())} a cluster, {sum(mix.values()) * len(wanted_clusters)}",
          spares.keys() == wanted_clusters and not off_mix),
+        ("rowless sites", f"{empty_area:.1f} um2, {empty_slots} slots", "none", not empty_slots),
     ]
     print(f"Measures of {args.def_file}")
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2 "
           f"({core_width:.3f} x {(core_y1 - core_y0) / units:.3f} um)")
-    print(f"{'measure':<20} {'value':<16} {'limit':<22} result")
+    print(f"{'measure':<20} {'value':<26} {'limit':<22} result")
     for name, value, limit, passed in rows_out:
-        print(f"{name:<20} {value:<16} {limit:<22} {'pass' if passed else 'MISSED'}")
+        print(f"{name:<20} {value:<26} {limit:<22} {'pass' if passed else 'MISSED'}")
     for label, names in (("pins", pins), ("wires", wires), ("straps", straps)):
         if names:
             print(f"band {label}: {' '.join(names[:10])}")
@@ -243,6 +327,10 @@ def main():
     for label, names in (("missing", missing), ("off the mix", off_mix)):
         if names:
             print(f"spare clusters {label}: {' '.join(prefix + name for name in names[:10])}")
+    for low, high, bottom, top in stretches[:STRETCHES]:
+        print(f"rowless stretch: x {(core_x0 + low * site_width) / units:.3f} to {(core_x0 + high * site_width) / units:.3f}, "
+              f"y {(core_y0 + bottom * site_height) / units:.3f} to {(core_y0 + top * site_height) / units:.3f} um, "
+              f"{(high - low) * (top - bottom)} slots")
     misses = sum(not passed for *_, passed in rows_out)
     if misses:
         print(f"measures: {misses} missed")

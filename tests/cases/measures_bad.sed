@@ -1,5 +1,5 @@
 # ============================================================================
-# measures_bad.sed    Band blockage gone, SLVT cells, band wire, spare gone
+# measures_bad.sed    Band, SLVT, wire, spare and row faults
 # ============================================================================
 
 # First M7 band blockage
@@ -13,3 +13,6 @@ s/^\(    - [^ ]* [A-Za-z0-9]*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /
 
 # First spare cell gone from its cluster
 0,/^    - spare_[^ ]* [^ ]* + /{/^    - spare_[^ ]* [^ ]* + /d}
+
+# Row 300 gone in every segment, which leaves the core's extent as it was
+/^ROW ROW_300_[0-9_]* /d
