@@ -676,35 +676,50 @@ check-bad-macro-names: $(NETLIST) tests/cases/macro_rename.sed
 	fi
 
 # The design files of the 1.1 GHz grade and of derivative B, written from
-# design.json, and their check
-GRADE_DESIGN := design_1100mhz.json
-B_DESIGN     := design_b.json
+# design.json, and of B's 1.1 GHz grade, written from B's; and their check
+GRADE_DESIGN   := design_1100mhz.json
+B_DESIGN       := design_b.json
+B_GRADE_DESIGN := design_b_1100mhz.json
+# Each grade file with its source, as SOURCE:GRADE_FILE
+GRADE_DESIGNS  := design.json:$(GRADE_DESIGN) $(B_DESIGN):$(B_GRADE_DESIGN)
 
 .PHONY: grade-design check-grade-design check-bad-grade-design
 
+# B's file is written before B's grade file, which is written from it.
 grade-design:
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b
+	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN)
 
 check-grade-design:
 	@status=0; \
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare || status=1; \
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b --compare || status=1; \
+	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN) --compare || status=1; \
 	exit $$status
 
-# The check must refuse a grade file whose bench runs drifted from
-# design.json; this target passes only when it does.
-check-bad-grade-design: | $(BUILD)
-	sed -f tests/cases/grade_design_bad.sed $(GRADE_DESIGN) > $(BUILD)/grade_design_bad.json
-	@! cmp -s $(GRADE_DESIGN) $(BUILD)/grade_design_bad.json || { echo "grade_design_bad.sed changed nothing"; exit 1; }
-	@if python3 scripts/grade_design.py design.json $(BUILD)/grade_design_bad.json --compare > $(BUILD)/grade_design_bad.txt 2>&1; then \
-		echo "grade_design passed a drifted run list"; exit 1; \
-	elif grep -q 'differs: /bench/plusargs\[1\]' $(BUILD)/grade_design_bad.txt; then \
-		grep differs $(BUILD)/grade_design_bad.txt; \
-		echo "grade_design refused the drifted run list, as it must"; \
-	else \
-		cat $(BUILD)/grade_design_bad.txt; exit 1; \
-	fi
+# The check must refuse each grade file, 2.0's and B's, with one bench run
+# drifted from its source; this target passes only when it refuses both.
+GRADE_DESIGN_BAD := $(BUILD)/grade_design_bad
+
+check-bad-grade-design: tests/cases/grade_design_bad.sed | $(BUILD)
+	@rm -rf $(GRADE_DESIGN_BAD) && mkdir -p $(GRADE_DESIGN_BAD); status=0; \
+	for pair in $(GRADE_DESIGNS); do \
+		source=$${pair%%:*}; grade=$${pair#*:}; bad=$(GRADE_DESIGN_BAD)/$${grade##*/}; \
+		sed -f tests/cases/grade_design_bad.sed $$grade > $$bad; \
+		if cmp -s $$grade $$bad; then \
+			echo "grade_design_bad.sed changed nothing in $$grade"; status=1; continue; \
+		fi; \
+		if python3 scripts/grade_design.py $$source $$bad --compare > $${bad%.json}.txt 2>&1; then \
+			echo "grade_design passed a drifted run list in $$grade"; status=1; \
+		elif grep -q 'differs: /bench/plusargs\[1\]' $${bad%.json}.txt; then \
+			grep differs $${bad%.json}.txt; \
+			echo "grade_design refused the drifted run list in $$grade, as it must"; \
+		else \
+			cat $${bad%.json}.txt; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Power of the final database with the capture store armed, from the
 # bench's capture run; an estimate for the integration notes

@@ -8,10 +8,13 @@
 # model; only the clocks and the claimed throughput follow the grade.
 # Derivative B keeps the clocks, runs and claim, and adds the 256 x 128
 # wrapper, the define that selects it and its macro in place of the 256 x 64.
+# B's grade is written from B's file as 2.0's is from design.json. The
+# header of each file names its source.
 #
 #   grade_design.py design.json design_1100mhz.json                  write it
 #   grade_design.py design.json design_1100mhz.json --compare        hold it to design.json
 #   grade_design.py design.json design_b.json --kind b [--compare]   the same for B
+#   grade_design.py design_b.json design_b_1100mhz.json [--compare]  B's grade, from B's file
 
 import argparse
 import json
@@ -22,8 +25,11 @@ import sys
 GRADE_PERIODS_NS = {"core_clk": 0.909, "rx_clk0": 0.909, "rx_clk1": 0.909, "axi_clk": 1.818}
 GRADE_THROUGHPUT_GBPS = 140.8
 HEADER_KEY = "_generated"
-HEADER = ("Written by scripts/grade_design.py from design.json; "
-          "edit design.json and run make grade-design")
+
+
+def header(source):
+    return (f"Written by scripts/grade_design.py from {source}; "
+            "edit design.json and run make grade-design")
 
 # Derivative B
 B_WRAPPER = "rtl/sram_256x128.sv"
@@ -31,8 +37,9 @@ B_DEFINE = "CAPTURE_256X128"
 B_MACROS = {"fakeram_256x64": "fakeram_256x128"}
 
 
-def derivative_b(design):
+def derivative_b(design, source):
     out = json.loads(json.dumps(design))
+    out.pop(HEADER_KEY, None)
     if B_WRAPPER in out["files"] or out.get("defines"):
         raise SystemExit(f"derivative: design.json already holds {B_WRAPPER} or defines")
     package, sources = out["files"][0], out["files"][1:]
@@ -42,11 +49,12 @@ def derivative_b(design):
     if missing:
         raise SystemExit(f"derivative: design.json names no {missing}")
     out["macros"] = [B_MACROS.get(name, name) for name in out["macros"]]
-    return {HEADER_KEY: HEADER, **out}
+    return {HEADER_KEY: header(source), **out}
 
 
-def graded(design):
+def graded(design, source):
     out = json.loads(json.dumps(design))
+    out.pop(HEADER_KEY, None)
     ports = [clock["port"] for clock in out["clocks"]]
     if sorted(ports) != sorted(GRADE_PERIODS_NS):
         raise SystemExit(f"grade_design: clocks {ports} are not {sorted(GRADE_PERIODS_NS)}")
@@ -57,7 +65,7 @@ def graded(design):
     if out.get("goal", {}).get("figure") != "bench_throughput_gbps":
         raise SystemExit("grade_design: design.json claims no bench_throughput_gbps")
     out["goal"]["claimed"] = GRADE_THROUGHPUT_GBPS
-    return {HEADER_KEY: HEADER, **out}
+    return {HEADER_KEY: header(source), **out}
 
 
 def differences(want, have, path=""):
@@ -86,7 +94,7 @@ def main():
     parser.add_argument("--kind", choices=["grade", "b"], default="grade")
     args = parser.parse_args()
     with open(args.source) as channel:
-        want = (derivative_b if args.kind == "b" else graded)(json.load(channel))
+        want = (derivative_b if args.kind == "b" else graded)(json.load(channel), args.source)
     if not args.compare:
         with open(args.grade, "w") as channel:
             channel.write(json.dumps(want, indent=2) + "\n")
