@@ -161,7 +161,8 @@ $(eval $(call stage,route_eco,$(call hash,$(LAYOUT_DIR)/route.odb),eco))
 $(eval $(call stage,finish,$(call hash,$(LAYOUT_DIR)/eco.odb),final))
 
 # Clock trees at the slow and fast corner, one session each, with the egress
-# window and the duty bound taken at the grade's period
+# window and the duty bound taken at the grade's period. The reports carry
+# the grade's name, so that two grades' lists can run on one layout at once.
 CLOCK_REPORT = $(LAYOUT) scripts/clock_report.tcl
 
 .PHONY: clock-report check-bad-clocks check-bad-tx-duty
@@ -173,8 +174,8 @@ CLOCK_SPEF   = $(if $(filter final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(LAYOUT
 clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	@status=0; for corner in slow fast; do \
 		CLOCK_DB=$(abspath $<) CLOCK_CORNER=$$corner $(CLOCK_SPEF) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(CLOCK_REPORT) \
-			> $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || status=1; \
-		sed -n '/^Clock report/,$$p' $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$$corner.log; \
+			> $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$(GRADE)_$$corner.log 2>&1 || status=1; \
+		sed -n '/^Clock report/,$$p' $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$(GRADE)_$$corner.log; \
 	done; exit $$status
 
 # The report must refuse a tree with one rx capture flop clocked late; this
@@ -1008,41 +1009,59 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step is a make variable step_NAME holding its command. Every step of a
-# list runs, whatever failed before it, and its output goes to DIR/NAME.log,
-# and the list ends in a count of its steps.
+# Each step is a make variable step_NAME holding its command. A list is a
+# name L with its title L_TITLE, its steps L_STEPS and its folder L_DIR.
+# Every step of a list runs, whatever failed before it, and its output goes
+# to L_DIR/NAME.log; the list's lines go to L_DIR.out, ending in a count of
+# its steps, and the count also to L_DIR.count.
 SUB_MAKE = $(MAKE) --no-print-directory
 
-# $(call run_steps,RELEASE,STEPS,DIR), counted into passed and failed
+# $(call run_steps,LIST)
 define run_steps
-rm -rf $(3) && mkdir -p $(3); \
-release_passed=$$passed; release_failed=$$failed; \
-$(foreach step,$(2), \
+rm -rf $($(1)_DIR) $($(1)_DIR).out $($(1)_DIR).count && mkdir -p $($(1)_DIR); \
+( passed=0; failed=0; \
+$(foreach step,$($(1)_STEPS), \
 start=$$(date +%s); \
-if $(step_$(step)) > $(3)/$(step).log 2>&1; then \
+if $(step_$(step)) > $($(1)_DIR)/$(step).log 2>&1; then \
 	passed=$$((passed + 1)); \
 	echo "PASS $(step) ($$(($$(date +%s) - start)) s)"; \
 else \
 	failed=$$((failed + 1)); \
-	tail -15 $(3)/$(step).log | sed 's/^/    /'; \
-	echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $(3)/$(step).log)"; \
+	tail -15 $($(1)_DIR)/$(step).log | sed 's/^/    /'; \
+	echo "FAIL $(step) ($$(($$(date +%s) - start)) s, see $($(1)_DIR)/$(step).log)"; \
 fi;) \
-echo "$(1): $$((passed - release_passed)) passed, $$((failed - release_failed)) failed";
+echo "$($(1)_TITLE): $$passed passed, $$failed failed"; \
+echo "$$passed $$failed" > $($(1)_DIR).count ) > $($(1)_DIR).out 2>&1;
 endef
 
-# $(call run_beside,NAME,STEPS,DIR,OTHER_NAME,OTHER_STEPS,OTHER_DIR[,THIRD_NAME,THIRD_STEPS,THIRD_DIR])
-# The sign-off command keeps little more than one core busy for most of a
-# run, so the second list runs beside the first and is printed after it. A
-# third list runs after the second, so that no more than two sign-offs run
-# at once. Whatever the lists read is built before they start.
-define run_beside
-	@passed=0; failed=0; \
-	( $(call run_steps,$(4),$(5),$(6)) $(if $(7),$(call run_steps,$(7),$(8),$(9))) \
-	  echo "$$passed $$failed" > $(6).count ) > $(6).out 2>&1 & \
-	$(call run_steps,$(1),$(2),$(3)) \
-	wait; cat $(6).out; \
-	read other_passed other_failed < $(6).count; \
-	passed=$$((passed + other_passed)); failed=$$((failed + other_failed)); \
+# $(call run_lists,LISTS)
+# Two lanes run beside each other. Each takes, in the order of LISTS, every
+# list that the other has not taken yet (a lane takes a list by making its
+# folder under LIST_CLAIMS, which only one can), so that two lists run at a
+# time and the lane that ends first starts the next. Each list is a shell
+# function, written once. Once all have ended, the lists' lines are printed
+# in the order of LISTS with the count of all their steps; the target fails
+# if a step failed or a list left no count. Whatever the lists read is built
+# before they start.
+LIST_CLAIMS = $(BUILD)/lists_$@
+
+define run_lists
+	@rm -rf $(LIST_CLAIMS) && mkdir -p $(LIST_CLAIMS); \
+	$(foreach list,$(1),list_$(list) () { \
+		echo "$$(date +%T) $($(list)_TITLE): $(words $($(list)_STEPS)) steps started"; \
+		$(call run_steps,$(list)) \
+		echo "$$(date +%T) $($(list)_TITLE): ended"; }; ) \
+	lane () { for list in $(1); do \
+		if mkdir $(LIST_CLAIMS)/$$list 2> /dev/null; then list_$$list; fi; \
+	done; }; \
+	lane & lane; wait; \
+	passed=0; failed=0; \
+	$(foreach list,$(1),cat $($(list)_DIR).out; \
+	if read list_passed list_failed 2> /dev/null < $($(list)_DIR).count; then \
+		passed=$$((passed + list_passed)); failed=$$((failed + list_failed)); \
+	else \
+		echo "$($(list)_TITLE): no count"; failed=$$((failed + 1)); \
+	fi;) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
@@ -1120,30 +1139,47 @@ step_function-1100mhz          = signoff run signoff/whitney_gmp_1100mhz.toml --
 step_early-1100mhz             = $(SUB_MAKE) early $(GRADE_1100)
 step_full-1100mhz              = { $(SUB_MAKE) gds views $(GRADE_1100) && \
                                  signoff run signoff/whitney_gmp_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full_1100mhz; }
+step_clock-report-1100mhz      = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(GRADE_1100)
 step_check-handoff-sdc-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_1100)
 step_check-timing-model-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_1100)
 step_lane-slack-1100mhz        = $(SUB_MAKE) lane-slack $(GRADE_1100)
 
-# Continuous integration: the function checks of both grades beside the
-# layout through placement at the implementation period, with the early
-# checks of both grades
+# Steps of B's 1.1 GHz grade, on B's layout
+GRADE_B_1100 := $(VARIANT_B) GRADE=whitney_gmp_b_1100mhz
+step_function-b-1100mhz        = signoff run signoff/whitney_gmp_b_1100mhz.toml --only $(CI_CHECKS_1100) \
+                                 --out $(BUILD)/b/signoff/ci_1100mhz
+step_early-b-1100mhz           = $(SUB_MAKE) early $(GRADE_B_1100)
+step_full-b-1100mhz            = { $(SUB_MAKE) gds views $(GRADE_B_1100) && \
+                                 signoff run signoff/whitney_gmp_b_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full_1100mhz; }
+step_clock-report-b-1100mhz    = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(GRADE_B_1100)
+step_check-handoff-sdc-b-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_B_1100)
+step_check-bad-handoff-derate-b-1100mhz = $(SUB_MAKE) check-bad-handoff-derate $(GRADE_B_1100)
+step_check-timing-model-b-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_B_1100)
+step_lane-slack-b-1100mhz      = $(SUB_MAKE) lane-slack $(GRADE_B_1100)
+
+# Continuous integration: the function checks of every grade of both
+# variants beside their layouts through placement at the implementation
+# period, with the early checks of every grade
+CI_TITLE        := function
 CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz \
                    check-macro-model check-bad-macro-model check-pin-plan-b check-bad-pin-plan-b \
-                   check-bad-extra-bench function-b
+                   check-bad-extra-bench function-b function-b-1100mhz
 CI_DIR          := $(BUILD)/ci
+CI_LAYOUT_TITLE := layout
 CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
                    check-macro-names check-bad-macro-names \
-                   place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b
+                   place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b early-b-1100mhz
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
 CI_CHECKS       := lock,design,bench,mutants,coverage
 CI_CHECKS_1100  := lock,design,bench
 
 ci: | $(BUILD)
-	$(call run_beside,function,$(CI_STEPS),$(CI_DIR),layout,$(CI_LAYOUT_STEPS),$(CI_LAYOUT_DIR))
+	$(call run_lists,CI CI_LAYOUT)
 
-# Full sign-off from the RTL to the GDS at both grades: the command and the
-# own checks, the 1.1 GHz grade's beside the 1.0 GHz grade's, on the layout,
-# GDS and shared views built first
+# Full sign-off from the RTL to the GDS of both variants at both grades: the
+# command and the own checks, in four lists on the layouts, GDS and views of
+# every grade built first
+SIGNOFF_TITLE := 1.0 GHz
 SIGNOFF_STEPS := full clock-report check-bad-clocks check-bad-tx-duty scan-shift check-bad-scan check-bad-scan-order \
                  xcheck check-bad-xcheck measures check-bad-measures \
                  hold-buffers check-bad-hold-buffers check-bad-bench \
@@ -1152,28 +1188,45 @@ SIGNOFF_STEPS := full clock-report check-bad-clocks check-bad-tx-duty scan-shift
                  lane-slack check-bad-lane-slack check-pin-plan check-bad-pin-plan \
                  check-grade-design check-bad-grade-design
 SIGNOFF_DIR   := $(BUILD)/signoff_steps
-# The two sign-offs run side by side on seven cores each, which also bounds
+# Two sign-offs run side by side on seven cores each, which also bounds
 # their memory: with every core each, their mutant builds and a third run
 # beside them exhausted the 48 GB of the machine.
 SIGNOFF_JOBS  ?= 7
-SIGNOFF_1100_STEPS := full-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz lane-slack-1100mhz
+SIGNOFF_1100_TITLE := 1.1 GHz
+SIGNOFF_1100_STEPS := full-1100mhz clock-report-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz \
+                      lane-slack-1100mhz
 SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
+SIGNOFF_B_TITLE    := B 1.0 GHz
 SIGNOFF_B_STEPS    := full-b clock-report-b scan-shift-b xcheck-b measures-b hold-buffers-b \
                       check-handoff-sdc-b check-bad-handoff-derate-b check-timing-model-b lane-slack-b \
                       check-pin-plan-b-final check-bad-pin-plan-b-final check-pin-plan-b check-bad-pin-plan-b \
                       check-macro-model check-bad-macro-model check-macro-names check-bad-macro-names
 SIGNOFF_B_DIR      := $(BUILD)/signoff_steps_b
+SIGNOFF_B_1100_TITLE := B 1.1 GHz
+SIGNOFF_B_1100_STEPS := full-b-1100mhz clock-report-b-1100mhz check-handoff-sdc-b-1100mhz \
+                        check-bad-handoff-derate-b-1100mhz check-timing-model-b-1100mhz lane-slack-b-1100mhz
+SIGNOFF_B_1100_DIR   := $(BUILD)/signoff_steps_b_1100mhz
 
 .PHONY: layout-views
 
-layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef)
+# The layout, its GDS and shared views, and the constraints and timing
+# models of each of the variant's grades: whitney_gmp and
+# whitney_gmp_1100mhz, or whitney_gmp_b and whitney_gmp_b_1100mhz
+GRADES := $(LEVEL) $(LEVEL)_1100mhz
 
-# B's layout is built beside 2.0's, on cores of its own. Two sign-offs run at
-# a time: 2.0's at 1.0 GHz beside B's, and 2.0's at 1.1 GHz after B's.
+layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef)
+	@for grade in $(GRADES); do $(SUB_MAKE) views GRADE=$$grade || exit 1; done
+
+# B's layout is built beside 2.0's, on cores of its own; together they
+# peaked at 31 GB, so no sign-off runs beside them. A sign-off then takes
+# about 14 GB and seven cores of the machine's 47 GB and 15 cores: two run
+# at a time (28 GB, 14 cores), and a third would need 42 GB and 21 cores.
+# Each list holds one sign-off, so the four lists run two at a time: 2.0's
+# at 1.0 GHz beside B's, and each grade at 1.1 GHz once a lane is free.
 signoff: | $(BUILD)
 	@status=0; \
 	$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 & \
 	$(SUB_MAKE) layout-views $(VARIANT_B) > $(BUILD)/layout_views_b.log 2>&1 || status=1; \
 	wait $$! || status=1; \
 	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/layout_views.log $(BUILD)/layout_views_b.log; exit 1; fi
-	$(call run_beside,1.0 GHz,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),B,$(SIGNOFF_B_STEPS),$(SIGNOFF_B_DIR),1.1 GHz,$(SIGNOFF_1100_STEPS),$(SIGNOFF_1100_DIR))
+	$(call run_lists,SIGNOFF SIGNOFF_B SIGNOFF_1100 SIGNOFF_B_1100)
