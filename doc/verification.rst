@@ -1126,12 +1126,16 @@ configuration names the 256 x 128 bench model, tb/macro_models/fakeram_256x128.v
 Bench model of the 256 x 128 SRAM
 ---------------------------------
 
-The model reads and writes only with ce_in high, applies the bit mask on
-writes and gives read data one cycle after the address, as the kit's
-Liberty view and the locked 256 x 64 model do. ``make check-macro-model``
-runs it in lockstep with two locked 256 x 64 models, one for each half of
-the word, under random chip enables, write enables, masks, addresses and
-data, and compares rd_out in every cycle. ``make check-bad-macro-model``
+The model reads and writes only with ce_in high, writes the whole word
+(neither macro has a bit mask), shows the old contents during a write and
+gives read data one cycle after the address, as the kit's Liberty view and
+the locked 256 x 64 model do. ``make check-macro-model`` runs it in
+lockstep with two locked 256 x 64 models, one for each half of the word,
+for 8,000 cycles of random chip enables, write enables, addresses (seven in
+eight among the first eight words, so that written words are read back)
+and data, and compares rd_out in every cycle. It also fails on a thin
+stimulus, fewer than 1,000 reads of written words or 500 writes with ce_in
+low. ``make check-bad-macro-model``
 runs the same check on a copy that writes with ce_in low
 (tests/cases/macro_model_no_ce.sed) and passes only when the check names a
 cycle where rd_out differs. Both are in CI.
