@@ -131,6 +131,13 @@ data. It serves one access at a time, as follows.
   ignored and completes with OKAY.
 * A history read completes within 4 axi_clk cycles of its acceptance, and any
   other access within 16.
+* Outside resets, a write to a register on core_clk other than SCHED_ADDR,
+  SCHED_LO, SCHED_HI, SCHED_START and SCHED_END takes effect in its
+  completion cycle, the core cycle that begins 4 core_clk edges after the
+  axi_clk edge that accepts the write, and axi_bvalid rises 4 core_clk
+  edges after that cycle begins. A read of such a register, other than
+  CAPTURE_ENTRY, returns the values of one core cycle, the one that begins
+  3 core_clk edges after the axi_clk edge that accepts the read.
 * Register bits not listed read as 0.
 * While axi_bvalid is low, axi_bresp holds the response of the last write,
   and while axi_rvalid is low, axi_rdata and axi_rresp hold those of the
@@ -262,11 +269,12 @@ entries before the trigger entry, modulo 1,024, hold the words that preceded
 the trigger word, as far as they were written after arming.
 
 A CAPTURE write with arm 1 starts a new capture in any state. The arm acts in
-the cycle in which the core completes the write (the arm cycle), before the
-write response is given. A word written into the store in the arm cycle
-belongs to the capture that the arm ends. Entry 0 holds the first valid word
-merged in or after the arm cycle when a capture was running, and the first
-one merged after it when the store was idle or frozen. The arm clears
+the write's completion cycle, the arm cycle (section Control port). A word
+written into the store in the arm cycle belongs to the capture that the arm
+ends. Entry 0 holds the first valid word merged in or after the arm cycle
+when a capture was running, which it is up to the end of the cycle in which
+it freezes, and the first one merged after it when the store was idle or
+frozen. The arm clears
 CAPTURE_POS.valid but not trigger_entry and trigger_position, which keep the
 previous capture's values until the new trigger word, so software reads them
 only with valid at 1. Triggers in the arm cycle and the other rules are given
@@ -374,24 +382,31 @@ below. The capture rows follow the arm cycle section of the specification.
      - Entry 0 holds the first valid word merged after the arm cycle.
        CAPTURE_POS.valid is cleared.
    * - CAPTURE.arm written as the last post-trigger word is written
-     - The arm wins. The store does not freeze, and the new capture starts.
+     - The arm wins, since the store is armed in the cycle of its freeze. It
+       does not freeze, and entry 0 holds the first valid word merged in or
+       after the arm cycle.
+   * - CAPTURE or STATUS read in the cycle of a freeze
+     - CAPTURE[0] and STATUS.armed read 1 and STATUS.frozen 0. A read of the
+       next cycle gives armed 0 and frozen 1.
    * - Capture trigger in the arm cycle, or waiting for a word at the arm
      - Dropped. A trigger in a later cycle, before entry 0 is written, makes
        entry 0 the trigger word.
    * - CAPTURE written with arm 0 during a capture
      - post_count reads back the new value at once. The running capture
        keeps the count taken at its arm and is not disarmed.
-   * - TRIGGER written during a capture
-     - Events from the cycle after the write are judged by the new selects.
-       A trigger already recorded, or waiting for a word, stands.
+   * - TRIGGER written
+     - A TRIGGER write takes effect in its completion cycle: events of that
+       cycle and later are judged by the new selects, and earlier events by
+       the old ones, so trig_out follows the new trig_out_select from the
+       next cycle. A trigger already recorded, or waiting for a word, stands.
    * - COUNTER_LOW read of a counter that increments in the same cycle
      - LOW and the shadow come from the value of one cycle.
    * - COUNTER_HIGH read without a preceding COUNTER_LOW read
      - Returns the shadow left by the last LOW read of that counter, or 0
        after a core reset.
    * - COUNTER_SELECT written while its counter counts
-     - Events from the cycle after the write are counted under the new
-       select. The counter is not cleared.
+     - Events of the write's completion cycle and later are counted under
+       the new select. The counter is not cleared.
    * - Several events of one trigger select in one cycle, such as two
        injection classes under code 63
      - trig_out is high for one cycle, and the capture sees one trigger. A

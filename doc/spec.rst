@@ -146,7 +146,11 @@ frame marker sets the position to row 0, word 0. After row 3, word 238 the
 position wraps to row 0, word 0. A missing marker at the wrap, or a marker
 elsewhere, counts a marker error, and the marker wins, so the position
 restarts at it. Until the first marker the position is unknown and nothing
-downstream decodes. frame_parity toggles at every frame start. A cycle in
+downstream decodes. After a core reset the first marker is the first one on
+a valid word captured after the reset ends (`Resets`_); a marker captured
+earlier is not seen. It starts frame 0 with a frame start and no marker
+error, and frame 0 is decoded with Cm 0. frame_parity toggles at every
+frame start. A cycle in
 which the lanes' valid bits differ, or in which both are valid and their frame
 bits differ, counts a lane mismatch. A word with one lane valid passes the
 delay line with its own valid bits but is not decoded.
@@ -198,7 +202,10 @@ keeps the last Cm and counts a Cm recovery failure. After a core reset Cm is 0
 until the first JC1 to JC3 with a good CRC-8 and equal indicators is decoded,
 and an increment or decrement before that counts a recovery failure. Cm
 decoded in frame t applies to the client positions of frame t+1, so the
-positions need no look-ahead. A change of Cm counts one Cm change event.
+positions need no look-ahead. When frame t+1 starts at an early marker, it
+takes the Cm last decoded, frame t's if frame t's JC3 arrived before the
+marker and otherwise the Cm that frame t used, and CM shows it. A change
+of Cm counts one Cm change event.
 
 Client positions
 ----------------
@@ -232,7 +239,13 @@ completed client word counts a client-word event.
 Block handling follows IEEE 802.3, clause 82. The gearbox takes up to two
 66-bit blocks per cycle from the client stream (block 0 is the earlier). Block
 lock follows Figure 82-10: 64 valid headers in a row give lock, and 65 invalid
-headers within a window of 1024 lose it and slip the search by one bit. Blocks are passed on
+headers within a window of 1024 lose it and slip the search by one bit. The
+windows are consecutive runs of 1,024 headers, the first beginning with the
+header after the one that gave lock. Lock is gained or lost with the block
+whose header decides it: events 10 and 11 and STATUS.block_lock change at
+E(t+6), where t is the lane-merge cycle of the half that completes the
+client word holding the block's last bit, and trig_out shows the event in
+the next cycle. Blocks are passed on
 only while locked, each with the tag of the half that holds its first bit,
 the offset of that bit within the half, and the tag of the following half.
 Each invalid header seen while locked counts a sync-header error.
@@ -539,8 +552,11 @@ read until the next capture freezes.
 Arm cycle
 ---------
 
-The arm acts in one core cycle, the arm cycle, which is the cycle in which the
-core completes the CAPTURE write, before the write response is given. A valid
+The arm acts in one core cycle, the arm cycle, which is the CAPTURE write's
+completion cycle (interface document, section Control port). It begins 4
+core_clk edges after the axi_clk edge that accepts the write, so the word
+merged in it is the one captured at the rx pins 2 cycles after that edge,
+and axi_bvalid rises 4 core_clk edges after it begins. A valid
 word is written into the store in the cycle after its lane merge, and only
 when the store is armed in both cycles. The outcomes of the requests that can
 meet the arm are listed below.
@@ -556,22 +572,28 @@ Store armed at the arm               Entry 0 holds the first valid word merged i
 Store idle or frozen at the arm      Nothing is written in the arm cycle, and the word merged
                                      in it is not stored. Entry 0 holds the first valid word
                                      merged after the arm cycle.
-Last post-trigger word written in    The arm wins. The store does not freeze, and the new
-the arm cycle                        capture starts as above.
+Last post-trigger word written in    The arm wins, since the store is armed in the cycle of
+the arm cycle                        its freeze. It does not freeze, and entry 0 holds the
+                                     first valid word merged in or after the arm cycle.
 Trigger reaching the store in the    Ignored, and so is a trigger that was waiting for a word.
 arm cycle                            A trigger in a later cycle, before entry 0 is written,
                                      makes entry 0 the trigger word (trig_in held high does).
 ==================================== ==========================================================
 
-From the cycle after the arm cycle until the new trigger word is written,
+The store is armed through the cycle of its freeze, in which the last
+post-trigger word is written: CAPTURE[0] and STATUS.armed read 1 in it, and
+from the next cycle they read 0 and STATUS.frozen reads 1. From the cycle
+after the arm cycle until the new trigger word is written,
 STATUS reads armed 1, triggered 0 and frozen 0, and CAPTURE_POS[31] reads 0.
 The arm does not clear CAPTURE_POS[25:0], which keep the trigger entry and
 position of the previous capture (0 after a core reset) until then. The
 post-trigger count is taken from CAPTURE[25:16] in the arm cycle. A later
 CAPTURE write with arm 0 changes the count read back but not the running
 capture, and it does not disarm the store, which only a core reset does. A
-TRIGGER write acts on events from the cycle in which the core completes it,
-and a trigger already recorded or waiting for a word stands.
+TRIGGER write takes effect in its completion cycle: events of that cycle and
+later are judged by the new selects, and earlier events by the old ones, so
+trig_out follows the new trig_out_select from the next cycle. A trigger
+already recorded, or waiting for a word, stands.
 
 History
 =======

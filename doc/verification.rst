@@ -1154,16 +1154,28 @@ it. It has four runs:
   a capture runs with a word written in the arm cycle, an arm in the cycle
   of the freeze, a trigger that reaches the store in the arm cycle, a
   trigger that waits for a word at the arm, and post_count taken at the
-  arm (specification, section Arm cycle).
+  arm (specification, section Arm cycle). The arm cycle is held to the
+  AXI pins (the word captured 2 cycles after the edge that accepts the
+  write, axi_bvalid 8 core_clk edges after that edge), CAPTURE and STATUS
+  are read in the cycle of a freeze and in the next, and a TRIGGER write
+  to event 1 and back to 0 and a COUNTER_SELECT write are held to their
+  completion cycle (interface document, sections Control port and
+  Requests that meet).
 * lock: block lock gained after a core reset at the cycle that the first
-  64 valid headers give (trig_out under event 10), kept over 40 and 30
-  invalid headers that fall in two windows of 1,024 headers, lost once near
-  the cycle of the 65th invalid header within one window, and gained again
-  after a core reset in mid-traffic, with the counters of each part
-  compared (section 64B/66B blocks).
+  64 valid headers give (trig_out under event 10), kept over 64, 32 and 64
+  invalid headers in the first three windows of 1,024 headers, placed so
+  that windows one header earlier or later would hold 65, lost once at the
+  cycle that the block of the 65th invalid header within one window gives,
+  and gained again after a core reset in mid-traffic, with the counters of
+  each part compared (section 64B/66B blocks).
 * marker: the position that CAPTURE_POS gives a trigger word after a frame
-  marker that arrives early (a restart at row 1 word 61 and one at row 3
-  word 100), against the position that the stream gave the word.
+  marker that arrives early (a restart at row 1 word 61, one at row 3
+  word 100 and one at row 2 word 4, four words after JC3), against the
+  position that the stream gave the word. Each frame cut short announces a
+  new Cm, and CM and the client counts show the Cm of section
+  Justification overhead. Then the first marker after a core reset, on the
+  last word captured before the reset ends (not seen) and on the first
+  word captured after it (section Frame position).
 * response: axi_bresp, axi_rdata and axi_rresp hold the last response of
   their channel while their valid is low, across reads and writes answered
   SLVERR, core resets and an AXI reset (interface document, section
@@ -1171,9 +1183,9 @@ it. It has four runs:
 
 ``make check-bad-extra-bench`` runs the four runs on the RTL, each of which
 must end in BENCH PASS, and then eleven recipes of tests/cases/extra_*.sed,
-each in the run named, each of which must end in BENCH FAIL. The runs took
-8 s in all on the project's simulator. The target is in CI and in the
-1.0 GHz list of ``make signoff``.
+each in the run named, each of which must end in BENCH FAIL. The target
+took 9 s on the project's simulator. It is in CI and in the 1.0 GHz list
+of ``make signoff``.
 
 ================================= ================== ========== ====================================
 Recipe                            Module             Run        Change
@@ -1192,7 +1204,8 @@ extra_rdata_follows               axi_lite_slave     response   axi_rdata and ax
 ================================= ================== ========== ====================================
 
 The mutants and coverage checks were run with the extra bench named, on
-commit 2ce70e6's sources (``signoff run signoff/whitney_gmp.toml --only
+commit 2ce70e6's sources and bench, before the checks of the six points
+below were added to its runs, and have not been run again since (``signoff run signoff/whitney_gmp.toml --only
 design,bench,mutants,coverage`` in build/signoff/extra_default, the same on
 B's configuration in build/b/signoff/extra_default, and ``--only
 design,mutants --seed 2`` in build/signoff/extra_seed2).
@@ -1218,19 +1231,25 @@ equivalent by the command. The default draw's survivors are unchanged (13
 and 21 of all, 108 of control on 2.0; the same changes, numbered 12, 20 and
 108, on B), since the extra bench reaches none of them.
 
-The documents leave six points open, which the extra bench checks as the
-RTL does and which are listed as open weaknesses:
+Release 2.1 left six points open in the documents, which the extra bench
+checked as the RTL does (release note, Open weaknesses). Each is now
+stated as a user of the tester would expect it, and the runs named check it
+as stated.
 
-* the arm cycle is not visible at the pins, so the bench places an arm by
-  the AXI write's timing, which the documents give only to within a cycle;
-* the specification and the interface document word the timing of a
-  TRIGGER write differently;
-* neither says what Cm a frame takes after an early frame marker;
-* neither says which marker after a reset is taken as the first;
-* the cycle at which lock is declared lost and where the first window of
-  1,024 headers starts after lock are given by count, not by cycle;
-* CAPTURE[0] after a freeze is given for a read, not for the cycle of the
-  freeze itself.
+==================================== ======================================= ======== ====================
+Point                                Stated in                               Run      RTL of 2.0 and B
+==================================== ======================================= ======== ====================
+Arm cycle at the pins                interface, Control port; specification, arm      meets
+                                     Arm cycle
+TRIGGER write timing, one wording    specification, Arm cycle; interface,    arm      meets
+                                     Requests that meet
+Cm after an early marker             specification, Justification overhead   marker   meets
+First marker after a reset           specification, Frame position           marker   meets
+Cycle of lock loss, first window     specification, 64B/66B blocks           lock     meets
+after lock
+CAPTURE[0] in the cycle of a freeze  specification, Arm cycle; interface,    arm      meets
+                                     Requests that meet
+==================================== ======================================= ======== ====================
 
 Checks of release 2.1 seen to fail
 ----------------------------------

@@ -23,6 +23,7 @@ module whitney_gmp_extra_tb;
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_CONTROL       = 16'h0008;
   localparam logic [15:0] REG_STATUS        = 16'h000C;
+  localparam logic [15:0] REG_CM            = 16'h0010;
   localparam logic [15:0] REG_TRIGGER       = 16'h0030;
   localparam logic [15:0] REG_CAPTURE       = 16'h0034;
   localparam logic [15:0] REG_CAPTURE_POS   = 16'h0038;
@@ -275,6 +276,10 @@ module whitney_gmp_extra_tb;
 
   int           cm_value         = 188;
   int           frame_cm         = 0;
+  int           decoded_cm       = 0;
+  int           jc_rows          = 0;
+  int           cm_change_frame  = -1;
+  int           cm_change_value  = 0;
   int           frame_index      = -1;
   int           gen_row          = 0;
   int           gen_word         = 0;
@@ -368,6 +373,9 @@ module whitney_gmp_extra_tb;
   task automatic restart_stream(input int cm);
     cm_value = cm;
     frame_cm = 0;
+    decoded_cm = 0;
+    jc_rows = 0;
+    cm_change_frame = -1;
     frame_index = -1;
     gen_row = 0;
     gen_word = 0;
@@ -390,16 +398,29 @@ module whitney_gmp_extra_tb;
       early_markers++;
     end
 
-    // Cm decoded in a frame applies to the next one
+    // Cm decoded in a frame applies to the next one, which may start at an
+    // early marker; the Cm sent changes only at a frame start
     if (gen_row == 0 && gen_word == 0) begin
       frame_index++;
-      frame_cm = frame_index == 0 ? 0 : cm_value;
+      frame_cm = decoded_cm;
+      if (frame_index == cm_change_frame)
+        cm_value = cm_change_value;
     end
     position = gen_row * ROW_WORDS + gen_word;
     marker = position == 0;
 
+    // JC1 to JC3 of one frame decode Cm when JC3 arrives
     if (gen_word == 0) begin
       data = overhead_word(gen_row);
+      if (gen_row == 0)
+        jc_rows = 1;
+      else if (gen_row == 1)
+        jc_rows = jc_rows == 1 ? 2 : 0;
+      else if (gen_row == 2) begin
+        if (jc_rows == 2)
+          decoded_cm = cm_value;
+        jc_rows = 0;
+      end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         half = random64();
@@ -568,6 +589,10 @@ module whitney_gmp_extra_tb;
   int axi_parity   = 0;
   int axi_accesses = 0;
 
+  // cycle of the axi_clk edge at which the last access was accepted (its
+  // ready sampled high)
+  int accept_cycle = -1;
+
   task automatic axi_idle();
     axi_awvalid = 1'b0;
     axi_wvalid  = 1'b0;
@@ -605,6 +630,7 @@ module whitney_gmp_extra_tb;
       axi_idle();
       return;
     end
+    accept_cycle = cycle;
     waited = 0;
     do begin
       @(posedge axi_clk);
@@ -629,14 +655,14 @@ module whitney_gmp_extra_tb;
     axi_write_now(address, data, strobes, response, response_cycle);
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+  // Starts at the current point, which must lie axi_delay after an axi_clk
+  // edge.
+  task automatic axi_read_now(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     bit accepted;
     int waited;
     axi_accesses++;
     response = NO_REPLY;
     data = '0;
-    @(posedge axi_clk);
-    #(axi_delay);
     axi_araddr  = address;
     axi_arvalid = 1'b1;
     axi_rready  = 1'b1;
@@ -654,6 +680,7 @@ module whitney_gmp_extra_tb;
       axi_idle();
       return;
     end
+    accept_cycle = cycle;
     waited = 0;
     do begin
       @(posedge axi_clk);
@@ -668,6 +695,12 @@ module whitney_gmp_extra_tb;
     axi_rready = 1'b0;
     if (!accepted)
       report_error($sformatf("AXI read of %h got no response", address));
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(posedge axi_clk);
+    #(axi_delay);
+    axi_read_now(address, data, response);
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
@@ -819,16 +852,38 @@ module whitney_gmp_extra_tb;
     return slot - trig_offset;
   endfunction
 
-  task automatic arm_at(input int write_cycle, input int post, output int response_cycle);
-    logic [1:0] response;
+  // waits for the axi_clk edge of cycle `start` and axi_delay after it
+  task automatic start_at(input int start, input string what);
     do begin
       @(posedge axi_clk);
       #(axi_delay);
-    end while (cycle < write_cycle);
-    if (cycle != write_cycle)
-      report_error($sformatf("arm write planned for cycle %0d began in cycle %0d", write_cycle, cycle));
+    end while (cycle < start);
+    if (cycle != start)
+      report_error($sformatf("%s planned for cycle %0d began in cycle %0d", what, start, cycle));
+  endtask
+
+  task automatic arm_at(input int write_cycle, input int post, output int response_cycle);
+    logic [1:0] response;
+    start_at(write_cycle, "arm write");
     axi_write_now(REG_CAPTURE, (32'(post) << 16) | 32'h1, 4'hF, response, response_cycle);
     expect_true(response == OKAY, $sformatf("CAPTURE write answered %b", response));
+  endtask
+
+  // a register write or read begun at the axi_clk edge of cycle `start`,
+  // which the design accepts at the edge of cycle start + 4
+  task automatic write_register_at(input int start, input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    int         response_cycle;
+    start_at(start, "write");
+    axi_write_now(address, data, 4'hF, response, response_cycle);
+    expect_true(response == OKAY, $sformatf("write of %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic read_register_at(input int start, input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    start_at(start, "read");
+    axi_read_now(address, data, response);
+    expect_true(response == OKAY, $sformatf("read of %h answered %b", address, response));
   endtask
 
   task automatic arm(input int write_cycle, input int post);
@@ -928,6 +983,7 @@ module whitney_gmp_extra_tb;
     int kept_position;
     int tag;
     int post;
+    int accepted;
     bit valid;
     logic [31:0] data;
 
@@ -942,17 +998,26 @@ module whitney_gmp_extra_tb;
     pulse = write_cycle + 80;
     trig_pulse[pulse] = 1'b1;
     arm_at(write_cycle, 6, response_cycle);
+    accepted = accept_cycle;
     wait_frozen("idle arm");
     entry_tag(0, first);
     arm_offset = first - 1 - write_cycle;
     read_position(entry, position, valid);
     entry_tag(entry, tag);
     trig_offset = tag - pulse;
-    $display("arm: word merged in the arm cycle is slot write + %0d, trigger word is slot pulse + %0d, response in cycle write + %0d",
-             arm_offset, trig_offset, response_cycle - write_cycle);
-    expect_true(arm_offset > 0 && first + 2 <= response_cycle,
-                $sformatf("arm cycle located at slot %0d, outside the write from cycle %0d to its response in cycle %0d",
-                          first - 1, write_cycle, response_cycle));
+    $display("arm: write accepted in cycle write + %0d, word merged in the arm cycle is slot write + %0d, trigger word is slot pulse + %0d, response in cycle write + %0d",
+             accepted - write_cycle, arm_offset, trig_offset, response_cycle - write_cycle);
+    // The arm cycle at the pins (interface document, section 4 Control
+    // port): it begins 4 core_clk edges after the edge that accepts the
+    // write, so its word is the one captured at the rx pins 2 cycles after
+    // that edge, and axi_bvalid rises 4 edges after the arm cycle begins
+    // and is taken at the next axi_clk edge.
+    expect_true(first - 1 == accepted + 2,
+                $sformatf("arm cycle located at the merge of slot %0d, write accepted in cycle %0d, expected slot %0d",
+                          first - 1, accepted, accepted + 2));
+    expect_true(response_cycle == accepted + 10,
+                $sformatf("write response taken in cycle %0d, write accepted in cycle %0d, expected cycle %0d",
+                          response_cycle, accepted, accepted + 10));
     expect_true(entry == tag - first, $sformatf("idle arm: trigger entry %0d holds slot %0d, entry 0 slot %0d", entry,
                                                 tag, first));
     expect_trigger(tag, "idle arm", entry);
@@ -1026,7 +1091,9 @@ module whitney_gmp_extra_tb;
     expect_entry(a - 1 - old_first, a - 1, "arm while running, gap in the arm cycle, word written in it");
     expect_not_entry(a - old_first, a + 1, "arm while running, gap in the arm cycle, next entry of the ending capture");
 
-    // Last post-trigger word written in the arm cycle: the arm wins
+    // Last post-trigger word written in the arm cycle: the arm wins, since
+    // the store is armed in the cycle of its freeze (specification, section
+    // 7.1 Arm cycle)
     post = 3;
     write_cycle = write_cycle_from(cycle + 6);
     old_first = arm_slot(write_cycle) + 1;
@@ -1163,6 +1230,81 @@ module whitney_gmp_extra_tb;
     expect_not_entry(entry + 13, pulse + trig_offset + 13, "post_count taken at the arm, after the freeze");
     expect_register(REG_CAPTURE, 32'd3 << 16, 32'hFFFF_FFFF, "CAPTURE after the freeze");
 
+    // The cycle of a freeze (specification, section 7.1 Arm cycle): the
+    // store stays armed through the cycle in which its last post-trigger
+    // word is written, so CAPTURE[0] and STATUS.armed read 1 in it, and
+    // STATUS.frozen reads 1 from the next cycle. A read returns the values
+    // of the cycle that begins 3 core_clk edges after the edge that accepts
+    // it (interface document, section 4 Control port).
+    post = 4;
+    for (int k = 0; k < 4; k++) begin
+      string label;
+      int    freeze;
+      int    start;
+      label = $sformatf("%s read in the %s", k < 2 ? "CAPTURE" : "STATUS",
+                        k % 2 == 0 ? "cycle of the freeze" : "cycle after the freeze");
+      write_cycle = write_cycle_from(cycle + 6);
+      arm(write_cycle, post);
+      pulse = cycle + 40;
+      freeze = pulse + trig_offset + post + 3;
+      start = freeze + k % 2 - 7;
+      if (start % 2 != axi_parity) begin
+        pulse++;
+        freeze++;
+        start++;
+      end
+      trig_pulse[pulse] = 1'b1;
+      read_register_at(start, k < 2 ? REG_CAPTURE : REG_STATUS, data);
+      expect_true(accept_cycle == start + 4, $sformatf("%s: read accepted in cycle %0d, planned for cycle %0d", label,
+                                                       accept_cycle, start + 4));
+      if (k < 2)
+        expect_true(data[0] == (k == 0), $sformatf("%s: CAPTURE %h, expected arm %0d", label, data, k == 0));
+      else
+        expect_true(data[4:2] == (k == 2 ? 3'b011 : 3'b110),
+                    $sformatf("%s: STATUS %h, expected %s", label, data,
+                              k == 2 ? "armed and triggered" : "triggered and frozen"));
+      wait_frozen(label);
+      expect_trigger(pulse + trig_offset, label, entry);
+      expect_entry(entry + post, pulse + trig_offset + post, {label, ", last post-trigger word"});
+      expect_not_entry(entry + post + 1, pulse + trig_offset + post + 1, {label, ", after the freeze"});
+    end
+
+    // A TRIGGER write acts in the same cycle as the arm of a CAPTURE write
+    // (specification, section 7.1 Arm cycle; interface document, section 7
+    // Requests that meet): events from that cycle on are judged by the new
+    // selects. Every cycle merges a valid word (event 1), so trig_out
+    // follows the new trig_out_select from the next cycle, and the capture
+    // triggers on the word merged in that cycle.
+    trig_out_cycles.delete();
+    write_cycle = write_cycle_from(cycle + 6);
+    arm(write_cycle, 4);
+    write_register_at(write_cycle_from(cycle + 6), REG_TRIGGER, 32'h0001_0101);
+    accepted = accept_cycle;
+    wait_frozen("TRIGGER write to event 1");
+    expect_true(trig_out_count(0, accepted + 4) == 0 && trig_out_count(accepted + 5, accepted + 5) == 1,
+                $sformatf("TRIGGER write to event 1 accepted in cycle %0d: trig_out first high in cycle %0d, expected %0d",
+                          accepted, trig_out_cycles.size() > 0 ? trig_out_cycles[0] : -1, accepted + 5));
+    expect_trigger(accepted + 2, "TRIGGER write to event 1", entry);
+    write_register_at(write_cycle_from(cycle + 6), REG_TRIGGER, 32'h0);
+    accepted = accept_cycle;
+    wait_cycles(20);
+    expect_true(trig_out_count(accepted + 1, accepted + 4) == 4 && trig_out_count(accepted + 5, cycle) == 0,
+                $sformatf("TRIGGER write to event 0 accepted in cycle %0d: trig_out high in %0d of cycles %0d to %0d, and in %0d after",
+                          accepted, trig_out_count(accepted + 1, accepted + 4), accepted + 1, accepted + 4,
+                          trig_out_count(accepted + 5, cycle)));
+
+    // A COUNTER_SELECT write takes effect in the same cycle (interface
+    // document, section 7 Requests that meet): counter 0 counts the valid
+    // words merged from that cycle on, and a read returns its value of the
+    // cycle that begins 3 core_clk edges after the read is accepted, in
+    // which it holds the events of two cycles before.
+    write_register_at(write_cycle_from(cycle + 6), REG_COUNTERS, EV_VALID_WORD);
+    accepted = accept_cycle;
+    read_register_at(write_cycle_from(cycle + 20), REG_COUNTERS + 16'h4, data);
+    expect_true(data == accept_cycle + 3 - 2 - (accepted + 4) + 1,
+                $sformatf("COUNTER_SELECT write accepted in cycle %0d: counter 0 reads %0d in cycle %0d, expected %0d",
+                          accepted, data, accept_cycle + 3, accept_cycle + 3 - 2 - (accepted + 4) + 1));
+
     // core reset disarms and hides the store
     traffic = TRAFFIC_OFF;
     core_reset(3);
@@ -1210,10 +1352,11 @@ module whitney_gmp_extra_tb;
     expected_sh_errors += count;
   endtask
 
-  // half that completes the client word holding block `block`'s header
-  function automatic int header_half(input int block);
+  // half that completes the client word holding the last bit of block
+  // `block`, with which the block sync takes the block
+  function automatic int block_half(input int block);
     int half;
-    half = (66 * block + 1) / 64;
+    half = (66 * block + 65) / 64;
     return half | 1;
   endfunction
 
@@ -1226,32 +1369,44 @@ module whitney_gmp_extra_tb;
     bench_start();
     lock_after_reset(188, "first reset");
 
-    // Windows of 1,024 headers start after lock at block 63. The 40 and 30
-    // invalid headers fall in the first two windows; the 65 in the fourth.
+    // Windows of 1,024 headers follow one another from the header after
+    // the one that gave lock, block 63 (specification, section 4.6 64B/66B
+    // blocks). Blocks 64 to 1087 form the first window, with 64 invalid
+    // headers (40, then 24 at its end), and 1088 to 2111 the second, with
+    // 32 (one at each end and 30 inside); the third begins with 64. Windows
+    // one header later or earlier would hold 65.
     write_register(REG_TRIGGER, EV_LOCK_LOST);
     trig_out_cycles.delete();
     expected_sh_errors = 0;
     add_invalid_headers(164, 40);
+    add_invalid_headers(1064, 24);
+    add_invalid_headers(1088, 1);
     add_invalid_headers(1304, 30);
-    while (blocks_sent < 1334 + 600)
+    add_invalid_headers(2111, 1);
+    add_invalid_headers(2112, 64);
+    while (blocks_sent < 2176 + 600)
       @(posedge core_clk);
     wait_cycles(40);
     expect_true(trig_out_cycles.size() == 0,
-                $sformatf("lock lost %0d times over 40 and 30 invalid headers in two windows", trig_out_cycles.size()));
-    expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after 40 and 30 invalid headers");
-    expect_counter(EV_SH_ERROR, 70, "40 and 30 invalid headers");
+                $sformatf("lock lost %0d times over 64 invalid headers in one window and 32 and 64 in the next two",
+                          trig_out_cycles.size()));
+    expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after 64, 32 and 64 invalid headers in three windows");
+    expect_counter(EV_SH_ERROR, expected_sh_errors, "64, 32 and 64 invalid headers in three windows");
 
+    // The 65th invalid header of the fourth window loses lock, and event 11
+    // is registered 6 cycles after the lane merge of the half that
+    // completes that block (specification, section 4.6 64B/66B blocks).
     loss_block = 3436 + 64;
     add_invalid_headers(3436, 65);
-    while (halves_sent <= header_half(loss_block))
+    while (halves_sent <= block_half(loss_block))
       @(posedge core_clk);
-    due = half_slot[header_half(loss_block) % HALF_SLOTS] + LOCK_DELAY;
+    due = half_slot[block_half(loss_block) % HALF_SLOTS] + LOCK_DELAY;
     wait_until(due + 40);
     lost_cycle = trig_out_cycles.size() > 0 ? trig_out_cycles[0] : -1;
-    $display("lock: 65th invalid header in block %0d, lock lost in cycle %0d, its client word completes in slot %0d",
-             loss_block, lost_cycle, half_slot[header_half(loss_block) % HALF_SLOTS]);
-    expect_true(trig_out_cycles.size() == 1 && lost_cycle >= due - 4 && lost_cycle <= due + 4,
-                $sformatf("lock lost in %0d cycles, first %0d, expected once near cycle %0d", trig_out_cycles.size(),
+    $display("lock: 65th invalid header in block %0d, lock lost in cycle %0d, the block completes in slot %0d",
+             loss_block, lost_cycle, half_slot[block_half(loss_block) % HALF_SLOTS]);
+    expect_true(trig_out_cycles.size() == 1 && lost_cycle == due,
+                $sformatf("lock lost in %0d cycles, first %0d, expected once in cycle %0d", trig_out_cycles.size(),
                           lost_cycle, due));
 
     // the hunt finds the block boundary again
@@ -1319,10 +1474,79 @@ module whitney_gmp_extra_tb;
                           slot_position[found % SLOTS] / ROW_WORDS, slot_position[found % SLOTS] % ROW_WORDS));
   endtask
 
-  task automatic test_marker();
-    int first_restart;
-    int second_restart;
+  // An early marker at `position` of the frame after the current one, which
+  // announces Cm `announced` in its JC1 to JC3. A trigger at `row` and
+  // `word` of the frame that the marker starts must find the position
+  // that the stream gave the word, and CM must read `cm`, the Cm decoded
+  // last before the marker (specification, section 4.3 Justification
+  // overhead).
+  int cut_frame = -1;
 
+  task automatic early_marker(input int position, input int announced, input int row, input int word, input int cm,
+                              input string label);
+    logic [31:0] data;
+    cut_frame = frame_index + 1;
+    restart_frame = cut_frame;
+    restart_position = position;
+    cm_change_frame = cut_frame;
+    cm_change_value = announced;
+    write_register(REG_CAPTURE, (32'd2 << 16) | 32'h1);
+    while (!(frame_index == cut_frame + 1 && gen_row == row && gen_word >= word))
+      @(posedge core_clk);
+    trig_pulse[cycle + 2] = 1'b1;
+    wait_frozen(label);
+    expect_trigger_position(label);
+    read_register(REG_CM, data);
+    expect_true(data[13:0] == 14'(cm), $sformatf("%s: CM reads %0d in the frame that the marker starts, expected %0d",
+                                                 label, data[13:0], cm));
+  endtask
+
+  // cycle `target` at its start, after the bench's cycle count has moved
+  task automatic at_cycle(input int target);
+    while (cycle < target) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  // The first frame marker after a core reset is the first one on a word
+  // captured after the reset ends, two core_clk edges after core_rst_n
+  // rises (specification, section 4.2 Frame position). The stream's first
+  // marker comes `offset` cycles after the first word captured after the
+  // reset; one cycle earlier it is not seen, and the position stays
+  // unknown until the stream's next marker.
+  task automatic first_marker_after_reset(input int offset);
+    string       label;
+    int          release_cycle;
+    int          first_slot;
+    logic [31:0] status;
+    label = $sformatf("marker %0d cycles after the first word captured after a core reset", offset);
+    traffic = TRAFFIC_OFF;
+    at_cycle(cycle + 1);
+    #(reset_delay);
+    core_rst_n = 1'b0;
+    release_cycle = cycle + 8;
+    first_slot = release_cycle + 2;
+    at_cycle(first_slot + offset - 2);
+    restart_stream(180);
+    traffic = TRAFFIC_GMP;
+    at_cycle(release_cycle);
+    #(reset_delay - 0.1);
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge axi_clk);
+    at_cycle(first_slot + 300);
+    read_register(REG_STATUS, status);
+    expect_true(status[0] == (offset >= 0), $sformatf("%s: STATUS %h, expected frame_known %0d", label, status,
+                                                      offset >= 0));
+    while (frame_index < 1 || gen_row < 1)
+      @(posedge core_clk);
+    read_register(REG_STATUS, status);
+    expect_true(status[0] == 1'b1, $sformatf("%s: STATUS %h after the next marker, expected frame_known 1", label,
+                                             status));
+    traffic = TRAFFIC_OFF;
+  endtask
+
+  task automatic test_marker();
     bench_start();
     configure_counters();
     write_register(REG_TRIGGER, EV_LOCK_LOST);
@@ -1334,43 +1558,32 @@ module whitney_gmp_extra_tb;
       @(posedge core_clk);
     expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS before the early markers");
 
-    // restart at row 1 word 61, then a trigger in row 1 of the new frame
-    first_restart = frame_index + 1;
-    restart_frame = first_restart;
-    restart_position = ROW_WORDS + 61;
-    write_register(REG_CAPTURE, (32'd2 << 16) | 32'h1);
-    while (!(frame_index == first_restart + 1 && gen_row == 1 && gen_word >= 100))
-      @(posedge core_clk);
-    trig_pulse[cycle + 2] = 1'b1;
-    wait_frozen("early marker in row 1");
-    expect_trigger_position("early marker in row 1");
+    // The frame cut at row 1 word 61 announces 170 in JC1 and JC2 only, so
+    // the new frame keeps 180. The one cut at row 3 word 100 announces 176
+    // in full, and the one cut at row 2 word 4, four words after its JC3,
+    // 184; the frames that the markers start take them.
+    early_marker(ROW_WORDS + 61, 170, 1, 100, 180, "early marker in row 1");
+    early_marker(3 * ROW_WORDS + 100, 176, 2, 30, 176, "early marker in row 3");
+    early_marker(2 * ROW_WORDS + 4, 184, 1, 120, 184, "early marker 4 words after JC3");
 
-    // restart at row 3 word 100, then a trigger in row 2 of the new frame
-    second_restart = frame_index + 1;
-    restart_frame = second_restart;
-    restart_position = 3 * ROW_WORDS + 100;
-    write_register(REG_CAPTURE, (32'd2 << 16) | 32'h1);
-    while (!(frame_index == second_restart + 1 && gen_row == 2 && gen_word >= 30))
-      @(posedge core_clk);
-    trig_pulse[cycle + 2] = 1'b1;
-    wait_frozen("early marker in row 3");
-    expect_trigger_position("early marker in row 3");
-
-    while (frame_index < second_restart + 3)
+    while (frame_index < cut_frame + 3)
       @(posedge core_clk);
     traffic = TRAFFIC_OFF;
     wait_cycles(60);
-    expect_true(early_markers == 2, $sformatf("the stream sent %0d early markers, the test needs 2", early_markers));
+    expect_true(early_markers == 3, $sformatf("the stream sent %0d early markers, the test needs 3", early_markers));
     expect_true(trig_out_cycles.size() == 0, $sformatf("lock lost %0d times around early markers",
                                                        trig_out_cycles.size()));
     expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after the early markers");
     expect_counter(EV_LOCK_GAINED, 1, "early markers");
     expect_counter(EV_LOCK_LOST, 0, "early markers");
     expect_counter(EV_SH_ERROR, 0, "early markers");
-    expect_counter(EV_MARKER_ERROR, 2, "early markers");
+    expect_counter(EV_MARKER_ERROR, 3, "early markers");
     expect_counter(EV_FRAME_START, markers_sent, "early markers");
     expect_counter(EV_VALID_WORD, valid_sent, "early markers");
     expect_counter(EV_CLIENT_WORD, halves_sent / 2, "early markers");
+
+    first_marker_after_reset(-1);
+    first_marker_after_reset(0);
   endtask
 
   // ==========================================================================
