@@ -924,6 +924,23 @@ check-bad-extra-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	$(call refuse_recipes,the extra bench,whitney_gmp_extra_tb,$(EXTRA_TB),$(BAD_EXTRA),$(EXTRA_DIR)) \
 	exit $$status
 
+# The extra bench's errata run checks behaviour that the specification
+# states and the RTL of releases 2.0 and B misses (its section Errata). The
+# target fails on that RTL as a listed miss, so no configuration names the
+# run, and neither CI nor make signoff runs the target.
+.PHONY: errata
+
+errata: $(RTL_CELL_MODELS) | $(BUILD)
+	@mkdir -p $(EXTRA_DIR)
+	@$(call extra_run,$(RTL),errata) > $(EXTRA_DIR)/errata.log 2>&1; \
+	grep '^ERROR' $(EXTRA_DIR)/errata.log; \
+	if grep -q '^BENCH PASS' $(EXTRA_DIR)/errata.log; then \
+		echo "the extra bench passed the RTL in +test=errata"; \
+	else \
+		grep '^test errata done' $(EXTRA_DIR)/errata.log; \
+		echo "the extra bench failed the RTL in +test=errata"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # SRAM model lockstep
 # ----------------------------------------------------------------------------

@@ -204,8 +204,9 @@ and an increment or decrement before that counts a recovery failure. Cm
 decoded in frame t applies to the client positions of frame t+1, so the
 positions need no look-ahead. When frame t+1 starts at an early marker, it
 takes the Cm last decoded, frame t's if frame t's JC3 arrived before the
-marker and otherwise the Cm that frame t used, and CM shows it. A change
-of Cm counts one Cm change event.
+marker and otherwise the Cm that frame t used, and CM shows it. Releases
+2.0 and B miss this for a marker 1 to 3 cycles after JC3 (`Errata`_). A
+change of Cm counts one Cm change event.
 
 Client positions
 ----------------
@@ -1325,3 +1326,40 @@ um). Run V1 chose this row over one pair under each half. B is laid out
 with 2.0's flow and settings at 909 ps, except that its SRAM clock pins
 lead their registers' mean by 75 ps at SS instead of 50 (run V2). B has the
 1.0 GHz grade only.
+
+Errata
+======
+
+The sections above state the behaviour intended. The RTL of releases 2.0
+and B misses it in the case below, which the extra bench's errata run
+checks (test plan, section Release 2.1).
+
+Cm after an early marker
+------------------------
+
+A frame that starts at an early marker takes the Cm decoded last before the
+marker (`Justification overhead`_). In releases 2.0 and B a Cm decoded from
+JC3 reaches the client positions only at a frame start 4 or more cycles
+after JC3's lane merge. When the frame cut short changes Cm in its JC3 and
+the marker is merged 1 to 3 cycles after JC3 (words 1 to 3 of row 2 while
+valid is high in every cycle), the new frame starts as listed below. Later
+frames take the new Cm, and a frame cut short without a change of Cm is
+not affected.
+
+====== ================ =======================================
+Cycles CM reads         Client positions of the new frame
+====== ================ =======================================
+1      the previous Cm  by the previous Cm
+2      the new Cm       by the previous Cm
+3      the new Cm       by neither, a mix of the two
+====== ================ =======================================
+
+The client stream of the new frame is then misread. At the pins this shows
+as sync-header errors, loss of block lock (event 11, trig_out,
+STATUS.block_lock) and a client-word count that does not match the stream,
+until lock is found again, and scheduled sync-header and FCS injections can
+be missed. The through path and its latency are not affected. With Cm
+changed from 180 to 170 the extra bench counted 195, 195 and 65
+sync-header errors and 3, 3 and 1 losses of lock for 1, 2 and 3 cycles. A
+test that needs an early marker within 3 cycles of JC3 keeps Cm unchanged
+in the frame that it cuts short.

@@ -1243,13 +1243,31 @@ Arm cycle at the pins                interface, Control port; specification, arm
                                      Arm cycle
 TRIGGER write timing, one wording    specification, Arm cycle; interface,    arm      meets
                                      Requests that meet
-Cm after an early marker             specification, Justification overhead   marker   meets
+Cm after an early marker             specification, Justification overhead   marker,  meets, but for a
+                                                                             errata   marker 1 to 3 cycles
+                                                                                      after JC3 (erratum)
 First marker after a reset           specification, Frame position           marker   meets
 Cycle of lock loss, first window     specification, 64B/66B blocks           lock     meets
 after lock
 CAPTURE[0] in the cycle of a freeze  specification, Arm cycle; interface,    arm      meets
                                      Requests that meet
 ==================================== ======================================= ======== ====================
+
+The erratum is described in the specification, section Errata. The extra
+bench's fifth run, errata, checks the stated behaviour there: after a core
+reset each, three frames that change Cm from 180 to 170 are cut by a marker
+1, 2 and 3 words after their JC3, and CM in the new frame, loss of lock,
+sync-header errors, marker errors and client words are compared. ``make
+errata`` runs it with the simulator call of ``make check-bad-extra-bench``
+and fails unless it ends in BENCH PASS. On releases 2.0 and B it fails, a
+listed miss, with 10 errors (CM reads 180 for 1 cycle; lock lost 3, 3 and 1
+times; 195, 195 and 65 sync-header errors; wrong client-word counts); it
+takes 2 s. A copy of the RTL kept outside the repository, whose frame start
+takes the Cm being decoded in that cycle, passed it and the four other
+runs. Like check-bad-extra-bench it simulates design.json's sources;
+B's miss is the same, since its define changes only frame_capture. No
+configuration names the run, and the target is in neither CI nor ``make
+signoff``; it is to pass on RTL that mends the erratum.
 
 Checks of release 2.1 seen to fail
 ----------------------------------

@@ -1660,6 +1660,62 @@ module whitney_gmp_extra_tb;
   endtask
 
   // ==========================================================================
+  // Test: errata of releases 2.0 and B
+  // ==========================================================================
+
+  // Checks of stated behaviour that the RTL of releases 2.0 and B misses,
+  // so this run fails on it as a listed miss (make errata); no sign-off
+  // configuration names it.
+  //
+  // Erratum: Cm after an early marker (specification, section 18.1). The
+  // frame cut short announces 170 in JC1 to JC3, and the marker comes
+  // `gap` words after its JC3, so the frame that it starts must take 170
+  // (section 4.3 Justification overhead). With a gap of 1 to 3 the RTL
+  // takes 180 or a mix of the two for the client positions, and the client
+  // stream of that frame is misread: sync-header errors and loss of lock.
+  task automatic errata_cm_case(input int gap);
+    string label;
+    label = $sformatf("early marker %0d words after JC3", gap);
+    configure_counters();
+    write_register(REG_TRIGGER, EV_LOCK_LOST);
+    trig_out_cycles.delete();
+    valid_sent = 0;
+    markers_sent = 0;
+    restart_stream(180);
+    traffic = TRAFFIC_GMP;
+    while (frame_index < 2)
+      @(posedge core_clk);
+    expect_register(REG_STATUS, 32'h3, 32'h3, {label, ": STATUS before the marker"});
+    early_marker(2 * ROW_WORDS + gap, 170, 1, 100, 170, label);
+    while (frame_index < cut_frame + 3)
+      @(posedge core_clk);
+    traffic = TRAFFIC_OFF;
+    wait_cycles(60);
+    expect_true(early_markers == 1, $sformatf("%s: the stream sent %0d early markers", label, early_markers));
+    expect_true(trig_out_cycles.size() == 0, $sformatf("%s: lock lost %0d times", label, trig_out_cycles.size()));
+    expect_counter(EV_SH_ERROR, 0, label);
+    expect_counter(EV_MARKER_ERROR, 1, label);
+    expect_counter(EV_CLIENT_WORD, halves_sent / 2, label);
+  endtask
+
+  task automatic test_errata();
+    int gaps [$];
+    string list;
+    bench_start();
+    if (!$value$plusargs("gaps=%s", list))
+      gaps = '{1, 2, 3};
+    else
+      foreach (list[i]) gaps.push_back(list.substr(i, i).atoi());
+    foreach (gaps[i]) begin
+      if (i > 0) begin
+        core_reset(3);
+        repeat (10) @(posedge axi_clk);
+      end
+      errata_cm_case(gaps[i]);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1682,6 +1738,7 @@ module whitney_gmp_extra_tb;
       "lock":     test_lock();
       "marker":   test_marker();
       "response": test_response();
+      "errata":   test_errata();
       default:    report_error({"unknown test ", test_name});
     endcase
     wait_cycles(4);
