@@ -1148,7 +1148,7 @@ written from the specification and the interface document. It is named as
 [[extra_bench]] in signoff/whitney_gmp.toml and signoff/whitney_gmp_b.toml,
 so that it counts for mutants and coverage outside a release; the locked
 bench alone judges a release, and the 1.1 GHz configuration does not name
-it. It has four runs:
+it. The configurations name its four runs:
 
 * arm: an arm from idle with a word merged in the arm cycle, an arm while
   a capture runs with a word written in the arm cycle, an arm in the cycle
@@ -1204,11 +1204,11 @@ extra_rdata_follows               axi_lite_slave     response   axi_rdata and ax
 ================================= ================== ========== ====================================
 
 The mutants and coverage checks were run with the extra bench named, on
-commit 2ce70e6's sources and bench, before the checks of the six points
-below were added to its runs, and have not been run again since (``signoff run signoff/whitney_gmp.toml --only
-design,bench,mutants,coverage`` in build/signoff/extra_default, the same on
-B's configuration in build/b/signoff/extra_default, and ``--only
-design,mutants --seed 2`` in build/signoff/extra_seed2).
+commit 2ce70e6's sources and bench (``signoff run signoff/whitney_gmp.toml
+--only design,bench,mutants,coverage`` in build/signoff/extra_default, the
+same on B's configuration in build/b/signoff/extra_default, and ``--only
+design,mutants --seed 2`` in build/signoff/extra_seed2). They were not run
+again after the checks of the six points below were added to the runs.
 
 ===================================== =============== =============== ===============
 Measure                               2.0, default    2.0, seed 2     B, default
@@ -1260,14 +1260,15 @@ reset each, three frames that change Cm from 180 to 170 are cut by a marker
 sync-header errors, marker errors and client words are compared. ``make
 errata`` runs it with the simulator call of ``make check-bad-extra-bench``
 and fails unless it ends in BENCH PASS. On releases 2.0 and B it fails, a
-listed miss, with 10 errors (CM reads 180 for 1 cycle; lock lost 3, 3 and 1
+listed miss, with 10 errors (CM reads 180 at 1 word; lock lost 3, 3 and 1
 times; 195, 195 and 65 sync-header errors; wrong client-word counts); it
-takes 2 s. A copy of the RTL kept outside the repository, whose frame start
-takes the Cm being decoded in that cycle, passed it and the four other
-runs. Like check-bad-extra-bench it simulates design.json's sources;
-B's miss is the same, since its define changes only frame_capture. No
-configuration names the run, and the target is in neither CI nor ``make
-signoff``; it is to pass on RTL that mends the erratum.
+takes 2 s. A copy of the RTL kept outside the repository, whose frame
+start takes the Cm being decoded in that cycle, passed it and the four
+other runs. Like check-bad-extra-bench the target simulates design.json's
+sources; run by hand on B's sources with CAPTURE_256X128 defined, the run
+gives the same 10 errors, and the four listed runs pass. No configuration
+names the run, and the target is in neither CI nor ``make signoff``; it is
+to pass on RTL that mends the erratum.
 
 Checks of release 2.1 seen to fail
 ----------------------------------
