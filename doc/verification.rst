@@ -1207,8 +1207,12 @@ The mutants and coverage checks were run with the extra bench named, on
 commit 2ce70e6's sources and bench (``signoff run signoff/whitney_gmp.toml
 --only design,bench,mutants,coverage`` in build/signoff/extra_default, the
 same on B's configuration in build/b/signoff/extra_default, and ``--only
-design,mutants --seed 2`` in build/signoff/extra_seed2). They were not run
-again after the checks of the six points below were added to the runs.
+design,mutants --seed 2`` in build/signoff/extra_seed2). After the checks
+of the six points below were added to the runs, coverage on 2.0's
+configuration (``--only design,coverage``) gave 99.7% of lines (1,528 of
+1,532) and 98.3% of branches (526 of 535), with the four runs passing on
+the command's simulator too; the mutant draws and B's coverage were not
+run again.
 
 ===================================== =============== =============== ===============
 Measure                               2.0, default    2.0, seed 2     B, default
