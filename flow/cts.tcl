@@ -34,7 +34,6 @@ proc port_net {name} {
 
 set tree_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set root_buffer    BUFx12_ASAP7_75t_L
-set tree_skew      25
 set lane_buffer    BUFx12_ASAP7_75t_L
 set lane_inverter  INVx3_ASAP7_75t_SL
 set lane_port_buf  BUFx6f_ASAP7_75t_SL
@@ -470,17 +469,58 @@ set lane_late  6.0
 set feeders [tree_feeders core_clk]
 set core_mean [mean_clock_arrival core_clk slow]
 
-# Root of core_clk's tree: the buffer that the port drives
-set root_net ""
-foreach iterm [[port_net core_clk] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
-        set root_net [[[$iterm getInst] findITerm Y] getNet]
-        lassign [centre_of [$iterm getInst]] root_x root_y
+# Feed point of B's lanes: the deepest core_clk tree net above the clock
+# pins of nearly all registers that launch into the lanes' output flops, so
+# that those paths keep their reconvergence credit down to it
+if {[llength $lane_feed]} {
+    set parents [dict create]
+    foreach net [tree_nets core_clk] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+                dict set parents [[[$iterm getInst] findITerm Y] getNet] $net
+            }
+        }
     }
-}
-if {[llength $lane_feed] && $root_net eq ""} {
-    puts stderr "cts: no buffer on the core_clk port net to feed the tx lanes from"
-    exit 1
+    set data_pins {}
+    foreach lane {0 1} {
+        foreach iterm [[dict get $lane_nets $lane] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend data_pins [get_pins [[$iterm getInst] getName]/D]
+            }
+        }
+    }
+    set cover    [dict create]
+    set launches 0
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+        if {![regexp {^(.*)/CLK$} [get_full_name $start] -> name]} continue
+        incr launches
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        while {![dict exists $parents $net] && [set driver [driver_of $net]] ne "NULL"} {
+            set input [expr {[regexp {^ICG} [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+            set net [[[$driver getInst] findITerm $input] getNet]
+        }
+        while {[dict exists $parents $net]} {
+            dict incr cover [$net getName]
+            set net [dict get $parents $net]
+        }
+    }
+    set feed_net ""
+    set depth -1
+    dict for {name count} $cover {
+        set level 0
+        for {set net [$block findNet $name]} {[dict exists $parents $net]} {set net [dict get $parents $net]} { incr level }
+        if {$count >= $lane_feed_share * $launches && $level > $depth} {
+            set feed_net [$block findNet $name]
+            set depth $level
+        }
+    }
+    if {$feed_net eq ""} {
+        puts stderr "cts: no core_clk tree net above $lane_feed_share of the $launches registers that launch into the tx lanes"
+        exit 1
+    }
+    lassign [centre_of [[driver_of $feed_net] getInst]] feed_x feed_y
+    puts [format "cts: tx lanes fed from %s, level %d, above %d of %d launching registers" \
+              [$feed_net getName] $depth [dict get $cover [$feed_net getName]] $launches]
 }
 foreach lane {0 1} {
     set leaf [$block findInst tx_leaf_buffer$lane]
@@ -495,18 +535,19 @@ foreach lane {0 1} {
     }
 
     if {[llength $lane_feed]} {
-        # Corners of the feed's path, and each cell's share of its length
-        set path [list $root_x $root_y $root_x $lane_feed_y [expr {$leaf_x - 3.0}] $lane_feed_y [expr {$leaf_x - 3.0}] $leaf_y]
+        # Feed path east or west from the feed point, then north or south to the
+        # leaf, the last cell beside it
+        set path [list $feed_x $feed_y [expr {$leaf_x - 3.0}] $feed_y [expr {$leaf_x - 3.0}] $leaf_y]
         set length 0.0
         set legs {}
-        for {set corner 0} {$corner < 6} {incr corner 2} {
+        for {set corner 0} {$corner < [llength $path] - 2} {incr corner 2} {
             lassign [lrange $path $corner [expr {$corner + 3}]] x0 y0 x1 y1
             set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             lappend legs [list $x0 $y0 $x1 $y1 $leg]
             set length [expr {$length + $leg}]
         }
         set masters [dict get $lane_feed $lane]
-        set net     $root_net
+        set net     $feed_net
         set index   0
         foreach master $masters {
             set along [expr {$length * ($index + 1) / double([llength $masters])}]

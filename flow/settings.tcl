@@ -80,19 +80,24 @@ set capture_split_x {19.84 122.84}
 # SRAM clock pins lead their registers' mean arrival by this much at SS
 # (clock tree stage). B's capture macros share less of the tree with their
 # write registers than 2.0's pairs, so that 50 ps left two banks' data pins
-# under the hold margin at FF and cost 238 hold cells (run V2).
-set sram_lead       [dict get {base 50.0 b 75.0} $variant]
+# under the hold margin at FF on 2.0's rows and cost 238 hold cells (run
+# V2). On B's own rows 62 ps keeps them clear (run V3).
+set sram_lead       [dict get {base 50.0 b 62.0} $variant]
 
-# B feeds each egress lane leaf by a chain of its own from the root of
-# core_clk's tree, the same seven cells in every build, so that the rise and
-# fall at the leaf no longer follow the builder's tree. The chain runs south
-# from the root, east through the channel between the capture banks and the
-# delay line at lane_feed_y, and on to the leaf, where its last cell stands.
-# A chain with two inverters to cancel the buffers' gap lost 9 to 12 ps of
-# the egress window at SS (run V3).
+# Skew the tree builder aims at for each clock. On B's rows, 25 ps left the
+# gated registers 11 ps after the free ones' mean at SS (run V3).
+set tree_skew       [dict get {base 25 b 15} $variant]
+
+# B feeds each egress lane leaf by a chain of its own, the same cells in
+# every build, from the deepest core_clk tree net above lane_feed_share of
+# the registers that launch into the lanes' output flops. The rise and fall
+# at the leaf then follow only the builder's trunk above that net, and the
+# paths into the output flops keep their reconvergence credit down to it.
+# The chain runs east or west from that net's driver and on to the leaf,
+# where its last cell stands.
 set feed_buffer     BUFx12f_ASAP7_75t_L
-set lane_feed       [dict get [list base {} b [list 0 [lrepeat 7 $feed_buffer] 1 [lrepeat 7 $feed_buffer]]] $variant]
-set lane_feed_y     88.9
+set lane_feed       [dict get [list base {} b [list 0 [lrepeat 5 $feed_buffer] 1 [lrepeat 5 $feed_buffer]]] $variant]
+set lane_feed_share 0.9
 
 # ----------------------------------------------------------------------------
 # Pins
