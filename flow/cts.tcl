@@ -559,7 +559,7 @@ foreach lane {0 1} {
             set share [expr {$leg_length > 0 ? min(1.0, $along / $leg_length) : 1.0}]
             set x [expr {$x0 + ($x1 - $x0) * $share}]
             set y [expr {$y0 + ($y1 - $y0) * $share}]
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] tx_feed${lane}_$index]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] tx_feed_buffer${lane}_$index]
             set next [odb::dbNet_create $block tx_feed${lane}_$index]
             $next setSigType CLOCK
             [$cell findITerm A] connect $net
