@@ -253,6 +253,19 @@ path-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb
 		|| { tail -20 $(LAYOUT_DIR)/reports/path_classes_$(CLASS_STAGE)_$(GRADE).txt; exit 1; }
 	@sed -n '/^Path classes/,$$p' $(LAYOUT_DIR)/reports/path_classes_$(CLASS_STAGE)_$(GRADE).txt
 
+# Rise and fall at each egress lane leaf and the lane's worst window paths
+# with their shared delay and reconvergence credit, at SS and FF, for the
+# run records: make lane-feed
+.PHONY: lane-feed
+
+lane-feed: $(LAYOUT_DIR)/final.odb
+	@for corner in SS FF; do \
+		FEED_DB=$(abspath $<) FEED_SPEF=$(abspath $(LAYOUT_DIR)/final.spef) FEED_CORNER=$$corner CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+			$(LAYOUT) scripts/lane_feed.tcl > $(LAYOUT_DIR)/reports/lane_feed_$(GRADE)_$$corner.txt 2>&1 \
+			|| { tail -5 $(LAYOUT_DIR)/reports/lane_feed_$(GRADE)_$$corner.txt; exit 1; }; \
+		sed -n '/^Lane feed/,$$p' $(LAYOUT_DIR)/reports/lane_feed_$(GRADE)_$$corner.txt; \
+	done
+
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place_detail.odb
