@@ -360,7 +360,12 @@ VIEW_CHECK_CORNERS := SS TT FF
 VIEW_SESSIONS      := $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_CORNERS:%=$(mode)_%))
 VIEW_TIMED         := $(addprefix $(VIEW_DIR)/$(LEVEL),.v .spef) scripts/port_slack.tcl $(FLOW_COMMON)
 MODEL_WRAPPER      := $(VIEW_CHECK_DIR)/whitney_gmp_model.v
+# B's list is the shared one with B's own entries added.
+ifeq ($(VARIANT),b)
+MODEL_KNOWN        := $(VIEW_CHECK_DIR)/timing_model_known.txt
+else
 MODEL_KNOWN        := scripts/timing_model_known.txt
+endif
 mode_sdc            = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 session_reports     = $(foreach session,$(VIEW_SESSIONS),"$(subst _, ,$(session))" $(foreach kind,$(1),$(VIEW_CHECK_DIR)/$(kind)_$(session).txt))
 
@@ -409,6 +414,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(cal
 $(MODEL_WRAPPER): $(VIEW_DIR)/$(LEVEL).v scripts/model_wrapper.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	tclsh scripts/model_wrapper.tcl $< $@
+
+$(VIEW_CHECK_DIR)/timing_model_known.txt: scripts/timing_model_known.txt scripts/timing_model_known_b.txt
+	@mkdir -p $(VIEW_CHECK_DIR)
+	cat $^ > $@
 
 # Per-bit slack spread of each lane, from the flow's timing by port
 .PHONY: lane-slack check-bad-lane-slack
