@@ -34,16 +34,32 @@ whitney_gmp_1100mhz,wire_length_um,320447
 whitney_gmp_b,bench_latency_cycles,22
 whitney_gmp_b,bench_latency_spread_cycles,0
 whitney_gmp_b,bench_throughput_gbps,128
-whitney_gmp_b,cell_area_um2,6845.19
+whitney_gmp_b,cell_area_um2,6847.66
 whitney_gmp_b,core_area_um2,27528.7
 whitney_gmp_b,die_area_um2,28993.3
 whitney_gmp_b,excepted_endpoints,136
 whitney_gmp_b,exceptions,7
-whitney_gmp_b,hold_slack_ns,0.009883
+whitney_gmp_b,hold_slack_ns,0.009636
 whitney_gmp_b,max_delays_ns,1
 whitney_gmp_b,period_ns,1
-whitney_gmp_b,power_mw,55.7149
-whitney_gmp_b,setup_slack_ns,0.064769
+whitney_gmp_b,power_mw,55.8317
+whitney_gmp_b,setup_slack_ns,0.062818
 whitney_gmp_b,synth_cells,38574
 whitney_gmp_b,timed_endpoints,40330
-whitney_gmp_b,wire_length_um,329311
+whitney_gmp_b,wire_length_um,335027
+whitney_gmp_b_1100mhz,bench_latency_cycles,22
+whitney_gmp_b_1100mhz,bench_latency_spread_cycles,0
+whitney_gmp_b_1100mhz,bench_throughput_gbps,140.81
+whitney_gmp_b_1100mhz,cell_area_um2,6847.66
+whitney_gmp_b_1100mhz,core_area_um2,27528.7
+whitney_gmp_b_1100mhz,die_area_um2,28993.3
+whitney_gmp_b_1100mhz,excepted_endpoints,136
+whitney_gmp_b_1100mhz,exceptions,7
+whitney_gmp_b_1100mhz,hold_slack_ns,0.009636
+whitney_gmp_b_1100mhz,max_delays_ns,0.909
+whitney_gmp_b_1100mhz,period_ns,0.909
+whitney_gmp_b_1100mhz,power_mw,61.2346
+whitney_gmp_b_1100mhz,setup_slack_ns,0.019137
+whitney_gmp_b_1100mhz,synth_cells,38574
+whitney_gmp_b_1100mhz,timed_endpoints,40330
+whitney_gmp_b_1100mhz,wire_length_um,335027
