@@ -20,7 +20,9 @@ loop end, the ECO that makes release 1.1, P1 to P6 from the review of the
 power and area re-spin that makes release 1.2, T1 to T5 from the review
 of the frozen start of release 1.2.1 and the metal-only ECO that makes
 release 1.3, and H1 to H4 from the review of the 1.1 GHz speed grade of
-release 2.0, and D1 to D5 from the review of derivative B (release 2.1).
+release 2.0, D1 to D5 from the review of derivative B (release 2.1), and
+S1 to S5 from the review of B's 1.1 GHz grade on rows that fill its core
+(release 2.2).
 Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
@@ -595,3 +597,56 @@ the test or run that covers it. Bench runs are named by the testbench's
        2.0's.
      - The floorplan check's utilization item on B's layout (run V1 and
        later B runs).
+   * - S1
+     - A subtree below each egress lane's leaf would add derated, unshared
+       delay between the flops' clock and tx_clkN and move the window the
+       wrong way.
+     - high
+     - Each lane keeps its one leaf for its 66 output flops and forwarding
+       inverter. B's feed above the leaf is a fixed chain of five
+       BUFx12f from the deepest core_clk tree net above 90% of the
+       registers that launch into the output flops, the same in every
+       build. A chain with inverters gave the smallest rise and fall gap
+       but the shortest window and was dropped.
+     - Run V3 (leaf rise and fall and window paths by make lane-feed,
+       three builds at 7, 4 and 6 threads with one final DEF), the egress
+       items of both B sign-offs and make lane-slack at both grades.
+   * - S2
+     - Splitting a lane over leaves would leave egress scan links with
+       unpadded leaf-to-leaf skew.
+     - medium
+     - One leaf net per lane stays, and the scan order finds the egress
+       flops on it.
+     - The hold items of both B sign-offs in func and shift at FF (+10.4
+       and +9.6 ps, run V3), and scan shift through all 16 chains on B's
+       final netlist.
+   * - S3
+     - A zero row-area measure could not pass where halo edges fall off the
+       site grid, and B's row refusal moved a row that the fix replaces.
+     - medium
+     - The measure counts whole site slots in no row and outside every
+       halo: zero on 2.0 and on B's new rows, 232,236 slots on release
+       2.1's B. The rows-against-grid refusal moves ROW_100_1, a row of the
+       new floorplan.
+     - make measures on both layouts, make check-bad-measures (a deleted
+       row, five misses), make check-bad-pin-plan VARIANT=b, all in make
+       signoff; the measure on release 2.1's final DEF of B (run V3).
+   * - S4
+     - The plan misread the SRAM clock lead's effect, so a change of the
+       lead would be judged against clock limits alone.
+     - medium
+     - Every lead tried on the new layout was judged against the hold
+       cells (with the SRAM-input count) and the gated offset together; B
+       takes 62 ps with the builder aimed at 15 ps of skew, and the record
+       names the rx-crossing cause.
+     - The hold-cell count by cause and the clock report on B's final
+       layout in make signoff, and the table of leads in run V3.
+   * - S5
+     - The 1.1 GHz lists judged neither the tx_clkN duty bound at 18.2 ps
+       nor B's early sign-off.
+     - low
+     - The clock report runs at the grade's period in both 1.1 GHz lists,
+       and CI runs B's 1.1 GHz lock, design and bench checks and early
+       sign-off.
+     - clock-report-1100mhz and clock-report-b-1100mhz in make signoff,
+       function-b-1100mhz and early-b-1100mhz in CI.

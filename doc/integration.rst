@@ -648,10 +648,14 @@ function, registers, latency and clocks are 2.0's, so the chip's
 constraints, drivers and software serve both.
 
 Both variants carry the cell name whitney_gmp in their GDS, LEF, netlist
-and Liberty views, so a chip holds one of them, never both. B is signed off
-at 1.0 GHz only; it has no 1.1 GHz grade. Its views are built by ``make gds
-views VARIANT=b`` into build/b/final and build/b/views and are named after
-its sign-off level:
+and Liberty views, so a chip holds one of them, never both. From release
+2.2 one layout of B is signed off at 1.0 GHz (level whitney_gmp_b) and at
+1.1 GHz (level whitney_gmp_b_1100mhz), as 2.0 is. Its views are built by
+``make gds views VARIANT=b`` and ``make views VARIANT=b
+GRADE=whitney_gmp_b_1100mhz`` into build/b/final and build/b/views. The
+GDS, LEF, netlist and SPEF serve both grades and carry the 1.0 GHz level's
+name; the constraints and Liberty views of each grade carry that grade's
+level name (GRADE below):
 
 =========== ========================================= ==========================================
 View        File                                      Content and use
@@ -660,8 +664,8 @@ GDS         whitney_gmp_b.gds                         as 2.0's, four capture SRA
 LEF         whitney_gmp_b.lef                         abstract, 2.0's pins and supply straps
 Netlist     whitney_gmp_b.v                           routed netlist, for flat timing
 SPEF        whitney_gmp_b.spef                        parasitics of the routed database
-SDC         whitney_gmp_b_MODE_CORNER.sdc             func and shift at SS, TT and FF
-Liberty     whitney_gmp_b_MODE_CORNER.lib             func and shift at SS, TT and FF
+SDC         GRADE_MODE_CORNER.sdc                     func and shift at SS, TT and FF
+Liberty     GRADE_MODE_CORNER.lib                     func and shift at SS, TT and FF
 =========== ========================================= ==========================================
 
 The views are built and checked as 2.0's (sections How the views are built
@@ -670,8 +674,14 @@ own corner. The hand-off constraints derate every macro master that the
 netlist instantiates by 10% either way, fakeram_256x128 among them, and
 the check of the hand-off constraints fails on a master without it. At
 chip assembly the four fakeram_256x128 cells are filled from the SRAM's own
-layout. A chip's IR-drop analysis takes 3.0 mW for each of them, the power
-of the two 256 x 64 that each replaces.
+layout. A chip's IR-drop analysis takes 3.0 mW for each of them at 1.0 GHz,
+the power of the two 256 x 64 that each replaces, and 3.3 mW at 1.1 GHz,
+with 1.65 mW for each other macro. At 1.1 GHz B's Liberty views read the
+egress window about 23 ps short at SS, as 2.0's do, and the chip times B's
+egress lanes flat from the netlist and SPEF (lane timing data sheet,
+section Derivative B at 1.1 GHz). B's Liberty view check lists one more
+known difference than 2.0's: the hold arc from axi_arvalid reads 5.5 ps
+less slack than the flat block at SS, on the safe side.
 
 Figures not measured
 ====================

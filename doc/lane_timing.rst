@@ -140,40 +140,106 @@ receives: a tx_clkN high time of at least 46.8% of the period.
 Derivative B at 1.0 GHz
 -----------------------
 
-Derivative B keeps 2.0's pins, pin windows and lane logic; its lanes are
-laid out anew around the capture row (run V2, commit 031c435, final DEF
-MD5 42f84601...). Its figures are taken as 2.0's, at the list's own period
-of 1,000 ps, and are listed below as setup / hold in ps for the worse bit of
-each lane. The sign-off figures are the sign-off command's worst output
-checks over both lanes (the hold at FF is axi_rdata[16]'s, the worst output
-hold of the block).
+Derivative B keeps 2.0's pins, pin windows and lane logic. From release 2.2
+its lanes are laid out on B's own rows with a fixed feed of each lane leaf
+(run V3, commit 60bc21d, final DEF MD5 9f0fdf16...). Its figures are taken
+as 2.0's, at the list's own period of 1,000 ps, and are listed below as
+setup / hold in ps for the worse bit of each lane. The sign-off figures are
+the sign-off command's worst output checks over both lanes.
+
+====== ====== =============== =============== ===============
+Lane   Corner Sign-off        Flow flat       View
+====== ====== =============== =============== ===============
+both   SS     +64.8 / +64.9   -               -
+0      SS     -               +51.5 / +53.4   +30.9 / +29.1
+1      SS     -               +51.9 / +52.4   +31.7 / +29.5
+0      FF     -               +56.8 / +72.4   -
+1      FF     -               +57.3 / +71.4   -
+both   TT     +63.3 / +73.4   -               -
+both   FF     +62.8 / +61.7   -               -
+====== ====== =============== =============== ===============
+
+The window is met in sign-off, in flat timing and in the Liberty views. The
+hold at FF in sign-off is axi_rdata[11]'s, the worst output hold of the
+block. The forwarded clocks' added duty distortion is 12.5 and 12.8 ps at
+SS and 7.0 and 6.9 ps at FF (clock report), inside 2% of the period. The
+rx lanes' insertion is 69.4 and 64.4 ps with 1.0 and 0.9 ps of skew, and
+the tx lanes' output flops have 2.9 and 3.8 ps of skew.
+
+Derivative B at 1.1 GHz
+-----------------------
+
+The same layout is signed off at 909 ps against the 1.1 GHz grade's limits
+(whitney_gmp_b_1100mhz). Its figures are listed below as setup / hold in ps
+for the worse bit of each lane, with 2.0's at the same grade (run G2,
+rebuilt unchanged by R10) for comparison.
 
 ====== ====== =============== =============== =============== ===============
-Lane   Corner Sign-off        Flow flat       View            Flow flat,
-                                                              909 ps
+Lane   Corner Sign-off, B     Flow flat, B    View, B         Flow flat, 2.0
 ====== ====== =============== =============== =============== ===============
-both   SS     +64.8 / +66.7   -               -               -
-0      SS     -               +50.3 / +52.2   +30.0 / +29.2   +6.7 / +8.5
-1      SS     -               +49.2 / +52.5   +28.3 / +29.0   +5.5 / +8.9
-0      TT     -               +56.9 / +62.0   +40.7 / +45.8   +13.2 / +18.3
-1      TT     -               +55.8 / +62.3   +39.3 / +45.5   +12.2 / +18.7
-0      FF     -               +59.2 / +68.0   +46.1 / +54.8   +15.5 / +24.4
-1      FF     -               +58.3 / +68.4   +44.9 / +54.8   +14.6 / +24.7
-both   TT     +66.1 / +71.8   -               -               -
-both   FF     +65.8 / +60.4   -               -               -
+both   SS     +21.1 / +21.2   -               -               -
+0      SS     -               +7.8 / +9.8     -12.7 / -14.6   +8.2 / +10.6
+1      SS     -               +8.3 / +8.7     -12.0 / -14.2   +8.2 / +12.4
+0      FF     -               +13.2 / +28.7   -               +15.9 / +24.9
+1      FF     -               +13.6 / +27.8   -               +14.7 / +27.3
+both   TT     +19.6 / +29.8   -               -               -
+both   FF     +19.1 / +33.6   -               -               -
 ====== ====== =============== =============== =============== ===============
 
-The window is met in sign-off, in flat timing and in the Liberty views at
-every corner. The last column times B's layout at the layout period (909
-ps) with the 1.1 GHz constraints, the way 2.0's egress figures at that
-period are recorded; B has no 1.1 GHz grade, so it is a figure, not a
-target. It follows the tree builder's leaf choice as 2.0's does (+3.4 to
-+9.2 ps of setup over 2.0's layouts at 909 ps). The ingress margins at SS
-are +476.5 / +94.8 ps (lane 0) and +462.2 / +88.9 ps (lane 1). The
-forwarded clocks' added duty distortion is 9.5 and 9.4 ps at SS and 7.9
-and 8.3 ps at FF (clock report), inside 2% of the period. The rx lanes'
-insertion is 62.6 and 67.9 ps with 1.1 and 1.3 ps of skew, and the tx
-lanes' output flops have 3.0 and 3.7 ps of skew.
+The window is met in sign-off and in flat timing at SS, TT and FF. The
+Liberty views read it short at SS by 12.7 ps of setup and 14.6 ps of hold
+(lane 0), about 23 ps under the flat figure, as 2.0's views do (-11.8 /
+-11.9 ps), because a Liberty arc cannot carry the reconvergence credit on
+the core_clk tree that tx_clkN shares with the lane's flops. The chip must
+therefore time B's egress lanes flat at 1.1 GHz, from the hand-off netlist
+and SPEF with the grade's SDC of the corner. The duty distortion (12.8 ps
+at SS) is judged against 2% of the grade's period, 18.2 ps, by the clock
+report in the 1.1 GHz list.
+
+Lane feed of B
+--------------
+
+In 2.0 and in B of release 2.1 each leaf hangs on the nearby net of the
+tree builder's core_clk tree whose arrival suits it. The builder's tree
+above the leaf then changes with every change of netlist or floorplan, and
+it passes the falling edge, which makes tx_clkN, later than the rising edge,
+which launches the data, by a different amount each time. B's leaf is
+therefore fed by a chain that the plan fixes: five BUFx12f (L), named
+tx_feed_buffer0_0 to _4 and tx_feed_buffer1_0 to _4, from the deepest
+core_clk tree net above 90% of the registers that launch into the lanes'
+output flops (on the layout of V3 the level-2 net clknet_2_2__f_core_clk,
+above 132 of 133). The chain runs along the row of that net's buffer to
+above or below the leaf and on to it, its nets at double width and
+spacing, and is kept from repair. Each lane keeps its one leaf, which
+clocks the 66 output flops and the forwarding inverter, and no level is
+added below the branch to tx_clkN.
+
+The edges at the leaf output and the lane's worst window paths at 909 ps
+(make lane-feed) are listed below. Rise and fall are early : late arrivals
+in ps, the fall counted from core_clk's falling edge. Shared is the launch
+edge at the leaf output, which the data and tx_clkN share, capture the
+forwarded clock's network delay and credit the reconvergence pessimism
+removed.
+
+====== ====== =============== =============== ========= ======= ======= =======
+Lane   Corner Leaf rise       Leaf fall       Fall-rise Shared  Capture Credit
+====== ====== =============== =============== ========= ======= ======= =======
+0      SS     241.2 : 279.9   252.4 : 291.0   +11.2     279.9   327.9   25.4
+1      SS     238.7 : 276.8   250.0 : 288.1   +11.3     276.8   326.0   25.1
+0      FF     139.4 : 160.2   142.7 : 164.3   +4.1      160.2   188.7   14.7
+1      FF     137.3 : 157.7   140.5 : 161.6   +4.0      157.7   186.7   14.4
+====== ====== =============== =============== ========= ======= ======= =======
+
+The buffers and the leaf add 9.3 of the 11.2 ps by which the fall trails
+the rise on lane 0 at SS. A feed with two inverters, which takes the gap
+to about 0, read the window 12 ps shorter in the flow, because the early
+and late arrivals at its leaf lie 4.6 ps further apart while the credit
+stays at 25 ps (run V3). A fall after the rise moves the window from hold
+to setup, and at 11 ps it centres the window at SS with the forwarded
+clock's cells of 2.0. The leaves land within -1.2 and +5.5 ps of core_clk's
+register mean at SS and FF at the clock tree stage. Three builds of the
+final commit at 7, 4 and 6 threads gave one final DEF, so the figures above
+do not spread between builds.
 
 Sources
 -------

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 2.1
+.. release.rst    Whitney-GMP releases 1.0 to 2.2
 .. ============================================================================
 
 =========================
@@ -7,6 +7,118 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 2.2
+===========
+
+Contents
+--------
+
+Release 2.2 gives derivative B the 1.1 GHz speed grade: one layout of B is
+signed off at 1.0 GHz (whitney_gmp_b) and at 1.1 GHz
+(whitney_gmp_b_1100mhz), as 2.0's is. B is laid out anew, on rows that fill
+its core and with a fixed feed of each egress lane leaf. Release 2.0 stays
+as released at both grades, with the same final DEF (MD5 203a2045...). The
+release is made of the items below.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Function                              none; the RTL is 2.1's, byte for byte
+Design files                          design_b_1100mhz.json, written from design_b.json
+                                      by scripts/grade_design.py (clocks 0.909 / 1.818
+                                      ns, 140.8 Gb/s claimed)
+Configuration                         signoff/whitney_gmp_b_1100mhz.toml against the
+                                      locked signoff/whitney_gmp_b_1100mhz.limits.toml
+                                      (3.3 mW for each fakeram_256x128, 1.65 mW for
+                                      each other macro); no extra bench named
+Layout of B                           rows laid over the whole core and cut around B's
+                                      own macros (flow/floorplan_b.tcl); each egress
+                                      lane leaf fed by five BUFx12f from the deepest
+                                      core_clk tree net above 90% of its launching
+                                      registers; tree skew aim 15 ps and SRAM clock
+                                      lead 62 ps for B (flow/settings.tcl, run V3)
+Views of B                            hand-off SDC and Liberty views of both grades,
+                                      whitney_gmp_b_1100mhz_MODE_CORNER.*
+Own checks                            rowless site slots in the measures, with a
+                                      deleted row in their refusal; B's rows-against-
+                                      grid refusal on a row that B keeps; the grade
+                                      design check of design_b_1100mhz.json with its
+                                      refusal; the clock report at the grade's period
+                                      in both 1.1 GHz lists; make lane-feed (report);
+                                      B's own known difference of the Liberty view
+                                      check; make errata (a listed miss)
+Build and CI                          make signoff runs four lists two at a time; CI
+                                      adds B's 1.1 GHz lock, design and bench checks,
+                                      its early sign-off and the third grade file
+Documents                             specification (Derivative B, Speed grades of B,
+                                      the six points of 2.1 stated, Errata), interface,
+                                      integration notes (B's views of both grades),
+                                      lane timing (B at both grades, Lane feed of B),
+                                      test plan, design review S1 to S5
+===================================== ==================================================
+
+.. image:: layout_b_final.jpg
+   :width: 60%
+
+The picture is B's final routed layout (run V3, commit 60bc21d, final DEF
+MD5 9f0fdf16...).
+
+What was run
+------------
+
+Run V3 measured release 2.1's rows of B, laid B out on its new rows, tried
+four lane feeds and seven pairs of SRAM clock lead and tree skew, and ran
+B's sign-off at both grades with ``--record`` on the final layout: SIGNOFF
+PASS, 29 passed, at 1.0 GHz and at 1.1 GHz. Every own check of B's two
+lists passed on that layout, each run on its own. Three builds of the final
+commit at 7, 4 and 6 threads gave one final DEF. 2.0's final DEF was
+rebuilt at the same commit to MD5 203a2045... The record of V3 gives the
+report lines, the attempts and the tables of B in 2.1 against B in 2.2 at
+1.0 GHz and of 2.0 against B at 1.1 GHz.
+
+What was not checked
+--------------------
+
+Release 2.1's list holds for 2.2, but for B at 1.1 GHz, which is now a
+grade. In addition:
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+B's Liberty views at 1.1 GHz      they read the egress window about 23 ps short at SS,
+                                  as 2.0's do, so the chip times B's egress lanes flat
+The cause of B's axi_arvalid      the hold arc reads 5.5 ps less slack than the flat
+hold arc                          block at SS (safe side) and is listed as a known
+                                  difference of B; its cause was not traced
+Trial feeds and leads of V3       judged in the flow, not signed off
+The errata run                    make errata fails on 2.0 and B as a listed miss and
+                                  is in neither CI nor make signoff
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 2.1's weaknesses hold for 2.2, but for B's gated offset (now +3.7
+ps), B's missing 1.1 GHz grade and the six open points of the documents,
+which are now stated. These are added:
+
+* B's hold cells are 898 against the limit of 900. 428 are at the rx
+  crossings, because the tighter tree puts the lane_data registers 5.3 ps
+  later against the rx trees than in 2.1 at FF (run V3). The count moves by
+  up to 180 cells with the SRAM clock lead, so any change of B's netlist or
+  floorplan must be judged against it again.
+* B's lane 1 leaf lands 1.2 ps ahead of core_clk's register mean at SS at
+  the clock tree stage, outside the flow's aim of 0 to 6 ps; its output
+  flops lie 2.6 ps from the mean in the clock report.
+* The lane feed was chosen for the egress window, not for the smallest rise
+  and fall gap, which costs about 12 ps of window in the flow (run V3). The
+  fall trails the rise by 11.2 ps at B's leaves at SS, and the duty
+  distortion is 12.8 ps against 18.2 ps at 1.1 GHz.
+* The erratum of the Cm after an early marker stands in 2.0 and B
+  (specification, section Errata); the RTL is not changed in this release.
+* The six points of the documents are checked by the extra bench as now
+  stated; the extra bench still repeats the locked bench's driver blocks.
 
 Release 2.1
 ===========
@@ -125,6 +237,12 @@ the extra bench now catches. These are added:
   after lock, and CAPTURE[0] in the cycle of a freeze.
 * The extra bench repeats the locked bench's clock, reset and AXI driver
   blocks, since it may not include the locked file.
+* Found after the release: B's floorplan kept
+  2.0's rows as 2.0 cut them around its eight capture macros, so 3,386 um2
+  of B's core (232,236 whole site slots) lay in no row and outside every
+  halo, at the south corners, beside and between the capture pairs, at the
+  bottom of each pair's pin channel and where 2.0 cut around a delay-line
+  bank (run V3). Release 2.2 lays B's rows anew.
 
 Release 2.0
 ===========

@@ -1315,17 +1315,39 @@ the variant's list from its design file.
 Floorplan of B
 --------------
 
-B keeps 2.0's die (193.482 x 149.85 um), rows, tracks, pins, the three
-reserved M7 bands and the grid's plan with M5 straps over each macro; it
-reads the outline, rows, tracks, pins and the seven other macros from the
-start plan signoff/pin_plan_b.def, which scripts/pin_plan.py writes from
-2.0's plan without the capture macros. The four capture macros stand as two
-facing pairs side by side in the middle of the south edge (x = 44.1 to
-149.4 um), and the delay-line column stands above them (y = 91.8 to 142.2
-um). Run V1 chose this row over one pair under each half. B is laid out
-with 2.0's flow and settings at 909 ps, except that its SRAM clock pins
-lead their registers' mean by 75 ps at SS instead of 50 (run V2). B has the
-1.0 GHz grade only.
+B keeps 2.0's die (193.482 x 149.85 um), tracks, pins, the three reserved
+M7 bands and the grid's plan with M5 straps over each macro; it reads the
+outline, tracks, pins and the seven other macros from the start plan
+signoff/pin_plan_b.def, which scripts/pin_plan.py writes from 2.0's plan
+without the capture macros. The four capture macros stand as two facing
+pairs side by side in the middle of the south edge (x = 44.1 to 149.4 um),
+and the delay-line column stands above them (y = 91.8 to 142.2 um). Run V1
+chose this row over one pair under each half. From release 2.2 B lays its
+rows over the whole core on the plan's site grid, heights and orientations
+and cuts them around its own macros only, so that no whole site slot of
+the core lies outside every row and halo (release 2.1's B left 3,386 um2
+without rows, run V3).
+
+B is laid out with 2.0's flow at 909 ps. Three settings are its own (runs
+V2 and V3): its SRAM clock pins lead their registers' mean by 62 ps at SS,
+its tree builder aims at 15 ps of skew, and each egress lane leaf is fed by
+a fixed chain of five BUFx12f from the deepest core_clk tree net above 90%
+of the registers that launch into the lane's output flops (lane timing
+note, section Lane feed of B).
+
+Speed grades of B
+-----------------
+
+B's parts are sorted by speed as 2.0's are (section Speed grades). One
+layout of B is signed off at 1.0 GHz (signoff/whitney_gmp_b.toml,
+design_b.json) and at 1.1 GHz (signoff/whitney_gmp_b_1100mhz.toml,
+design_b_1100mhz.json, written from design_b.json by
+scripts/grade_design.py with the grade's clocks and claimed 140.8 Gb/s).
+The 1.1 GHz grade takes 2.0's grade limits, with 3.3 mW for each
+fakeram_256x128 and 1.65 mW for each other macro in the IR-drop analysis,
+and its hand-off views carry the level's name, whitney_gmp_b_1100mhz. As
+for 2.0, the Liberty views read the egress window short at 1.1 GHz and the
+chip times B's egress lanes flat at that grade.
 
 Errata
 ======

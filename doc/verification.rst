@@ -1297,3 +1297,50 @@ VARIANT=b)
 Extra bench (make                    eleven recipes above                   BENCH FAIL in each
 check-bad-extra-bench)
 ==================================== ====================================== ==========================================
+
+Release 2.2
+===========
+
+Release 2.2 signs B off at 1.1 GHz on a new layout and changes no RTL, so
+the benches, runs and mutant draws of release 2.1 hold. B's 1.1 GHz
+configuration names the locked bench with the grade's design file and no
+extra bench, as 2.0's 1.1 GHz configuration does; its sign-off runs the
+bench, mutants and coverage with that bench alone. The six points that 2.1
+left open are stated and checked as described in section Release 2.1.
+
+New checks
+----------
+
+The measures count the whole site slots of the core that lie in no row and
+outside every macro's halo (make measures). A slot that a halo covers in
+part is not counted, so halo edges off the site grid give no slot. The
+measure is zero on 2.0 and on B of release 2.2, and it missed on release
+2.1's final DEF of B with 232,236 slots (3,386 um2, run V3). The grade
+design check holds design_b_1100mhz.json to design_b.json through its
+generator, as it holds design_1100mhz.json to design.json. Both 1.1 GHz
+lists run the clock report at the grade's period, so the tx_clkN duty bound
+is judged at 18.2 ps.
+
+Checks of release 2.2 seen to fail
+----------------------------------
+
+==================================== ====================================== ==========================================
+Check                                Bad input                              Result
+==================================== ====================================== ==========================================
+Measures (make check-bad-measures)   a stage's DEF with every segment of    five misses, rowless sites among them
+                                     row 300 deleted, beside the four       (3,350 slots on 2.0's final DEF)
+                                     faults of before (measures_bad.sed)
+Grade design files (make             each grade file, 2.0's and B's, with   differs: /bench/plusargs[1], refused in
+check-bad-grade-design)              one bench run drifted                  both files
+                                     (grade_design_bad.sed)
+B's rows on the plan's site grid     B's layout with ROW_100_1, a row of    538 of 539 row heights on the grid,
+(make check-bad-pin-plan             the south-west corner that B's new     differs at y 29160, MISSED
+VARIANT=b)                           rows keep, half a site off
+                                     (pin_plan_grid_bad.sed)
+Liberty view check of B (make        B's list of known differences with     beyond the listed bound, and the stale
+check-bad-timing-model VARIANT=b)    one bound tightened and one unused     entry named
+                                     entry (timing_model_known_bad.sed)
+==================================== ====================================== ==========================================
+
+The measure of rowless sites was also run on release 2.1's final DEF of B,
+where it missed as above.

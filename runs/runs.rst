@@ -69,6 +69,10 @@ V2    031c435      B 1.0 GHz  43,701       +64.8     0         +9.9      0      
 R12   5aa6bc4      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
 R12   5aa6bc4      B 1.0 GHz  43,701       +64.8     0         +9.9      0          0         6,845 + 7,188
 R12   5aa6bc4      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
+V3    4f5c878 +    B rows     -            +0.8      0         -         -          -         -
+V3    8f0ac26      B root fed -            +6.8      0         -         -          -         -
+V3    60bc21d      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+V3    60bc21d      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -102,3 +106,4 @@ Records
 * `V1, the two capture floorplans of B <v1_capture_floorplans.rst>`_
 * `V2, hold cells and the full sign-off of B <v2_b_closure.rst>`_
 * `R12, the release run of 2.1 <r12_release.rst>`_
+* `V3, B's rows, lane feed and sign-off at both grades <v3_b_rows_feed.rst>`_

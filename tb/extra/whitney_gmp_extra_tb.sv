@@ -1007,7 +1007,7 @@ module whitney_gmp_extra_tb;
     trig_offset = tag - pulse;
     $display("arm: write accepted in cycle write + %0d, word merged in the arm cycle is slot write + %0d, trigger word is slot pulse + %0d, response in cycle write + %0d",
              accepted - write_cycle, arm_offset, trig_offset, response_cycle - write_cycle);
-    // The arm cycle at the pins (interface document, section 4 Control
+    // The arm cycle at the pins (interface document, section Control
     // port): it begins 4 core_clk edges after the edge that accepts the
     // write, so its word is the one captured at the rx pins 2 cycles after
     // that edge, and axi_bvalid rises 4 edges after the arm cycle begins
@@ -1230,12 +1230,12 @@ module whitney_gmp_extra_tb;
     expect_not_entry(entry + 13, pulse + trig_offset + 13, "post_count taken at the arm, after the freeze");
     expect_register(REG_CAPTURE, 32'd3 << 16, 32'hFFFF_FFFF, "CAPTURE after the freeze");
 
-    // The cycle of a freeze (specification, section 7.1 Arm cycle): the
+    // The cycle of a freeze (specification, section Arm cycle): the
     // store stays armed through the cycle in which its last post-trigger
     // word is written, so CAPTURE[0] and STATUS.armed read 1 in it, and
     // STATUS.frozen reads 1 from the next cycle. A read returns the values
     // of the cycle that begins 3 core_clk edges after the edge that accepts
-    // it (interface document, section 4 Control port).
+    // it (interface document, section Control port).
     post = 4;
     for (int k = 0; k < 4; k++) begin
       string label;
@@ -1270,7 +1270,7 @@ module whitney_gmp_extra_tb;
     end
 
     // A TRIGGER write acts in the same cycle as the arm of a CAPTURE write
-    // (specification, section 7.1 Arm cycle; interface document, section 7
+    // (specification, section Arm cycle; interface document, section
     // Requests that meet): events from that cycle on are judged by the new
     // selects. Every cycle merges a valid word (event 1), so trig_out
     // follows the new trig_out_select from the next cycle, and the capture
@@ -1294,7 +1294,7 @@ module whitney_gmp_extra_tb;
                           trig_out_count(accepted + 5, cycle)));
 
     // A COUNTER_SELECT write takes effect in the same cycle (interface
-    // document, section 7 Requests that meet): counter 0 counts the valid
+    // document, section Requests that meet): counter 0 counts the valid
     // words merged from that cycle on, and a read returns its value of the
     // cycle that begins 3 core_clk edges after the read is accepted, in
     // which it holds the events of two cycles before.
@@ -1370,7 +1370,7 @@ module whitney_gmp_extra_tb;
     lock_after_reset(188, "first reset");
 
     // Windows of 1,024 headers follow one another from the header after
-    // the one that gave lock, block 63 (specification, section 4.6 64B/66B
+    // the one that gave lock, block 63 (specification, section 64B/66B
     // blocks). Blocks 64 to 1087 form the first window, with 64 invalid
     // headers (40, then 24 at its end), and 1088 to 2111 the second, with
     // 32 (one at each end and 30 inside); the third begins with 64. Windows
@@ -1395,7 +1395,7 @@ module whitney_gmp_extra_tb;
 
     // The 65th invalid header of the fourth window loses lock, and event 11
     // is registered 6 cycles after the lane merge of the half that
-    // completes that block (specification, section 4.6 64B/66B blocks).
+    // completes that block (specification, section 64B/66B blocks).
     loss_block = 3436 + 64;
     add_invalid_headers(3436, 65);
     while (halves_sent <= block_half(loss_block))
@@ -1478,7 +1478,7 @@ module whitney_gmp_extra_tb;
   // announces Cm `announced` in its JC1 to JC3. A trigger at `row` and
   // `word` of the frame that the marker starts must find the position
   // that the stream gave the word, and CM must read `cm`, the Cm decoded
-  // last before the marker (specification, section 4.3 Justification
+  // last before the marker (specification, section Justification
   // overhead).
   int cut_frame = -1;
 
@@ -1511,7 +1511,7 @@ module whitney_gmp_extra_tb;
 
   // The first frame marker after a core reset is the first one on a word
   // captured after the reset ends, two core_clk edges after core_rst_n
-  // rises (specification, section 4.2 Frame position). The stream's first
+  // rises (specification, section Frame position). The stream's first
   // marker comes `offset` cycles after the first word captured after the
   // reset; one cycle earlier it is not seen, and the position stays
   // unknown until the stream's next marker.
@@ -1667,10 +1667,10 @@ module whitney_gmp_extra_tb;
   // so this run fails on it as a listed miss (make errata); no sign-off
   // configuration names it.
   //
-  // Erratum: Cm after an early marker (specification, section 18.1). The
+  // Erratum: Cm after an early marker (specification, section Errata). The
   // frame cut short announces 170 in JC1 to JC3, and the marker comes
   // `gap` words after its JC3, so the frame that it starts must take 170
-  // (section 4.3 Justification overhead). With a gap of 1 to 3 the RTL
+  // (section Justification overhead). With a gap of 1 to 3 the RTL
   // takes 180 or a mix of the two for the client positions, and the client
   // stream of that frame is misread: sync-header errors and loss of lock.
   task automatic errata_cm_case(input int gap);
