@@ -1168,6 +1168,7 @@ step_hold-buffers-b     = $(SUB_MAKE) hold-buffers $(VARIANT_B)
 step_check-handoff-sdc-b = $(SUB_MAKE) check-handoff-sdc $(VARIANT_B)
 step_check-bad-handoff-derate-b = $(SUB_MAKE) check-bad-handoff-derate $(VARIANT_B)
 step_check-timing-model-b = $(SUB_MAKE) check-timing-model $(VARIANT_B)
+step_check-bad-timing-model-b = $(SUB_MAKE) check-bad-timing-model $(VARIANT_B)
 step_lane-slack-b       = $(SUB_MAKE) lane-slack $(VARIANT_B)
 step_check-pin-plan-b-final = $(SUB_MAKE) check-pin-plan $(VARIANT_B)
 step_check-bad-pin-plan-b-final = $(SUB_MAKE) check-bad-pin-plan $(VARIANT_B)
@@ -1237,7 +1238,7 @@ SIGNOFF_1100_STEPS := full-1100mhz clock-report-1100mhz check-handoff-sdc-1100mh
 SIGNOFF_1100_DIR   := $(BUILD)/signoff_steps_1100mhz
 SIGNOFF_B_TITLE    := B 1.0 GHz
 SIGNOFF_B_STEPS    := full-b clock-report-b scan-shift-b xcheck-b measures-b hold-buffers-b \
-                      check-handoff-sdc-b check-bad-handoff-derate-b check-timing-model-b lane-slack-b \
+                      check-handoff-sdc-b check-bad-handoff-derate-b check-timing-model-b check-bad-timing-model-b lane-slack-b \
                       check-pin-plan-b-final check-bad-pin-plan-b-final check-pin-plan-b check-bad-pin-plan-b \
                       check-macro-model check-bad-macro-model check-macro-names check-bad-macro-names
 SIGNOFF_B_DIR      := $(BUILD)/signoff_steps_b
