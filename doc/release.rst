@@ -77,6 +77,15 @@ rebuilt at the same commit to MD5 203a2045... The record of V3 gives the
 report lines, the attempts and the tables of B in 2.1 against B in 2.2 at
 1.0 GHz and of 2.0 against B at 1.1 GHz.
 
+On the build of V3's layouts (commit 97fb766), ``make signoff`` passed all
+55 steps of its four lists (26 of 2.0 at 1.0 GHz, 18 of B at 1.0 GHz, 5 of
+2.0 at 1.1 GHz, 6 of B at 1.1 GHz), the four sign-offs ending SIGNOFF PASS
+with 30 passed each, lock and record among them. 2.0's clock report at 1.1
+GHz reads its duty distortion at 10.8 ps (SS) against 18.2 ps. CI on a
+clean checkout of the same commit with HOME unset passed 29 of 29 steps in
+13 minutes. B's list then gained the Liberty view check's refusal on B's
+layout (commit 3ad26e5), which passed when run alone.
+
 What was not checked
 --------------------
 
