@@ -86,6 +86,18 @@ clean checkout of the same commit with HOME unset passed 29 of 29 steps in
 13 minutes. B's list then gained the Liberty view check's refusal on B's
 layout (commit 3ad26e5), which passed when run alone.
 
+The release commit is 837b138. The release run R13 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` built both layouts and passed all 56 steps
+in 2,933 s (26 of 2.0 at 1.0 GHz, 19 of B at 1.0 GHz, 5 of 2.0 at 1.1 GHz,
+6 of B at 1.1 GHz), and the four sign-offs ended SIGNOFF PASS with 30
+checks passed, lock and record among them. ``signoff run --release`` then
+passed on all four configurations (whitney_gmp 1,341 s, whitney_gmp_b 1,302 s,
+whitney_gmp_1100mhz 1,273 s, whitney_gmp_b_1100mhz 1,242 s), with release set and
+nothing left out. 2.0's final DEF is G2's (MD5 203a2045...) and B's is
+V3's (MD5 9f0fdf16...). The commit after it adds R13's record and names it
+in the README, this note and the runs table.
+
 What was not checked
 --------------------
 

@@ -73,6 +73,10 @@ V3    4f5c878 +    B rows     -            +0.8      0         -         -      
 V3    8f0ac26      B root fed -            +6.8      0         -         -          -         -
 V3    60bc21d      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 V3    60bc21d      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
+R13   837b138      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+R13   837b138      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+R13   837b138      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
+R13   837b138      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -107,3 +111,4 @@ Records
 * `V2, hold cells and the full sign-off of B <v2_b_closure.rst>`_
 * `R12, the release run of 2.1 <r12_release.rst>`_
 * `V3, B's rows, lane feed and sign-off at both grades <v3_b_rows_feed.rst>`_
+* `R13, the release run of 2.2 <r13_release.rst>`_
