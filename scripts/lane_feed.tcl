@@ -12,7 +12,9 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(FEED_SPEF)
 
-set half [expr {[sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]}]
+set core_clock [lindex [get_clocks core_clk] 0]
+set period     [sta::time_sta_ui [$core_clock period]]
+set half       [sta::time_sta_ui [lindex [$core_clock waveform] 1]]
 
 # Early and late arrival of one edge at a pin, from the core_clk edge that
 # makes it
@@ -38,7 +40,7 @@ proc report_value {text label} {
     return $value
 }
 
-puts "Lane feed at $::env(FEED_CORNER), core period [format %.0f [sta::time_sta_ui [[lindex [get_clocks core_clk] 0] period]]] ps"
+puts "Lane feed at $::env(FEED_CORNER), core period [format %.0f $period] ps"
 puts [format "%-5s %-5s %-16s %-16s %-10s %-9s %-9s %-9s %s" Lane Check "Leaf rise" "Leaf fall" "Fall-rise" Shared Capture Credit Slack]
 foreach lane {0 1} {
     lassign [edge_arrival tx_leaf_buffer$lane/Y rise] rise_early rise_late
@@ -52,7 +54,7 @@ foreach lane {0 1} {
             puts stderr "lane_feed: the lane $lane window path passes no leaf"
             exit 1
         }
-        set shared [expr {$shared - ($check eq "min" ? [sta::time_sta_ui [[lindex [get_clocks core_clk] 0] period]] : 0.0)}]
+        set shared [expr {$shared - ($check eq "min" ? $period : 0.0)}]
         set capture [report_value $text {clock network delay \(propagated\)}]
         set credit  [report_value $text {clock reconvergence pessimism}]
         if {![regexp {([-\d.]+)\s+slack \(} $text -> slack]} {
