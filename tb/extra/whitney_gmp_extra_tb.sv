@@ -1664,55 +1664,79 @@ module whitney_gmp_extra_tb;
   // ==========================================================================
 
   // Checks of stated behaviour that the RTL of releases 2.0 and B misses,
-  // so this run fails on it as a listed miss (make errata); no sign-off
-  // configuration names it.
+  // so this run fails on it as a listed miss (make errata). Only the
+  // configurations of release 2.3 name it.
   //
   // Erratum: Cm after an early marker (specification, section Errata). The
-  // frame cut short announces 170 in JC1 to JC3, and the marker comes
-  // `gap` words after its JC3, so the frame that it starts must take 170
-  // (section Justification overhead). With a gap of 1 to 3 the RTL
-  // takes 180 or a mix of the two for the client positions, and the client
-  // stream of that frame is misread: sync-header errors and loss of lock.
-  task automatic errata_cm_case(input int gap);
-    string label;
-    label = $sformatf("early marker %0d words after JC3", gap);
+  // frame cut short announces a new Cm in JC1 to JC3, and the marker comes
+  // `gap` words after its JC3, so the frame that it starts must take the
+  // new Cm in CM and in its client positions (sections Justification
+  // overhead and Client positions). With a gap of 1 to 3 the RTL takes the
+  // previous Cm or a mix of the two for the client positions, and the
+  // client stream of that frame is misread: sync-header errors and loss of
+  // lock.
+  //
+  // Group 1 carries data exactly when Cm is 190 or more, so the changes of
+  // Cm across 190 are the ones that test the first group of the new frame.
+  // From 180 to 170 it is stuff on both sides of the change.
+  int errata_previous_cm [3] = '{180, 180, 190};
+  int errata_new_cm      [3] = '{170, 190, 180};
+
+  task automatic errata_cm_case(input int previous_cm, input int new_cm, input int gap);
+    string       label;
+    logic [31:0] data;
+    label = $sformatf("Cm %0d to %0d, early marker %0d words after JC3", previous_cm, new_cm, gap);
     configure_counters();
     write_register(REG_TRIGGER, EV_LOCK_LOST);
     trig_out_cycles.delete();
     valid_sent = 0;
     markers_sent = 0;
-    restart_stream(180);
+    restart_stream(previous_cm);
     traffic = TRAFFIC_GMP;
     while (frame_index < 2)
       @(posedge core_clk);
     expect_register(REG_STATUS, 32'h3, 32'h3, {label, ": STATUS before the marker"});
-    early_marker(2 * ROW_WORDS + gap, 170, 1, 100, 170, label);
+    early_marker(2 * ROW_WORDS + gap, new_cm, 1, 100, new_cm, label);
     while (frame_index < cut_frame + 3)
       @(posedge core_clk);
     traffic = TRAFFIC_OFF;
     wait_cycles(60);
+
+    // later frames keep the new Cm
+    read_register(REG_CM, data);
+    expect_true(data[13:0] == 14'(new_cm), $sformatf("%s: CM reads %0d in the frames that follow, expected %0d",
+                                                     label, data[13:0], new_cm));
+
+    // client stream and counters
     expect_true(early_markers == 1, $sformatf("%s: the stream sent %0d early markers", label, early_markers));
     expect_true(trig_out_cycles.size() == 0, $sformatf("%s: lock lost %0d times", label, trig_out_cycles.size()));
+    expect_register(REG_STATUS, 32'h3, 32'h3, {label, ": STATUS after the marker"});
     expect_counter(EV_SH_ERROR, 0, label);
     expect_counter(EV_MARKER_ERROR, 1, label);
+    expect_counter(EV_FRAME_START, markers_sent, label);
+    expect_counter(EV_VALID_WORD, valid_sent, label);
     expect_counter(EV_CLIENT_WORD, halves_sent / 2, label);
   endtask
 
   task automatic test_errata();
-    int gaps [$];
+    int    gaps [$];
     string list;
+    bit    first;
     bench_start();
     if (!$value$plusargs("gaps=%s", list))
       gaps = '{1, 2, 3};
     else
       foreach (list[i]) gaps.push_back(list.substr(i, i).atoi());
-    foreach (gaps[i]) begin
-      if (i > 0) begin
-        core_reset(3);
-        repeat (10) @(posedge axi_clk);
+    first = 1'b1;
+    foreach (errata_new_cm[c])
+      foreach (gaps[i]) begin
+        if (!first) begin
+          core_reset(3);
+          repeat (10) @(posedge axi_clk);
+        end
+        first = 1'b0;
+        errata_cm_case(errata_previous_cm[c], errata_new_cm[c], gaps[i]);
       end
-      errata_cm_case(gaps[i]);
-    end
   endtask
 
   // ==========================================================================
