@@ -8,13 +8,17 @@
 # model; only the clocks and the claimed throughput follow the grade.
 # Derivative B keeps the clocks, runs and claim, and adds the 256 x 128
 # wrapper, the define that selects it and its macro in place of the 256 x 64.
-# B's grade is written from B's file as 2.0's is from design.json. The
-# header of each file names its source.
+# B's grade is written from B's file as 2.0's is from design.json. Release
+# 2.3's design files (kind eco) name the sources, bench and model of the
+# patched copy that make writes in the variant's build folder (eco/eco.mk);
+# their grades are written from them. The header of each file names its
+# source.
 #
 #   grade_design.py design.json design_1100mhz.json                  write it
 #   grade_design.py design.json design_1100mhz.json --compare        hold it to design.json
 #   grade_design.py design.json design_b.json --kind b [--compare]   the same for B
 #   grade_design.py design_b.json design_b_1100mhz.json [--compare]  B's grade, from B's file
+#   grade_design.py design.json eco/design.json --kind eco --copy build/eco/src [--compare]
 
 import argparse
 import json
@@ -49,6 +53,28 @@ def derivative_b(design, source):
     if missing:
         raise SystemExit(f"derivative: design.json names no {missing}")
     out["macros"] = [B_MACROS.get(name, name) for name in out["macros"]]
+    return {HEADER_KEY: header(source), **out}
+
+
+# Release 2.3: the paths that the patched copy holds
+ECO_COPIED = ("rtl/", "tb/", "model/")
+
+
+def in_copy(path, copy):
+    if not path.startswith(ECO_COPIED):
+        raise SystemExit(f"eco: {path} is not in the patched copy")
+    return f"{copy}/{path}"
+
+
+def eco(design, source, copy):
+    if not copy:
+        raise SystemExit("eco: name the patched copy with --copy")
+    out = json.loads(json.dumps(design))
+    out.pop(HEADER_KEY, None)
+    for key in ("files", "inc"):
+        out[key] = [in_copy(path, copy) for path in out[key]]
+    out["bench"]["files"] = [in_copy(path, copy) for path in out["bench"]["files"]]
+    out["model"] = in_copy(out["model"], copy)
     return {HEADER_KEY: header(source), **out}
 
 
@@ -91,10 +117,15 @@ def main():
     parser.add_argument("source")
     parser.add_argument("grade")
     parser.add_argument("--compare", action="store_true")
-    parser.add_argument("--kind", choices=["grade", "b"], default="grade")
+    parser.add_argument("--kind", choices=["grade", "b", "eco"], default="grade")
+    parser.add_argument("--copy", help="the patched copy, for --kind eco")
     args = parser.parse_args()
     with open(args.source) as channel:
-        want = (derivative_b if args.kind == "b" else graded)(json.load(channel), args.source)
+        design = json.load(channel)
+    if args.kind == "eco":
+        want = eco(design, args.source, args.copy)
+    else:
+        want = (derivative_b if args.kind == "b" else graded)(design, args.source)
     if not args.compare:
         with open(args.grade, "w") as channel:
             channel.write(json.dumps(want, indent=2) + "\n")
@@ -106,9 +137,10 @@ def main():
         found.append("same content, other layout: write it again with make grade-design")
     for item in found:
         print(f"grade design: {args.grade} differs: {item}")
-    print(f"grade design: {args.grade} against {args.source}: "
-          + ("MISSED" if found else ("met, sources, defines and macros of B, all else equal" if args.kind == "b"
-                                     else "met, clocks and claim of the grade, all else equal")))
+    met = {"b": "met, sources, defines and macros of B, all else equal",
+           "eco": f"met, sources, bench and model in {args.copy}, all else equal",
+           "grade": "met, clocks and claim of the grade, all else equal"}[args.kind]
+    print(f"grade design: {args.grade} against {args.source}: " + ("MISSED" if found else met))
     return 1 if found else 0
 
 
