@@ -699,36 +699,55 @@ check-bad-macro-names: $(NETLIST) tests/cases/macro_rename.sed
 	fi
 
 # The design files of the 1.1 GHz grade and of derivative B, written from
-# design.json, and of B's 1.1 GHz grade, written from B's; and their check
-GRADE_DESIGN   := design_1100mhz.json
-B_DESIGN       := design_b.json
-B_GRADE_DESIGN := design_b_1100mhz.json
+# design.json, and of B's 1.1 GHz grade, written from B's; release 2.3's
+# design files of 2.0 and B, written from theirs with the sources, bench and
+# model of the patched copy in each variant's build folder (eco/eco.mk), and
+# their grades; and their check
+GRADE_DESIGN       := design_1100mhz.json
+B_DESIGN           := design_b.json
+B_GRADE_DESIGN     := design_b_1100mhz.json
+ECO_DESIGN         := eco/design.json
+ECO_GRADE_DESIGN   := eco/design_1100mhz.json
+ECO_B_DESIGN       := eco/design_b.json
+ECO_B_GRADE_DESIGN := eco/design_b_1100mhz.json
+ECO_COPY           := --kind eco --copy build/eco/src
+ECO_B_COPY         := --kind eco --copy build/b/eco/src
 # Each grade file with its source, as SOURCE:GRADE_FILE
-GRADE_DESIGNS  := design.json:$(GRADE_DESIGN) $(B_DESIGN):$(B_GRADE_DESIGN)
+GRADE_DESIGNS  := design.json:$(GRADE_DESIGN) $(B_DESIGN):$(B_GRADE_DESIGN) \
+                  $(ECO_DESIGN):$(ECO_GRADE_DESIGN) $(ECO_B_DESIGN):$(ECO_B_GRADE_DESIGN)
 
 .PHONY: grade-design check-grade-design check-bad-grade-design
 
-# B's file is written before B's grade file, which is written from it.
+# Each file is written before the grade file written from it.
 grade-design:
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b
 	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN)
+	python3 scripts/grade_design.py design.json $(ECO_DESIGN) $(ECO_COPY)
+	python3 scripts/grade_design.py $(B_DESIGN) $(ECO_B_DESIGN) $(ECO_B_COPY)
+	python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_GRADE_DESIGN)
+	python3 scripts/grade_design.py $(ECO_B_DESIGN) $(ECO_B_GRADE_DESIGN)
 
 check-grade-design:
 	@status=0; \
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare || status=1; \
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b --compare || status=1; \
 	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN) --compare || status=1; \
+	python3 scripts/grade_design.py design.json $(ECO_DESIGN) $(ECO_COPY) --compare || status=1; \
+	python3 scripts/grade_design.py $(B_DESIGN) $(ECO_B_DESIGN) $(ECO_B_COPY) --compare || status=1; \
+	python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_GRADE_DESIGN) --compare || status=1; \
+	python3 scripts/grade_design.py $(ECO_B_DESIGN) $(ECO_B_GRADE_DESIGN) --compare || status=1; \
 	exit $$status
 
-# The check must refuse each grade file, 2.0's and B's, with one bench run
-# drifted from its source; this target passes only when it refuses both.
+# The check must refuse each grade file, 2.0's and B's and those of release
+# 2.3, with one bench run drifted from its source; this target passes only
+# when it refuses all four.
 GRADE_DESIGN_BAD := $(BUILD)/grade_design_bad
 
 check-bad-grade-design: tests/cases/grade_design_bad.sed | $(BUILD)
 	@rm -rf $(GRADE_DESIGN_BAD) && mkdir -p $(GRADE_DESIGN_BAD); status=0; \
 	for pair in $(GRADE_DESIGNS); do \
-		source=$${pair%%:*}; grade=$${pair#*:}; bad=$(GRADE_DESIGN_BAD)/$${grade##*/}; \
+		source=$${pair%%:*}; grade=$${pair#*:}; bad=$(GRADE_DESIGN_BAD)/$$(echo $$grade | tr / _); \
 		sed -f tests/cases/grade_design_bad.sed $$grade > $$bad; \
 		if cmp -s $$grade $$bad; then \
 			echo "grade_design_bad.sed changed nothing in $$grade"; status=1; continue; \
@@ -1045,6 +1064,12 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 2.3, a metal-only ECO on the layouts of 2.0 and B
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -1197,21 +1222,44 @@ step_check-bad-handoff-derate-b-1100mhz = $(SUB_MAKE) check-bad-handoff-derate $
 step_check-timing-model-b-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_B_1100)
 step_lane-slack-b-1100mhz      = $(SUB_MAKE) lane-slack $(GRADE_B_1100)
 
+# Steps of release 2.3 on the patched copy of each variant, which the first
+# builds for both. Mutants and coverage run on the 1.0 GHz configurations of
+# the ECO, whose extra bench adds the errata run. The braces send both
+# commands of a step to its log.
+step_eco-sources             = { $(SUB_MAKE) eco-sources && $(SUB_MAKE) eco-sources $(VARIANT_B); }
+step_eco-function            = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
+                               --only $(CI_CHECKS_ECO) --out $(BUILD)/signoff/ci_eco; }
+step_eco-function-1100mhz    = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_1100mhz_eco.toml \
+                               --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_eco_1100mhz; }
+step_eco-function-b          = { $(SUB_MAKE) eco-sources $(VARIANT_B) && signoff run signoff/whitney_gmp_b_eco.toml \
+                               --only $(CI_CHECKS_ECO) --out $(BUILD)/b/signoff/ci_eco; }
+step_eco-function-b-1100mhz  = { $(SUB_MAKE) eco-sources $(VARIANT_B) && signoff run signoff/whitney_gmp_b_1100mhz_eco.toml \
+                               --only $(CI_CHECKS_1100) --out $(BUILD)/b/signoff/ci_eco_1100mhz; }
+step_eco-errata              = $(SUB_MAKE) eco-errata
+step_eco-errata-b            = $(SUB_MAKE) eco-errata $(VARIANT_B)
+step_eco-check-bad-extra-bench = $(SUB_MAKE) eco-check-bad-extra-bench
+step_eco-check-bad-bench     = $(SUB_MAKE) eco-check-bad-bench
+step_eco-model               = $(SUB_MAKE) eco-model
+
 # Continuous integration: the function checks of every grade of both
-# variants beside their layouts through placement at the implementation
-# period, with the early checks of every grade
+# variants, released and patched (release 2.3), beside their layouts
+# through placement at the implementation period, with the early checks of
+# every grade
 CI_TITLE        := function
 CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz \
                    check-macro-model check-bad-macro-model check-pin-plan-b check-bad-pin-plan-b \
-                   check-bad-extra-bench function-b function-b-1100mhz
+                   check-bad-extra-bench function-b function-b-1100mhz \
+                   eco-sources eco-model eco-function eco-errata eco-check-bad-extra-bench eco-check-bad-bench \
+                   eco-function-1100mhz eco-function-b eco-errata-b eco-function-b-1100mhz
 CI_DIR          := $(BUILD)/ci
 CI_LAYOUT_TITLE := layout
 CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
                    check-macro-names check-bad-macro-names \
                    place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b early-b-1100mhz
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
-CI_CHECKS       := lock,design,bench,mutants,coverage
+CI_CHECKS       := lock,design,bench
 CI_CHECKS_1100  := lock,design,bench
+CI_CHECKS_ECO   := $(CI_CHECKS),mutants,coverage
 
 ci: | $(BUILD)
 	$(call run_lists,CI CI_LAYOUT)
@@ -1258,15 +1306,24 @@ layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .
 	@for grade in $(GRADES); do $(SUB_MAKE) views GRADE=$$grade || exit 1; done
 
 # B's layout is built beside 2.0's, on cores of its own; together they
-# peaked at 31 GB, so no sign-off runs beside them. A sign-off then takes
-# about 14 GB and seven cores of the machine's 47 GB and 15 cores: two run
-# at a time (28 GB, 14 cores), and a third would need 42 GB and 21 cores.
-# Each list holds one sign-off, so the four lists run two at a time: 2.0's
-# at 1.0 GHz beside B's, and each grade at 1.1 GHz once a lane is free.
+# peaked at 31 GB, so no sign-off runs beside them. Release 2.3's ECO of
+# each layout follows, from the rebuilt final DEF that make holds to the
+# released MD5, with the ECO's synthesis, GDS and views. A sign-off then
+# takes about 14 GB and seven cores of the machine's 47 GB and 15 cores:
+# two run at a time (28 GB, 14 cores), and a third would need 42 GB and 21
+# cores. Each list holds one sign-off, so the eight lists run two at a
+# time: 2.2's four and then the ECO's four.
 signoff: | $(BUILD)
 	@status=0; \
 	$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 & \
 	$(SUB_MAKE) layout-views $(VARIANT_B) > $(BUILD)/layout_views_b.log 2>&1 || status=1; \
 	wait $$! || status=1; \
 	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/layout_views.log $(BUILD)/layout_views_b.log; exit 1; fi
-	$(call run_lists,SIGNOFF SIGNOFF_B SIGNOFF_1100 SIGNOFF_B_1100)
+	@status=0; \
+	{ $(SUB_MAKE) eco-synth && $(SUB_MAKE) eco-final; } > $(BUILD)/eco_final.log 2>&1 & \
+	{ $(SUB_MAKE) eco-synth $(VARIANT_B) && $(SUB_MAKE) eco-final $(VARIANT_B); } > $(BUILD)/eco_final_b.log 2>&1 \
+		|| status=1; \
+	wait $$! || status=1; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/eco_final.log $(BUILD)/eco_final_b.log; exit 1; fi
+	$(call run_lists,SIGNOFF SIGNOFF_B SIGNOFF_1100 SIGNOFF_B_1100 \
+		SIGNOFF_ECO SIGNOFF_ECO_B SIGNOFF_ECO_1100 SIGNOFF_ECO_B_1100)

@@ -294,6 +294,11 @@ def main():
     off_mix = sorted(cluster for cluster, counts in spares.items() if counts != mix)
     missing = sorted(wanted_clusters - spares.keys())
 
+    # Spares in use: those whose output joins a net
+    used_spares = set(re.findall(r"\(\s*(%s\S+)\s+Y\s*\)" % re.escape(prefix), found.get("NETS", "")))
+    used_types = Counter(re.sub(r"_ASAP7_75t_\w+$", "", master) for statement in statements(found["COMPONENTS"])
+                         for name, master in [statement.split()[1:3]] if name in used_spares)
+
     # Rowless slots
     empty_slots, stretches = rowless_slots(rows, (core_x0, core_x1, core_y0, core_y1), site_width, site_height, halos)
     empty_area = empty_slots * site_width * site_height / units ** 2
@@ -312,6 +317,7 @@ def main():
         ("spare cells", f"{spare_total}", f"{sum(mix.values())} a cluster, {sum(mix.values()) * len(wanted_clusters)}",
          spares.keys() == wanted_clusters and not off_mix),
         ("rowless sites", f"{empty_area:.1f} um2, {empty_slots} slots", "none", not empty_slots),
+        ("spare gates used", f"{len(used_spares)}, {spare_total - len(used_spares)} left", "reported", True),
     ]
     print(f"Measures of {args.def_file}")
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2 "
@@ -324,6 +330,8 @@ def main():
             print(f"band {label}: {' '.join(names[:10])}")
     if spares:
         print(f"spare cells, {spare_area:.1f} um2: " + ", ".join(f"{master} {count}" for master, count in sorted(spare_types.items())))
+    if used_spares:
+        print("spare gates used: " + ", ".join(f"{master} {count}" for master, count in sorted(used_types.items())))
     for label, names in (("missing", missing), ("off the mix", off_mix)):
         if names:
             print(f"spare clusters {label}: {' '.join(prefix + name for name in names[:10])}")
