@@ -20,9 +20,10 @@ loop end, the ECO that makes release 1.1, P1 to P6 from the review of the
 power and area re-spin that makes release 1.2, T1 to T5 from the review
 of the frozen start of release 1.2.1 and the metal-only ECO that makes
 release 1.3, and H1 to H4 from the review of the 1.1 GHz speed grade of
-release 2.0, D1 to D5 from the review of derivative B (release 2.1), and
+release 2.0, D1 to D5 from the review of derivative B (release 2.1),
 S1 to S5 from the review of B's 1.1 GHz grade on rows that fill its core
-(release 2.2).
+(release 2.2), and U1 and U2 from the review of the metal-only ECO that
+mends the Cm after an early marker (release 2.3).
 Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
@@ -650,3 +651,25 @@ the test or run that covers it. Bench runs are named by the testbench's
        sign-off.
      - clock-report-1100mhz and clock-report-b-1100mhz in make signoff,
        function-b-1100mhz and early-b-1100mhz in CI.
+   * - U1
+     - Parts of release 2.3 read revision 2 in PARAM[19:16]. The locked
+       bench expects revision 1 and reads PARAM in every run, so it would
+       fail every run on the mended design.
+     - high
+     - The ECO configurations run a copy of the locked bench patched by
+       eco/tb.patch in the expected revision alone. tb/ stays equal to the
+       lock, and the 2.2 configurations keep it. The release note gives
+       the patch's diff.
+     - The bench item of the four ECO sign-offs, and the lock item of all
+       eight sign-offs.
+   * - U2
+     - The erratum was stated for releases 2.0 and B only, but its two
+       units, gmp_overhead and gmp_positions, have not changed since before
+       release 1.0, so every release from 1.0 has the fault.
+     - medium
+     - The specification's Errata section and the release note name
+       releases 1.0 to 2.2 (revisions 0 and 1) as affected, and the
+       interface document says that only revision 2 is mended.
+     - The errata run on the unpatched RTL (make errata, a listed miss with
+       30 errors) and on the patched RTL (make eco-errata), and the
+       specification's Errata section.

@@ -683,6 +683,49 @@ section Derivative B at 1.1 GHz). B's Liberty view check lists one more
 known difference than 2.0's: the hold arc from axi_arvalid reads 5.5 ps
 less slack than the flat block at SS, on the safe side.
 
+Release 2.3
+===========
+
+Release 2.3 is a metal-only change of the routed layouts of 2.0 and B
+(Whitney-GMP specification, section Errata). Every cell of 2.2 keeps its
+master, place and orientation, fill included, and the outline, pins, pin
+shapes and pin order are 2.2's, proved by the frozen items of the four ECO
+configurations. Each view is built anew from the ECO's database by the
+same targets in build/eco and build/b/eco, and the table gives what changes
+against 2.2's.
+
+=========== ============================================================================
+View        Change against release 2.2
+=========== ============================================================================
+GDS         wires and vias of 169 nets on M2 to M7 (2.0) and M2 to M6 (B)
+LEF         size, pins and pin shapes unchanged; obstructions on the changed layers
+Netlist     76 (2.0) and 75 (B) spare gates joined; no cell added or removed
+SPEF        the changed nets
+SDC         unchanged in form; port budgets follow the routed tree, which is 2.2's
+Liberty     arcs of the same ports; the mended registers' internal paths only
+=========== ============================================================================
+
+The abstracts were compared by ``make eco-lef``, which checks the size and
+every pin block of the ECO's LEF against 2.2's and reports the obstructions
+by layer. The layers from V7 up on 2.0 and from V6 up on B are 2.2's.
+
+The hold arc from axi_arvalid in B's Liberty view at SS reads 5.5 ps less
+slack than the flat block, on the ECO's view as on 2.2's (the known
+differences of B's view check). On the ECO's view of B at 1.0 GHz the flat
+block's worst hold path from the port ends at
+u_axi_lite_slave.address_q[0]: 102.0 ps of data path through the input
+buffer and two AO32, against a clock arrival of 266.1 ps at the register
+and a hold time of 7.0 ps, so the flat check equals a hold constraint of
+171.1 ps at the port. The view's hold_rising arc gives 176.6 ps for a
+falling input at zero transition on both pins, an entry of its table and
+not an interpolation. The same register holds both the latest capture
+clock and the shortest data path among the 58 registers that axi_arvalid
+reaches, so the difference does not come from the view merging the
+registers' paths, and no clock reconvergence credit enters either check.
+The cause was not found from the two reports and the view. Not read: the
+view's own characterization session, in which axi_clk's six delay buffers
+ahead of B's tree were timed.
+
 Figures not measured
 ====================
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 2.2
+.. release.rst    Whitney-GMP releases 1.0 to 2.3
 .. ============================================================================
 
 =========================
@@ -7,6 +7,135 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 2.3
+===========
+
+Contents
+--------
+
+Release 2.3 mends the Cm after an early marker (specification, section
+Errata), which every release from 1.0 to 2.2 has (PARAM revision 0 or 1),
+by a metal-only change of the released layouts of 2.0 (final DEF MD5
+203a2045...) and B (9f0fdf16...), each signed off at 1.0 and 1.1 GHz. No
+cell is added, removed, moved or resized; the new logic is built from the
+spare gates of each layout's grid. rtl/, model/, tb/, the constraints and
+the flow stay as in 2.2 and still build both released DEFs, which make
+checks before the change. The release is made of the items below.
+
+===================================== ==================================================
+Item                                  Change
+===================================== ==================================================
+Function                              eco/rtl.patch on a copy of rtl/: the frame start
+                                      loads cm_current from cm_next's next state,
+                                      cm_frame and cm_offset load during row 0, the
+                                      first group decides from cm_current, PARAM
+                                      revision 2 (specification, Client positions)
+Bench and model                       eco/tb.patch and eco/model.patch: the expected
+                                      revision 2, nothing else
+Extra bench                           the errata run gains six cases across 190 and
+                                      joins the ECO configurations' extra bench
+Change lists                          eco/change_list_base.tcl and change_list_b.tcl,
+                                      written by eco/change_list.py from each layout
+                                      (76 and 75 spare gates, 169 nets touched each)
+ECO stages                            change, timing, route, splice and assembly
+                                      (eco/layout.mk), own checks of 2.2 on each ECO
+Sign-off                              four ECO configurations in signoff/ (the levels'
+                                      names with _eco), each with its grade's locked
+                                      limits and a frozen start on 2.2's final DEF
+Build                                 make signoff runs 2.2's four lists and the ECO's
+                                      four; CI runs the patched copy's function checks
+===================================== ==================================================
+
+The bench patch is the whole of eco/tb.patch below (U1).
+
+.. code-block:: diff
+
+    --- a/tb/whitney_gmp_tb.sv
+    +++ b/tb/whitney_gmp_tb.sv
+    @@ -53,7 +53,7 @@
+       localparam logic [15:0] REG_CAPTURE_ENTRY  = 16'h8000;
+
+       localparam logic [31:0] ID_VALUE = 32'h474D_5031;
+    -  localparam logic [3:0]  REVISION = 4'd1;
+    +  localparam logic [3:0]  REVISION = 4'd2;
+       localparam logic [1:0]  OKAY     = 2'b00;
+       localparam logic [1:0]  SLVERR   = 2'b10;
+       localparam logic [1:0]  NO_REPLY = 2'b11;
+
+.. image:: layout_eco_base_close.jpg
+   :width: 45%
+
+.. image:: layout_eco_b_close.jpg
+   :width: 45%
+
+The pictures (``make eco-picture`` and ``make eco-picture VARIANT=b``) are
+close-ups of 2.0's and B's ECO: the spares taken and the 169 nets routed
+again on each layout, among them a reset tree net that runs across 2.0's
+core.
+
+What was run
+------------
+
+Runs N1 to N5 (record runs/n1_cm_mend_eco.rst) timed the plan's collapsed
+path (about 1.33 ns against 839 ps at SS), cut the pipeline elsewhere,
+wrote and timed the change lists, routed the changed nets and signed off
+the four ECO configurations with ``--record`` on the layouts of commit
+37e0ad3 (ECO final DEF MD5 2.0 9b8473ca..., B 1342174f...). All four ended SIGNOFF PASS with 29
+checks passed, the frozen items proving no cell added, removed, moved or
+resized and 169 nets rerouted on each layout (at most 338), equivalence of
+every register with the patched RTL, and the bench with the patched copy.
+Against R13's figures of 2.2, setup moves by at most 0.3 ps but on B at
+1.1 GHz (+19.1 to +10.7 ps at SS), hold and the egress windows are
+unchanged, power rises by 0.02 mW at most and IR drop is unchanged. The
+own checks of 2.2 passed on both ECO databases, run on their own: clock
+report (duty 10.7 ps on 2.0, 12.8 ps on B), hold cells (586 and 898),
+measures (76 and 75 spares used), lane windows, Liberty view checks,
+hand-off SDC and the abstract's pins. The errata run passed on both final
+netlists at gate level, and CI passed 39 of 39 steps on a clean checkout
+of commit 37e0ad3 in 21 minutes.
+
+What was not checked
+--------------------
+
+Release 2.2's list holds for 2.3. In addition:
+
+================================= ======================================================
+Item                              Reason
+================================= ======================================================
+Timing of the changed registers   make eco-timing reports them in the flow's own
+in the flow                       extraction; on B at 909 ps group_data reads -1.0 ps
+                                  at SS there against +10.7 ps worst in the sign-off,
+                                  which judges the routed layout
+Spare placement of the change     by annealing over weighted half perimeters and a
+lists                             count of offered clusters that met at the change
+                                  stage; no other count is proved better
+B's axi_arvalid hold arc          traced on the ECO's view of B to the view's own
+                                  characterization, not further (integration notes,
+                                  section Release 2.3)
+Parts of revision 0 and 1         the fault stands in every part of releases 1.0 to
+                                  2.2; only revision 2 is mended
+================================= ======================================================
+
+Open weaknesses
+---------------
+
+Release 2.2's weaknesses hold for 2.3, but for the erratum, which is
+mended. These are added:
+
+* The change needs wiring up to M7 on 2.0 and M6 on B, because a reset
+  tree net (2.0) and cm_current's outputs (B) that it joins run there
+  already, so seven (2.0) and five (B) metal masks above M4 change, where
+  the aim was M1 to M4.
+* B's worst setup at 1.1 GHz and SS falls from +19.1 ps to +10.7 ps on a
+  changed path (group_data through the first group's multiplexer), and
+  reads -1.0 ps in the flow's own extraction.
+* 76 (2.0) and 75 (B) of the 432 spares are used, in 11 clusters each; the
+  clusters next to the mend are nearly empty for another change there.
+* The cause of B's 5.5 ps axi_arvalid hold arc difference is not found.
+* The first group's words 2 and 3 load acc and group_data again with the
+  values that they already hold, which is equal in every reachable state
+  and proved equal to the patched RTL, not to 2.2's.
 
 Release 2.2
 ===========

@@ -204,8 +204,9 @@ and an increment or decrement before that counts a recovery failure. Cm
 decoded in frame t applies to the client positions of frame t+1, so the
 positions need no look-ahead. When frame t+1 starts at an early marker, it
 takes the Cm last decoded, frame t's if frame t's JC3 arrived before the
-marker and otherwise the Cm that frame t used, and CM shows it. Releases
-2.0 and B miss this for a marker 1 to 3 cycles after JC3 (`Errata`_). A
+marker and otherwise the Cm that frame t used, and CM shows it
+(`Client positions`_). Parts of PARAM revision 0 and 1 (releases 1.0 to
+2.2) miss this for a marker 1 to 3 cycles after JC3 (`Errata`_). A
 change of Cm counts one Cm change event.
 
 Client positions
@@ -220,11 +221,35 @@ j = g / 10 + 1 (1 to 190). Group j carries client data when
 A sigma-delta accumulator holds (j x Cm) mod 190 and moves once per group in
 a one-cycle recurrence.
 
-Group 1 is stuff in every frame, and for Cm = 188 so is group 96, the first
-ten halves of row 2. Rows 1 and 3 begin half-way through a group, so a group
-boundary can fall between the two halves of a word. Client bytes therefore
-stop for about 7 cycles at the end of row 3 (and of row 1 when Cm = 188):
-the fixed-stuff half, the overhead word and five stuff words.
+Cm is decoded in the cycle after JC3's lane merge, the decode cycle, and
+holds its new value from the next cycle on. A frame start loads the
+frame's Cm (cm_current, which CM shows) from the value that the decoded Cm
+takes at the end of the same cycle, so a frame that starts in the decode
+cycle (a marker 1 cycle after JC3) takes the new Cm. The clamp of Cm to
+190 and its offset, which the accumulator adds, are formed from the decoded
+Cm in registers of their own, off the accumulator path. The accumulator's
+copies of them (cm_frame and cm_offset) are loaded in every cycle of row 0
+of a frame, not only at its start, so by the frame's second group boundary
+(word 6 of row 0) they hold the clamp and offset of a Cm decoded up to 3
+cycles before the marker. The first group of a frame (words 1 to 3 of row
+0, whose boundary falls on word 1 while the accumulator is 0) takes its
+decision from the frame's Cm in cm_current: group 1 carries data exactly
+when Cm is 190 or more, and the accumulator then holds 0, or Cm when the
+group is stuff. Words 2 and 3 take the same values again. Every frame that
+starts 4 or more cycles after JC3, and every frame cut short without a
+change of Cm, takes the same Cm and positions as in release 2.2, and no
+event, counter or latency changes. This is the design of release 2.3,
+whose parts read revision 2 in PARAM[19:16] (`Events and counters`_).
+Parts of revision 0 and 1 (releases 1.0 to 2.2) load all three only at
+the frame start, from the registers of the decoded Cm, its clamp and its
+offset, and behave as `Errata`_ describes.
+
+Group 1 is stuff in every frame with Cm below 190, and for Cm = 188 so is
+group 96, the first ten halves of row 2. Rows 1 and 3 begin half-way through
+a group, so a group boundary can fall between the two halves of a word.
+Client bytes therefore stop for about 7 cycles at the end of row 3 (and of
+row 1 when Cm = 188): the fixed-stuff half, the overhead word and five stuff
+words.
 
 Compactor
 ---------
@@ -525,8 +550,10 @@ timing repair add, only the top of the range comes near 50,000, so
 N_COUNTERS is 48. PARAM[7:0] reports the value built.
 
 From release 1.3 PARAM[19:16] holds the revision of the design, which is 0
-up to release 1.2.1 and 1 from release 1.3. Software reads it to learn
-whether code 63 is served at the trigger selects.
+up to release 1.2.1, 1 from release 1.3 to 2.2 and 2 from release 2.3.
+Software reads it to learn whether code 63 is served at the trigger
+selects (revision 1 or more) and whether the part is mended of the Cm
+after an early marker (revision 2 only, `Errata`_).
 
 Capture
 =======
@@ -1280,9 +1307,10 @@ Derivative B
 
 Derivative B (release 2.1, sign-off level whitney_gmp_b) is the block for a
 tester chip that takes it in release 2.0's slot with fewer, larger capture
-memories. Everything seen at the ports and registers is release 2.0's,
-cycle by cycle: function, PARAM with revision 1, latency 22, throughput,
-clocks, modes, pins, pin order and outline.
+memories. Everything seen at the ports and registers is release 2.0's, cycle
+by cycle: function, PARAM with 2.0's revision (1 up to release 2.2, 2 from
+release 2.3), latency 22, throughput, clocks, modes, pins, pin order and
+outline.
 
 Capture organization
 --------------------
@@ -1352,21 +1380,25 @@ chip times B's egress lanes flat at that grade.
 Errata
 ======
 
-The sections above state the behaviour intended. The RTL of releases 2.0
-and B misses it in the case below, which the extra bench's errata run
-checks (test plan, section Release 2.1).
+The sections above state the behaviour intended, which the parts of
+release 2.3 (PARAM revision 2) have. The RTL of releases 1.0 to 2.2, 2.0
+and B among them, misses it in the case below, so every part of PARAM
+revision 0 or 1 has the fault. The extra bench's errata run checks it (test
+plan, sections Release 2.1 and Release 2.3).
 
 Cm after an early marker
 ------------------------
 
 A frame that starts at an early marker takes the Cm decoded last before the
-marker (`Justification overhead`_). In releases 2.0 and B a Cm decoded from
+marker (`Justification overhead`_). In releases 1.0 to 2.2 a Cm decoded from
 JC3 reaches the client positions only at a frame start 4 or more cycles
-after JC3's lane merge. When the frame cut short changes Cm in its JC3 and
-the marker is merged 1 to 3 cycles after JC3 (words 1 to 3 of row 2 while
-valid is high in every cycle), the new frame starts as listed below. Later
-frames take the new Cm, and a frame cut short without a change of Cm is
-not affected.
+after JC3's lane merge. The two units involved, gmp_overhead and
+gmp_positions, have not changed since before release 1.0, so every release
+up to 2.2, derivative B among them, has the fault. When the frame cut short
+changes Cm in its JC3 and the marker is merged 1 to 3 cycles after JC3
+(words 1 to 3 of row 2 while valid is high in every cycle), the new frame
+starts as listed below. Later frames take the new Cm, and a frame cut short
+without a change of Cm is not affected.
 
 ====== ================ =======================================
 Cycles CM reads         Client positions of the new frame
@@ -1382,6 +1414,17 @@ STATUS.block_lock) and a client-word count that does not match the stream,
 until lock is found again, and scheduled sync-header and FCS injections can
 be missed. The through path and its latency are not affected. With Cm
 changed from 180 to 170 the extra bench counted 195, 195 and 65
-sync-header errors and 3, 3 and 1 losses of lock for 1, 2 and 3 cycles. A
-test that needs an early marker within 3 cycles of JC3 keeps Cm unchanged
-in the frame that it cuts short.
+sync-header errors and 3, 3 and 1 losses of lock for 1, 2 and 3 cycles on
+the RTL of 2.0 and B, and changes across 190 (180 to 190, 190 to 180) are
+misread as well. On a part of revision 0 or 1, a test that needs an
+early marker within 3 cycles of JC3 keeps Cm unchanged in the frame that it
+cuts short.
+
+Release 2.3 mends the fault by a metal-only change of the two released
+layouts, 2.0 and derivative B, each at 1.0 and 1.1 GHz, and its parts read
+revision 2 in PARAM[19:16]. A frame started 1 to 3 cycles after JC3 then
+takes the new Cm, in CM and in its client positions, as
+`Client positions`_ describes. The RTL of the repository stays as
+released; the mend is a patch, eco/rtl.patch, that make applies to a copy
+of rtl/ (test plan, section Release 2.3). Only parts of revision 2 are
+mended.

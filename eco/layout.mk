@@ -131,11 +131,14 @@ eco-final: $(ECO_LAYOUT)/eco.odb
 	done
 	@for grade in $(GRADES); do $(ECO_MAKE) $(ECO_FINAL_TARGETS) views GRADE=$$grade || exit 1; done
 
+# The changed registers on the routed database at both corners and both
+# periods, for the run records
 eco-timing: eco-final
-	@status=0; for corner in SS FF; do \
-		$(call ECO_TIMING,final,$$corner) || status=1; \
-		head -8 $(ECO_LAYOUT)/reports/timing_final_$$corner.txt; \
-	done; exit $$status
+	@status=0; for period in 909 1000; do for corner in SS FF; do \
+		CORE_PERIOD_PS=$$period ECO_TIMING_NAME=timing_final_$${corner}_$$period \
+			$(call ECO_TIMING,final,$$corner) || status=1; \
+		echo "at $$period ps:"; head -10 $(ECO_LAYOUT)/reports/timing_final_$${corner}_$$period.txt; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO's database
@@ -185,7 +188,8 @@ step_eco-full-1100mhz    = signoff run signoff/whitney_gmp_1100mhz_eco.toml -j $
 step_eco-full-b          = signoff run signoff/whitney_gmp_b_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/eco_full
 step_eco-full-b-1100mhz  = signoff run signoff/whitney_gmp_b_1100mhz_eco.toml -j $(SIGNOFF_JOBS) \
                            --out $(BUILD)/b/signoff/eco_full_1100mhz
-ECO_LAYOUT_STEPS := eco-timing eco-check-change-list eco-check-bad-base eco-lef eco-check-bad-lef eco-final-errata \
+ECO_LAYOUT_STEPS := eco-timing eco-check-change-list eco-check-bad-base eco-check-bad-change eco-check-bad-timing \
+                    eco-lef eco-check-bad-lef eco-final-errata \
                     $(addprefix eco-own-,$(ECO_OWN_CHECKS))
 ECO_GRADE_STEPS  := clock-report check-handoff-sdc check-timing-model lane-slack
 $(foreach step,$(ECO_LAYOUT_STEPS),$(eval step_$(step) = $$(SUB_MAKE) $(step)) \
@@ -217,3 +221,40 @@ eco-picture: $(ECO_LAYOUT)/final.odb
 	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_NETS=$(ECO_LAYOUT)/reports/change_nets.txt \
 		PICTURE_FILE=doc/layout_eco_$(VARIANT)_close.jpg ECO_CHANGE_LIST=$(abspath $(ECO_CHANGE_LIST)) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Refusals of the change and timing stages
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-check-bad-change eco-check-bad-timing
+
+# The change stage must refuse a list that leaves a used spare's input on
+# its tie net.
+ECO_BAD_CHANGE := $(ECO_DIR)/bad_change
+
+eco-check-bad-change: $(ECO_LAYOUT)/start.odb
+	@rm -rf $(ECO_BAD_CHANGE) && mkdir -p $(ECO_BAD_CHANGE)/reports
+	@cp $(ECO_LAYOUT)/start.odb $(ECO_BAD_CHANGE)/
+	@sed -f tests/cases/eco_input_left.sed $(ECO_CHANGE_LIST) > $(ECO_BAD_CHANGE)/change_list.tcl
+	@! cmp -s $(ECO_CHANGE_LIST) $(ECO_BAD_CHANGE)/change_list.tcl || { echo "eco_input_left.sed changed nothing"; exit 1; }
+	@if env FLOW_BUILD=$(abspath $(ECO_BAD_CHANGE)) ECO_CHANGE_LIST=$(abspath $(ECO_BAD_CHANGE))/change_list.tcl \
+			$(LAYOUT) eco/change.tcl > $(ECO_BAD_CHANGE)/change.log 2>&1; then \
+		echo "the change stage passed a spare input left on its tie"; exit 1; \
+	elif grep -q 'is left on' $(ECO_BAD_CHANGE)/change.log; then \
+		grep -m 1 'is left on' $(ECO_BAD_CHANGE)/change.log; \
+		echo "the change stage refused the input left on its tie, as it must"; \
+	else \
+		tail -5 $(ECO_BAD_CHANGE)/change.log; exit 1; \
+	fi
+
+# The timing stage must refuse the change list at an 800 ps core clock.
+eco-check-bad-timing: $(ECO_LAYOUT)/change.odb
+	@if $(ECO_RUN) ECO_TIMING_STAGE=change ECO_TIMING_CORNER=SS ECO_TIMING_NAME=timing_bad_800 CORE_PERIOD_PS=800 \
+			$(LAYOUT) eco/timing.tcl > $(ECO_LAYOUT)/timing_bad_800.log 2>&1; then \
+		echo "the timing stage passed the change at 800 ps"; exit 1; \
+	elif grep -q MISSED $(ECO_LAYOUT)/reports/timing_bad_800.txt; then \
+		grep MISSED $(ECO_LAYOUT)/reports/timing_bad_800.txt | head -3; \
+		echo "the timing stage refused the change at 800 ps, as it must"; \
+	else \
+		tail -5 $(ECO_LAYOUT)/timing_bad_800.log; exit 1; \
+	fi

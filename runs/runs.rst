@@ -77,6 +77,12 @@ R13   837b138      1.0 GHz    43,182       +64.8     0         +9.5      0      
 R13   837b138      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 R13   837b138      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 R13   837b138      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
+N3    37e0ad3      ECO routed 43,182       +82.5     -         +29.0 FF  -          0         -
+N3    37e0ad3      B ECO rtd  43,723       -1.0      -         +31.1 FF  -          0         -
+N5    37e0ad3      1.0 GHz    43,182       +64.9     0         +9.5      0          0         6,886 + 7,188
+N5    37e0ad3      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+N5    37e0ad3      1.1 GHz    43,182       +21.2     0         +9.5      0          0         6,886 + 7,188
+N5    37e0ad3      B 1.1 GHz  43,723       +10.7     0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -112,3 +118,4 @@ Records
 * `R12, the release run of 2.1 <r12_release.rst>`_
 * `V3, B's rows, lane feed and sign-off at both grades <v3_b_rows_feed.rst>`_
 * `R13, the release run of 2.2 <r13_release.rst>`_
+* `N1 to N5, the metal-only mend of release 2.3 <n1_cm_mend_eco.rst>`_

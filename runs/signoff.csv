@@ -31,6 +31,22 @@ whitney_gmp_1100mhz,setup_slack_ns,0.021077
 whitney_gmp_1100mhz,synth_cells,38565
 whitney_gmp_1100mhz,timed_endpoints,40410
 whitney_gmp_1100mhz,wire_length_um,320447
+whitney_gmp_1100mhz_eco,bench_latency_cycles,22
+whitney_gmp_1100mhz_eco,bench_latency_spread_cycles,0
+whitney_gmp_1100mhz_eco,bench_throughput_gbps,140.81
+whitney_gmp_1100mhz_eco,cell_area_um2,6885.99
+whitney_gmp_1100mhz_eco,core_area_um2,27528.7
+whitney_gmp_1100mhz_eco,die_area_um2,28993.3
+whitney_gmp_1100mhz_eco,excepted_endpoints,136
+whitney_gmp_1100mhz_eco,exceptions,7
+whitney_gmp_1100mhz_eco,hold_slack_ns,0.009472
+whitney_gmp_1100mhz_eco,max_delays_ns,0.909
+whitney_gmp_1100mhz_eco,period_ns,0.909
+whitney_gmp_1100mhz_eco,power_mw,61.8347
+whitney_gmp_1100mhz_eco,setup_slack_ns,0.021196
+whitney_gmp_1100mhz_eco,synth_cells,38607
+whitney_gmp_1100mhz_eco,timed_endpoints,40410
+whitney_gmp_1100mhz_eco,wire_length_um,323975
 whitney_gmp_b,bench_latency_cycles,22
 whitney_gmp_b,bench_latency_spread_cycles,0
 whitney_gmp_b,bench_throughput_gbps,128
@@ -63,3 +79,51 @@ whitney_gmp_b_1100mhz,setup_slack_ns,0.019137
 whitney_gmp_b_1100mhz,synth_cells,38574
 whitney_gmp_b_1100mhz,timed_endpoints,40330
 whitney_gmp_b_1100mhz,wire_length_um,335027
+whitney_gmp_b_1100mhz_eco,bench_latency_cycles,22
+whitney_gmp_b_1100mhz_eco,bench_latency_spread_cycles,0
+whitney_gmp_b_1100mhz_eco,bench_throughput_gbps,140.81
+whitney_gmp_b_1100mhz_eco,cell_area_um2,6847.66
+whitney_gmp_b_1100mhz_eco,core_area_um2,27528.7
+whitney_gmp_b_1100mhz_eco,die_area_um2,28993.3
+whitney_gmp_b_1100mhz_eco,excepted_endpoints,136
+whitney_gmp_b_1100mhz_eco,exceptions,7
+whitney_gmp_b_1100mhz_eco,hold_slack_ns,0.009636
+whitney_gmp_b_1100mhz_eco,max_delays_ns,0.909
+whitney_gmp_b_1100mhz_eco,period_ns,0.909
+whitney_gmp_b_1100mhz_eco,power_mw,61.2497
+whitney_gmp_b_1100mhz_eco,setup_slack_ns,0.010681
+whitney_gmp_b_1100mhz_eco,synth_cells,38389
+whitney_gmp_b_1100mhz_eco,timed_endpoints,40330
+whitney_gmp_b_1100mhz_eco,wire_length_um,338856
+whitney_gmp_b_eco,bench_latency_cycles,22
+whitney_gmp_b_eco,bench_latency_spread_cycles,0
+whitney_gmp_b_eco,bench_throughput_gbps,128
+whitney_gmp_b_eco,cell_area_um2,6847.66
+whitney_gmp_b_eco,core_area_um2,27528.7
+whitney_gmp_b_eco,die_area_um2,28993.3
+whitney_gmp_b_eco,excepted_endpoints,136
+whitney_gmp_b_eco,exceptions,7
+whitney_gmp_b_eco,hold_slack_ns,0.009636
+whitney_gmp_b_eco,max_delays_ns,1
+whitney_gmp_b_eco,period_ns,1
+whitney_gmp_b_eco,power_mw,55.8454
+whitney_gmp_b_eco,setup_slack_ns,0.062826
+whitney_gmp_b_eco,synth_cells,38389
+whitney_gmp_b_eco,timed_endpoints,40330
+whitney_gmp_b_eco,wire_length_um,338856
+whitney_gmp_eco,bench_latency_cycles,22
+whitney_gmp_eco,bench_latency_spread_cycles,0
+whitney_gmp_eco,bench_throughput_gbps,128
+whitney_gmp_eco,cell_area_um2,6885.99
+whitney_gmp_eco,core_area_um2,27528.7
+whitney_gmp_eco,die_area_um2,28993.3
+whitney_gmp_eco,excepted_endpoints,136
+whitney_gmp_eco,exceptions,7
+whitney_gmp_eco,hold_slack_ns,0.009472
+whitney_gmp_eco,max_delays_ns,1
+whitney_gmp_eco,period_ns,1
+whitney_gmp_eco,power_mw,56.4239
+whitney_gmp_eco,setup_slack_ns,0.064876
+whitney_gmp_eco,synth_cells,38607
+whitney_gmp_eco,timed_endpoints,40410
+whitney_gmp_eco,wire_length_um,323975
