@@ -180,13 +180,16 @@ $(addprefix eco-own-,$(ECO_OWN_CHECKS)): eco-own-%: $(ECO_LAYOUT)/eco.odb
 # ----------------------------------------------------------------------------
 
 # The four ECO configurations and 2.2's own checks on each ECO database, in
-# lists of make signoff (Makefile), which builds every ECO database first
-GRADE_1100_ECO := GRADE=$(LEVEL)_1100mhz
-step_eco-full            = signoff run signoff/whitney_gmp_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_full
-step_eco-full-1100mhz    = signoff run signoff/whitney_gmp_1100mhz_eco.toml -j $(SIGNOFF_JOBS) \
+# lists of make signoff (Makefile), which builds every ECO database first.
+# The ECO configurations are the release, so their sign-offs apply the
+# release bars.
+step_eco-full            = signoff run signoff/whitney_gmp_eco.toml --release -j $(SIGNOFF_JOBS) \
+                           --out $(BUILD)/signoff/eco_full
+step_eco-full-1100mhz    = signoff run signoff/whitney_gmp_1100mhz_eco.toml --release -j $(SIGNOFF_JOBS) \
                            --out $(BUILD)/signoff/eco_full_1100mhz
-step_eco-full-b          = signoff run signoff/whitney_gmp_b_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/eco_full
-step_eco-full-b-1100mhz  = signoff run signoff/whitney_gmp_b_1100mhz_eco.toml -j $(SIGNOFF_JOBS) \
+step_eco-full-b          = signoff run signoff/whitney_gmp_b_eco.toml --release -j $(SIGNOFF_JOBS) \
+                           --out $(BUILD)/b/signoff/eco_full
+step_eco-full-b-1100mhz  = signoff run signoff/whitney_gmp_b_1100mhz_eco.toml --release -j $(SIGNOFF_JOBS) \
                            --out $(BUILD)/b/signoff/eco_full_1100mhz
 ECO_LAYOUT_STEPS := eco-timing eco-check-change-list eco-check-bad-base eco-check-bad-change eco-check-bad-timing \
                     eco-lef eco-check-bad-lef eco-final-errata \
