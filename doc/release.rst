@@ -95,6 +95,16 @@ hand-off SDC and the abstract's pins. The errata run passed on both final
 netlists at gate level, and CI passed 39 of 39 steps on a clean checkout
 of commit 37e0ad3 in 21 minutes.
 
+The release commit is 776841a. The release run R14 was made from a clean
+checkout of it with an empty build folder and an empty HOME, beside the
+locked limits. ``make signoff`` built both 2.2 layouts to their released
+MD5s, built both ECOs to N5's MD5s and passed all 105 steps in 6,856 s,
+the eight sign-offs ending SIGNOFF PASS with 30 checks passed, lock and
+record among them. The four ECO configurations' sign-offs in it ran with
+``--release`` and nothing left out, so no separate release run of them
+followed. The commit after it adds R14's record and names it in the
+README, this note and the runs table.
+
 What was not checked
 --------------------
 

@@ -83,6 +83,14 @@ N5    37e0ad3      1.0 GHz    43,182       +64.9     0         +9.5      0      
 N5    37e0ad3      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 N5    37e0ad3      1.1 GHz    43,182       +21.2     0         +9.5      0          0         6,886 + 7,188
 N5    37e0ad3      B 1.1 GHz  43,723       +10.7     0         +9.6      0          0         6,848 + 7,188
+R14   776841a      1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+R14   776841a      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+R14   776841a      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
+R14   776841a      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
+R14   776841a      ECO 1.0    43,182       +64.9     0         +9.5      0          0         6,886 + 7,188
+R14   776841a      B ECO 1.0  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+R14   776841a      ECO 1.1    43,182       +21.2     0         +9.5      0          0         6,886 + 7,188
+R14   776841a      B ECO 1.1  43,723       +10.7     0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 Records
@@ -119,3 +127,4 @@ Records
 * `V3, B's rows, lane feed and sign-off at both grades <v3_b_rows_feed.rst>`_
 * `R13, the release run of 2.2 <r13_release.rst>`_
 * `N1 to N5, the metal-only mend of release 2.3 <n1_cm_mend_eco.rst>`_
+* `R14, the release run of 2.3 <r14_release.rst>`_
