@@ -514,6 +514,22 @@ def main():
                                                    abs(cluster_place[c][1] - centre[1]), c))
     offered = set(nearest[:CLUSTERS[variant]])
 
+    # A gate takes the free spare nearest to the mean of its points, a spare
+    # of its own kind before one that stands in for it.
+    def place_nearest(name, kind, points, free):
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        best = None
+        for spare, (master, (sx, sy), cluster) in sorted(free.items()):
+            if master in kinds[kind]:
+                cost = abs(sx - x) + abs(sy - y) + (0 if master == kinds[kind][0] else 1)
+                if best is None or cost < best[0]:
+                    best = (cost, spare)
+        if best is None:
+            fail("no free spare for %s (%s)" % (name, kind))
+        placed[name] = (best[1], (x, y))
+        del free[best[1]]
+
     # Gates choose in the order of the list above, on the critical chains
     # first, and each aims at its fixed cells and the gates placed so far.
     placed = {}
@@ -533,19 +549,7 @@ def main():
             points = [aims[name]] if aims[name] else []
         if not points:
             fail("gate %s has no aim" % name)
-        x = sum(p[0] for p in points) / len(points)
-        y = sum(p[1] for p in points) / len(points)
-        best = None
-        for spare, (master, (sx, sy), cluster) in sorted(free.items()):
-            if master not in kinds[kind]:
-                continue
-            cost = abs(sx - x) + abs(sy - y) + (0 if master == kinds[kind][0] else 1)
-            if best is None or cost < best[0]:
-                best = (cost, spare)
-        if best is None:
-            fail("no free spare for %s (%s)" % (name, kind))
-        placed[name] = (best[1], (x, y))
-        del free[best[1]]
+        place_nearest(name, kind, points, free)
 
     # Local search: a gate moves to a free spare or swaps with a gate of the
     # same master where that shortens the nets it joins, counted as half
@@ -641,18 +645,7 @@ def main():
         if name in placed:
             continue
         points = list(fixed[name]) or [centre]
-        x = sum(p[0] for p in points) / len(points)
-        y = sum(p[1] for p in points) / len(points)
-        best = None
-        for spare, (master, (sx, sy), cluster) in sorted(free.items()):
-            if master in kinds[kind]:
-                cost = abs(sx - x) + abs(sy - y) + (0 if master == kinds[kind][0] else 1)
-                if best is None or cost < best[0]:
-                    best = (cost, spare)
-        if best is None:
-            fail("no free spare for %s (%s)" % (name, kind))
-        placed[name] = (best[1], (x, y))
-        del free[best[1]]
+        place_nearest(name, kind, points, free)
 
     # ------------------------------------------------------------------------
     # Change list

@@ -46,7 +46,7 @@ $(ECO_LAYOUT)/start.odb: $(call hash,$(LAYOUT_DIR)/final.odb)
 	cp $(LAYOUT_DIR)/cts.odb $(ECO_LAYOUT)/cts.odb
 	cp $(LAYOUT_DIR)/reports/scan_chains.txt $(ECO_LAYOUT)/reports/scan_chains.txt
 
-# The comparison must refuse a base DEF with one cell moved by a site.
+# The comparison must refuse a base DEF with one cell moved up by a row.
 eco-check-bad-base: $(LAYOUT_DIR)/final.odb
 	sed -f tests/cases/eco_base_moved.sed $(LAYOUT_DIR)/final.def > $(LAYOUT_DIR)/eco_base_moved.def
 	@! cmp -s $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/eco_base_moved.def || { echo "eco_base_moved.sed changed nothing"; exit 1; }
@@ -144,7 +144,7 @@ eco-timing: eco-final
 # Checks of the ECO's database
 # ----------------------------------------------------------------------------
 
-# 2.2's own checks on the ECO's folder, at the grade given
+# 2.2's own checks
 ECO_OWN_CHECKS := clock-report scan-shift xcheck measures hold-buffers check-handoff-sdc check-bad-handoff-derate \
                   check-timing-model lane-slack check-pin-plan
 
