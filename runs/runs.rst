@@ -77,8 +77,12 @@ R13   837b138      1.0 GHz    43,182       +64.8     0         +9.5      0      
 R13   837b138      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 R13   837b138      1.1 GHz    43,182       +21.1     0         +9.5      0          0         6,886 + 7,188
 R13   837b138      B 1.1 GHz  43,723       +19.1     0         +9.6      0          0         6,848 + 7,188
+N1    a1c2b57      routed     43,182       +293.3    -         -         -          -         -
+N2    37e0ad3      ECO change 43,182       +60.5     -         +29.2 FF  -          -         -
+N2    37e0ad3      B ECO chg  43,723       +38.0     -         +31.1 FF  -          -         -
 N3    37e0ad3      ECO routed 43,182       +82.5     -         +29.0 FF  -          0         -
 N3    37e0ad3      B ECO rtd  43,723       -1.0      -         +31.1 FF  -          0         -
+N4    a1c2b57 +    1.0 GHz    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
 N5    37e0ad3      1.0 GHz    43,182       +64.9     0         +9.5      0          0         6,886 + 7,188
 N5    37e0ad3      B 1.0 GHz  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 N5    37e0ad3      1.1 GHz    43,182       +21.2     0         +9.5      0          0         6,886 + 7,188
