@@ -79,7 +79,7 @@ revision field reads 2. Applied by make to a copy of rtl/ (eco/eco.mk).
 +  // registers in every cycle of row 0, so that they hold the clamp and offset
 +  // of a Cm decoded up to 3 cycles before the marker by the frame's second
 +  // group boundary (word 6 of row 0); the first boundary takes its decision
-+  // from cm_next (below).
++  // from cm_current (below).
    logic [7:0] cm_pending;
    logic [8:0] cm_pending_offset;
    logic [7:0] cm_frame;
