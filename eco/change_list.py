@@ -3,7 +3,8 @@
 # change_list.py    Spare-gate change list of the Cm mend
 # ============================================================================
 #
-# Usage: change_list.py NETLIST.v LAYOUT.def LIB_DIR VARIANT OUT.tcl
+# Usage: change_list.py [--chain-weight W] [--weak-reach NM] [--weak-penalty P]
+#                       NETLIST.v LAYOUT.def LIB_DIR VARIANT OUT.tcl
 #
 # Reads a released layout's netlist and DEF, finds the nets that the mend
 # of eco/rtl.patch joins, maps its gates onto the nearest free spares and
@@ -65,6 +66,59 @@ def read_places(path):
     return places
 
 
+def read_walls(def_path, lef_dir):
+    """Macros as rectangles, those that abut merged: the new wiring keeps to
+    M1 to M4, which the macros block, so it must go round them."""
+    sizes = {}
+    for path in glob.glob(lef_dir + "/*.lef"):
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name and (name.startswith(("fakeram", "fakeregfile"))):
+                sizes[name] = (int(round(float(words[1]) * 1000)), int(round(float(words[3]) * 1000)))
+    boxes = []
+    section = False
+    for line in open(def_path):
+        if line.startswith("COMPONENTS"):
+            section = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif section:
+            match = re.match(r"\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and match.group(1) in sizes:
+                w, h = sizes[match.group(1)]
+                x, y = int(match.group(2)), int(match.group(3))
+                boxes.append([x, y, x + w, y + h])
+    merged = True
+    while merged:
+        merged = False
+        for a in boxes:
+            for b in boxes:
+                if a is not b and (a[0], a[2]) == (b[0], b[2]) and (a[3] == b[1] or b[3] == a[1]):
+                    a[1], a[3] = min(a[1], b[1]), max(a[3], b[3])
+                    boxes.remove(b)
+                    merged = True
+                    break
+            if merged:
+                break
+    return [tuple(b) for b in boxes]
+
+
+def detour(walls, p, q):
+    """Length of wire from p to q on M1 to M4 beyond their Manhattan distance."""
+    extra = 0
+    for x1, y1, x2, y2 in walls:
+        if min(p[0], q[0]) < x1 and max(p[0], q[0]) > x2 and y1 < p[1] < y2 and y1 < q[1] < y2:
+            extra = max(extra, min(abs(p[1] - y2) + abs(q[1] - y2), abs(p[1] - y1) + abs(q[1] - y1))
+                        - abs(p[1] - q[1]))
+        if min(p[1], q[1]) < y1 and max(p[1], q[1]) > y2 and x1 < p[0] < x2 and x1 < q[0] < x2:
+            extra = max(extra, min(abs(p[0] - x2) + abs(q[0] - x2), abs(p[0] - x1) + abs(q[0] - x1))
+                        - abs(p[0] - q[0]))
+    return extra
+
+
 def read_functions(lib_dir):
     functions = {}
     for path in glob.glob(lib_dir + "/asap7sc7p5t_*_SS_*.lib*"):
@@ -95,6 +149,27 @@ SAMPLES = 4096
 # list met the changed registers' timing at 909 ps with room at the change
 # stage (10 to 12 were tried on each layout).
 CLUSTERS = {"base": 10, "b": 11}
+# Weight of the longest chain of wire against the nets' weighted lengths
+# Options of the annealing, which 2.3's lists were written without (0):
+# --chain-weight W counts the longest chain of wire from a register through
+# the spares to a register W times against the nets' weighted lengths, and
+# --weak-penalty P makes each nanometre of a register output's half
+# perimeter past --weak-reach R cost P more.
+CHAIN_WEIGHT = 0
+WEAK_REACH = 40000
+WEAK_PENALTY = 0
+# --detour 1 adds to each distance the way round the macros, which block M1
+# to M4; --detour 2 also offers only clusters that need no such way round
+DETOUR = 0
+# --buffer-reach NM puts a spare BUFx4 on each run longer than NM (0: none)
+BUFFER_REACH = 0
+# --reach-penalty P makes each nanometre of a net past its driver's reach
+# (DRIVER_REACH by strength) cost P more
+REACH_PENALTY = 0
+DRIVER_KIND = {"INV": "x2", "XOR2": "x2", "BUF": "x4"}
+DRIVER_REACH = {"x1": 45000, "x2": 65000, "x4": 120000}
+# --clusters N offers the N nearest clusters in place of CLUSTERS (0: CLUSTERS)
+CLUSTER_COUNT = 0
 MASK = (1 << SAMPLES) - 1
 
 
@@ -144,11 +219,28 @@ def flop(cells, pattern):
 
 
 def main():
-    if len(sys.argv) != 6:
-        fail("usage: change_list.py NETLIST.v LAYOUT.def LIB_DIR VARIANT OUT.tcl")
-    netlist, def_path, lib_dir, variant, out_path = sys.argv[1:]
+    global CHAIN_WEIGHT, WEAK_REACH, WEAK_PENALTY, DETOUR, BUFFER_REACH, CLUSTER_COUNT, REACH_PENALTY
+    args = sys.argv[1:]
+    options = {"--chain-weight": 0, "--weak-reach": WEAK_REACH, "--weak-penalty": 0, "--detour": 0, "--buffer-reach": 0, "--clusters": 0, "--reach-penalty": 0}
+    while args and args[0] in options:
+        if len(args) < 2:
+            fail("option %s needs a value" % args[0])
+        options[args[0]] = int(args[1])
+        args = args[2:]
+    if len(args) != 5:
+        fail("usage: change_list.py [--chain-weight W] [--weak-reach NM] [--weak-penalty P] "
+             "NETLIST.v LAYOUT.def LIB_DIR VARIANT OUT.tcl")
+    CHAIN_WEIGHT = options["--chain-weight"]
+    WEAK_REACH = options["--weak-reach"]
+    WEAK_PENALTY = options["--weak-penalty"]
+    DETOUR = options["--detour"]
+    BUFFER_REACH = options["--buffer-reach"]
+    CLUSTER_COUNT = options["--clusters"]
+    REACH_PENALTY = options["--reach-penalty"]
+    netlist, def_path, lib_dir, variant, out_path = args
     cells, drivers, loads = read_netlist(netlist)
     places = read_places(def_path)
+    walls = read_walls(def_path, lib_dir + "/../../lef") if DETOUR else []
     functions = read_functions(lib_dir)
 
     def qn(pattern):
@@ -511,8 +603,12 @@ def main():
     for spare, (master, point, cluster) in spares.items():
         cluster_place.setdefault(cluster, point)
     nearest = sorted(cluster_place, key=lambda c: (abs(cluster_place[c][0] - centre[0]) +
-                                                   abs(cluster_place[c][1] - centre[1]), c))
-    offered = set(nearest[:CLUSTERS[variant]])
+                                                   abs(cluster_place[c][1] - centre[1]) +
+                                                   detour(walls, centre, cluster_place[c]), c))
+    if DETOUR > 1:
+        # only clusters that the registers reach without going round a macro
+        nearest = [c for c in nearest if not detour(walls, centre, cluster_place[c])]
+    offered = set(nearest[:CLUSTER_COUNT or CLUSTERS[variant]])
 
     # A gate takes the free spare nearest to the mean of its points, a spare
     # of its own kind before one that stands in for it.
@@ -578,15 +674,90 @@ def main():
     # the accumulator and on the selects that reach them.
     late = {signal for signal in signal_pins if signal.startswith(("old_", "hold_", "new_", "keep_", "set_data"))}
 
+    producer = {g[3]: g[0] for g in gates}
+
+    def signal_origin(signal, points):
+        if signal in producer and producer[signal] in position:
+            return position[producer[signal]]
+        return fixed_points[signal][0] if fixed_points[signal] else points[0]
+
     def net_cost(signal):
         points = fixed_points[signal] + [position[name] for name in signal_pins[signal]]
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
         weight = 30 if signal in weak or signal in late else 8 if signal in critical else 1
-        return weight * (max(xs) - min(xs) + max(ys) - min(ys))
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        if walls:
+            origin = signal_origin(signal, points)
+            length += sum(detour(walls, origin, point) for point in points)
+        # A register's output past WEAK_REACH misses the slew limit on M1 to M4
+        over = max(0, length - WEAK_REACH) if signal in weak else 0
+        cost = weight * length + WEAK_PENALTY * over
+        if REACH_PENALTY:
+            # each driver's reach before the slew limit, by its strength
+            if signal in weak:
+                reach = DRIVER_REACH["x1"]
+            elif signal in producer:
+                reach = DRIVER_REACH[DRIVER_KIND.get(gate_kind[producer[signal]], "x1")]
+            else:
+                reach = None
+            if reach is not None:
+                cost += REACH_PENALTY * max(0, length - reach)
+        return cost
 
     gate_signals = {g[0]: (set(g[2].values()) | {g[3]}) - {"tie"} for g in gates if g[0] in placed}
     gate_kind = {g[0]: g[1] for g in gates}
+
+    # The longest chain of wire from a register through the spares to a
+    # register: the sum of the distances from each cell to the next, over
+    # the new gates in the order of their signals. The new wiring keeps to
+    # M1 to M4, where a long chain costs more than its nets' lengths say.
+    chain_order = []
+    chain_inputs = {}
+    done = set()
+    pending = [g for g in gates if g[0] in placed]
+    while pending:
+        ready = [g for g in pending if all(sig not in by_output or by_output[sig] in done
+                                           or by_output[sig] not in placed for sig in g[2].values())]
+        if not ready:
+            fail("the new gates form a loop")
+        for g in ready:
+            chain_order.append(g[0])
+            sources_of = []
+            for sig in g[2].values():
+                if sig == "tie":
+                    continue
+                if sig in by_output and by_output[sig] in placed:
+                    sources_of.append(("gate", by_output[sig]))
+                else:
+                    net = sources.get(sig)
+                    if net and net in drivers and drivers[net][0] in places:
+                        sources_of.append(("fixed", places[drivers[net][0]]))
+            chain_inputs[g[0]] = sources_of
+            done.add(g[0])
+        pending = [g for g in pending if g[0] not in done]
+    chain_ends = collections.defaultdict(list)
+    for cell, pin, signal in moved:
+        if signal in by_output and by_output[signal] in placed and cell in places:
+            chain_ends[by_output[signal]].append(places[cell])
+
+    def longest_chain():
+        arrival = {}
+        worst = 0
+        for name in chain_order:
+            here = position[name]
+            best = 0
+            for kind, source in chain_inputs[name]:
+                if kind == "gate":
+                    there = position[source]
+                    best = max(best, arrival[source] + abs(there[0] - here[0]) + abs(there[1] - here[1])
+                               + detour(walls, there, here))
+                else:
+                    best = max(best, abs(source[0] - here[0]) + abs(source[1] - here[1]) + detour(walls, source, here))
+            arrival[name] = best
+            for end in chain_ends[name]:
+                worst = max(worst, best + abs(end[0] - here[0]) + abs(end[1] - here[1]) + detour(walls, here, end))
+        return worst
 
     def local_cost(names):
         signals = set()
@@ -598,9 +769,12 @@ def main():
     # greedy start, with a fixed seed so that the list repeats.
     annealer = random.Random(7)
     names = sorted(placed)
-    total = sum(net_cost(signal) for signal in signal_pins)
+    chain = longest_chain()
+    total = sum(net_cost(signal) for signal in signal_pins) + CHAIN_WEIGHT * chain
     best_total = total
     best_placed = dict(placed)
+    best_chain = chain
+    start_chain = chain
     steps = 200000
     for step in range(steps):
         temperature = 200.0 * (1 - step / steps) + 0.5
@@ -614,12 +788,14 @@ def main():
             before = local_cost([name])
             old = position[name]
             position[name] = spares[choice][1]
-            delta = local_cost([name]) - before
+            new_chain = longest_chain()
+            delta = local_cost([name]) - before + CHAIN_WEIGHT * (new_chain - chain)
             if delta <= 0 or annealer.random() < math.exp(-delta / temperature):
                 free[spare] = spares[spare]
                 del free[choice]
                 placed[name] = (choice, placed[name][1])
                 total += delta
+                chain = new_chain
             else:
                 position[name] = old
         else:
@@ -629,18 +805,53 @@ def main():
                 continue
             before = local_cost([name, other])
             position[name], position[other] = position[other], position[name]
-            delta = local_cost([name, other]) - before
+            new_chain = longest_chain()
+            delta = local_cost([name, other]) - before + CHAIN_WEIGHT * (new_chain - chain)
             if delta <= 0 or annealer.random() < math.exp(-delta / temperature):
                 placed[name], placed[other] = (placed[other][0], placed[name][1]), (spare, placed[other][1])
                 total += delta
+                chain = new_chain
             else:
                 position[name], position[other] = position[other], position[name]
         if total < best_total - 1e-6:
             best_total = total
             best_placed = dict(placed)
+            best_chain = chain
     placed = best_placed
     used = {spare for spare, _ in placed.values()}
     free = {spare: value for spare, value in spares.items() if spare not in used}
+
+    # A spare BUFx4 on each long run: where a register's output reaches new
+    # gates farther than BUFFER_REACH from the register, the free BUFx4
+    # nearest to it takes those far loads, if it lies within half that reach.
+    if BUFFER_REACH:
+        position = {name: spares[spare][1] for name, (spare, _) in placed.items()}
+        for signal in sorted(signal_pins):
+            if fixed_points[signal] and signal in weak:
+                origin = fixed_points[signal][0]
+            else:
+                continue
+            far = [g for g in gates if g[0] in position and signal in g[2].values()
+                   and abs(position[g[0]][0] - origin[0]) + abs(position[g[0]][1] - origin[1])
+                   + detour(walls, origin, position[g[0]]) > BUFFER_REACH]
+            if not far:
+                continue
+            buffers = sorted((abs(v[1][0] - origin[0]) + abs(v[1][1] - origin[1]) + detour(walls, origin, v[1]), k)
+                             for k, v in free.items() if v[0] == "BUFx4")
+            if not buffers or buffers[0][0] > BUFFER_REACH / 2:
+                print("change_list: no free BUFx4 near the driver of %s" % signal)
+                continue
+            spare = buffers[0][1]
+            name = "buffer_" + signal
+            output = signal + "_far"
+            for g in far:
+                for pin, value in list(g[2].items()):
+                    if value == signal:
+                        g[2][pin] = output
+            gates.append((name, "BUF", {"A": signal}, output, far[0][4]))
+            placed[name] = (spare, spares[spare][1])
+            del free[spare]
+            print("change_list: %s drives %d far gates through %s" % (signal, len(far), spare))
     for name, kind, inputs, output, serves in gates:
         if name in placed:
             continue
@@ -686,8 +897,8 @@ def main():
     out.write("}\n")
     out.close()
     clusters = sorted({spares[s][2] for s, _ in placed.values()})
-    print("change_list: %d gates on %d clusters, %d pins moved, %d sources" %
-          (len(gates), len(clusters), len(moved), len(sources)))
+    print("change_list: %d gates on %d clusters, %d pins moved, %d sources; longest chain %.1f um (greedy start %.1f)" %
+          (len(gates), len(clusters), len(moved), len(sources), best_chain / units, start_chain / units))
 
 
 if __name__ == "__main__":
