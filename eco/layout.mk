@@ -7,6 +7,7 @@ ECO_LAYOUT       := $(ECO_DIR)/layout
 ECO_CHANGE_LIST  := eco/change_list_$(VARIANT).tcl
 ECO_COMMON       := $(call hash,$(ECO_CHANGE_LIST) flow/load.tcl flow/settings.tcl $(FUNC_SDC))
 KIT_LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR          := $(FLOW_HOME)/platforms/asap7/lef
 
 # Released final DEFs (runs R13): a metal-only change fits only these.
 RELEASED_BASE_MD5_base := 203a20450a1dc49ac663aedfe7f6bef7
@@ -88,11 +89,48 @@ $(ECO_LAYOUT)/reports/timing_change_$(1).txt: $(call hash,$(ECO_LAYOUT)/change.o
 endef
 $(foreach corner,SS FF,$(eval $(call eco_timing_change,$(corner))))
 
+# ECO_ROUTE=relay (release 2.3) lays the touched nets anew from M2 up to
+# the highest layer of their old wiring. ECO_ROUTE=keep keeps their wiring
+# less what served only the pins that left them, and joins the new pins to
+# it on M1 to M4: keep_plan writes the kept DEF, keep_route's passes route
+# the new connections and keep_splice adds them to the kept DEF. Give keep
+# its own ECO_DIR, so that the two are never mixed in one folder.
+ECO_ROUTE ?= relay
+KEEP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+ifeq ($(ECO_ROUTE),keep)
+
+$(ECO_LAYOUT)/kept.def: $(call hash,$(ECO_LAYOUT)/change.odb $(ECO_LAYOUT)/reports/timing_change_SS.txt \
+		$(ECO_LAYOUT)/reports/timing_change_FF.txt eco/keep_plan.py)
+	@$(call base_check,$(LAYOUT_DIR)/final.def)
+	python3 eco/keep_plan.py $(ECO_LAYOUT)/change.def $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/reports/change_nets.txt \
+		$(ECO_LAYOUT)/reports $@ $(KEEP_LEFS)
+
+$(ECO_LAYOUT)/keep_route.nets: $(call hash,$(ECO_LAYOUT)/kept.def eco/keep_route.py eco/keep_route.tcl \
+		eco/keep_splice.py) $(ECO_COMMON)
+	@echo "== eco keep_route"
+	@/usr/bin/time -f "keep_route: %e s, %M kB" -o $(ECO_LAYOUT)/reports/keep_route.time \
+		python3 eco/keep_route.py $(ECO_LAYOUT) $(LEF_DIR) -- $(ECO_RUN) $(LAYOUT) eco/keep_route.tcl
+	@cat $(ECO_LAYOUT)/reports/keep_route.time
+
+# A trial of the routing form on some nets alone (TRIAL_NETS), for records
+.PHONY: eco-keep-trial
+eco-keep-trial: $(ECO_LAYOUT)/kept.def
+	python3 eco/keep_route.py $(ECO_LAYOUT) $(LEF_DIR) --trial $(TRIAL_NETS) -- $(ECO_RUN) $(LAYOUT) eco/keep_route.tcl
+
+$(ECO_LAYOUT)/eco.def: $(call hash,$(ECO_LAYOUT)/keep_route.nets eco/keep_splice.py)
+	python3 eco/keep_splice.py $(ECO_LAYOUT)/kept.def $(ECO_LAYOUT)/keep_route.nets $@
+
+else
+
 $(eval $(call eco_stage,route,$(ECO_LAYOUT)/change.odb $(ECO_LAYOUT)/reports/timing_change_SS.txt \
 	$(ECO_LAYOUT)/reports/timing_change_FF.txt,route.def))
 
 $(ECO_LAYOUT)/eco.def: $(call hash,$(ECO_LAYOUT)/route.def eco/splice.py)
 	python3 eco/splice.py $(ECO_LAYOUT)/change.def $(ECO_LAYOUT)/route.def $(ECO_LAYOUT)/reports/change_nets.txt $@
+
+endif
 
 $(eval $(call eco_stage,assemble,$(ECO_LAYOUT)/eco.def,eco.odb))
 
