@@ -106,7 +106,7 @@ def main():
             roles[line.split()[0]] = line.split()[1]
 
     def write_log():
-        with open(os.path.join(reports, "keep_route.txt"), "w") as out:
+        with open(os.path.join(reports, "keep_trial.txt" if trial else "keep_route.txt"), "w") as out:
             out.write("# Written by eco/keep_route.py: each routing pass, and each routed net's new\n"
                       "# wiring by layer against its kept wiring (area in square database units)\n")
             out.write("\n".join(log) + "\n")
@@ -164,9 +164,7 @@ def main():
         if failed[-1]:
             with open(os.path.join(reports, "keep_pass0.def.drc.txt")) as drc:
                 log.append("  " + " ".join(drc.read().split()))
-        with open(os.path.join(reports, "keep_trial.txt"), "w") as out:
-            out.write("# Written by eco/keep_route.py --trial: one pass over the nets named\n")
-            out.write("\n".join(log) + "\n")
+        write_log()
         print("\n".join(log))
         if bad or failed[-1]:
             fail("trial: kept wiring changed on %s; router status %d" % (" ".join(bad) or "no net", failed[-1]))
