@@ -22,8 +22,10 @@ of the frozen start of release 1.2.1 and the metal-only ECO that makes
 release 1.3, and H1 to H4 from the review of the 1.1 GHz speed grade of
 release 2.0, D1 to D5 from the review of derivative B (release 2.1),
 S1 to S5 from the review of B's 1.1 GHz grade on rows that fill its core
-(release 2.2), and U1 and U2 from the review of the metal-only ECO that
-mends the Cm after an early marker (release 2.3).
+(release 2.2), U1 and U2 from the review of the metal-only ECO that
+mends the Cm after an early marker (release 2.3), and W1 to W5 from the
+review of that mend laid on four metal masks (release 2.3.1, not yet
+released: the state of each fix is in its row).
 Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
@@ -673,3 +675,60 @@ the test or run that covers it. Bench runs are named by the testbench's
      - The errata run on the unpatched RTL (make errata, a listed miss with
        30 errors) and on the patched RTL (make eco-errata), and the
        specification's Errata section.
+   * - W1
+     - The router cannot join wiring that is held: held as special wiring,
+       a touched net is not routed; left as regular wiring it may be moved,
+       and with the top layer at M4 every net with wire above M4 is laid
+       anew, which changes V4 to M7 again (2.0's net1874).
+     - high
+     - Done in make's ECO_ROUTE=keep (eco/keep_plan.py, keep_route.py,
+       keep_route.tcl): each touched net keeps its wiring as its own regular
+       wiring, every other net is held, the top layer is the kept wiring's
+       highest and the routed nets are held to M2 to M4 as far as the
+       router can; a net whose kept wiring at V4 or above moves, or whose
+       new wiring leaves M1 to M4, is routed again alone. Two other forms
+       failed first (run K1). Open: the kept wiring below V4 of 14 (2.0)
+       and 4 (B) nets is laid again by the router, and 5 (2.0) and 3 (B)
+       nets still take V4 and above.
+     - Runs K1 (the forms, net1874 alone) and K2 (both lists); the frozen
+       item with V4 to M9 is not yet run.
+   * - W2
+     - A branch routed as a separate net cannot close its joint: it shorts
+       the held wiring or leaves an open after the merge.
+     - high
+     - Branches are routed on their own net, whose kept wiring the router
+       loads as the net's own; no separate net and no end-shape check of
+       the project's own. The splice takes the routed net's wiring whole.
+     - Run K2 (the router's checks after each pass: 0 violations); the
+       routing item of the four ECO sign-offs is not yet run.
+   * - W3
+     - Cutting a leaving pin's access leaves old metal on the pin or a
+       floating piece.
+     - high
+     - keep_plan removes a leaving pin's wiring up to its joint or its first
+       V4, cuts segments back to their last joint, gives each stub an M4
+       landing of minimum area (and a terminal for the routing, since the
+       router removes wire that ends in nothing), counts the stubs with
+       their layers and length, and removes kept M2 over a pin that moved
+       to another net, whose pieces the router joins again.
+     - Run K2 (stubs 5 on 2.0, 6 on B; 0 violations); the routing item of
+       the four ECO sign-offs is not yet run.
+   * - W4
+     - The timing budget on B rested on a misreading of run N3; the new
+       nets go back to M1 to M4.
+     - medium
+     - B was routed first and its changed registers timed at 909 ps: acc
+       misses by 32.3 ps at SS on 2.3's list (and 2.0 by 22.2 ps). The
+       generator has new options (longest chain, way round the macros,
+       reach by driver), but no list tried yet passes the change stage at
+       909 ps on both corners and the slew limit. Open.
+     - Runs K2 and K3.
+   * - W5
+     - Opening M5 for one branch would open it for every net.
+     - medium
+     - A net whose new wiring leaves M1 to M4 is routed again in a pass of
+       its own (its first pass route stands where its own pass would move
+       its kept wiring above M4), listed in keep_misses.txt with its
+       layers; 2.0's misses cross the delay line's macro column, which
+       blocks M1 to M4. The frozen item's except is not yet written.
+     - Runs K1 (net1874 alone took M5 to M7) and K2.

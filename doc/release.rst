@@ -133,10 +133,14 @@ Open weaknesses
 Release 2.2's weaknesses hold for 2.3, but for the erratum, which is
 mended. These are added:
 
-* The change needs wiring up to M7 on 2.0 and M6 on B, because a reset
-  tree net (2.0) and cm_current's outputs (B) that it joins run there
-  already, so seven (2.0) and five (B) metal masks above M4 change, where
-  the aim was M1 to M4.
+* Seven (2.0) and five (B) metal masks above M4 change, where the aim was
+  M1 to M4. They change because the route stage destroys the whole wiring
+  of each touched net and lays it anew from M2 up to the highest layer that
+  any of its old wiring used: M7 on 2.0, through a reset tree net
+  (net1874) that only gains a load, and M6 on B. The change itself needs
+  only branches from the spares to the nets that they join, and the nets
+  that it creates; release 2.3.1 is to keep the old wiring and change M1 to
+  M4 alone (runs K1 to K3 record its state).
 * B's worst setup at 1.1 GHz and SS falls from +19.1 ps to +10.7 ps on a
   changed path (group_data through the first group's multiplexer), and
   reads -1.0 ps in the flow's own extraction.
