@@ -168,6 +168,9 @@ BUFFER_REACH = 0
 REACH_PENALTY = 0
 DRIVER_KIND = {"INV": "x2", "XOR2": "x2", "BUF": "x4"}
 DRIVER_REACH = {"x1": 45000, "x2": 65000, "x4": 120000}
+# --no-copies 1 feeds the acc multiplexers from cm_current's outputs, with
+# no XOR2 copy (one in each cluster only)
+NO_COPIES = 0
 # --clusters N offers the N nearest clusters in place of CLUSTERS (0: CLUSTERS)
 CLUSTER_COUNT = 0
 MASK = (1 << SAMPLES) - 1
@@ -219,9 +222,9 @@ def flop(cells, pattern):
 
 
 def main():
-    global CHAIN_WEIGHT, WEAK_REACH, WEAK_PENALTY, DETOUR, BUFFER_REACH, CLUSTER_COUNT, REACH_PENALTY
+    global CHAIN_WEIGHT, WEAK_REACH, WEAK_PENALTY, DETOUR, BUFFER_REACH, CLUSTER_COUNT, REACH_PENALTY, NO_COPIES
     args = sys.argv[1:]
-    options = {"--chain-weight": 0, "--weak-reach": WEAK_REACH, "--weak-penalty": 0, "--detour": 0, "--buffer-reach": 0, "--clusters": 0, "--reach-penalty": 0}
+    options = {"--chain-weight": 0, "--weak-reach": WEAK_REACH, "--weak-penalty": 0, "--detour": 0, "--buffer-reach": 0, "--clusters": 0, "--reach-penalty": 0, "--no-copies": 0}
     while args and args[0] in options:
         if len(args) < 2:
             fail("option %s needs a value" % args[0])
@@ -237,6 +240,7 @@ def main():
     BUFFER_REACH = options["--buffer-reach"]
     CLUSTER_COUNT = options["--clusters"]
     REACH_PENALTY = options["--reach-penalty"]
+    NO_COPIES = options["--no-copies"]
     netlist, def_path, lib_dir, variant, out_path = args
     cells, drivers, loads = read_netlist(netlist)
     places = read_places(def_path)
@@ -490,8 +494,8 @@ def main():
     # multiplexer takes a copy from an XOR2 whose other input stays on its
     # tie, and the register's output drives one spare input only.
     def tap(bit):
-        if bit == 0:
-            return "frame_cm_n0"
+        if bit == 0 or NO_COPIES:
+            return "frame_cm_n%d" % bit
         gate("copy_cm%d" % bit, "XOR2", {"A": "frame_cm_n%d" % bit, "B": "tie"}, "frame_cm_copy%d" % bit,
              "acc%d" % bit)
         return "frame_cm_copy%d" % bit
