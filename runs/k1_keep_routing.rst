@@ -152,7 +152,9 @@ longest chain of wire from a register through the spares to a register,
 --detour adds the way round the macros, and with 2 offers only clusters
 that need none, --weak-reach and --weak-penalty, and --reach-penalty, price
 nets past their driver's reach, --buffer-reach puts a free BUFx4 near a
-register on a long run, and --clusters sets how many clusters are offered.
+register on a long run, --clusters sets how many clusters are offered, and
+--no-copies (from commit c0c6e14) feeds the acc multiplexers from
+cm_current's outputs with no XOR2 copy (68 gates in place of 75 on B).
 Each list below was written with the options given and run through the
 change stage (placement parasitics, SS, 909 ps), which must pass before
 anything is routed::
@@ -168,6 +170,12 @@ anything is routed::
     B     --chain-weight 100 --reach-penalty 100        327.3 um       acc +0.2; slew -28.2
     B     --clusters 9                                  -              no free OAI21 (low_six)
     B     --chain-weight 100 --buffer-reach 45000       325.5 um       no free BUFx4 within 22.5 um of any register
+    B     --no-copies 1 --chain-weight 100              294.8 um       acc +31.7; slew -34.8 (cm_current[6] to 2_0, 3_0)
+    B     --no-copies 1 --chain-weight 100              422.2 um       acc -83.9, group_data -114.0, p_client -129.7
+          --weak-reach 45000 --weak-penalty 1000
+    B     --no-copies 1 --chain-weight 100              308.6 um       acc +21.5, group_data -17.4; slew clean
+          --weak-reach 45000 --weak-penalty 1000
+          --reach-penalty 100
     2.0   (2.3's list)                                  308.4 um       passed (2.3)
     2.0   --detour 1                                    379.2 um       passed; the routing stopped where one net's kept
                                                                        M5 moved in its own pass (before the first-pass
@@ -176,7 +184,10 @@ anything is routed::
     2.0   --detour 2 --chain-weight 100                 316.5 um       acc -32.0
           --reach-penalty 100
 
-None passed. The cause is the spare grid of the released layouts: B has
+None passed. The last comes nearest (group_data 17.4 ps short, no slew
+miss), but on 2.3's B list the routed changed registers came out about 70
+ps worse than at the change stage (+38.0 in run N2, -32.3 in K2), so it
+was not routed. The cause is the spare grid of the released layouts: B has
 three clusters within 30 um of the mend's registers (2_2, 3_2, 3_1), five
 more at 42 to 53 um and the rest beyond 60 um, and each cluster holds one
 AOI21, one OAI21, one XOR2, one BUFx4, and two each of NAND2, NOR2 and
