@@ -168,6 +168,9 @@ BUFFER_REACH = 0
 REACH_PENALTY = 0
 DRIVER_KIND = {"INV": "x2", "XOR2": "x2", "BUF": "x4"}
 DRIVER_REACH = {"x1": 45000, "x2": 65000, "x4": 120000}
+# --temperature T starts the annealing at T (cost units: nanometres times
+# the nets' weights); 2.3's lists were written at 200
+START_TEMPERATURE = 200.0
 # --no-copies 1 feeds the acc multiplexers from cm_current's outputs, with
 # no XOR2 copy (one in each cluster only)
 NO_COPIES = 0
@@ -222,9 +225,9 @@ def flop(cells, pattern):
 
 
 def main():
-    global CHAIN_WEIGHT, WEAK_REACH, WEAK_PENALTY, DETOUR, BUFFER_REACH, CLUSTER_COUNT, REACH_PENALTY, NO_COPIES
+    global CHAIN_WEIGHT, WEAK_REACH, WEAK_PENALTY, DETOUR, BUFFER_REACH, CLUSTER_COUNT, REACH_PENALTY, NO_COPIES, START_TEMPERATURE
     args = sys.argv[1:]
-    options = {"--chain-weight": 0, "--weak-reach": WEAK_REACH, "--weak-penalty": 0, "--detour": 0, "--buffer-reach": 0, "--clusters": 0, "--reach-penalty": 0, "--no-copies": 0}
+    options = {"--chain-weight": 0, "--weak-reach": WEAK_REACH, "--weak-penalty": 0, "--detour": 0, "--buffer-reach": 0, "--clusters": 0, "--reach-penalty": 0, "--no-copies": 0, "--temperature": 200}
     while args and args[0] in options:
         if len(args) < 2:
             fail("option %s needs a value" % args[0])
@@ -241,6 +244,7 @@ def main():
     CLUSTER_COUNT = options["--clusters"]
     REACH_PENALTY = options["--reach-penalty"]
     NO_COPIES = options["--no-copies"]
+    START_TEMPERATURE = float(options["--temperature"])
     netlist, def_path, lib_dir, variant, out_path = args
     cells, drivers, loads = read_netlist(netlist)
     places = read_places(def_path)
@@ -781,7 +785,7 @@ def main():
     start_chain = chain
     steps = 200000
     for step in range(steps):
-        temperature = 200.0 * (1 - step / steps) + 0.5
+        temperature = START_TEMPERATURE * (1 - step / steps) + 0.5
         name = annealer.choice(names)
         spare = placed[name][0]
         if annealer.random() < 0.5:

@@ -184,7 +184,15 @@ anything is routed::
     2.0   --detour 2 --chain-weight 100                 316.5 um       acc -32.0
           --reach-penalty 100
 
-None passed. The last comes nearest (group_data 17.4 ps short, no slew
+With the same options as the last, the annealing's start temperature
+(--temperature, 200 in 2.3's lists, in cost units of nanometres times the
+nets' weights) gave longest chains of 308.6 (200), 393.8 (1e5), 295.8
+(1e6) and 342.1 um (1e7): about 300 um is what B's clusters allow for the
+eleven or so gates from cm_current through the compare, keep and the
+multiplexer to acc, with the three nearest clusters 18 to 29 um from the
+registers and 25 to 40 um apart.
+
+None passed. The last list of the table comes nearest (group_data 17.4 ps short, no slew
 miss), but on 2.3's B list the routed changed registers came out about 70
 ps worse than at the change stage (+38.0 in run N2, -32.3 in K2), so it
 was not routed. The cause is the spare grid of the released layouts: B has
