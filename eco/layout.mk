@@ -89,13 +89,14 @@ $(ECO_LAYOUT)/reports/timing_change_$(1).txt: $(call hash,$(ECO_LAYOUT)/change.o
 endef
 $(foreach corner,SS FF,$(eval $(call eco_timing_change,$(corner))))
 
-# ECO_ROUTE=relay (release 2.3) lays the touched nets anew from M2 up to
-# the highest layer of their old wiring. ECO_ROUTE=keep keeps their wiring
-# less what served only the pins that left them, and joins the new pins to
-# it on M1 to M4: keep_plan writes the kept DEF, keep_route's passes route
-# the new connections and keep_splice adds them to the kept DEF. Give keep
-# its own ECO_DIR, so that the two are never mixed in one folder.
-ECO_ROUTE ?= relay
+# ECO_ROUTE=keep (release 2.3.1, the default) keeps the touched nets'
+# wiring less what served only the pins that left them, and joins the new
+# pins to it on M1 to M4: keep_plan writes the kept DEF, keep_route's passes
+# route the new connections and keep_splice adds them to the kept DEF.
+# ECO_ROUTE=relay is release 2.3's stage, which lays the touched nets anew
+# from M2 up to the highest layer of their old wiring; 2.3's layouts are
+# built from its release commit, and relay needs an ECO_DIR of its own.
+ECO_ROUTE ?= keep
 KEEP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 

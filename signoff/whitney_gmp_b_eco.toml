@@ -1,5 +1,5 @@
 # ==========================================================================
-# whitney_gmp_b_eco.toml    Sign-off of release 2.3, the ECO on B's layout
+# whitney_gmp_b_eco.toml    Sign-off of release 2.3.1, the ECO on B's layout
 # ==========================================================================
 # whitney_gmp_b.toml on the patched copy (eco/eco.mk): its design file and
 # netlist, the ECO's layout, and B's 2.2 layout as the frozen start
@@ -90,17 +90,21 @@ reason = "asynchronous reset pins, each into the two-stage synchronizer of its o
 # --------------------------------------------------------------------------
 
 # A metal-only change: every cell of 2.2 stays as it is, fill included. The
-# changed nets are routed again from M2 up to the highest layer of their old
-# wiring, M6 (eco/route.tcl), so the listed layers above it are kept. The
-# start is 2.2's final DEF as make rebuilds it, held to the released MD5.
+# touched nets keep their wiring, less what served only the pins that left
+# them, and the new connections are routed on M1 to M4 (eco/keep_plan.py,
+# keep_route.py), so V4 and up are kept but for the nets whose new wiring
+# leaves M1 to M4 even when routed alone (reports/keep_misses.txt), named
+# under except: misses of the four-mask aim. The start is 2.2's final DEF
+# as make rebuilds it, held to the released MD5.
 [frozen]
 start  = "build/b/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change of release 2.3 on release 2.2's layout"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["_03235_", "_03236_", "_09266_"]
+reason = "metal-only change of release 2.3.1 on release 2.2's layout; the nets under except reach spares that M1 to M4 do not reach, over V4 and up"
 
 # --------------------------------------------------------------------------
-# Goals of release 2.3
+# Goals of release 2.3, which 2.3.1 keeps
 # --------------------------------------------------------------------------
 
 [[goal]]
