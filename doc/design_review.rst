@@ -24,8 +24,8 @@ release 2.0, D1 to D5 from the review of derivative B (release 2.1),
 S1 to S5 from the review of B's 1.1 GHz grade on rows that fill its core
 (release 2.2), U1 and U2 from the review of the metal-only ECO that
 mends the Cm after an early marker (release 2.3), and W1 to W5 from the
-review of that mend laid on four metal masks (release 2.3.1, not yet
-released: the state of each fix is in its row).
+review of that mend laid on four metal masks (release 2.3.1, signed off
+but not yet released: the state of each fix is in its row).
 Every finding is listed below with its fix and
 the test or run that covers it. Bench runs are named by the testbench's
 +test option, and flow runs by their name in the table of runs.
@@ -689,9 +689,9 @@ the test or run that covers it. Bench runs are named by the testbench's
        new wiring leaves M1 to M4, is routed again alone. Two other forms
        failed first (run K1). Open: the kept wiring below V4 of 14 (2.0)
        and 4 (B) nets is laid again by the router, and 5 (2.0) and 3 (B)
-       nets still take V4 and above.
-     - Runs K1 (the forms, net1874 alone) and K2 (both lists); the frozen
-       item with V4 to M9 is not yet run.
+       nets still take V4 and above (under the frozen item's except).
+     - Runs K1 (the forms, net1874 alone) and K2 (both lists), and the
+       frozen item with V4 to M9 of the four ECO sign-offs (run K5).
    * - W2
      - A branch routed as a separate net cannot close its joint: it shorts
        the held wiring or leaves an open after the merge.
@@ -699,8 +699,8 @@ the test or run that covers it. Bench runs are named by the testbench's
      - Branches are routed on their own net, whose kept wiring the router
        loads as the net's own; no separate net and no end-shape check of
        the project's own. The splice takes the routed net's wiring whole.
-     - Run K2 (the router's checks after each pass: 0 violations); the
-       routing item of the four ECO sign-offs is not yet run.
+     - Run K2 (the router's checks after each pass: 0 violations) and the
+       routing item of the four ECO sign-offs (run K5).
    * - W3
      - Cutting a leaving pin's access leaves old metal on the pin or a
        floating piece.
@@ -711,18 +711,19 @@ the test or run that covers it. Bench runs are named by the testbench's
        router removes wire that ends in nothing), counts the stubs with
        their layers and length, and removes kept M2 over a pin that moved
        to another net, whose pieces the router joins again.
-     - Run K2 (stubs 5 on 2.0, 6 on B; 0 violations); the routing item of
-       the four ECO sign-offs is not yet run.
+     - Run K2 (stubs 5 on 2.0, 6 on B; 0 violations) and the routing item
+       of the four ECO sign-offs (run K5).
    * - W4
      - The timing budget on B rested on a misreading of run N3; the new
        nets go back to M1 to M4.
      - medium
      - B was routed first and its changed registers timed at 909 ps: acc
-       misses by 32.3 ps at SS on 2.3's list (and 2.0 by 22.2 ps). The
-       generator has new options (longest chain, way round the macros,
-       reach by driver), but no list tried yet passes the change stage at
-       909 ps on both corners and the slew limit. Open.
-     - Runs K2 and K3.
+       reads 32.3 ps short at SS in the flow's extraction on 2.3's list (2.0
+       22.2 ps), and meets by 0.4 ps (B) and 5.7 ps (2.0) in the sign-off.
+       The generator has new options (longest chain, way round the macros,
+       reach by driver, no copies), but no list tried passes the change
+       stage with more room; 2.3's lists stay.
+     - Runs K2 and K3, and the 1.1 GHz ECO sign-offs (run K5).
    * - W5
      - Opening M5 for one branch would open it for every net.
      - medium
@@ -730,5 +731,7 @@ the test or run that covers it. Bench runs are named by the testbench's
        its own (its first pass route stands where its own pass would move
        its kept wiring above M4), listed in keep_misses.txt with its
        layers; 2.0's misses cross the delay line's macro column, which
-       blocks M1 to M4. The frozen item's except is not yet written.
-     - Runs K1 (net1874 alone took M5 to M7) and K2.
+       blocks M1 to M4. The frozen item names those nets under except and
+       the release note lists them as misses of the four-mask aim.
+     - Runs K1 (net1874 alone took M5 to M7) and K2, and the frozen item of
+       the four ECO sign-offs (run K5).

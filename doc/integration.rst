@@ -726,6 +726,27 @@ The cause was not found from the two reports and the view. Not read: the
 view's own characterization session, in which axi_clk's six delay buffers
 ahead of B's tree were timed.
 
+Release 2.3.1
+=============
+
+Release 2.3.1 (signed off, not yet released) lays 2.3's change on 2.2's
+layouts again, keeping the touched nets' wiring. Cells, outline, pins, pin
+shapes and pin order are 2.2's, as in 2.3, and the frozen items keep V4 to
+M9 but for 5 (2.0) and 3 (B) nets (run K5). Against 2.3's views:
+
+=========== ============================================================================
+View        Change against release 2.3
+=========== ============================================================================
+GDS         M1 to M4 and V1 to V3 change; V4 to M6 on the 8 nets under except only
+LEF         size, pins and pin shapes as 2.2's; obstructions on M5 and M6 differ from
+            2.2's by the nets under except (2.0: 2 gone and 1 new shape on M5, 6 and 3
+            on M6; B: 2 and 5 on M5, 30 and 21 on M6)
+Netlist     the same spare gates joined as in 2.3
+SPEF        the touched nets, with their kept wiring and stubs
+SDC         unchanged in form
+Liberty     arcs of the same ports; the mended registers' internal paths only
+=========== ============================================================================
+
 Figures not measured
 ====================
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 2.3
+.. release.rst    Whitney-GMP releases 1.0 to 2.3.1
 .. ============================================================================
 
 =========================
@@ -7,6 +7,69 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+Release 2.3.1 (signed off, not released)
+========================================
+
+Contents
+--------
+
+Release 2.3.1 lays 2.3's mend on the released layouts of 2.0 and B so that
+the touched nets keep their wiring, less what served only the pins that
+left them, and only the new connections are routed, on M1 to M4. The
+function, PARAM's revision (2), the patched RTL, bench and model copies,
+the change lists and the limits are 2.3's; eco/rtl.patch's comment on the
+first boundary now names cm_current (no logic change, netlists equal).
+
+===================================== ==================================================
+Item                                  Change against 2.3
+===================================== ==================================================
+Routing of the change                 eco/keep_plan.py (kept wiring, stubs, roles),
+                                      keep_route.py and keep_route.tcl (passes: the kept
+                                      wiring loaded as each net's own, every other net
+                                      held, a net routed again alone where it left M1
+                                      to M4 or moved kept wiring at V4 up),
+                                      keep_splice.py; make's default ECO_ROUTE=keep
+Change list generator                 options for the spares' placement, all off
+Sign-off configurations               the four ECO configurations: frozen V4 to M9 with
+                                      5 (2.0) and 3 (B) nets under except
+Records                               runs K1 to K5
+===================================== ==================================================
+
+What was run
+------------
+
+Run K5 at commit a887fca: both ECO layouts built again from empty folders
+(final DEF MD5 2.0 e9bacf51c0ee13aa843c1b901fcb1160, B
+960dc4cfdb81b444031bcb180ae54757), the four ECO configurations signed off
+with ``--record`` (SIGNOFF PASS, 29 passed each), and 2.2's own checks on
+both ECO folders at both grades, each step alone. Worst setup at SS: 2.0
++64.9 and +5.7 ps, B +64.8 and +0.4 ps at 1.0 and 1.1 GHz; hold and shift
+hold as in 2.3; power, IR drop, throughput, latency, duty and the egress
+windows as in 2.3 (runs/k1_keep_routing.rst).
+
+What was not run
+----------------
+
+* ``--release`` and the release run (make signoff on a clean checkout with
+  an empty build folder and HOME); 2.3.1 is not released until they pass.
+* The abstract's obstructions on M5 and M6 differ from 2.2's by the nets
+  under except; make eco-lef reports them and judges size and pins only.
+
+Open weaknesses
+---------------
+
+2.3's weaknesses hold for 2.3.1 but for the upper masks. These are added:
+
+* 8 nets take V4 to M6 to reach their spares (2.0: four across the delay
+  line's macro column, one by a long run; B: three to clusters about 50 um
+  west of the registers), so their masks from V4 up change.
+* At 1.1 GHz the acc paths meet by 5.7 ps (2.0) and 0.4 ps (B) in the
+  sign-off, and the flow's own extraction reads them 22.2 and 32.3 ps
+  short. B's spare grid allows little better (run K3).
+* The router laid again the kept wiring below V4 of 14 nets on 2.0 and 4
+  on B (tie nets under moved pins and 7 branch nets on 2.0), within M1 to
+  M4.
 
 Release 2.3
 ===========
@@ -139,8 +202,8 @@ mended. These are added:
   any of its old wiring used: M7 on 2.0, through a reset tree net
   (net1874) that only gains a load, and M6 on B. The change itself needs
   only branches from the spares to the nets that they join, and the nets
-  that it creates; release 2.3.1 is to keep the old wiring and change M1 to
-  M4 alone (runs K1 to K3 record its state).
+  that it creates; release 2.3.1 keeps the old wiring and changes M1 to M4
+  alone but for 8 nets (runs K1 to K5).
 * B's worst setup at 1.1 GHz and SS falls from +19.1 ps to +10.7 ps on a
   changed path (group_data through the first group's multiplexer), and
   reads -1.0 ps in the flow's own extraction.

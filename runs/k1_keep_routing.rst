@@ -1,22 +1,21 @@
 .. ============================================================================
-.. k1_keep_routing.rst    Runs K1 to K3, the mend of 2.3 on four metal masks
+.. k1_keep_routing.rst    Runs K1 to K5, the mend of 2.3 on four metal masks
 .. ============================================================================
 
 ========================================================
-K1 to K3, the mend of release 2.3 on four metal masks
+K1 to K5, the mend of release 2.3 on four metal masks
 ========================================================
 
 Release 2.3.1 is to lay 2.3's mend on the released layouts of 2.0 (final
 DEF MD5 203a2045...) and B (9f0fdf16...) so that only M1 to M4 and V1 to
 V3 change: every touched net keeps its old wiring, less what served only
-the pins that left it, and only the new connections are routed (plan,
-section on release 2.3.1; review W1 to W5). These runs found a routing form
-that does this on most nets, and the two things that still stop the
-release: the changed registers at 909 ps, and a few branches that leave M1
-to M4. Nothing here is signed off; 2.3 stays the current release, built by
-make's default ECO_ROUTE=relay.
+the pins that left it, and only the new connections are routed (design
+review, rows W1 to W5). K1 to K4 found a routing form
+that does this on all but 8 nets and tried change lists and trial
+sign-offs; K5 signed off the four ECO configurations in that form. The
+release run has not been run, so 2.3 stays the current release.
 
-Every figure below comes from commit f096da3 with 2.3's change lists,
+Every figure of K1 to K4 comes from commit f096da3 with 2.3's change lists,
 built from an empty ECO folder with::
 
     make VARIANT=base ECO_ROUTE=keep ECO_DIR=build/eco_p1 CPUS=0-6 THREADS=7 eco-timing
@@ -24,7 +23,7 @@ built from an empty ECO folder with::
 
 and the trials with ``make ... eco-keep-trial TRIAL_NETS="..."`` in the
 same folders. Timing is the flow's own extraction (eco/timing.tcl), one
-corner a session; the sign-off command has not judged these layouts.
+corner a session; the sign-off command judged these layouts in K4 only.
 
 K1, the routing form
 ====================
@@ -207,19 +206,114 @@ M1 to M4 from an x1 driver reaches the slew limit. 2.0's list has the same
 make-up (7 AOI21, 10 OAI21, 18 NAND2, 7 XOR2) and the macro column beside
 its registers.
 
+K4, trial sign-offs of K2's layouts at 1.0 GHz
+===============================================
+
+signoff/whitney_gmp_keep.toml and whitney_gmp_b_keep.toml are the 1.0 GHz
+ECO configurations of 2.3 with K2's layouts (build/eco_p1 and
+build/b/eco_p1) and the frozen layers V4 to M9, the nets of
+keep_misses.txt under except. They are trials of the routing form, not
+release configurations. A run of the logic, layout, decks and project
+groups (``--only logic,layout,decks,project``) passed every check that it
+ran on both layouts::
+
+    PASS  frozen       16 of 16 items passed     (V4 to M9 against 2.2's rebuilt final DEF, 5 and 3 nets excepted)
+    PASS  routing      6 of 6 items passed       (no open, no short: every joint of a branch to its kept wiring)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF FAIL whitney_gmp_b_keep (not signed off): 15 passed; failed: goals, record; ...
+
+goals failed only on figures of groups that were not run (the bench's
+throughput and latency), and record because the configurations had no
+row yet. Figures of the same runs, 2.0 and B (2.3's in brackets, run N5)::
+
+    cells added, removed, moved, resized   0, 0, 0, 0           0, 0, 0, 0
+    nets rerouted                          169                  169
+    wire length                            324,662 um (323,975) 339,425 um (338,856)
+    M2 / M3 / M4 / M5 / M6 / M7            52,615 / 84,877 / 81,306 / 43,561 / 54,765 / 7,539 um
+                                                                49,301 / 92,857 / 71,700 / 57,063 / 57,419 / 11,085 um
+    power, static IR drop                  56.42 mW, 2.16%      55.85 mW, 2.09%
+
+The same trial configurations at 1.1 GHz, with ``--only slack,electrical``,
+passed both checks: setup at SS +5.7 ps (2.0) and +0.4 ps (B), where the
+flow's own extraction read acc at -22.2 and -32.3 ps (K2). The sign-off's
+extraction and timing read the changed paths about 28 to 33 ps better than
+the flow's, as it read 2.3's group_data on B +10.7 against the flow's -1.0
+(run N5). With ``--record``, whitney_gmp_keep and whitney_gmp_b_keep then
+ended SIGNOFF PASS (29 passed each).
+
+K5, the four ECO sign-offs of 2.3.1
+===================================
+
+At commit a887fca make's default routing is ECO_ROUTE=keep and the four
+ECO configurations keep V4 to M9 frozen, the nets of keep_misses.txt under
+except. build/eco and build/b/eco were emptied and built again with
+``make eco-timing`` (seven threads), then ``make eco-synth``: the final
+DEFs equal K2's (2.0 e9bacf51c0ee13aa843c1b901fcb1160, B
+960dc4cfdb81b444031bcb180ae54757), and the patched copy's netlists are
+2.3's byte for byte. Each configuration ran with ``--record``, two at a
+time on seven cores (a first start of three runs beside the own checks ran
+out of memory and was run again)::
+
+    SIGNOFF PASS whitney_gmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS whitney_gmp_1100mhz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS whitney_gmp_b_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS whitney_gmp_b_1100mhz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 2.2's own checks on the ECO folders (the steps of make signoff's
+ECO lists, each alone) passed: eco-check-change-list, eco-check-bad-base,
+eco-check-bad-change, eco-check-bad-timing, eco-lef, eco-check-bad-lef,
+eco-final-errata and the ten eco-own checks at 1.0 GHz on both layouts,
+and clock-report, check-handoff-sdc, check-timing-model and lane-slack at
+1.1 GHz (with check-bad-handoff-derate on B). ``--release`` was not run,
+and neither was the release run.
+
+Slacks per mode and corner (ps; 2.3's in brackets, run N5)::
+
+    2.0 1.0 GHz  setup func SS/TT/FF  +64.9/+65.4/+64.8  (+64.9/+65.5/+64.9)
+                 hold func            +25.2/+16.3/+9.8   (same)   shift +25.2/+16.3/+9.5 (same)
+    2.0 1.1 GHz  setup func           +5.7/+21.7/+21.1   (+21.2/+21.8/+21.2)
+                 hold func            +23.2/+16.3/+9.8   (same)   shift +25.2/+16.3/+9.5 (same)
+    B 1.0 GHz    setup func           +64.8/+63.3/+62.8  (same)
+                 hold func            +25.0/+16.5/+10.4  (same)   shift +25.0/+15.4/+9.6 (same)
+    B 1.1 GHz    setup func           +0.4/+19.6/+19.1   (+10.7/+19.6/+19.1)
+                 hold func            +21.2/+16.5/+10.4  (same)   shift +25.0/+15.4/+9.6 (same)
+
+Other figures, 2.0 and B (1.0 / 1.1 GHz)::
+
+    power                    56.42 / 61.83 mW         55.85 / 61.25 mW
+    static IR drop           2.16 / 2.37%             2.09 / 2.30%
+    egress window, flow flat SS +51.8 / +8.2 ps       SS +51.5 / +7.8 ps
+    tx_clkN duty distortion  10.7 / 10.7 ps (<= 20 / 18.2)   12.8 / 12.8 ps
+    throughput, latency      128 / 140.81 Gb/s, 22    128 / 140.81 Gb/s, 22
+    mutants (control)        93.3% (95.0%)            93.3% (95.0%)
+    lines / branches         99.7 / 98.4% (1.0 GHz), 99.4% lines (1.1 GHz), both layouts
+    cells added, removed, moved, resized   0
+    nets rerouted            169 (<= 338)             169
+    wire length              324,662 um (2.3 323,975) 339,425 um (2.3 338,856)
+    spares used              76, 356 left             75, 357 left
+    abstract                 size and 424 pins unchanged; M5 and M6 obstructions differ (K2)
+
+The 1.1 GHz grades meet by less than in 2.3: the acc paths, now laid on M1
+to M4 through the same spares, are the worst at SS (2.0: from
+u_ingress.m_word[6] to acc[3], +5.7 ps; B: from cm_current[5] to acc[5],
++0.4 ps).
+
 Open
 ====
 
-* B and 2.0 at 1.1 GHz: acc misses at 909 ps on M1 to M4 with 2.3's
-  lists, and no list tried passes the change stage. The next step is a
-  mapping with fewer gates of one-a-cluster kinds (the seven XOR2 copies,
-  the acc multiplexers), so that the chain fits the clusters within about
-  50 um; then both lists are written again and routed, B first.
+* At 1.1 GHz the changed acc paths meet by 5.7 ps (2.0) and 0.4 ps (B) in
+  the sign-off; the flow's own extraction reads them 22.2 and 32.3 ps
+  short. No change list tried passes the change stage at 909 ps with more
+  room (K3).
 * 8 nets (5 on 2.0, 4 of them across the macro column; 3 on B) take V4 to
-  M6; the frozen item keeps V4 to M9 and would name them under except.
+  M6 and stand under the frozen item's except: misses of the four-mask
+  aim. The abstracts' obstructions on M5 and M6 differ by them.
 * The router laid again the kept wiring below V4 of 14 nets on 2.0 and 4
   on B (tie nets whose kept M2 lay over moved pins, and 7 branch nets on
   2.0, by a few nm2 to 0.16 um2 each, reports/keep_moved.txt); their
   masks are M1 to M4, but the plan asks for their old wiring kept.
-* The four ECO configurations still name 2.3's frozen layers (V7 and V6
-  up); no sign-off has judged a layout of this form.
+* ``--release`` and the release run (make signoff on a clean checkout)
+  have not been run on 2.3.1.

@@ -97,6 +97,12 @@ R14   776841a      ECO 1.1    43,182       +21.2     0         +9.5      0      
 R14   776841a      B ECO 1.1  43,723       +10.7     0         +9.6      0          0         6,848 + 7,188
 K2    f096da3      keep rtd   43,182       -22.2     -         +29.2 FF  -          0         -
 K2    f096da3      B keep rtd 43,723       -32.3     -         +32.4 FF  -          0         -
+K4    f096da3      keep 1.0   43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+K4    f096da3      B keep 1.0 43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+K5    a887fca      ECO 1.0    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
+K5    a887fca      ECO 1.1    43,182       +5.7      0         +9.5      0          0         6,886 + 7,188
+K5    a887fca      B ECO 1.0  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
+K5    a887fca      B ECO 1.1  43,723       +0.4      0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 K2's WNS and hold are those of the changed registers at 909 ps in the
@@ -138,4 +144,4 @@ Records
 * `R13, the release run of 2.2 <r13_release.rst>`_
 * `N1 to N5, the metal-only mend of release 2.3 <n1_cm_mend_eco.rst>`_
 * `R14, the release run of 2.3 <r14_release.rst>`_
-* `K1 to K3, the mend of 2.3 on four metal masks <k1_keep_routing.rst>`_
+* `K1 to K5, the mend of 2.3 on four metal masks <k1_keep_routing.rst>`_

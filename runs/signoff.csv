@@ -42,11 +42,11 @@ whitney_gmp_1100mhz_eco,exceptions,7
 whitney_gmp_1100mhz_eco,hold_slack_ns,0.009472
 whitney_gmp_1100mhz_eco,max_delays_ns,0.909
 whitney_gmp_1100mhz_eco,period_ns,0.909
-whitney_gmp_1100mhz_eco,power_mw,61.8347
-whitney_gmp_1100mhz_eco,setup_slack_ns,0.021196
+whitney_gmp_1100mhz_eco,power_mw,61.8311
+whitney_gmp_1100mhz_eco,setup_slack_ns,0.005719
 whitney_gmp_1100mhz_eco,synth_cells,38607
 whitney_gmp_1100mhz_eco,timed_endpoints,40410
-whitney_gmp_1100mhz_eco,wire_length_um,323975
+whitney_gmp_1100mhz_eco,wire_length_um,324662
 whitney_gmp_b,bench_latency_cycles,22
 whitney_gmp_b,bench_latency_spread_cycles,0
 whitney_gmp_b,bench_throughput_gbps,128
@@ -90,11 +90,11 @@ whitney_gmp_b_1100mhz_eco,exceptions,7
 whitney_gmp_b_1100mhz_eco,hold_slack_ns,0.009636
 whitney_gmp_b_1100mhz_eco,max_delays_ns,0.909
 whitney_gmp_b_1100mhz_eco,period_ns,0.909
-whitney_gmp_b_1100mhz_eco,power_mw,61.2497
-whitney_gmp_b_1100mhz_eco,setup_slack_ns,0.010681
+whitney_gmp_b_1100mhz_eco,power_mw,61.2537
+whitney_gmp_b_1100mhz_eco,setup_slack_ns,0.000431
 whitney_gmp_b_1100mhz_eco,synth_cells,38389
 whitney_gmp_b_1100mhz_eco,timed_endpoints,40330
-whitney_gmp_b_1100mhz_eco,wire_length_um,338856
+whitney_gmp_b_1100mhz_eco,wire_length_um,339425
 whitney_gmp_b_eco,bench_latency_cycles,22
 whitney_gmp_b_eco,bench_latency_spread_cycles,0
 whitney_gmp_b_eco,bench_throughput_gbps,128
@@ -106,11 +106,27 @@ whitney_gmp_b_eco,exceptions,7
 whitney_gmp_b_eco,hold_slack_ns,0.009636
 whitney_gmp_b_eco,max_delays_ns,1
 whitney_gmp_b_eco,period_ns,1
-whitney_gmp_b_eco,power_mw,55.8454
-whitney_gmp_b_eco,setup_slack_ns,0.062826
+whitney_gmp_b_eco,power_mw,55.8491
+whitney_gmp_b_eco,setup_slack_ns,0.062821
 whitney_gmp_b_eco,synth_cells,38389
 whitney_gmp_b_eco,timed_endpoints,40330
-whitney_gmp_b_eco,wire_length_um,338856
+whitney_gmp_b_eco,wire_length_um,339425
+whitney_gmp_b_keep,bench_latency_cycles,22
+whitney_gmp_b_keep,bench_latency_spread_cycles,0
+whitney_gmp_b_keep,bench_throughput_gbps,128
+whitney_gmp_b_keep,cell_area_um2,6847.66
+whitney_gmp_b_keep,core_area_um2,27528.7
+whitney_gmp_b_keep,die_area_um2,28993.3
+whitney_gmp_b_keep,excepted_endpoints,136
+whitney_gmp_b_keep,exceptions,7
+whitney_gmp_b_keep,hold_slack_ns,0.009636
+whitney_gmp_b_keep,max_delays_ns,1
+whitney_gmp_b_keep,period_ns,1
+whitney_gmp_b_keep,power_mw,55.8491
+whitney_gmp_b_keep,setup_slack_ns,0.062821
+whitney_gmp_b_keep,synth_cells,38389
+whitney_gmp_b_keep,timed_endpoints,40330
+whitney_gmp_b_keep,wire_length_um,339425
 whitney_gmp_eco,bench_latency_cycles,22
 whitney_gmp_eco,bench_latency_spread_cycles,0
 whitney_gmp_eco,bench_throughput_gbps,128
@@ -122,8 +138,24 @@ whitney_gmp_eco,exceptions,7
 whitney_gmp_eco,hold_slack_ns,0.009472
 whitney_gmp_eco,max_delays_ns,1
 whitney_gmp_eco,period_ns,1
-whitney_gmp_eco,power_mw,56.4239
-whitney_gmp_eco,setup_slack_ns,0.064876
+whitney_gmp_eco,power_mw,56.4206
+whitney_gmp_eco,setup_slack_ns,0.064778
 whitney_gmp_eco,synth_cells,38607
 whitney_gmp_eco,timed_endpoints,40410
-whitney_gmp_eco,wire_length_um,323975
+whitney_gmp_eco,wire_length_um,324662
+whitney_gmp_keep,bench_latency_cycles,22
+whitney_gmp_keep,bench_latency_spread_cycles,0
+whitney_gmp_keep,bench_throughput_gbps,128
+whitney_gmp_keep,cell_area_um2,6885.99
+whitney_gmp_keep,core_area_um2,27528.7
+whitney_gmp_keep,die_area_um2,28993.3
+whitney_gmp_keep,excepted_endpoints,136
+whitney_gmp_keep,exceptions,7
+whitney_gmp_keep,hold_slack_ns,0.009472
+whitney_gmp_keep,max_delays_ns,1
+whitney_gmp_keep,period_ns,1
+whitney_gmp_keep,power_mw,56.4206
+whitney_gmp_keep,setup_slack_ns,0.064778
+whitney_gmp_keep,synth_cells,38607
+whitney_gmp_keep,timed_endpoints,40410
+whitney_gmp_keep,wire_length_um,324662
