@@ -88,18 +88,7 @@ class Tech:
                     index += 1
             elif words[:1] == ["VIA"] and len(words) >= 2:
                 name = words[1]
-                shapes = []
-                layer = None
-                index += 1
-                while not lines[index].split()[:2] == ["END", name]:
-                    inner = lines[index].replace(";", " ").split()
-                    if inner[:1] == ["LAYER"]:
-                        layer = inner[1]
-                    elif inner[:1] == ["RECT"]:
-                        x1, y1, x2, y2 = (self.units(v) for v in inner[1:5])
-                        shapes.append((layer, (x1, y1, x2, y2)))
-                    index += 1
-                self.vias[name] = shapes
+                self.vias[name], index = self.shapes(lines, index + 1, name, "via " + name)
             elif words[:1] == ["MACRO"] and len(words) == 2:
                 name = words[1]
                 size = None
@@ -111,26 +100,29 @@ class Tech:
                         size = (self.units(inner[1]), self.units(inner[3]))
                     elif inner[:1] == ["PIN"]:
                         pin = inner[1]
-                        shapes = []
-                        layer = None
-                        index += 1
-                        while not lines[index].split()[:2] == ["END", pin]:
-                            deeper = lines[index].replace(";", " ").split()
-                            if deeper[:1] == ["LAYER"]:
-                                layer = deeper[1]
-                            elif deeper[:1] == ["RECT"]:
-                                x1, y1, x2, y2 = (self.units(v) for v in deeper[1:5])
-                                shapes.append((layer, (x1, y1, x2, y2)))
-                            elif deeper[:1] == ["POLYGON"]:
-                                fail("polygon pin %s/%s is not read" % (name, pin))
-                            index += 1
-                        pins[pin] = shapes
+                        pins[pin], index = self.shapes(lines, index + 1, pin, "pin %s/%s" % (name, pin))
                     elif inner[:1] == ["OBS"]:
                         while not lines[index].split()[:1] == ["END"]:
                             index += 1
                     index += 1
                 self.macros[name] = (size, pins)
             index += 1
+
+    def shapes(self, lines, index, end, what):
+        """Rectangles by layer from lines[index] up to 'END end', and the
+        index of that line."""
+        shapes = []
+        layer = None
+        while not lines[index].split()[:2] == ["END", end]:
+            words = lines[index].replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(self.units(v) for v in words[1:5])))
+            elif words[:1] == ["POLYGON"]:
+                fail("polygon of %s is not read" % what)
+            index += 1
+        return shapes, index
 
     def level(self, layer):
         return self.order.index(layer)
@@ -314,22 +306,10 @@ def parse_wiring(lines, tech, net):
         else:
             if len(points) != 2:
                 fail("net %s: path line not read: %r" % (net, line))
-            (x1, y1, e1), (x2, y2, e2) = points
-            half = tech.width[layer] // 2
-            e1 = half if e1 is None else e1
-            e2 = half if e2 is None else e2
-            if y1 == y2:
-                lo, hi = (x1, e1), (x2, e2)
-                if x1 > x2:
-                    lo, hi = hi, lo
-                rect = (lo[0] - lo[1], y1 - half, hi[0] + hi[1], y1 + half)
-            elif x1 == x2:
-                lo, hi = (y1, e1), (y2, e2)
-                if y1 > y2:
-                    lo, hi = hi, lo
-                rect = (x1 - half, lo[0] - lo[1], x1 + half, hi[0] + hi[1])
-            else:
+            (x1, y1, _), (x2, y2, _) = points
+            if x1 != x2 and y1 != y2:
                 fail("net %s: diagonal segment %r" % (net, line))
+            rect = segment_rect(tech, layer, points)
             elements.append(Element(number, "seg", layer, [(layer, rect)], points=points))
     return elements
 
@@ -380,9 +360,9 @@ def segment_rect(tech, layer, points):
     e1 = half if e1 is None else e1
     e2 = half if e2 is None else e2
     if y1 == y2:
-        lo, hi = sorted([(x1, e1), (x2, e2)])
+        lo, hi = ((x1, e1), (x2, e2)) if x1 <= x2 else ((x2, e2), (x1, e1))
         return (lo[0] - lo[1], y1 - half, hi[0] + hi[1], y1 + half)
-    lo, hi = sorted([(y1, e1), (y2, e2)])
+    lo, hi = ((y1, e1), (y2, e2)) if y1 <= y2 else ((y2, e2), (y1, e1))
     return (x1 - half, lo[0] - lo[1], x1 + half, hi[0] + hi[1])
 
 

@@ -195,8 +195,7 @@ def main():
         if bad:
             # its own pass moved its kept wiring at V4 or above: the first
             # pass's route stands if that one kept it
-            _, first_new = compare(tech, kept_entries[name], first[name], name)
-            first_lost, _ = compare(tech, kept_entries[name], first[name], name)
+            first_lost, first_new = compare(tech, kept_entries[name], first[name], name)
             if any(l not in LOW_LAYERS for l in first_lost):
                 write_log()
                 fail("net %s changed its kept wiring at V4 or above in both passes" % name)

@@ -12,6 +12,7 @@
 # the nets to route are held to M2 to M4 as far as the router can.
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_kit_lefs
 read_def $build/$::env(ECO_KEEP_INPUT)
@@ -28,8 +29,6 @@ close $channel
 # Held nets, and the top layer of the kept wiring
 # ----------------------------------------------------------------------------
 
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set held 0
 set held_shapes 0
 set nets {}
@@ -37,45 +36,16 @@ set top_number [[[ord::get_db_tech] findLayer M4] getNumber]
 set top_name M4
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
     if {[dict exists $to_route [$net getName]]} {
         lappend nets $net
-        if {$wire ne "NULL"} {
-            $iterator begin $wire
-            while {[$iterator next $shape]} {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
-                } else {
-                    set layer [$shape getTechLayer]
-                }
-                if {[$layer getNumber] > $top_number} {
-                    set top_number [$layer getNumber]
-                    set top_name [$layer getName]
-                }
-            }
+        set layer [hold::top_layer [$net getWire]]
+        if {$layer ne "NULL" && [$layer getNumber] > $top_number} {
+            set top_number [$layer getNumber]
+            set top_name [$layer getName]
         }
         continue
     }
-    if {$wire ne "NULL"} {
-        set swire [odb::dbSWire_create $net ROUTED]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-            incr held_shapes
-        }
-        odb::dbWire_destroy $wire
-    }
-    $net setSpecial
+    incr held_shapes [hold::net $net]
     incr held
 }
 if {[llength $nets] != [dict size $to_route]} {

@@ -109,7 +109,7 @@ $(ECO_LAYOUT)/kept.def: $(call hash,$(ECO_LAYOUT)/change.odb $(ECO_LAYOUT)/repor
 		$(ECO_LAYOUT)/reports $@ $(KEEP_LEFS)
 
 $(ECO_LAYOUT)/keep_route.nets: $(call hash,$(ECO_LAYOUT)/kept.def eco/keep_route.py eco/keep_route.tcl \
-		eco/keep_splice.py) $(ECO_COMMON)
+		eco/hold.tcl eco/keep_splice.py) $(ECO_COMMON)
 	@echo "== eco keep_route"
 	@/usr/bin/time -f "keep_route: %e s, %M kB" -o $(ECO_LAYOUT)/reports/keep_route.time \
 		python3 eco/keep_route.py $(ECO_LAYOUT) $(LEF_DIR) -- $(ECO_RUN) $(LAYOUT) eco/keep_route.tcl
@@ -126,7 +126,7 @@ $(ECO_LAYOUT)/eco.def: $(call hash,$(ECO_LAYOUT)/keep_route.nets eco/keep_splice
 else
 
 $(eval $(call eco_stage,route,$(ECO_LAYOUT)/change.odb $(ECO_LAYOUT)/reports/timing_change_SS.txt \
-	$(ECO_LAYOUT)/reports/timing_change_FF.txt,route.def))
+	$(ECO_LAYOUT)/reports/timing_change_FF.txt eco/hold.tcl,route.def))
 
 $(ECO_LAYOUT)/eco.def: $(call hash,$(ECO_LAYOUT)/route.def eco/splice.py)
 	python3 eco/splice.py $(ECO_LAYOUT)/change.def $(ECO_LAYOUT)/route.def $(ECO_LAYOUT)/reports/change_nets.txt $@

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 set touched_file $build/reports/change_nets.txt
 
@@ -31,54 +32,25 @@ close $channel
 # A touched net is laid anew from M2 up to the highest layer of the old
 # wiring of all touched nets, and at least to M4: every mask from there down
 # changes in any case, and the upper layers keep the new paths short.
-set layer_names {}
 set highest 0
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {[dict exists $touched [$net getName]]} {
+        set layer [hold::top_layer $wire]
+        if {$layer ne "NULL" && [$layer getNumber] > $highest} {
+            set highest [$layer getNumber]
+            set highest_name [$layer getName]
+            set highest_net [$net getName]
+        }
         if {$wire ne "NULL"} {
-            $iterator begin $wire
-            while {[$iterator next $shape]} {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
-                } else {
-                    set layer [$shape getTechLayer]
-                }
-                if {[$layer getNumber] > $highest} {
-                    set highest [$layer getNumber]
-                    set highest_name [$layer getName]
-                    set highest_net [$net getName]
-                }
-            }
             odb::dbWire_destroy $wire
         }
         continue
     }
-    if {$wire ne "NULL"} {
-        set swire [odb::dbSWire_create $net ROUTED]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-            incr held_shapes
-        }
-        odb::dbWire_destroy $wire
-    }
-    $net setSpecial
+    incr held_shapes [hold::net $net]
     incr held
 }
 puts "route: $held nets held as special wiring, $held_shapes shapes; [dict size $touched] nets to route"
