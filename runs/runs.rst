@@ -95,8 +95,10 @@ R14   776841a      ECO 1.0    43,182       +64.9     0         +9.5      0      
 R14   776841a      B ECO 1.0  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 R14   776841a      ECO 1.1    43,182       +21.2     0         +9.5      0          0         6,886 + 7,188
 R14   776841a      B ECO 1.1  43,723       +10.7     0         +9.6      0          0         6,848 + 7,188
+K1    f096da3      keep trial 43,182       -         -         -         -          1         -
 K2    f096da3      keep rtd   43,182       -22.2     -         +29.2 FF  -          0         -
 K2    f096da3      B keep rtd 43,723       -32.3     -         +32.4 FF  -          0         -
+K3    c0c6e14      B ECO chg  43,723       -17.4     -         -         -          -         -
 K4    f096da3      keep 1.0   43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
 K4    f096da3      B keep 1.0 43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 K5    a887fca      ECO 1.0    43,182       +64.8     0         +9.5      0          0         6,886 + 7,188
@@ -105,9 +107,13 @@ K5    a887fca      B ECO 1.0  43,723       +62.8     0         +9.6      0      
 K5    a887fca      B ECO 1.1  43,723       +0.4      0         +9.6      0          0         6,848 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
-K2's WNS and hold are those of the changed registers at 909 ps in the
-flow's own extraction, SS and FF, as N3's are; its layouts are not signed
-off.
+K1 is net1874 of 2.0 routed alone (one violation on a neighbour that the
+trial leaves unjoined; the form was kept). K2's WNS and hold are those of
+the changed registers at 909 ps in the flow's own extraction, SS and FF, as
+N3's are. K3's row is the nearest of the change lists tried on B at the
+change stage (group_data, placement parasitics, 909 ps); it failed, and
+2.3's lists were kept. K4's layouts are K2's, signed off by trial
+configurations; K5 is the four ECO sign-offs of 2.3.1.
 
 Records
 =======
