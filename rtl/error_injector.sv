@@ -52,8 +52,13 @@ module error_injector
   localparam logic [1:0] SELECT_START = 2'd3;
 
   // Candidates of a frame are written at most 16 cycles after its last word,
-  // which is older than the next frame start. Its slot is closed after that.
-  localparam logic [4:0] CLOSE_DELAY = 5'd18;
+  // which is older than the next frame start. Its slot is closed after that,
+  // counted from the next frame's fetch read, 2 cycles after that start.
+  localparam logic [4:0] CLOSE_DELAY = 5'd16;
+
+  // A slot's start stamp is compared with candidate stamps until no word of
+  // an earlier frame can still be eligible (age 16 or less).
+  localparam logic [5:0] YOUNG_AGE = 6'd31;
 
   // Candidate order: justification, sync header 0 and 1, FCS
   localparam int CANDIDATES = 4;
@@ -373,6 +378,32 @@ module error_injector
   );
 
   // ---------------------------------------------------------------------------
+  // Frame slots
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]       slot_open;
+  logic [1:0]       slot_live;
+  logic [1:0][5:0]  slot_stamp;
+  logic [1:0][5:0]  slot_stamp_next;
+  logic [1:0]       slot_young;
+  logic [1:0]       slot_young_next;
+  logic [1:0]       jc_enable;
+  logic [1:0][2:0]  jc_k;
+  logic [1:0]       jc_done;
+  logic [1:0]       sh_enable;
+  logic [1:0][9:0]  sh_remaining;
+  logic [1:0]       sh_done;
+  logic [1:0]       fcs_enable;
+  logic [1:0][9:0]  fcs_remaining;
+  logic [1:0]       fcs_done;
+
+  function automatic logic stamp_before(input logic [5:0] stamp, input logic [5:0] start);
+    logic [5:0] offset;
+    offset = stamp - start;
+    stamp_before = offset[5];
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Candidate stage
   // ---------------------------------------------------------------------------
 
@@ -425,6 +456,7 @@ module error_injector
   logic [CANDIDATES-1:0][31:0] cand_select;
   logic [CANDIDATES-1:0]       cand_occupied;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] cand_follows;
+  logic [CANDIDATES-1:0][1:0]  cand_older;
   logic [31:0]                 flip_table_valid;
   logic [CANDIDATES-1:0]       apply;
   logic [CANDIDATES-1:0]       apply_last;
@@ -450,6 +482,18 @@ module error_injector
     end
   end
 
+  // A slot is reloaded for the frame after next, possibly while targets of
+  // its old frame are still on their way. While the slot is young, a
+  // candidate whose word is older than the slot's frame start is not its.
+  // The comparison is taken a cycle ahead against the slot's next state.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < CANDIDATES; w++) begin
+      for (int p = 0; p < 2; p++) begin
+        cand_older[w][p] <= slot_young_next[p] && stamp_before(in_stamp[w], slot_stamp_next[p]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cand_valid <= '0;
@@ -461,26 +505,12 @@ module error_injector
   end
 
   // ---------------------------------------------------------------------------
-  // Frame slots
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]       slot_open;
-  logic [1:0]       jc_enable;
-  logic [1:0][2:0]  jc_k;
-  logic [1:0]       jc_done;
-  logic [1:0]       sh_enable;
-  logic [1:0][9:0]  sh_remaining;
-  logic [1:0]       sh_done;
-  logic [1:0]       fcs_enable;
-  logic [1:0][9:0]  fcs_remaining;
-  logic [1:0]       fcs_done;
-
-  // ---------------------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------------------
 
   logic [31:0][6:0]            flip_table_bit;
   logic [CANDIDATES-1:0]       eligible;
+  logic [CANDIDATES-1:0][1:0]  own_frame;
   logic [1:0]                  jc_hit;
   logic [1:0]                  sh0_hit;
   logic [1:0]                  sh1_hit;
@@ -495,20 +525,27 @@ module error_injector
     for (int w = 0; w < CANDIDATES; w++) begin
       eligible[w] = cand_valid[w] && cand_timely[w] && !cand_occupied[w]
                     && !(|(cand_follows[w] & apply_last));
+      for (int p = 0; p < 2; p++) begin
+        own_frame[w][p] = (cand_parity[w] == p[0]) && !cand_older[w][p];
+      end
     end
 
+    // The apply terms see inject_enable itself, so that no flip is written
+    // in the cycle in which it falls, before slot_open is cleared.
     for (int p = 0; p < 2; p++) begin
-      jc_hit[p]  = eligible[JC]  && (cand_parity[JC]  == p[0]);
-      sh0_hit[p] = eligible[SH0] && (cand_parity[SH0] == p[0]);
-      sh1_hit[p] = eligible[SH1] && (cand_parity[SH1] == p[0]);
-      fcs_hit[p] = eligible[FCS] && (cand_parity[FCS] == p[0]);
+      slot_live[p] = slot_open[p] && inject_enable;
 
-      jc_apply[p]  = jc_hit[p] && slot_open[p] && jc_enable[p] && !jc_done[p];
-      sh_apply0[p] = sh0_hit[p] && slot_open[p] && sh_enable[p] && !sh_done[p]
+      jc_hit[p]  = eligible[JC]  && own_frame[JC][p];
+      sh0_hit[p] = eligible[SH0] && own_frame[SH0][p];
+      sh1_hit[p] = eligible[SH1] && own_frame[SH1][p];
+      fcs_hit[p] = eligible[FCS] && own_frame[FCS][p];
+
+      jc_apply[p]  = jc_hit[p] && slot_live[p] && jc_enable[p] && !jc_done[p];
+      sh_apply0[p] = sh0_hit[p] && slot_live[p] && sh_enable[p] && !sh_done[p]
                      && (sh_remaining[p] == 10'd0);
-      sh_apply1[p] = sh1_hit[p] && slot_open[p] && sh_enable[p] && !sh_done[p]
+      sh_apply1[p] = sh1_hit[p] && slot_live[p] && sh_enable[p] && !sh_done[p]
                      && (sh0_hit[p] ? (sh_remaining[p] == 10'd1) : (sh_remaining[p] == 10'd0));
-      fcs_apply[p] = fcs_hit[p] && slot_open[p] && fcs_enable[p] && !fcs_done[p]
+      fcs_apply[p] = fcs_hit[p] && slot_live[p] && fcs_enable[p] && !fcs_done[p]
                      && (fcs_remaining[p] == 10'd0);
     end
 
@@ -528,27 +565,65 @@ module error_injector
   // Slot update
   // ---------------------------------------------------------------------------
 
+  // A slot closes 18 cycles after the next frame start, or when the fetch of
+  // the frame after next reloads it, whichever comes first. Closes come in
+  // frame order, one at most per cycle, so one counter serves both slots.
   logic [4:0] close_count;
   logic       close_parity;
   logic       close_now;
+  logic [1:0] slot_close;
+  logic [1:0] slot_missed;
   logic       close_missed;
 
-  assign close_now    = (close_count == 5'd1);
-  assign close_missed = slot_open[close_parity]
-                        && ((jc_enable[close_parity]  && !jc_done[close_parity])
-                         || (sh_enable[close_parity]  && !sh_done[close_parity])
-                         || (fcs_enable[close_parity] && !fcs_done[close_parity]));
+  assign close_now = (close_count == 5'd1);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      slot_close[p]  = slot_open[p] && ((close_now && close_parity == p[0])
+                                        || (fetch_read && fetch_read_parity == p[0]));
+      slot_missed[p] = (jc_enable[p]  && !jc_done[p]  && !jc_apply[p])
+                    || (sh_enable[p]  && !sh_done[p]  && !sh_apply0[p] && !sh_apply1[p])
+                    || (fcs_enable[p] && !fcs_done[p] && !fcs_apply[p]);
+    end
+    close_missed = |(slot_close & slot_missed);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       close_count <= '0;
-    end else if (m_sof) begin
+    end else if (fetch_read) begin
       close_count <= CLOSE_DELAY;
     end else if (close_count != 5'd0) begin
       close_count <= close_count - 5'd1;
     end
-    if (m_sof) begin
-      close_parity <= !m_frame_parity;
+    if (fetch_read) begin
+      close_parity <= !fetch_read_parity;
+    end
+  end
+
+  // The fetch read is 2 cycles after the frame start, whose word carries the
+  // stamp that the slot compares.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (fetch_read && fetch_read_parity == p[0]) begin
+        slot_stamp_next[p] = cycle_count - 6'd2;
+        slot_young_next[p] = 1'b1;
+      end else begin
+        slot_stamp_next[p] = slot_stamp[p];
+        slot_young_next[p] = slot_young[p] && (6'(cycle_count - slot_stamp[p]) != YOUNG_AGE);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_stamp <= slot_stamp_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_young <= '0;
+    end else begin
+      slot_young <= slot_young_next;
     end
   end
 
@@ -674,7 +749,7 @@ module error_injector
       ev_inj_jc     <= {1'b0, apply[JC]};
       ev_inj_sh     <= {1'b0, apply[SH0]} + {1'b0, apply[SH1]};
       ev_inj_fcs    <= {1'b0, apply[FCS]};
-      ev_inj_missed <= {1'b0, close_now && inject_enable && close_missed};
+      ev_inj_missed <= {1'b0, inject_enable && close_missed};
     end
   end
 
@@ -686,6 +761,9 @@ module error_injector
     deadline_met: assert property (@(posedge clk) disable iff (reset)
       apply[w] |-> (6'(cycle_count - cand_stamp[w]) <= 6'(MASK_DEADLINE)));
   end
+
+  one_close: assert property (@(posedge clk) disable iff (reset)
+    $onehot0(slot_close));
 
   for (genvar e = 0; e < 32; e++) begin : g_one_writer
     one_writer: assert property (@(posedge clk) disable iff (reset)
