@@ -345,8 +345,9 @@ below. The capture rows follow the arm cycle section of the specification.
      - SCHED_START keeps its value. SCHED_START written leaves SCHED_END as
        it was.
    * - inject_enable written with 0 during a frame
-     - No further flip is written and no missed event is counted. Flips
-       already in the flip table still leave with their words.
+     - From the write's completion cycle on, no further flip is written and
+       no missed event is counted. Flips already in the flip table still
+       leave with their words.
    * - Two injection targets in one word
      - The first flip written is kept. A later target in that word is not
        eligible and is not counted toward the k of its class. Targets

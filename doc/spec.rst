@@ -377,9 +377,15 @@ loop changes which entries are fetched, not when: the latency stays 22
 cycles in every setting, and each injected error is counted once. The injector
 keeps two frame slots, selected by frame_parity, so that candidates of a frame
 that arrive after the next frame has started still meet their own entry. A
-slot is closed 18 cycles after the next frame start, when no target of its
-frame can still meet the deadline. When inject_enable falls, both slots close
-at once, no further flip is written, and no missed event is counted.
+frame's entry is loaded into its slot 2 cycles after the frame starts. The
+slot closes 18 cycles after the next frame start, when no target of its
+frame can still meet the deadline, or earlier when the next frame lasts
+fewer than 16 cycles: the frame after next then loads its entry into the same
+slot, and the old slot closes in that cycle. A target decided after its
+frame's slot has closed is neither applied nor counted toward k, and never
+meets the entry of another frame. When inject_enable falls, both slots close
+at once. From the completion cycle of the write no further flip is written,
+and no missed event is counted.
 
 An entry is written over AXI in two halves. The low half is staged and both
 halves are written together when the high half is written. A fetch and a
@@ -393,7 +399,7 @@ Targets and eligibility
 Each enabled class of an entry names the k-th eligible target of that class
 in the frame of its target word (counted from 0). The frame of a target is
 the frame of the half that holds the bit to be inverted, given by its tag's
-frame_parity. A candidate is eligible when all of the following hold in the
+frame_parity and stamp. A candidate is eligible when all of the following hold in the
 cycle in which its flip would be written:
 
 * Its tag is not expired, and its age (cycle_count - stamp) mod 64 is at
@@ -467,7 +473,9 @@ Applied and missed injections
 
 Each applied injection counts one event of its class when its flip is
 written. When a slot closes with an enabled class not applied, one injection
-missed event is counted for the frame. A frame decoded while block lock is
+missed event is counted for the frame. This holds for the early close of
+`Schedule`_ as well, and a class applied in the cycle in which its slot
+closes counts as applied. A frame decoded while block lock is
 lost offers no sync-header or FCS candidates, so an enabled class of those
 counts as missed. Without a known frame position no entry is fetched and
 nothing is counted.
