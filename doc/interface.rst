@@ -124,16 +124,20 @@ data. It serves one access at a time, as follows.
 * No new access is accepted until the response of the current one has been
   taken (axi_bready or axi_rready).
 * A write with at least one strobe of axi_wstrb high stores all 32 bits. A
-  write with every strobe low changes nothing and completes with OKAY.
-* An address with bits [1:0] not zero, and an unmapped address, complete with
-  SLVERR. A read then returns 0 and a write changes nothing.
+  write with every strobe low changes nothing. It is answered without the
+  core, with axi_bvalid rising at the edge that accepts it: SLVERR if address
+  bits [1:0] are not zero, else OKAY, also at an unmapped address and while
+  the core is in reset.
+* A read, or a write with a strobe high, to an address with bits [1:0] not
+  zero or to an unmapped address completes with SLVERR. The read then
+  returns 0 and the write changes nothing.
 * A write to a read-only register, to HISTORY_ENTRY or to CAPTURE_ENTRY is
   ignored and completes with OKAY.
 * A history read completes within 4 axi_clk cycles of its acceptance, and any
   other access within 16.
-* Outside resets, a write to a register on core_clk other than SCHED_ADDR,
-  SCHED_LO, SCHED_HI, SCHED_START and SCHED_END takes effect in its
-  completion cycle, the core cycle that begins 4 core_clk edges after the
+* Outside resets, a write with a strobe high to a register on core_clk
+  other than SCHED_ADDR, SCHED_LO, SCHED_HI, SCHED_START and SCHED_END takes
+  effect in its completion cycle, the core cycle that begins 4 core_clk edges after the
   axi_clk edge that accepts the write, and axi_bvalid rises 4 core_clk
   edges after that cycle begins. A read of such a register, other than
   CAPTURE_ENTRY, returns the values of one core cycle, the one that begins
@@ -263,9 +267,9 @@ SCHED_HI. Writing SCHED_LO only stages the low half. Writing SCHED_HI writes
 the staged low half and the new high half together into entry SCHED_ADDR, and
 its response is given after both are in memory. The staged half is kept after
 the commit, so a second SCHED_HI write reuses it, and it is undefined after
-power-up until SCHED_LO is first written. Reads of SCHED_LO and SCHED_HI
-return the memory's halves of entry SCHED_ADDR. SCHED_ADDR does not advance by
-itself.
+power-up until SCHED_LO is first written. A core reset leaves it as it is.
+Reads of SCHED_LO and SCHED_HI return the memory's halves of entry
+SCHED_ADDR. SCHED_ADDR does not advance by itself.
 
 Capture
 -------
@@ -450,7 +454,8 @@ An access is accepted when its ready is asserted.
      - It is accepted and served normally. A core-side access is held until
        the core has seen the end of the axi reset, and then completes with
        OKAY.
-   * - Core-side access while the core is in reset
+   * - Core-side read, or write with a strobe high, while the core is in
+       reset
      - It completes at once with SLVERR and changes nothing.
    * - History read while the core is in reset
      - Served normally.

@@ -288,10 +288,12 @@ The decoder classifies each block as data, start (type 0x78), terminate
 characters), other control, alignment marker, invalid header or invalid type.
 It tracks frames and counts a decode error for an invalid type or a bad
 sequence (a start inside a frame, data or a terminate outside one, or any
-other control block inside one). A block with
-an invalid header counts only as a sync-header error. Each alignment marker
-counts one event. The decoder also offers the injection candidates described in
-`Targets and eligibility`_.
+other control block inside one). After a gain of lock the decoder starts
+outside a frame and takes the first block that it decodes as following a
+terminate. A block with an invalid header counts only as a sync-header
+error, and ends a frame that it falls in without a check, as another control
+block does. Each alignment marker counts one event. The decoder also offers
+the injection candidates described in `Targets and eligibility`_.
 
 FCS check
 ---------
@@ -471,12 +473,12 @@ offset + 2 - 64.
 Applied and missed injections
 -----------------------------
 
-Each applied injection counts one event of its class when its flip is
-written. When a slot closes with an enabled class not applied, one injection
-missed event is counted for the frame. This holds for the early close of
-`Schedule`_ as well, and a class applied in the cycle in which its slot
-closes counts as applied. A frame decoded while block lock is
-lost offers no sync-header or FCS candidates, so an enabled class of those
+Each applied injection counts one event of its class in the cycle after its
+flip is written. When a slot closes with an enabled class not applied, one
+injection missed event is counted for the frame in the cycle after the
+close. This holds for the early close of `Schedule`_ as well, and a class
+applied in the cycle in which its slot closes counts as applied. A frame
+decoded while block lock is lost offers no sync-header or FCS candidates, so an enabled class of those
 counts as missed. Without a known frame position no entry is fetched and
 nothing is counted.
 
@@ -523,9 +525,10 @@ Code  Event                   Source            Max
 63    any applied injection   events 17 to 19   0
 ===== ======================= ================= =======
 
-The trig_in event counts each core cycle in which trig_in is high. trig_out is
-registered, and is high in the cycle after each cycle in which the event
-selected by TRIGGER[5:0] occurred.
+The trig_in event occurs in the cycle after each core cycle in which trig_in
+is high, so trig_out follows trig_in by two cycles. trig_out is registered,
+and is high in the cycle after each cycle in which the event selected by
+TRIGGER[5:0] occurred.
 
 Release 1.3 gives code 63, reserved until then, a meaning at the two trigger
 selects only, TRIGGER[5:0] for trig_out and TRIGGER[13:8] for the capture
