@@ -935,19 +935,22 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	$(call refuse_recipes,the bench,whitney_gmp_tb,$(BENCH_TB),$(BAD_BENCH),$(BENCH_DIR)) \
 	exit $$status
 
-# The extra bench checks the arm cycle, the block lock, the frame marker and
-# what the AXI responses hold while their valid is low. It must refuse each
-# of these recipes in the run named; this target passes only when every run
-# ends in BENCH FAIL and the unchanged RTL passes all four runs.
+# The extra bench checks the arm cycle, the block lock, the frame marker,
+# what the AXI responses hold while their valid is low, and the injector's
+# slots around a fall of inject_enable and over short frames. It must refuse
+# each of these recipes in the run named; this target passes only when every
+# run ends in BENCH FAIL and the unchanged RTL passes every run.
 EXTRA_DIR   := $(SIM_DIR)/extra
 EXTRA_TB    := tb/extra/whitney_gmp_extra_tb.sv
-EXTRA_RUNS  := arm lock marker response
+EXTRA_RUNS  := arm lock marker response inject_fall short_frames short_unreached
 BAD_EXTRA   := extra_arm_idle_word:frame_capture:arm extra_arm_lost_word:frame_capture:arm \
                extra_arm_freeze:frame_capture:arm extra_arm_trigger:frame_capture:arm \
                extra_arm_waiting:frame_capture:arm extra_arm_post_count:frame_capture:arm \
                extra_lock_stale_word:client_compactor:lock extra_window_count:pcs_block_sync:lock \
                extra_marker_row:ingress:marker extra_bresp_follows:axi_lite_slave:response \
-               extra_rdata_follows:axi_lite_slave:response
+               extra_rdata_follows:axi_lite_slave:response extra_inject_fall:error_injector:inject_fall \
+               extra_slot_parity:error_injector:short_frames \
+               extra_slot_no_early_close:error_injector:short_unreached
 extra_run    = $(call simulate,whitney_gmp_extra_tb,,$(EXTRA_TB) $(1) $(RTL_CELL_MODELS) $(MACRO_MODELS)) +test=$(2)
 
 .PHONY: check-bad-extra-bench

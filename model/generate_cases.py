@@ -34,6 +34,11 @@ ODU4_CYCLES = 1168
 ROW_GAP = 16
 CM_PATTERN = [188, 188, 189, 188, 188, 188, 189, 188]
 
+# A frame shorter than this (in cycles) closes the slot of the frame before
+# it early. A select of 1000 is more targets than any frame of a case has.
+SHORT_FRAME = wm.SLOT_CLOSE_DELAY - wm.ENTRY_LOAD_DELAY
+UNREACHED_SELECT = 1000
+
 
 # ----------------------------------------------------------------------------
 # Case description
@@ -54,6 +59,7 @@ class CaseSpec:
     jc_errors: dict = field(default_factory=dict)
     drop_markers: tuple = ()
     lane_mismatch: tuple = ()
+    frame_lengths: dict = field(default_factory=dict)
     inject: bool = False
     schedule_start: int = 0
     inject_classes: tuple = ("jc", "sh", "fcs")
@@ -160,7 +166,7 @@ def window_anchor(coded, offset_bits, length, run_start):
 # ODU4 frames
 # ----------------------------------------------------------------------------
 
-def odu4_frame(rng, index, cm, jc, client, filler):
+def odu4_frame(rng, index, cm, jc, client, filler, length=wm.WORDS_PER_FRAME):
     words = []
     for row in range(wm.ROWS):
         overhead = bytearray(16)
@@ -177,14 +183,32 @@ def odu4_frame(rng, index, cm, jc, client, filler):
         halves = []
         for half_index in range(row * wm.HALVES_PER_ROW, (row + 1) * wm.HALVES_PER_ROW):
             group = half_index // wm.HALVES_PER_GROUP + 1
-            if (group * cm) % wm.GROUPS < cm:
+            if half_position(half_index) >= length:
+                halves.append(bytes(8))
+            elif (group * cm) % wm.GROUPS < cm:
                 halves.append(rng.randbytes(8) if filler else client.read(8))
             else:
                 halves.append(bytes(8))
         halves.append(bytes(8))
         for column in range(1, wm.WORDS_PER_ROW):
             words.append(halves[2 * column - 2] + halves[2 * column - 1])
-    return words
+    return words[:length]
+
+
+# frame position of the word that holds payload half `half_index`
+def half_position(half_index):
+    row, offset = divmod(half_index, wm.HALVES_PER_ROW)
+    return row * wm.WORDS_PER_ROW + offset // 2 + 1
+
+
+# client bytes carried by the first `length` words of a frame
+def client_bytes_carried(cm, length):
+    halves = 0
+    for half_index in range(wm.ROWS * wm.HALVES_PER_ROW):
+        group = half_index // wm.HALVES_PER_GROUP + 1
+        if half_position(half_index) < length and (group * cm) % wm.GROUPS < cm:
+            halves += 1
+    return 8 * halves
 
 
 class Reader:
@@ -241,7 +265,17 @@ def build_ingress(spec):
     rng = random.Random(spec.seed)
     cm = list(spec.cm[:spec.frames])
     assert cm[0] == cm[1]
-    needed = sum(cm[1:]) * 80
+    lengths = [spec.frame_lengths.get(index, wm.WORDS_PER_FRAME) for index in range(spec.frames)]
+
+    # A frame cut before its JC3 announces nothing, so Cm cannot change
+    # across it. Cuts just after JC3 are left out, because parts before
+    # revision 2 misread Cm there.
+    jc3_position = 2 * wm.WORDS_PER_ROW
+    assert lengths[0] == wm.WORDS_PER_FRAME, spec.name
+    for index, length in enumerate(lengths[:-1]):
+        assert length > jc3_position or cm[index + 1] == cm[index], spec.name
+        assert not jc3_position < length <= jc3_position + 4, spec.name
+    needed = sum(client_bytes_carried(cm[index], lengths[index]) for index in range(1, spec.frames))
 
     blocks, run_starts = traffic_blocks(rng, spec, needed * 8 // 66 + 600)
     markers = insert_markers(rng, blocks, spec.marker_contexts)
@@ -264,20 +298,19 @@ def build_ingress(spec):
         jc = coding.jc_for_transition(cm[index], cm_following, d_field, absolute=index == 0)
         for position, mask in spec.jc_errors.get(index, ()):
             jc[position] ^= mask
-        words.append(odu4_frame(rng, index, cm[index], jc, client, filler=index == 0))
+        words.append(odu4_frame(rng, index, cm[index], jc, client, filler=index == 0, length=lengths[index]))
 
     cycles = [wm.Cycle() for _ in range(LEAD_IDLE_CYCLES)]
     for _ in range(LEAD_WORDS):
         cycles.append(wm.Cycle(rng.getrandbits(64), rng.getrandbits(64), 1, 0, 1, 0))
 
-    flat = [word for frame in words for word in frame]
+    flat = [(index, position, word) for index, frame in enumerate(words) for position, word in enumerate(frame)]
     frame_word = 0
     for valid in valid_flags(spec.valid, len(flat), spec.seed):
         if not valid:
             cycles.append(wm.Cycle())
             continue
-        data = flat[frame_word]
-        frame_index, position = divmod(frame_word, wm.WORDS_PER_FRAME)
+        frame_index, position, data = flat[frame_word]
         marker = int(position == 0 and frame_index not in spec.drop_markers)
         lane1_marker = marker | int((frame_index, position) in spec.lane_mismatch)
         cycles.append(wm.Cycle(int.from_bytes(data[:8], "big"), int.from_bytes(data[8:], "big"),
@@ -285,7 +318,7 @@ def build_ingress(spec):
         frame_word += 1
     cycles += [wm.Cycle() for _ in range(TRAIL_IDLE_CYCLES)]
     return cycles, {"cm": cm, "offset": offset, "markers": markers, "anchor": anchor,
-                    "kinds": [kind for _, kind in blocks]}
+                    "kinds": [kind for _, kind in blocks], "client_bytes": needed, "lengths": lengths}
 
 
 # ----------------------------------------------------------------------------
@@ -327,23 +360,50 @@ def choose_select(rng, spec, listed, record_index, record, frame):
     return rng.randrange(len(eligible))
 
 
+# Selects of the frames around a frame shorter than SHORT_FRAME cycles. The
+# frame before it takes the target decided in the cycle of its early close,
+# or else the first one dropped after it. The frame after it takes its first
+# target, which a dropped target of the frame two before must not take.
+def close_select(rng, listed, frame, starts):
+    eligible = [candidate for candidate in listed if candidate.eligible]
+    close = wm.slot_close(frame, starts)
+    if frame + 2 < len(starts) and starts[frame + 2] - starts[frame + 1] < SHORT_FRAME:
+        for number, candidate in enumerate(eligible):
+            if candidate.decision == close:
+                return number
+        if any(candidate.after_close and candidate.age <= wm.MASK_DEADLINE for candidate in listed):
+            return len(eligible)
+    if frame >= 2 and starts[frame] - starts[frame - 1] < SHORT_FRAME:
+        return 0
+    if not eligible:
+        return 0 if rng.random() < 0.5 else None
+    return rng.randrange(len(eligible))
+
+
 def plan_schedule(spec, planning, record):
     rng = random.Random(spec.seed + 1)
     record_index = {block.start: index for index, (block, _) in enumerate(record)}
     schedule = [wm.make_entry(reserved=rng.getrandbits(64)) if rng.random() < 0.5 else 0
                 for _ in range(wm.SCHEDULE_ENTRIES)]
     frame_count = len(planning.frames)
+    starts = [info.start_merge for info in planning.frames]
     planned = {}
-    for frame in range(1, frame_count):
+    for frame in range(0 if spec.strategy == "unreached" else 1, frame_count):
         selects = {}
         for kind in spec.inject_classes:
             listed = sorted((candidate for candidate in planning.candidates
                              if candidate.frame == frame and candidate.kind == kind),
                             key=lambda item: (item.decision, item.sequence))
-            if kind == wm.CLASS_JC:
+            if kind == wm.CLASS_JC and spec.strategy in ("close", "unreached"):
+                selects[kind] = rng.randrange(8) if listed or rng.random() < 0.5 else None
+            elif kind == wm.CLASS_JC:
                 selects[kind] = rng.randrange(8) if listed else None
             elif kind == wm.CLASS_SH and frame in planning.lock_frames:
                 selects[kind] = None
+            elif spec.strategy == "unreached":
+                selects[kind] = UNREACHED_SELECT
+            elif spec.strategy == "close":
+                selects[kind] = close_select(rng, listed, frame, starts)
             else:
                 selects[kind] = choose_select(rng, spec, listed, record_index, record, frame)
             if (frame, kind) in spec.overrides:
@@ -353,7 +413,8 @@ def plan_schedule(spec, planning, record):
                                         reserved=rng.getrandbits(64))
         planned[frame] = selects
     first = spec.schedule_start % wm.SCHEDULE_ENTRIES
-    schedule[first] = wm.make_entry(reserved=schedule[first])
+    if spec.strategy != "unreached":
+        schedule[first] = wm.make_entry(reserved=schedule[first])
     return schedule, planned
 
 
@@ -458,6 +519,16 @@ CASES = [
     CaseSpec("c09_burst_inject", 909, 5, "burst", inject=True, strategy="boundary",
              gaps=(3, 4, 6, 8, 12),
              description="random valid bursts, targets at ages 16 and 17 around the deadline"),
+    CaseSpec("x01_short_frames", 1001, 25, "every", cm=[188] * 25, gaps=(3, 4, 5, 6, 8), short_frames=1.0,
+             frame_lengths={2: 161, 3: 4, 4: 360, 5: 6, 6: 131, 7: 17, 8: 395, 9: 5, 10: 255, 11: 4, 12: 305,
+                            13: 16, 14: 230, 16: 15, 17: 222, 18: 12, 19: 134, 20: 5, 21: 4, 22: 340, 23: 7},
+             inject=True, strategy="close",
+             description="frames of 4 to 17 words cut by early markers, targets at and after the early close"),
+    CaseSpec("x02_short_unreached", 1002, 25, "every", cm=[188] * 25, gaps=(3, 4, 5, 6, 8), short_frames=1.0,
+             frame_lengths={2: 240, 3: 5, 4: 8, 5: 310, 6: 4, 7: 190, 8: 11, 10: 6, 11: 4, 12: 275, 13: 14,
+                            14: 150, 15: 9, 16: 16, 17: 330, 18: 4, 19: 17, 21: 13, 22: 210, 23: 6},
+             inject=True, strategy="unreached",
+             description="frames of 4 to 17 words, selects no frame reaches, one missed event a frame"),
 ]
 
 

@@ -21,6 +21,12 @@ JC_DECISION_DELAY = 2
 SH_DECISION_DELAY = 10
 FCS_DECISION_DELAY = 10
 
+# A frame's entry is loaded into its slot this many cycles after its start.
+# The slot closes SLOT_CLOSE_DELAY cycles after the next frame start, or
+# earlier, in the cycle in which the frame after next loads its entry.
+ENTRY_LOAD_DELAY = 2
+SLOT_CLOSE_DELAY = 18
+
 # ----------------------------------------------------------------------------
 # Frame and mapping sizes
 # ----------------------------------------------------------------------------
@@ -157,6 +163,7 @@ class Candidate:
     block: object = None
     eligible: bool = False
     applied: bool = False
+    after_close: bool = False
 
     @property
     def age(self):
@@ -558,7 +565,18 @@ def schedule_indices(schedule_start, schedule_end, count):
     return indices
 
 
-def inject(candidates, schedule, schedule_start, enable, frame_count, counts, schedule_end=0):
+# Last cycle in which a target of `frame` still meets its own entry, or None
+# while the slot is still open at the end of the stream
+def slot_close(frame, frame_starts):
+    closes = []
+    if frame + 1 < len(frame_starts):
+        closes.append(frame_starts[frame + 1] + SLOT_CLOSE_DELAY)
+    if frame + 2 < len(frame_starts):
+        closes.append(frame_starts[frame + 2] + ENTRY_LOAD_DELAY)
+    return min(closes) if closes else None
+
+
+def inject(candidates, schedule, schedule_start, enable, frame_count, counts, schedule_end=0, frame_starts=()):
     frames = max([frame_count] + [candidate.frame + 1 for candidate in candidates])
     indices = schedule_indices(schedule_start, schedule_end, frames)
     flips = {}
@@ -567,7 +585,10 @@ def inject(candidates, schedule, schedule_start, enable, frame_count, counts, sc
     applied_list = []
     ordered = sorted(candidates, key=lambda item: (item.decision, CLASS_ORDER[item.kind], item.sequence))
     for candidate in ordered:
-        candidate.eligible = candidate.age <= MASK_DEADLINE and candidate.target_merge not in flips
+        close = slot_close(candidate.frame, frame_starts)
+        candidate.after_close = close is not None and candidate.decision > close
+        candidate.eligible = (candidate.age <= MASK_DEADLINE and not candidate.after_close
+                              and candidate.target_merge not in flips)
         if not candidate.eligible or not enable:
             continue
         entry = schedule[indices[candidate.frame]]
@@ -587,7 +608,8 @@ def inject(candidates, schedule, schedule_start, enable, frame_count, counts, sc
             counts[INJECTED_EVENT[candidate.kind]] += 1
             applied_list.append(candidate)
 
-    # One missed event per frame, when its slot closes after the next frame start
+    # One missed event per frame when its slot closes, which needs a next
+    # frame start. An early close counts as any other.
     missed = []
     if enable:
         for frame in range(max(0, frame_count - 1)):
@@ -615,11 +637,11 @@ def trigger_fires(counts, select):
     return counter_step(counts, select) != 0
 
 
-# Events 17 to 19 by cycle, each counted in the cycle of its flip-table write
+# Events 17 to 19 by cycle, each counted in the cycle after its flip-table write
 def injection_events(applied):
     events = defaultdict(lambda: [0] * NUM_EVENTS)
     for candidate in applied:
-        events[candidate.decision][INJECTED_EVENT[candidate.kind]] += 1
+        events[candidate.decision + 1][INJECTED_EVENT[candidate.kind]] += 1
     return events
 
 
@@ -747,7 +769,7 @@ def run(cycles, schedule=None, schedule_start=0, inject_enable=False, record=Non
     candidates = jc_candidates + candidates
 
     flips, applied, missed = inject(candidates, schedule, schedule_start, inject_enable,
-                                    len(frame_starts), counts, schedule_end)
+                                    len(frame_starts), counts, schedule_end, frame_starts)
     egress = apply_flips(cycles, flips)
 
     # Frames in which block lock was gained

@@ -121,6 +121,54 @@ class CommittedCaseTest(unittest.TestCase):
                                      1 << wm.entry_fields(entry, wm.CLASS_JC)[1])
 
 
+class ShortFrameCaseTest(unittest.TestCase):
+
+    def run_case(self, name):
+        case = load(name)
+        header = case["header"]
+        result = wm.run(case["ingress"], case["schedule"], header[casefile.HEADER_SCHEDULE_START], True)
+        starts = [frame.start_merge for frame in result.frames]
+        lengths = [following - start for start, following in zip(starts, starts[1:])]
+        return case, result, starts, lengths
+
+    def test_short_frames_meet_the_early_close(self):
+        case, result, starts, lengths = self.run_case("x01_short_frames")
+        self.assertEqual(sorted(set(length for length in lengths if length < 18)), [4, 5, 6, 7, 12, 15, 16, 17])
+        early = {frame for frame in range(len(lengths) - 1) if lengths[frame + 1] < 16}
+        start = case["header"][casefile.HEADER_SCHEDULE_START]
+
+        # applied in the cycle of the early close, of both classes
+        at_close = {candidate.kind for candidate in result.applied
+                    if candidate.frame in early and candidate.decision == wm.slot_close(candidate.frame, starts)}
+        self.assertEqual(at_close, {wm.CLASS_SH, wm.CLASS_FCS})
+
+        # dropped after the close where it was the k-th target, of both
+        # classes, each leaving its class missed
+        dropped = set()
+        for candidate in result.candidates:
+            if not candidate.after_close or candidate.age > wm.MASK_DEADLINE:
+                continue
+            self.assertIn(candidate.frame, early)
+            self.assertFalse(candidate.applied)
+            entry = case["schedule"][(start + candidate.frame) % wm.SCHEDULE_ENTRIES]
+            enabled, select = wm.entry_fields(entry, candidate.kind)
+            counted = [other for other in result.candidates
+                       if other.frame == candidate.frame and other.kind == candidate.kind and other.eligible]
+            if enabled and select == len(counted):
+                self.assertIn((candidate.frame, candidate.kind), [(frame, kind) for frame, kinds in result.missed
+                                                                  for kind in kinds])
+                dropped.add(candidate.kind)
+        self.assertEqual(dropped, {wm.CLASS_SH, wm.CLASS_FCS})
+
+    def test_unreached_selects_miss_every_frame(self):
+        case, result, starts, lengths = self.run_case("x02_short_unreached")
+        self.assertEqual(min(lengths), 4)
+        self.assertEqual(max(length for length in lengths if length < 18), 17)
+        self.assertEqual(case["counts"][wm.EV_INJECTION_MISSED], len(starts) - 1)
+        self.assertEqual([frame for frame, _ in result.missed], list(range(len(starts) - 1)))
+        self.assertEqual({candidate.kind for candidate in result.applied}, {wm.CLASS_JC})
+
+
 class GeneratorTest(unittest.TestCase):
 
     def test_frames_counted_match_frames_sent(self):
@@ -128,7 +176,7 @@ class GeneratorTest(unittest.TestCase):
             with self.subTest(case=spec.name):
                 cycles, info = generate_cases.build_ingress(spec)
                 counts = wm.run(cycles).counts
-                received = (sum(info["cm"][1:]) * 640 - info["offset"]) // 66
+                received = (8 * info["client_bytes"] - info["offset"]) // 66
                 self.assertEqual(counts[wm.EV_FRAME_GOOD], info["kinds"][:received].count("T"))
                 self.assertEqual(counts[wm.EV_FCS_ERROR], 0)
                 self.assertEqual(counts[wm.EV_DECODE_ERROR], 0)

@@ -151,8 +151,8 @@ class TriggerMeetTest(unittest.TestCase):
         schedule = [wm.make_entry(jc=3, fcs=0)] + [0] * (wm.SCHEDULE_ENTRIES - 1)
         _, applied, _ = wm.inject(listed, schedule, 0, True, 1, counts)
         self.assertEqual(len(applied), 2)
-        self.assertEqual(wm.trigger_cycles(applied, wm.EV_ANY_INJECTION), [111])
-        events = wm.injection_events(applied)[110]
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_ANY_INJECTION), [112])
+        events = wm.injection_events(applied)[111]
         self.assertEqual(wm.counter_step(events, wm.EV_INJECTED_JC), 1)
         self.assertEqual(wm.counter_step(events, wm.EV_INJECTED_FCS), 1)
 

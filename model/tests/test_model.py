@@ -277,6 +277,34 @@ class InjectorTest(unittest.TestCase):
         self.assertEqual([frame for frame, _ in missed], [0, 1, 2])
         self.assertEqual(missed[0][1], [wm.CLASS_JC, wm.CLASS_SH, wm.CLASS_FCS])
 
+    def test_slot_close_cycle(self):
+        self.assertEqual(wm.slot_close(0, [100, 1056, 2012]), 1074)
+        self.assertEqual(wm.slot_close(0, [100, 1056, 1072]), 1074)
+        self.assertEqual(wm.slot_close(0, [100, 1056, 1071]), 1073)
+        self.assertEqual(wm.slot_close(0, [100, 1056, 1060]), 1062)
+        self.assertEqual(wm.slot_close(1, [100, 1056]), None)
+
+    def test_early_close(self):
+        # Frame 1 lasts 4 cycles, so frame 2 loads its entry into frame 0's
+        # slot in cycle 1062. The target decided then still counts. The one
+        # decided a cycle later is dropped and never meets frame 2's entry.
+        starts = [100, 1056, 1060, 1500]
+        schedule = [0] * wm.SCHEDULE_ENTRIES
+        schedule[2] = wm.make_entry(sh=0)
+        for select, flip, missed_frames in ((1, {1051: 5, 1200: 5}, []), (2, {1200: 5}, [(0, [wm.CLASS_SH])])):
+            with self.subTest(select=select):
+                counts = [0] * wm.NUM_EVENTS
+                listed = [candidate(wm.CLASS_SH, 1061, 1050, 0, 1), candidate(wm.CLASS_SH, 1062, 1051, 0, 2),
+                          candidate(wm.CLASS_SH, 1063, 1052, 0, 3), candidate(wm.CLASS_SH, 1210, 1200, 2, 4)]
+                schedule[0] = wm.make_entry(sh=select)
+                flips, _, missed = wm.inject(listed, schedule, 0, True, 4, counts, frame_starts=starts)
+                self.assertEqual(flips, flip)
+                self.assertEqual(missed, missed_frames)
+                self.assertEqual(counts[wm.EV_INJECTION_MISSED], len(missed_frames))
+                self.assertEqual(counts[wm.EV_INJECTED_SH], len(flip))
+                self.assertEqual([item.after_close for item in listed], [False, False, True, False])
+                self.assertFalse(listed[2].eligible)
+
     def test_disabled_injects_nothing(self):
         counts = [0] * wm.NUM_EVENTS
         listed = [candidate(wm.CLASS_SH, 110, 100, 0, 1)]
@@ -358,10 +386,10 @@ class TriggerSelectTest(unittest.TestCase):
                   wm.Candidate(wm.CLASS_JC, 60, 58, 121, 0, 0), candidate(wm.CLASS_FCS, 150, 140, 1, 3)]
         schedule = [wm.make_entry(jc=6, sh=0, fcs=0)] * 2 + [0] * (wm.SCHEDULE_ENTRIES - 2)
         _, applied, _ = wm.inject(listed, schedule, 0, True, 2, counts)
-        self.assertEqual(wm.injection_events(applied)[110][wm.EV_INJECTED_SH], 2)
-        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_SH), [111])
-        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_JC), [61])
-        self.assertEqual(wm.trigger_cycles(applied, wm.EV_ANY_INJECTION), [61, 111, 151])
+        self.assertEqual(wm.injection_events(applied)[111][wm.EV_INJECTED_SH], 2)
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_SH), [112])
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_INJECTED_JC), [62])
+        self.assertEqual(wm.trigger_cycles(applied, wm.EV_ANY_INJECTION), [62, 112, 152])
         with self.assertRaises(ValueError):
             wm.trigger_cycles(applied, wm.EV_FRAME_START)
 

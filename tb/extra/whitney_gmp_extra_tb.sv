@@ -1,5 +1,5 @@
 // ============================================================================
-// whitney_gmp_extra_tb.sv    Arm cycle, block lock and AXI hold checks
+// whitney_gmp_extra_tb.sv    Arm cycle, lock, marker, AXI and injection checks
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -18,12 +18,22 @@ module whitney_gmp_extra_tb;
   localparam int HALF_SLOTS  = 16384;
   localparam int AXI_TIMEOUT = 400;
   localparam int POLL_LIMIT  = 60;
+  localparam int LATENCY     = 22;
+  localparam int NUM_EVENTS  = 23;
+  localparam int CASE_LINES  = 16384;
 
   // register map
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_CONTROL       = 16'h0008;
   localparam logic [15:0] REG_STATUS        = 16'h000C;
   localparam logic [15:0] REG_CM            = 16'h0010;
+  localparam logic [15:0] REG_INJ_JC        = 16'h0014;
+  localparam logic [15:0] REG_INJ_SH        = 16'h0018;
+  localparam logic [15:0] REG_INJ_FCS       = 16'h001C;
+  localparam logic [15:0] REG_SCHED_ADDR    = 16'h0020;
+  localparam logic [15:0] REG_SCHED_LO      = 16'h0024;
+  localparam logic [15:0] REG_SCHED_HI      = 16'h0028;
+  localparam logic [15:0] REG_SCHED_START   = 16'h002C;
   localparam logic [15:0] REG_TRIGGER       = 16'h0030;
   localparam logic [15:0] REG_CAPTURE       = 16'h0034;
   localparam logic [15:0] REG_CAPTURE_POS   = 16'h0038;
@@ -45,6 +55,10 @@ module whitney_gmp_extra_tb;
   localparam int EV_LOCK_GAINED  = 10;
   localparam int EV_LOCK_LOST    = 11;
   localparam int EV_SH_ERROR     = 12;
+  localparam int EV_INJECTED_JC  = 17;
+  localparam int EV_INJECTED_SH  = 18;
+  localparam int EV_INJECTED_FCS = 19;
+  localparam int EV_MISSED       = 20;
 
   // Lock is declared on the 64th valid header. From stream bit 0 that is
   // block 63, which ends with client word 32 (halves 64 and 65), so half 65
@@ -59,6 +73,7 @@ module whitney_gmp_extra_tb;
   localparam int TRAFFIC_OFF    = 0;
   localparam int TRAFFIC_TAGGED = 1;
   localparam int TRAFFIC_GMP    = 2;
+  localparam int TRAFFIC_CASE   = 3;
 
   // ==========================================================================
   // Ports and design
@@ -264,11 +279,24 @@ module whitney_gmp_extra_tb;
   logic [127:0] slot_data     [SLOTS];
   logic         slot_valid    [SLOTS];
   logic         slot_frame    [SLOTS];
+  logic         slot_valid1   [SLOTS];
+  logic         slot_frame1   [SLOTS];
+  logic [127:0] slot_expect   [SLOTS];
   int           slot_position [SLOTS];
   bit           gap_slot      [int];
   int           tagged_position = 0;
   int           valid_sent      = 0;
   int           markers_sent    = 0;
+
+  // Case files of the reference model. Line i is driven in slot
+  // case_origin + i, and its egress line is expected 22 cycles later.
+  logic [131:0] case_ingress    [CASE_LINES];
+  logic [131:0] case_egress     [CASE_LINES];
+  logic [63:0]  case_schedule   [256];
+  logic [47:0]  case_header     [64];
+  int           case_origin     = 0;
+  int           case_length     = 0;
+  int           case_lines_sent = 0;
 
   // ==========================================================================
   // ODU4 frames with a GMP client of idle blocks
@@ -286,6 +314,8 @@ module whitney_gmp_extra_tb;
   int           restart_frame    = -1;
   int           restart_position = -1;
   int           early_markers    = 0;
+  int           frame_start_slot = -1;
+  int           jc3_slot         = -1;
   int           halves_sent      = 0;
   int           blocks_sent      = 0;
   int           half_slot        [HALF_SLOTS];
@@ -402,6 +432,7 @@ module whitney_gmp_extra_tb;
     // early marker; the Cm sent changes only at a frame start
     if (gen_row == 0 && gen_word == 0) begin
       frame_index++;
+      frame_start_slot = slot;
       frame_cm = decoded_cm;
       if (frame_index == cm_change_frame)
         cm_value = cm_change_value;
@@ -420,6 +451,7 @@ module whitney_gmp_extra_tb;
         if (jc_rows == 2)
           decoded_cm = cm_value;
         jc_rows = 0;
+        jc3_slot = slot;
       end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -447,11 +479,15 @@ module whitney_gmp_extra_tb;
 
   task automatic produce(input int slot);
     logic [127:0] data;
+    logic [127:0] expect_data;
     logic [63:0]  upper;
     bit           valid;
     bit           marker;
+    bit           valid1;
+    bit           marker1;
     int           position;
     int           index;
+    int           line;
 
     index = slot % SLOTS;
     upper = random64();
@@ -473,6 +509,17 @@ module whitney_gmp_extra_tb;
       gmp_word(slot, data, marker, position);
     end
 
+    valid1 = valid;
+    marker1 = marker;
+    expect_data = data;
+    line = slot - case_origin;
+    if (traffic == TRAFFIC_CASE && line >= 0 && line < case_length) begin
+      data = case_ingress[line][131:4];
+      {valid, marker, valid1, marker1} = case_ingress[line][3:0];
+      expect_data = case_egress[line][131:4];
+      case_lines_sent = line + 1;
+    end
+
     if (valid) begin
       valid_sent++;
       if (marker)
@@ -481,6 +528,9 @@ module whitney_gmp_extra_tb;
     slot_data[index]     = data;
     slot_valid[index]    = valid;
     slot_frame[index]    = marker;
+    slot_valid1[index]   = valid1;
+    slot_frame1[index]   = marker1;
+    slot_expect[index]   = expect_data;
     slot_position[index] = position;
   endtask
 
@@ -504,8 +554,8 @@ module whitney_gmp_extra_tb;
     lane1_slot = (cycle + 1) % SLOTS;
     #(rx_delay1);
     rx_data1  = slot_data[lane1_slot][63:0];
-    rx_valid1 = slot_valid[lane1_slot];
-    rx_frame1 = slot_frame[lane1_slot];
+    rx_valid1 = slot_valid1[lane1_slot];
+    rx_frame1 = slot_frame1[lane1_slot];
   end
 
   // ==========================================================================
@@ -1740,6 +1790,318 @@ module whitney_gmp_extra_tb;
   endtask
 
   // ==========================================================================
+  // Egress check
+  // ==========================================================================
+
+  // Sampled at the core_clk fall, in the middle of the tx data eye. The
+  // word of slot s leaves in cycle s + 22 as expected for its slot, with
+  // the bits of flip_plan[s] inverted on top.
+  bit           egress_check = 1'b0;
+  int           egress_from  = 0;
+  int           egress_words = 0;
+  int           egress_bits  = 0;
+  logic [127:0] flip_plan    [int];
+  logic [127:0] tx_seen      [SLOTS];
+
+  always @(negedge core_clk) begin : egress_monitor
+    int           source;
+    int           index;
+    logic [127:0] actual;
+    logic [127:0] expected;
+    logic [127:0] lanes;
+    actual = {tx_data0, tx_data1};
+    tx_seen[cycle % SLOTS] = actual;
+    if (egress_check && cycle >= egress_from) begin
+      source = cycle - LATENCY;
+      index = source % SLOTS;
+      expected = slot_expect[index] ^ (flip_plan.exists(source) ? flip_plan[source] : 128'h0);
+      lanes = {{64{slot_valid[index]}}, {64{slot_valid1[index]}}};
+      if ({tx_valid0, tx_frame0, tx_valid1, tx_frame1}
+          !== {slot_valid[index], slot_frame[index], slot_valid1[index], slot_frame1[index]})
+        report_error($sformatf("egress of slot %0d: tx valid %b%b frame %b%b, the slot drove valid %b%b frame %b%b",
+                               source, tx_valid0, tx_valid1, tx_frame0, tx_frame1, slot_valid[index],
+                               slot_valid1[index], slot_frame[index], slot_frame1[index]));
+      else if (((actual ^ expected) & lanes) !== 128'h0)
+        report_error($sformatf("egress of slot %0d: %h left, expected %h (difference %h)", source, actual & lanes,
+                               expected & lanes, (actual ^ expected) & lanes));
+      if (slot_valid[index] || slot_valid1[index])
+        egress_words++;
+      egress_bits += $countones((actual ^ slot_data[index]) & lanes);
+    end
+  end
+
+  // ==========================================================================
+  // Event counters and schedule
+  // ==========================================================================
+
+  string event_names [NUM_EVENTS] = '{"none", "valid word", "frame start", "marker error", "lane mismatch",
+                                      "CRC-8 error", "CRC-5 error", "Cm change", "Cm recovery failure",
+                                      "client word", "block lock gained", "block lock lost", "sync-header error",
+                                      "alignment marker", "decode error", "good frame", "FCS error",
+                                      "injected justification", "injected sync header", "injected FCS",
+                                      "injection missed", "trig_in", "delay-line check error"};
+
+  // counter i counts event i
+  task automatic select_event_counters();
+    for (int code = 1; code < NUM_EVENTS; code++)
+      write_register(REG_COUNTERS + 16'(16 * code), 32'(code));
+  endtask
+
+  task automatic read_event_counter(input int code, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(REG_COUNTERS + 16'(16 * code + 4), low);
+    read_register(REG_COUNTERS + 16'(16 * code + 8), high);
+    value = {16'h0, high[15:0], low};
+  endtask
+
+  task automatic expect_event_count(input int code, input longint expected, input string label);
+    longint value;
+    read_event_counter(code, value);
+    expect_true(value == expected, $sformatf("%s: %s count %0d, expected %0d", label, event_names[code], value,
+                                             expected));
+  endtask
+
+  task automatic schedule_write(input int index, input logic [63:0] entry);
+    write_register(REG_SCHED_ADDR, 32'(index));
+    write_register(REG_SCHED_LO, entry[31:0]);
+    write_register(REG_SCHED_HI, entry[63:32]);
+  endtask
+
+  // ==========================================================================
+  // Test: inject_enable cleared around a flip-table write
+  // ==========================================================================
+
+  // JC3 (row 2, word 0) captured in slot s is merged in cycle s + 2, and its
+  // flip is written in cycle s + 4. A CONTROL write accepted at the axi_clk
+  // edge of cycle s + offset completes in cycle s + 4 + offset (interface
+  // document, section Control port). From that cycle on no flip is written
+  // and no missed event is counted, so of offsets -1, 0 and 1 only 1 lets
+  // the flip through. The flip inverts bit jc_k of byte 15, which is bit
+  // jc_k of the word.
+  localparam int NO_CLEAR = 99;
+
+  int jc_applied = 0;
+
+  function automatic logic [63:0] jc_entry(input int k);
+    logic [63:0] entry;
+    entry = random64() & ~64'h0000_83FF_83FF_8007;
+    return entry | 64'h8000 | 64'(k);
+  endfunction
+
+  task automatic jc_frame(input int frame, input int offset, input int k, input bit applied, input string label);
+    int           slot;
+    logic [31:0]  register_before;
+    logic [31:0]  register_after;
+    longint       count_before [EV_INJECTED_JC:EV_MISSED];
+    longint       count_after;
+    logic [127:0] difference;
+
+    while (frame_index < frame)
+      @(posedge core_clk);
+
+    // a gap in row 1 moves JC3 to the axi_clk phase that the write needs
+    slot = frame_start_slot + 2 * ROW_WORDS;
+    if (offset != NO_CLEAR && (slot + offset) % 2 != axi_parity) begin
+      gap_slot[frame_start_slot + ROW_WORDS + 10] = 1'b1;
+      slot++;
+    end
+    if (applied)
+      flip_plan[slot] = 128'h1 << k;
+    read_register(REG_INJ_JC, register_before);
+    for (int code = EV_INJECTED_JC; code <= EV_MISSED; code++)
+      read_event_counter(code, count_before[code]);
+
+    if (offset != NO_CLEAR) begin
+      write_register_at(slot + offset - 4, REG_CONTROL, 32'h0);
+      expect_true(accept_cycle == slot + offset,
+                  $sformatf("%s: CONTROL write accepted in cycle %0d, planned for cycle %0d", label, accept_cycle,
+                            slot + offset));
+    end
+
+    // the word at the pins, INJ_JC and events 17 to 20
+    wait_until(slot + LATENCY + 4);
+    expect_true(jc3_slot == slot, $sformatf("%s: JC3 sent in slot %0d, planned for slot %0d", label, jc3_slot, slot));
+    difference = tx_seen[(slot + LATENCY) % SLOTS] ^ slot_data[slot % SLOTS];
+    expect_true(difference === (applied ? 128'h1 << k : 128'h0),
+                $sformatf("%s: JC3 left with bits %h inverted, expected %h", label, difference,
+                          applied ? 128'h1 << k : 128'h0));
+    read_register(REG_INJ_JC, register_after);
+    expect_true(register_after - register_before == 32'(applied),
+                $sformatf("%s: INJ_JC went from %0d to %0d, expected %0d more", label, register_before,
+                          register_after, applied));
+    for (int code = EV_INJECTED_JC; code <= EV_MISSED; code++) begin
+      read_event_counter(code, count_after);
+      expect_true(count_after - count_before[code] == (code == EV_INJECTED_JC ? longint'(applied) : 0),
+                  $sformatf("%s: %s count went from %0d to %0d, expected %0d more", label, event_names[code],
+                            count_before[code], count_after, code == EV_INJECTED_JC ? applied : 0));
+    end
+
+    // The event comes in the cycle after the flip-table write and trig_out
+    // in the cycle after the event.
+    expect_true(trig_out_count(slot + 6, slot + 6) == int'(applied)
+                && trig_out_count(slot - 400, slot + 40) == int'(applied),
+                $sformatf("%s: trig_out under event 17 high in %0d cycles around the flip-table write in cycle %0d, %s",
+                          label, trig_out_count(slot - 400, slot + 40), slot + 4,
+                          applied ? "expected once, in the second cycle after it" : "expected none"));
+
+    if (applied)
+      jc_applied++;
+    $display("inject_fall: %s, JC3 in slot %0d, flip-table write in cycle %0d, INJ_JC %0d", label, slot, slot + 4,
+             register_after);
+  endtask
+
+  // Entry 0 enables nothing and 1 to 3 the justification class alone. Frame
+  // 0 has no target, because its JC3 is the first one decoded. The frames
+  // after each clear fetch entry 3, the SCHED_START written before the first
+  // of them.
+  task automatic test_inject_fall();
+    bench_start();
+    schedule_write(0, random64() & ~64'h0000_83FF_83FF_8007);
+    schedule_write(1, jc_entry(2));
+    schedule_write(2, jc_entry(6));
+    schedule_write(3, jc_entry(5));
+    write_register(REG_SCHED_START, 32'h0);
+    select_event_counters();
+    write_register(REG_TRIGGER, EV_INJECTED_JC);
+    write_register(REG_CONTROL, 32'h1);
+    trig_out_cycles.delete();
+    egress_from = cycle + 1;
+    egress_check = 1'b1;
+    restart_stream(188);
+    traffic = TRAFFIC_GMP;
+
+    jc_frame(0, NO_CLEAR, 0, 1'b0, "frame 0");
+    jc_frame(1, NO_CLEAR, 2, 1'b1, "frame 1");
+    jc_frame(2, 0, 6, 1'b0, "cleared in the flip-table write cycle");
+    write_register(REG_SCHED_START, 32'h3);
+    write_register(REG_CONTROL, 32'h1);
+    jc_frame(3, 1, 5, 1'b1, "cleared in the cycle after the flip-table write");
+    write_register(REG_CONTROL, 32'h1);
+    jc_frame(4, -1, 5, 1'b0, "cleared in the cycle before the flip-table write");
+    write_register(REG_CONTROL, 32'h1);
+    jc_frame(5, NO_CLEAR, 5, 1'b1, "frame after the clears");
+    write_register(REG_CONTROL, 32'h0);
+    traffic = TRAFFIC_OFF;
+    wait_cycles(60);
+
+    expect_register(REG_INJ_JC, 32'(jc_applied), 32'hFFFF_FFFF, "INJ_JC at the end");
+    expect_register(REG_INJ_SH, 32'h0, 32'hFFFF_FFFF, "INJ_SH at the end");
+    expect_register(REG_INJ_FCS, 32'h0, 32'hFFFF_FFFF, "INJ_FCS at the end");
+    for (int code = EV_INJECTED_JC; code <= EV_MISSED; code++)
+      expect_event_count(code, code == EV_INJECTED_JC ? jc_applied : 0, "at the end");
+    expect_true(trig_out_cycles.size() == jc_applied,
+                $sformatf("trig_out under event 17 high in %0d cycles, expected %0d", trig_out_cycles.size(),
+                          jc_applied));
+    expect_true(egress_words > 5 * FRAME_WORDS, $sformatf("only %0d egress words checked", egress_words));
+  endtask
+
+  // ==========================================================================
+  // Test: cases of the reference model
+  // ==========================================================================
+
+  // Every line of the four files must be read. Unread lines stay unknown.
+  task automatic load_case(input string name, output bit loaded);
+    int length;
+    for (int i = 0; i < CASE_LINES; i++) begin
+      case_ingress[i] = 'x;
+      case_egress[i] = 'x;
+    end
+    for (int i = 0; i < 256; i++)
+      case_schedule[i] = 'x;
+    for (int i = 0; i < 64; i++)
+      case_header[i] = 'x;
+    $readmemh({"tests/cases/", name, ".header.hex"}, case_header);
+    $readmemh({"tests/cases/", name, ".schedule.hex"}, case_schedule);
+    $readmemh({"tests/cases/", name, ".ingress.hex"}, case_ingress);
+    $readmemh({"tests/cases/", name, ".egress.hex"}, case_egress);
+
+    loaded = 1'b0;
+    foreach (case_header[i])
+      if ($isunknown(case_header[i])) begin
+        report_error($sformatf("case %s: header word %0d not read", name, i));
+        return;
+      end
+    foreach (case_schedule[i])
+      if ($isunknown(case_schedule[i])) begin
+        report_error($sformatf("case %s: schedule entry %0d not read", name, i));
+        return;
+      end
+    length = int'(case_header[0]);
+    if (length <= 0 || length > CASE_LINES - 1 || case_header[3] != LATENCY) begin
+      report_error($sformatf("case %s: header gives %0d lines and latency %0d", name, length, case_header[3]));
+      return;
+    end
+    for (int i = 0; i <= length; i++)
+      if ($isunknown(case_ingress[i]) != (i == length) || $isunknown(case_egress[i]) != (i == length)) begin
+        report_error($sformatf("case %s: the stream files do not hold the %0d lines of the header", name, length));
+        return;
+      end
+    for (int i = 0; i < length; i++)
+      if (case_ingress[i][3:0] != case_egress[i][3:0]) begin
+        report_error($sformatf("case %s: line %0d has other valid or frame bits in the egress file", name, i));
+        return;
+      end
+    case_length = length;
+    loaded = 1'b1;
+  endtask
+
+  // Played as the model assumes, with the counters cleared at reset, the
+  // schedule and inject_enable set before line 0 and the counts read after
+  // the last line has passed
+  task automatic run_case(input string name);
+    bit loaded;
+    int start;
+
+    bench_start();
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    select_event_counters();
+    start = int'(case_header[2]);
+    for (int i = 0; i < int'(case_header[5]) + 2; i++)
+      schedule_write((start + i) % 256, case_schedule[(start + i) % 256]);
+    write_register(REG_SCHED_START, 32'(start));
+    if (case_header[1] != 0)
+      write_register(REG_CONTROL, 32'h1);
+
+    egress_from = cycle + 1;
+    egress_check = 1'b1;
+    egress_words = 0;
+    egress_bits = 0;
+    case_origin = cycle + 2;
+    case_lines_sent = 0;
+    traffic = TRAFFIC_CASE;
+    $display("case %s: line 0 in slot %0d", name, case_origin);
+    wait_until(case_origin + case_length + LATENCY + 40);
+    traffic = TRAFFIC_OFF;
+    egress_check = 1'b0;
+
+    expect_true(case_lines_sent == case_length,
+                $sformatf("case %s: %0d of %0d lines sent", name, case_lines_sent, case_length));
+    expect_true(egress_bits == int'(case_header[4]),
+                $sformatf("case %s: %0d bits inverted at the egress, the model gives %0d", name, egress_bits,
+                          case_header[4]));
+    for (int code = 1; code < NUM_EVENTS; code++)
+      expect_event_count(code, longint'(case_header[8 + code]), {"case ", name});
+    expect_register(REG_INJ_JC, 32'(case_header[8 + EV_INJECTED_JC]), 32'hFFFF_FFFF, {"case ", name, ": INJ_JC"});
+    expect_register(REG_INJ_SH, 32'(case_header[8 + EV_INJECTED_SH]), 32'hFFFF_FFFF, {"case ", name, ": INJ_SH"});
+    expect_register(REG_INJ_FCS, 32'(case_header[8 + EV_INJECTED_FCS]), 32'hFFFF_FFFF, {"case ", name, ": INJ_FCS"});
+    $display("case %s: %0d lines, %0d egress words, %0d bits inverted, injected %0d %0d %0d, missed %0d", name,
+             case_length, egress_words, egress_bits, case_header[8 + EV_INJECTED_JC],
+             case_header[8 + EV_INJECTED_SH], case_header[8 + EV_INJECTED_FCS], case_header[8 + EV_MISSED]);
+  endtask
+
+  task automatic test_case_file();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      report_error("+test=case needs +case=NAME");
+      return;
+    end
+    run_case(name);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1748,6 +2110,9 @@ module whitney_gmp_extra_tb;
       slot_data[i] = '0;
       slot_valid[i] = 1'b0;
       slot_frame[i] = 1'b0;
+      slot_valid1[i] = 1'b0;
+      slot_frame1[i] = 1'b0;
+      slot_expect[i] = '0;
       slot_position[i] = -1;
     end
     for (int i = 0; i < HALF_SLOTS; i++)
@@ -1758,12 +2123,16 @@ module whitney_gmp_extra_tb;
              test_name, core_period, rx_phase0 * 1000.0, rx_phase1 * 1000.0, rx_delay0 * 1000.0, rx_delay1 * 1000.0,
              axi_delay * 1000.0);
     case (test_name)
-      "arm":      test_arm();
-      "lock":     test_lock();
-      "marker":   test_marker();
-      "response": test_response();
-      "errata":   test_errata();
-      default:    report_error({"unknown test ", test_name});
+      "arm":             test_arm();
+      "lock":            test_lock();
+      "marker":          test_marker();
+      "response":        test_response();
+      "errata":          test_errata();
+      "inject_fall":     test_inject_fall();
+      "short_frames":    run_case("x01_short_frames");
+      "short_unreached": run_case("x02_short_unreached");
+      "case":            test_case_file();
+      default:           report_error({"unknown test ", test_name});
     endcase
     wait_cycles(4);
     expect_true(hold_samples > 0, "the AXI hold monitor took no sample");
