@@ -564,7 +564,10 @@ From release 1.3 PARAM[19:16] holds the revision of the design, which is 0
 up to release 1.2.1, 1 from release 1.3 to 2.2 and 2 from release 2.3.
 Software reads it to learn whether code 63 is served at the trigger
 selects (revision 1 or more) and whether the part is mended of the Cm
-after an early marker (revision 2 only, `Errata`_).
+after an early marker (revision 2 only, `Errata`_). The RTL of the
+repository reads 1, as release 2.2 does, and holds the mend of the two
+injector faults of `Errata`_, which no released part has. A part built from
+it needs a revision of its own before release.
 
 Capture
 =======
@@ -1391,11 +1394,14 @@ chip times B's egress lanes flat at that grade.
 Errata
 ======
 
-The sections above state the behaviour intended, which the parts of
-release 2.3 (PARAM revision 2) have. The RTL of releases 1.0 to 2.2, 2.0
-and B among them, misses it in the case below, so every part of PARAM
-revision 0 or 1 has the fault. The extra bench's errata run checks it (test
-plan, sections Release 2.1 and Release 2.3).
+The sections above state the behaviour intended. Every released part
+misses it in the cases below: parts of PARAM revision 0 and 1 (releases
+1.0 to 2.2) in all three, and parts of revision 2 (release 2.3) in the two
+of the injector. The RTL of the repository is mended of both injector
+faults, and no released part holds it. The extra bench's errata run checks
+the Cm after an early marker (test plan, sections Release 2.1 and Release
+2.3), and its injector runs check the other two (test plan, section
+Injector mend).
 
 Cm after an early marker
 ------------------------
@@ -1435,7 +1441,35 @@ Release 2.3 mends the fault by a metal-only change of the two released
 layouts, 2.0 and derivative B, each at 1.0 and 1.1 GHz, and its parts read
 revision 2 in PARAM[19:16]. A frame started 1 to 3 cycles after JC3 then
 takes the new Cm, in CM and in its client positions, as
-`Client positions`_ describes. The RTL of the repository stays as
-released; the mend is a patch, eco/rtl.patch, that make applies to a copy
-of rtl/ (test plan, section Release 2.3). Only parts of revision 2 are
-mended.
+`Client positions`_ describes. This mend is not in rtl/. It is a patch,
+eco/rtl.patch, that make applies to a copy of rtl/ (test plan, section
+Release 2.3). Only parts of revision 2 are mended.
+
+Injection after inject_enable falls
+-----------------------------------
+
+In every release the injector applies a target decided in the completion
+cycle of the write that clears inject_enable, which is the first cycle
+with inject_enable at 0. Its word leaves with the bit inverted, and INJ_JC,
+INJ_SH or INJ_FCS and events 17 to 19 count it. Targets decided in later
+cycles are not applied, and no missed event is counted, as
+`Schedule`_ states. The release RTL tests the slot's open flag in the apply
+terms, and that flag is cleared only at the end of the first cycle with
+inject_enable at 0. INJ_* read after injection stops can therefore hold
+one injection more on a released part than on a mended one.
+
+Slots of frames shorter than 18 cycles
+--------------------------------------
+
+The release RTL picks a target's slot by frame_parity alone and keeps one
+pending close, which each frame start loads anew. When a frame starts less
+than 18 cycles after the previous one, two faults follow. The fetch of
+frame f + 2 reloads the slot of frame f while targets of frame f can still
+be decided, and those targets are then counted against frame f + 2's entry
+and applied by it. The close of frame f's slot is dropped, so frame f
+counts no missed event. Frames of 18 cycles or more are not affected. On a
+released part, a test that injects keeps every frame at 18 words or more,
+or leaves injection off while frames are cut short. The RTL of the
+repository closes the slot of frame f when frame f + 2 loads its entry and
+compares each candidate's stamp with its slot's frame start, as
+`Schedule`_ and `Applied and missed injections`_ state.

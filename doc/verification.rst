@@ -1350,8 +1350,8 @@ Release 2.3
 
 Release 2.3 mends the Cm after an early marker (specification, section
 Errata) by a metal-only ECO on the two released layouts, 2.0 and
-derivative B, each at 1.0 and 1.1 GHz. The RTL of the repository stays as
-released. The mend is a patch, eco/rtl.patch, which make applies to a copy
+derivative B, each at 1.0 and 1.1 GHz. This mend is not in rtl/. It is a
+patch, eco/rtl.patch, which make applies to a copy
 of rtl/ in each variant's build folder, and every result of this section
 comes from that copy and the ECO configurations. In the patched design a
 frame start loads cm_current from the value that cm_next takes at the end
@@ -1439,3 +1439,70 @@ or capacitance limit passed. make eco-check-change-list holds the
 committed change lists to their generator, eco-check-bad-base refuses a base
 DEF with one cell moved (eco_base_moved.sed), and eco-check-bad-lef refuses
 an abstract with one pin shape moved (eco_lef_pin_moved.sed).
+
+Injector mend
+=============
+
+The RTL of the repository mends two faults of error_injector that every
+released part has (specification, section Errata). The apply terms see
+inject_enable, so no flip is written in the completion cycle of the write
+that clears it. A slot closes 18 cycles after the next frame start or in
+the cycle in which the frame after next loads its entry, whichever comes
+first, and a reloaded slot refuses a candidate whose word is older than its
+frame start while such a word can still be eligible (specification,
+sections Schedule and Applied and missed injections). The locked bench's
+cases keep every frame at 956 words and pass unchanged.
+
+Runs
+----
+
+Three runs of the extra bench cover the mend. The table gives what each
+checks.
+
+================= ==========================================================
+Run               Checks
+================= ==========================================================
+inject_fall       JC3 targets of five frames with CONTROL cleared so that
+                  its completion cycle is JC3's flip-table write cycle, the
+                  cycle after it and the cycle before it. Every egress word,
+                  INJ_JC, INJ_SH, INJ_FCS, events 17 to 20 and trig_out
+                  under event 17, which is high in the second cycle after
+                  the flip-table write.
+short_frames      Model case x01: 25 frame starts with frames of 4, 5, 6, 7,
+                  12, 15, 16 and 17 words between full frames, one pair of
+                  short frames back to back, Ethernet frames in the client.
+                  Targets decided in the cycle of an early close and one to
+                  three cycles after it. Every egress word (30 inverted
+                  bits), every counter and INJ_* against the model.
+short_unreached   Model case x02: the same stream with sh_k and fcs_k 1000 in
+                  every entry, so that every slot closes with one missed
+                  event (24 for 25 frame starts).
+================= ==========================================================
+
+The model's injector drops a target decided after its slot closes, and its
+unit tests pin the close cycle for next frames of 956, 16, 15 and 4 cycles.
+Every run takes under 10,000 cycles.
+
+Refusals
+--------
+
+Each run fails on the injector of the released RTL: inject_fall with 8
+errors (the JC3 word of the frame cleared in its flip-table write cycle
+leaves with bit 6 inverted, and INJ_JC, event 17 and trig_out count it),
+short_frames with 13 (7 egress words differ, 33 bits inverted against 30,
+missed events 9 against 16) and short_unreached with 1 (missed events 11
+against 24). The clears one cycle after and one cycle before the write
+cycle pin the two sides of the edge and pass on both. make
+check-bad-extra-bench refuses the three recipes below in CI.
+
+================================ ============================================ ================
+Recipe                           Part undone                                  Refused by
+================================ ============================================ ================
+extra_inject_fall.sed            apply terms without inject_enable            inject_fall
+extra_slot_parity.sed            slot chosen by frame_parity alone            short_frames
+extra_slot_no_early_close.sed    reload of a slot without its close           short_unreached
+================================ ============================================ ================
+
+Not covered: sync-header and FCS targets at the clear of inject_enable,
+the cycle of each event in the case runs (totals only), frames of 1 to 3
+words, and short frames with valid gaps.
