@@ -522,6 +522,45 @@ if {[llength $lane_feed]} {
     puts [format "cts: tx lanes fed from %s, level %d, above %d of %d launching registers" \
               [$feed_net getName] $depth [dict get $cover [$feed_net getName]] $launches]
 }
+# Leaf sizes by drive, each tried on the leaf in turn. A size is taken
+# only when its flops' clock slew at SS stays within lane_leaf_slew; among
+# those, the smallest that is neither early nor late at either corner, else
+# the one nearest that window. The list of the sizes tried comes back with
+# the slew, offsets and distance of each.
+proc size_leaf {leaf flops} {
+    global lane_sizes lane_late lane_leaf_slew
+    set choice ""
+    set choices {}
+    foreach size $lane_sizes {
+        $leaf swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set slew 0.0
+        foreach pin $flops {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$slew > $lane_leaf_slew} continue
+        set offsets {}
+        foreach scene {slow fast} {
+            lappend offsets [expr {[mean_arrival $flops $scene core_clk] - [mean_clock_arrival core_clk $scene]}]
+        }
+        set early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
+        set late  [expr {max(0.0, [tcl::mathfunc::max {*}$offsets] - $lane_late)}]
+        lappend choices [list $size {*}$offsets [expr {$early + $late}] $early $slew]
+        if {$early + $late == 0.0} {
+            set choice $size
+            break
+        }
+    }
+    if {![llength $choices]} {
+        puts stderr "cts: no leaf size keeps the clock slew at [$leaf getName]'s flops within $lane_leaf_slew ps"
+        exit 1
+    }
+    set item [lindex [lsort -real -index 3 $choices] 0]
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $item 0]]
+    estimate_parasitics -placement
+    return $item
+}
+
 foreach lane {0 1} {
     set leaf [$block findInst tx_leaf_buffer$lane]
     lassign [centre_of $leaf] leaf_x leaf_y
@@ -575,6 +614,7 @@ foreach lane {0 1} {
         $input disconnect
         $input connect $net
         set best $net
+        set item [size_leaf $leaf $flops]
     } else {
         set leaf_stage 25.0
         set tried {}
@@ -593,36 +633,13 @@ foreach lane {0 1} {
             set leaf_stage [expr {[mean_arrival $flops slow core_clk] - [lindex [dict get $feeders $best] 1]}]
         }
         set best [$block findNet $best]
+        set item [size_leaf $leaf $flops]
     }
+    set choice [lindex $item 0]
 
-    # The smallest size that is not early at either corner, else the one
-    # nearest that window
-    set choice ""
-    set choices {}
-    foreach size $lane_sizes {
-        $leaf swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set offsets {}
-        foreach scene {slow fast} {
-            lappend offsets [expr {[mean_arrival $flops $scene core_clk] - [mean_clock_arrival core_clk $scene]}]
-        }
-        set early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
-        set late  [expr {max(0.0, [tcl::mathfunc::max {*}$offsets] - $lane_late)}]
-        lappend choices [list $size {*}$offsets [expr {$early + $late}]]
-        if {$early + $late == 0.0} {
-            set choice $size
-            break
-        }
-    }
-    set item [lindex [lsort -real -index 3 $choices] 0]
-    if {$choice eq ""} {
-        set choice [lindex $item 0]
-        $leaf swapMaster [[ord::get_db] findMaster $choice]
-        estimate_parasitics -placement
-    }
     set_dont_touch [get_cells tx_leaf_buffer$lane]
-    puts [format "cts: tx lane %d leaf %s on %s, flops %+.1f ps at SS and %+.1f ps at FF from core_clk's mean" \
-              $lane $choice [$best getName] [lindex $item 1] [lindex $item 2]]
+    puts [format "cts: tx lane %d leaf %s on %s, flops %+.1f ps at SS and %+.1f ps at FF from core_clk's mean, clock slew %.1f ps at SS" \
+              $lane $choice [$best getName] [lindex $item 1] [lindex $item 2] [lindex $item 5]]
     foreach scene {slow fast} {
         sta::with_output_to_variable text {
             report_arrival -scene $scene -digits 3 tx_leaf_buffer$lane/Y

@@ -94,10 +94,18 @@ set tree_skew       [dict get {base 25 b 15} $variant]
 # at the leaf then follow only the builder's trunk above that net, and the
 # paths into the output flops keep their reconvergence credit down to it.
 # The chain runs east or west from that net's driver and on to the leaf,
-# where its last cell stands.
+# where its last cell stands. Each cell adds about 15 ps and 2 ps of fall
+# after rise at SS. Six cells land the leaf 14 ps early at SS and keep the
+# forwarded clock's duty distortion at 1.1 GHz 1.6 ps inside its bound,
+# where seven passed it (run J1).
 set feed_buffer     BUFx12f_ASAP7_75t_L
-set lane_feed       [dict get [list base {} b [list 0 [lrepeat 5 $feed_buffer] 1 [lrepeat 5 $feed_buffer]]] $variant]
+set lane_feed       [dict get [list base {} b [list 0 [lrepeat 6 $feed_buffer] 1 [lrepeat 6 $feed_buffer]]] $variant]
 set lane_feed_share 0.9
+
+# Clock slew at the egress lane flops, at SS (ps). The sign-off holds clock
+# pins to 60 ps at TT, and a lane leaf's slew at SS reads 1.41 times its
+# slew at TT, so 80 ps leaves 4 ps of the 84.6 that the bar allows.
+set lane_leaf_slew  80.0
 
 # ----------------------------------------------------------------------------
 # Pins
