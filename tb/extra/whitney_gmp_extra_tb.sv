@@ -2000,17 +2000,19 @@ module whitney_gmp_extra_tb;
   // Test: cases of the reference model
   // ==========================================================================
 
-  // Every line of the four files must be read. Unread lines stay unknown.
+  // Every line of the four files must be read. Lines are preset to all
+  // ones, which no line of a case holds, so that an unread line shows in a
+  // two-state simulation as well.
   task automatic load_case(input string name, output bit loaded);
     int length;
     for (int i = 0; i < CASE_LINES; i++) begin
-      case_ingress[i] = 'x;
-      case_egress[i] = 'x;
+      case_ingress[i] = '1;
+      case_egress[i] = '1;
     end
     for (int i = 0; i < 256; i++)
-      case_schedule[i] = 'x;
+      case_schedule[i] = '1;
     for (int i = 0; i < 64; i++)
-      case_header[i] = 'x;
+      case_header[i] = '1;
     $readmemh({"tests/cases/", name, ".header.hex"}, case_header);
     $readmemh({"tests/cases/", name, ".schedule.hex"}, case_schedule);
     $readmemh({"tests/cases/", name, ".ingress.hex"}, case_ingress);
@@ -2018,12 +2020,12 @@ module whitney_gmp_extra_tb;
 
     loaded = 1'b0;
     foreach (case_header[i])
-      if ($isunknown(case_header[i])) begin
+      if (&case_header[i]) begin
         report_error($sformatf("case %s: header word %0d not read", name, i));
         return;
       end
     foreach (case_schedule[i])
-      if ($isunknown(case_schedule[i])) begin
+      if (&case_schedule[i]) begin
         report_error($sformatf("case %s: schedule entry %0d not read", name, i));
         return;
       end
@@ -2033,7 +2035,7 @@ module whitney_gmp_extra_tb;
       return;
     end
     for (int i = 0; i <= length; i++)
-      if ($isunknown(case_ingress[i]) != (i == length) || $isunknown(case_egress[i]) != (i == length)) begin
+      if ((&case_ingress[i]) != (i == length) || (&case_egress[i]) != (i == length)) begin
         report_error($sformatf("case %s: the stream files do not hold the %0d lines of the header", name, length));
         return;
       end
