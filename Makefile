@@ -1309,24 +1309,16 @@ layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .
 	@for grade in $(GRADES); do $(SUB_MAKE) views GRADE=$$grade || exit 1; done
 
 # B's layout is built beside 2.0's, on cores of its own; together they
-# peaked at 31 GB, so no sign-off runs beside them. Release 2.3's ECO of
-# each layout follows, from the rebuilt final DEF that make holds to the
-# released MD5, with the ECO's synthesis, GDS and views. A sign-off then
-# takes about 14 GB and seven cores of the machine's 47 GB and 15 cores:
-# two run at a time (28 GB, 14 cores), and a third would need 42 GB and 21
-# cores. Each list holds one sign-off, so the eight lists run two at a
-# time: 2.2's four and then the ECO's four.
+# peaked at 31 GB, so no sign-off runs beside them. A sign-off then takes
+# about 14 GB and seven cores of the machine's 47 GB and 15 cores: two run
+# at a time (28 GB, 14 cores), and a third would need 42 GB and 21 cores.
+# Each list holds one sign-off, so the four lists run two at a time. The
+# ECOs of releases 2.3 and 2.3.1 rest on release 2.2's final DEFs, which
+# this RTL no longer builds, so their lists stay out of this target.
 signoff: | $(BUILD)
 	@status=0; \
 	$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 & \
 	$(SUB_MAKE) layout-views $(VARIANT_B) > $(BUILD)/layout_views_b.log 2>&1 || status=1; \
 	wait $$! || status=1; \
 	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/layout_views.log $(BUILD)/layout_views_b.log; exit 1; fi
-	@status=0; \
-	{ $(SUB_MAKE) eco-synth && $(SUB_MAKE) eco-final; } > $(BUILD)/eco_final.log 2>&1 & \
-	{ $(SUB_MAKE) eco-synth $(VARIANT_B) && $(SUB_MAKE) eco-final $(VARIANT_B); } > $(BUILD)/eco_final_b.log 2>&1 \
-		|| status=1; \
-	wait $$! || status=1; \
-	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/eco_final.log $(BUILD)/eco_final_b.log; exit 1; fi
-	$(call run_lists,SIGNOFF SIGNOFF_B SIGNOFF_1100 SIGNOFF_B_1100 \
-		SIGNOFF_ECO SIGNOFF_ECO_B SIGNOFF_ECO_1100 SIGNOFF_ECO_B_1100)
+	$(call run_lists,SIGNOFF SIGNOFF_B SIGNOFF_1100 SIGNOFF_B_1100)
