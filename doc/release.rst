@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst    Whitney-GMP releases 1.0 to 2.3.1
+.. release.rst    Whitney-GMP releases and the current RTL
 .. ============================================================================
 
 =========================
@@ -7,6 +7,73 @@ Whitney-GMP releases
 =========================
 
 .. sectnum::
+
+RTL after release 2.3.1 (not released)
+=======================================
+
+Contents
+--------
+
+The RTL of the repository mends two faults of error_injector that every
+released part has (specification, section Errata): a flip written in the
+completion cycle of the write that clears inject_enable, and the slots of
+frames shorter than 18 cycles. No part is released from it, and PARAM's
+revision field still reads 1.
+
+===================================== ==================================================
+Item                                  Change against release 2.2's RTL and flow
+===================================== ==================================================
+error_injector                        apply terms see inject_enable; a slot closes 18
+                                      cycles after the next frame start or when the
+                                      frame after next reloads it; a reloaded slot
+                                      refuses candidates older than its frame start
+Specification and interface           Schedule, Applied and missed injections, Errata;
+                                      the cycle of the injection and trig_in events,
+                                      empty writes, an invalid header inside a frame,
+                                      the first block after lock, the staged schedule
+                                      half after a core reset
+Model and extra bench                 the early close in the model; runs inject_fall,
+                                      short_frames, short_unreached (cases x01, x02)
+Clock tree stage                      lane leaf sized within a clock slew of 80 ps at
+                                      SS; B's lane feed of six BUFx12f
+make signoff                          the four lists of this RTL's layouts; the ECO
+                                      lists leave it
+Records                               runs J1 to J5
+===================================== ==================================================
+
+What was run
+------------
+
+Runs J1 to J5 (runs/j1_injector_layouts.rst): both layouts built from the
+RTL (final DEF MD5 2.0 ec86e7400a9acfff4bc8d1f3d4a0e86c, B
+90323d7b3ede1b4ee36fd7ae85061367), the four configurations signed off
+with ``--record``, and the clock report, lane windows, measures and hold
+cells on both layouts at both grades. The bench's and extra bench's
+refusals, the model's tests and CI ran at the commits named in the record.
+
+What was not run
+----------------
+
+* The release run (make signoff on a clean checkout with an empty build
+  folder and HOME) and ``--release``.
+* make signoff's other own checks on J5's layouts (scan shift, four-state
+  reset, hand-off constraints, Liberty views, pin plan, grade design file
+  and their refusals).
+* The ECOs of releases 2.3 and 2.3.1, which rest on release 2.2's layouts:
+  this RTL does not build them, and they rebuild from 776841a and 03e63e7.
+
+Open weaknesses
+---------------
+
+* 2.0's hold cells are 902 against the target of 900 (signoff/pending):
+  capture pairs 1 and 2 lead their write registers by 22 and 23 ps at FF,
+  and the two leads tried for 2.0 were not kept (run J4).
+* B's lane leaves land 14 ps early at SS (4 ps at FF), and the egress
+  window keeps 3.5 ps of hold at SS at 1.1 GHz in the flow's flat timing.
+* A part built from this RTL reads revision 1, as release 2.2 does, and
+  needs a revision of its own before release.
+* The Cm mend of release 2.3 is a patch on a copy of this RTL; no layout
+  holds both mends.
 
 Release 2.3.1 (signed off, not released)
 ========================================
@@ -53,6 +120,7 @@ What was not run
 
 * ``--release`` and the release run (make signoff on a clean checkout with
   an empty build folder and HOME); 2.3.1 is not released until they pass.
+  Later commits change the RTL, so 2.3.1 builds from commit 03e63e7.
 * The abstract's obstructions on M5 and M6 differ from 2.2's by the nets
   under except; make eco-lef reports them and judges size and pins only.
 

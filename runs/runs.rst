@@ -105,6 +105,14 @@ K5    a887fca      ECO 1.0    43,182       +64.8     0         +9.5      0      
 K5    a887fca      ECO 1.1    43,182       +5.7      0         +9.5      0          0         6,886 + 7,188
 K5    a887fca      B ECO 1.0  43,723       +62.8     0         +9.6      0          0         6,848 + 7,188
 K5    a887fca      B ECO 1.1  43,723       +0.4      0         +9.6      0          0         6,848 + 7,188
+J1    a3eb0a4      B 1.1      -            +16.7     0         +9.9      0          0         6,879 + 7,188
+J1    a3eb0a4      1.1        -            +19.7     0         +8.9      0          0         6,812 + 7,188
+J3    ce6d29b      B routed   -            -         -         -         -          -         -
+J4    -            routed     -            +0.2      -         +7.8      -          -         -
+J5    3a37aa2      1.0        38,608       +63.4     0         +8.9      0          0         6,812 + 7,188
+J5    4e62304      1.1        38,608       +19.7     0         +8.9      0          0         6,812 + 7,188
+J5    3a37aa2      B 1.0      38,571       +62.5     0         +5.8      0          0         6,870 + 7,188
+J5    ce6d29b      B 1.1      38,571       +18.9     0         +5.8      0          0         6,870 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 K1 is net1874 of 2.0 routed alone (one violation on a neighbour that the
@@ -113,7 +121,11 @@ the changed registers at 909 ps in the flow's own extraction, SS and FF, as
 N3's are. K3's row is the nearest of the change lists tried on B at the
 change stage (group_data, placement parasitics, 909 ps); it failed, and
 2.3's lists were kept. K4's layouts are K2's, signed off by trial
-configurations; K5 is the four ECO sign-offs of 2.3.1.
+configurations; K5 is the four ECO sign-offs of 2.3.1. J1's sign-off of B
+at 1.1 GHz failed the clock check (clock slew at the lane flops); J1 and
+J5's cells are the sign-off's count without buffers and ties. J4 is 2.0
+with a lead of 62 ps, in the flow's timing at 909 ps, not kept; J3 is B's
+lane feed, which J5 signs off.
 
 Records
 =======
@@ -151,3 +163,4 @@ Records
 * `N1 to N5, the metal-only mend of release 2.3 <n1_cm_mend_eco.rst>`_
 * `R14, the release run of 2.3 <r14_release.rst>`_
 * `K1 to K5, the mend of 2.3 on four metal masks <k1_keep_routing.rst>`_
+* `J1 to J5, layouts of the mended injector RTL <j1_injector_layouts.rst>`_
