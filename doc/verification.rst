@@ -1450,8 +1450,8 @@ that clears it. A slot closes 18 cycles after the next frame start or in
 the cycle in which the frame after next loads its entry, whichever comes
 first, and a reloaded slot refuses a candidate whose word is older than its
 frame start while such a word can still be eligible (specification,
-sections Schedule and Applied and missed injections). The locked bench's
-cases keep every frame at 956 words and pass unchanged.
+sections Schedule and Applied and missed injections). The locked bench
+passes on the mended RTL unchanged (run J5).
 
 Runs
 ----
