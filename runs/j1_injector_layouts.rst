@@ -162,3 +162,7 @@ grades.
 Not run on J5's layouts: scan shift, the four-state reset run, the
 hand-off constraints and Liberty views with their refusals, the pin plan
 and grade design checks, and the release run of the commit.
+
+CI (.ci/run with an empty HOME) passed 39 of 39 steps in 15.9 minutes on
+a clean checkout of commit aca29d1, which holds every change of these
+runs; the commits after it change documents only.
