@@ -525,11 +525,11 @@ if {[llength $lane_feed]} {
 # Leaf sizes by drive, each tried on the leaf in turn. A size is taken
 # only when its flops' clock slew at SS stays within lane_leaf_slew; among
 # those, the smallest that is neither early nor late at either corner, else
-# the one nearest that window. The list of the sizes tried comes back with
-# the slew, offsets and distance of each.
+# the one nearest that window. The leaf keeps that size, which comes back
+# with its offsets at SS and FF, distance from the window, earliness and
+# slew.
 proc size_leaf {leaf flops} {
     global lane_sizes lane_late lane_leaf_slew
-    set choice ""
     set choices {}
     foreach size $lane_sizes {
         $leaf swapMaster [[ord::get_db] findMaster $size]
@@ -546,10 +546,7 @@ proc size_leaf {leaf flops} {
         set early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
         set late  [expr {max(0.0, [tcl::mathfunc::max {*}$offsets] - $lane_late)}]
         lappend choices [list $size {*}$offsets [expr {$early + $late}] $early $slew]
-        if {$early + $late == 0.0} {
-            set choice $size
-            break
-        }
+        if {$early + $late == 0.0} break
     }
     if {![llength $choices]} {
         puts stderr "cts: no leaf size keeps the clock slew at [$leaf getName]'s flops within $lane_leaf_slew ps"

@@ -182,10 +182,9 @@ def odu4_frame(rng, index, cm, jc, client, filler, length=wm.WORDS_PER_FRAME):
 
         halves = []
         for half_index in range(row * wm.HALVES_PER_ROW, (row + 1) * wm.HALVES_PER_ROW):
-            group = half_index // wm.HALVES_PER_GROUP + 1
             if half_position(half_index) >= length:
                 halves.append(bytes(8))
-            elif (group * cm) % wm.GROUPS < cm:
+            elif carries_client(half_index, cm):
                 halves.append(rng.randbytes(8) if filler else client.read(8))
             else:
                 halves.append(bytes(8))
@@ -193,6 +192,12 @@ def odu4_frame(rng, index, cm, jc, client, filler, length=wm.WORDS_PER_FRAME):
         for column in range(1, wm.WORDS_PER_ROW):
             words.append(halves[2 * column - 2] + halves[2 * column - 1])
     return words[:length]
+
+
+# the sigma-delta rule: payload half `half_index` carries client data
+def carries_client(half_index, cm):
+    group = half_index // wm.HALVES_PER_GROUP + 1
+    return (group * cm) % wm.GROUPS < cm
 
 
 # frame position of the word that holds payload half `half_index`
@@ -205,8 +210,7 @@ def half_position(half_index):
 def client_bytes_carried(cm, length):
     halves = 0
     for half_index in range(wm.ROWS * wm.HALVES_PER_ROW):
-        group = half_index // wm.HALVES_PER_GROUP + 1
-        if half_position(half_index) < length and (group * cm) % wm.GROUPS < cm:
+        if half_position(half_index) < length and carries_client(half_index, cm):
             halves += 1
     return 8 * halves
 
