@@ -107,6 +107,7 @@ K5    a887fca      B ECO 1.0  43,723       +62.8     0         +9.6      0      
 K5    a887fca      B ECO 1.1  43,723       +0.4      0         +9.6      0          0         6,848 + 7,188
 J1    a3eb0a4      B 1.1      -            +16.7     0         +9.9      0          0         6,879 + 7,188
 J1    a3eb0a4      1.1        -            +19.7     0         +8.9      0          0         6,812 + 7,188
+J2    -            B routed   -            -         -         -         -          -         -
 J3    ce6d29b      B routed   -            -         -         -         -          -         -
 J4    -            routed     -            +0.2      -         +7.8      -          -         -
 J5    3a37aa2      1.0        38,608       +63.4     0         +8.9      0          0         6,812 + 7,188
@@ -125,7 +126,9 @@ configurations; K5 is the four ECO sign-offs of 2.3.1. J1's sign-off of B
 at 1.1 GHz failed the clock check (clock slew at the lane flops); J1 and
 J5's cells are the sign-off's count without buffers and ties. J4 is 2.0
 with a lead of 62 ps, in the flow's timing at 909 ps, not kept; J3 is B's
-lane feed, which J5 signs off.
+lane feed, which J5 signs off; J2, the seven-cell feed, missed the duty
+bound in the clock report and was not kept. J2 to J4 are own-check runs
+with no sign-off, so their figures stand in the record.
 
 Records
 =======
