@@ -699,22 +699,12 @@ check-bad-macro-names: $(NETLIST) tests/cases/macro_rename.sed
 	fi
 
 # The design files of the 1.1 GHz grade and of derivative B, written from
-# design.json, and of B's 1.1 GHz grade, written from B's; release 2.3's
-# design files of 2.0 and B, written from theirs with the sources, bench and
-# model of the patched copy in each variant's build folder (eco/eco.mk), and
-# their grades; and their check
+# design.json, and of B's 1.1 GHz grade, written from B's; and their check
 GRADE_DESIGN       := design_1100mhz.json
 B_DESIGN           := design_b.json
 B_GRADE_DESIGN     := design_b_1100mhz.json
-ECO_DESIGN         := eco/design.json
-ECO_GRADE_DESIGN   := eco/design_1100mhz.json
-ECO_B_DESIGN       := eco/design_b.json
-ECO_B_GRADE_DESIGN := eco/design_b_1100mhz.json
-ECO_COPY           := --kind eco --copy build/eco/src
-ECO_B_COPY         := --kind eco --copy build/b/eco/src
 # Each grade file with its source, as SOURCE:GRADE_FILE
-GRADE_DESIGNS  := design.json:$(GRADE_DESIGN) $(B_DESIGN):$(B_GRADE_DESIGN) \
-                  $(ECO_DESIGN):$(ECO_GRADE_DESIGN) $(ECO_B_DESIGN):$(ECO_B_GRADE_DESIGN)
+GRADE_DESIGNS  := design.json:$(GRADE_DESIGN) $(B_DESIGN):$(B_GRADE_DESIGN)
 
 .PHONY: grade-design check-grade-design check-bad-grade-design
 
@@ -723,25 +713,16 @@ grade-design:
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b
 	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN)
-	python3 scripts/grade_design.py design.json $(ECO_DESIGN) $(ECO_COPY)
-	python3 scripts/grade_design.py $(B_DESIGN) $(ECO_B_DESIGN) $(ECO_B_COPY)
-	python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_GRADE_DESIGN)
-	python3 scripts/grade_design.py $(ECO_B_DESIGN) $(ECO_B_GRADE_DESIGN)
 
 check-grade-design:
 	@status=0; \
 	python3 scripts/grade_design.py design.json $(GRADE_DESIGN) --compare || status=1; \
 	python3 scripts/grade_design.py design.json $(B_DESIGN) --kind b --compare || status=1; \
 	python3 scripts/grade_design.py $(B_DESIGN) $(B_GRADE_DESIGN) --compare || status=1; \
-	python3 scripts/grade_design.py design.json $(ECO_DESIGN) $(ECO_COPY) --compare || status=1; \
-	python3 scripts/grade_design.py $(B_DESIGN) $(ECO_B_DESIGN) $(ECO_B_COPY) --compare || status=1; \
-	python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_GRADE_DESIGN) --compare || status=1; \
-	python3 scripts/grade_design.py $(ECO_B_DESIGN) $(ECO_B_GRADE_DESIGN) --compare || status=1; \
 	exit $$status
 
-# The check must refuse each grade file, 2.0's and B's and those of release
-# 2.3, with one bench run drifted from its source; this target passes only
-# when it refuses all four.
+# The check must refuse each grade file, 2.0's and B's, with one bench run
+# drifted from its source; this target passes only when it refuses both.
 GRADE_DESIGN_BAD := $(BUILD)/grade_design_bad
 
 check-bad-grade-design: tests/cases/grade_design_bad.sed | $(BUILD)
@@ -891,15 +872,17 @@ check-bad-xcheck: $(RTL_CELL_MODELS) | $(BUILD)
 
 # The bench must refuse RTL whose capture address gate opens on writes only,
 # RTL that serves history reads while a snapshot is written, RTL whose
-# capture macro clock gate opens a cycle early, and three faults of event
-# code 63: decoded as 62, FCS left out of the capture's code, and bit 0 alone
-# of the sync-header injection count read. This target passes only when each
-# run ends in BENCH FAIL. Each item is a recipe, the module that it patches
-# and the bench run that must refuse it.
+# capture macro clock gate opens a cycle early, three faults of event code
+# 63: decoded as 62, FCS left out of the capture's code, and bit 0 alone of
+# the sync-header injection count read, and a first group of a frame that
+# takes data only above Cm 190 (the trigger run's Cm is 190). This target
+# passes only when each run ends in BENCH FAIL. Each item is a recipe, the
+# module that it patches and the bench run that must refuse it.
 BENCH_DIR     := $(SIM_DIR)/bench
 BAD_BENCH     := capture_read_gate:frame_capture:capture history_no_refusal:axi_lite_slave:registers \
                  macro_gate_early:frame_capture:capture trigger_code62:event_counters:trigger \
-                 trigger_class_missing:frame_capture:trigger trigger_sh_bit0:gmp_pkg:trigger
+                 trigger_class_missing:frame_capture:trigger trigger_sh_bit0:gmp_pkg:trigger \
+                 first_data_above:gmp_positions:trigger
 BENCH_TB      ?= tb/whitney_gmp_tb.sv
 BENCH_RTL_DIR ?= rtl
 
@@ -936,13 +919,19 @@ check-bad-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	exit $$status
 
 # The extra bench checks the arm cycle, the block lock, the frame marker,
-# what the AXI responses hold while their valid is low, and the injector's
-# slots around a fall of inject_enable and over short frames. It must refuse
-# each of these recipes in the run named; this target passes only when every
-# run ends in BENCH FAIL and the unchanged RTL passes every run.
+# what the AXI responses hold while their valid is low, the injector's
+# slots around a fall of inject_enable and over short frames, and the Cm of
+# a frame started 1 to 3 cycles after JC3 (errata). It must refuse each of
+# these recipes in the run named; this target passes only when every run
+# ends in BENCH FAIL and the unchanged RTL passes every run. The errata run
+# refuses a frame start that loads cm_current from cm_next, cm_frame and
+# cm_offset loaded at the frame start alone, and a first group decided from
+# cm_frame; its changes of Cm from 180 to 190 and back refuse a first
+# boundary that sends next_data, which differs from first_data only when
+# the Cm before and after the marker lie on either side of 190.
 EXTRA_DIR   := $(SIM_DIR)/extra
 EXTRA_TB    := tb/extra/whitney_gmp_extra_tb.sv
-EXTRA_RUNS  := arm lock marker response inject_fall short_frames short_unreached
+EXTRA_RUNS  := arm lock marker response inject_fall short_frames short_unreached errata
 BAD_EXTRA   := extra_arm_idle_word:frame_capture:arm extra_arm_lost_word:frame_capture:arm \
                extra_arm_freeze:frame_capture:arm extra_arm_trigger:frame_capture:arm \
                extra_arm_waiting:frame_capture:arm extra_arm_post_count:frame_capture:arm \
@@ -950,7 +939,9 @@ BAD_EXTRA   := extra_arm_idle_word:frame_capture:arm extra_arm_lost_word:frame_c
                extra_marker_row:ingress:marker extra_bresp_follows:axi_lite_slave:response \
                extra_rdata_follows:axi_lite_slave:response extra_inject_fall:error_injector:inject_fall \
                extra_slot_parity:error_injector:short_frames \
-               extra_slot_no_early_close:error_injector:short_unreached
+               extra_slot_no_early_close:error_injector:short_unreached \
+               extra_cm_current_next:gmp_positions:errata extra_pending_frame_start:gmp_positions:errata \
+               extra_first_group_cm_frame:gmp_positions:errata extra_first_next_data:gmp_positions:errata
 extra_run    = $(call simulate,whitney_gmp_extra_tb,,$(EXTRA_TB) $(1) $(RTL_CELL_MODELS) $(MACRO_MODELS)) +test=$(2)
 
 .PHONY: check-bad-extra-bench
@@ -967,23 +958,6 @@ check-bad-extra-bench: $(RTL_CELL_MODELS) | $(BUILD)
 	done; \
 	$(call refuse_recipes,the extra bench,whitney_gmp_extra_tb,$(EXTRA_TB),$(BAD_EXTRA),$(EXTRA_DIR)) \
 	exit $$status
-
-# The extra bench's errata run checks behaviour that the specification
-# states and the RTL of releases 2.0 and B misses (its section Errata). The
-# target fails on that RTL as a listed miss, so no configuration names the
-# run, and neither CI nor make signoff runs the target.
-.PHONY: errata
-
-errata: $(RTL_CELL_MODELS) | $(BUILD)
-	@mkdir -p $(EXTRA_DIR)
-	@$(call extra_run,$(RTL),errata) > $(EXTRA_DIR)/errata.log 2>&1; \
-	grep '^ERROR' $(EXTRA_DIR)/errata.log; \
-	if grep -q '^BENCH PASS' $(EXTRA_DIR)/errata.log; then \
-		echo "the extra bench passed the RTL in +test=errata"; \
-	else \
-		grep '^test errata done' $(EXTRA_DIR)/errata.log; \
-		echo "the extra bench failed the RTL in +test=errata"; exit 1; \
-	fi
 
 # ----------------------------------------------------------------------------
 # SRAM model lockstep
@@ -1065,12 +1039,6 @@ check-bad-measures: $(LAYOUT_DIR)/$(MEASURE_BAD_STAGE).odb
 	else \
 		cat $(LAYOUT_DIR)/reports/measures_bad.txt; exit 1; \
 	fi
-
-# ----------------------------------------------------------------------------
-# Release 2.3, a metal-only ECO on the layouts of 2.0 and B
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -1225,35 +1193,13 @@ step_check-bad-handoff-derate-b-1100mhz = $(SUB_MAKE) check-bad-handoff-derate $
 step_check-timing-model-b-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_B_1100)
 step_lane-slack-b-1100mhz      = $(SUB_MAKE) lane-slack $(GRADE_B_1100)
 
-# Steps of release 2.3 on the patched copy of each variant, which the first
-# builds for both. Mutants and coverage run on the 1.0 GHz configurations of
-# the ECO, whose extra bench adds the errata run. The braces send both
-# commands of a step to its log.
-step_eco-sources             = { $(SUB_MAKE) eco-sources && $(SUB_MAKE) eco-sources $(VARIANT_B); }
-step_eco-function            = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_eco.toml \
-                               --only $(CI_CHECKS_ECO) --out $(BUILD)/signoff/ci_eco; }
-step_eco-function-1100mhz    = { $(SUB_MAKE) eco-sources && signoff run signoff/whitney_gmp_1100mhz_eco.toml \
-                               --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_eco_1100mhz; }
-step_eco-function-b          = { $(SUB_MAKE) eco-sources $(VARIANT_B) && signoff run signoff/whitney_gmp_b_eco.toml \
-                               --only $(CI_CHECKS_ECO) --out $(BUILD)/b/signoff/ci_eco; }
-step_eco-function-b-1100mhz  = { $(SUB_MAKE) eco-sources $(VARIANT_B) && signoff run signoff/whitney_gmp_b_1100mhz_eco.toml \
-                               --only $(CI_CHECKS_1100) --out $(BUILD)/b/signoff/ci_eco_1100mhz; }
-step_eco-errata              = $(SUB_MAKE) eco-errata
-step_eco-errata-b            = $(SUB_MAKE) eco-errata $(VARIANT_B)
-step_eco-check-bad-extra-bench = $(SUB_MAKE) eco-check-bad-extra-bench
-step_eco-check-bad-bench     = $(SUB_MAKE) eco-check-bad-bench
-step_eco-model               = $(SUB_MAKE) eco-model
-
 # Continuous integration: the function checks of every grade of both
-# variants, released and patched (release 2.3), beside their layouts
-# through placement at the implementation period, with the early checks of
-# every grade
+# variants beside their layouts through placement at the implementation
+# period, with the early checks of every grade
 CI_TITLE        := function
 CI_STEPS        := model function check-bad-bench check-grade-design check-bad-grade-design function-1100mhz \
                    check-macro-model check-bad-macro-model check-pin-plan-b check-bad-pin-plan-b \
-                   check-bad-extra-bench function-b function-b-1100mhz \
-                   eco-sources eco-model eco-function eco-errata eco-check-bad-extra-bench eco-check-bad-bench \
-                   eco-function-1100mhz eco-function-b eco-errata-b eco-function-b-1100mhz
+                   check-bad-extra-bench function-b function-b-1100mhz
 CI_DIR          := $(BUILD)/ci
 CI_LAYOUT_TITLE := layout
 CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early-1100mhz \
@@ -1262,7 +1208,6 @@ CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
 CI_CHECKS       := lock,design,bench
 CI_CHECKS_1100  := lock,design,bench
-CI_CHECKS_ECO   := $(CI_CHECKS),mutants,coverage
 
 ci: | $(BUILD)
 	$(call run_lists,CI CI_LAYOUT)
@@ -1312,9 +1257,7 @@ layout-views: $(GDS_DIR)/$(LEVEL).gds $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .
 # peaked at 31 GB, so no sign-off runs beside them. A sign-off then takes
 # about 14 GB and seven cores of the machine's 47 GB and 15 cores: two run
 # at a time (28 GB, 14 cores), and a third would need 42 GB and 21 cores.
-# Each list holds one sign-off, so the four lists run two at a time. The
-# ECOs of releases 2.3 and 2.3.1 rest on release 2.2's final DEFs, which
-# this RTL no longer builds, so their lists stay out of this target.
+# Each list holds one sign-off, so the four lists run two at a time.
 signoff: | $(BUILD)
 	@status=0; \
 	$(SUB_MAKE) layout-views > $(BUILD)/layout_views.log 2>&1 & \

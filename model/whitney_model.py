@@ -106,8 +106,9 @@ INJECTED_EVENT = {CLASS_JC: EV_INJECTED_JC, CLASS_SH: EV_INJECTED_SH, CLASS_FCS:
 # PARAM
 # ----------------------------------------------------------------------------
 
-# Revision field PARAM[19:16]: 0 up to release 1.2.1, 1 from release 1.3
-REVISION = 1
+# Revision field PARAM[19:16]: 0 up to release 1.2.1, 1 from release 1.3,
+# 2 in release 2.3, 3 with the injector mends
+REVISION = 3
 
 
 def param_value(n_counters, revision=REVISION):

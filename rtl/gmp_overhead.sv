@@ -16,6 +16,7 @@ module gmp_overhead (
   input  logic        m_frame_parity,
 
   output logic [13:0] cm_next,
+  output logic [13:0] cm_next_d,
   output logic [9:0]  sum_d,
 
   output logic        jc_candidate,
@@ -202,6 +203,25 @@ module gmp_overhead (
   always_ff @(posedge core_clk) begin
     cm_plus  <= cm_next + 14'd1;
     cm_minus <= cm_next - 14'd1;
+  end
+
+  // The value that cm_next takes at the end of this cycle, so that a frame
+  // start in the decode cycle can take the Cm that is being decoded
+  // (gmp_positions). It follows the register's assignments below.
+  always_comb begin
+    cm_next_d = cm_next;
+    if (decode_strobe) begin
+      if (take_field) begin
+        cm_next_d = c_field;
+      end else if (take_increment) begin
+        cm_next_d = cm_plus;
+      end else if (take_decrement) begin
+        cm_next_d = cm_minus;
+      end
+    end
+    if (core_reset) begin
+      cm_next_d = 14'd0;
+    end
   end
 
   always_ff @(posedge core_clk) begin

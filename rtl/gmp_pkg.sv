@@ -74,8 +74,9 @@ package gmp_pkg;
     EV_ANY_INJECTION     = 6'd63
   } event_e;
 
-  // Revision field of PARAM[19:16]
-  localparam logic [3:0] REVISION = 4'd1;
+  // Revision field of PARAM[19:16]: 3, the Cm after an early marker and the
+  // two injector faults mended (specification, sections PARAM and Errata)
+  localparam logic [3:0] REVISION = 4'd3;
 
   // Code 63 at a trigger select: any applied injection of events 17 to 19.
   // Every bit of each count is read, since event 18 can count two.

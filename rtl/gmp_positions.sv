@@ -16,6 +16,7 @@ module gmp_positions
   input  logic [5:0]           m_stamp,
   input  logic                 m_frame_parity,
   input  logic [13:0]          cm_next,
+  input  logic [13:0]          cm_next_d,
 
   output logic [13:0]          cm_current,
 
@@ -70,11 +71,21 @@ module gmp_positions
   // ---------------------------------------------------------------------------
 
   // A Cm above 190 is clamped to 190 (every group data). The clamp and the
-  // offset are computed ahead of the frame start, off the accumulator path.
+  // offset are computed ahead of the frame start, off the accumulator path,
+  // and reach the pending registers 2 and 3 cycles after cm_next. A frame
+  // start takes the Cm that is being decoded in its own cycle (cm_next_d)
+  // into cm_current. cm_frame and cm_offset are loaded from the pending
+  // registers in every cycle of row 0, so that they hold the clamp and offset
+  // of a Cm decoded up to 3 cycles before the marker by the frame's second
+  // group boundary (word 6 of row 0); the first boundary takes its decision
+  // from cm_current (below).
   logic [7:0] cm_pending;
   logic [8:0] cm_pending_offset;
   logic [7:0] cm_frame;
   logic [8:0] cm_offset;
+  logic       row0_window;
+
+  assign row0_window = m_in_frame & (m_row == 2'd0);
 
   always_ff @(posedge core_clk) begin
     cm_pending        <= (cm_next > 14'(GROUPS)) ? 8'(GROUPS) : cm_next[7:0];
@@ -84,12 +95,18 @@ module gmp_positions
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cm_current <= 14'd0;
-      cm_frame   <= 8'd0;
-      cm_offset  <= 9'd0 - GROUP_COUNT;
     end else if (frame_start) begin
-      cm_current <= cm_next;
-      cm_frame   <= cm_pending;
-      cm_offset  <= cm_pending_offset;
+      cm_current <= cm_next_d;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      cm_frame  <= 8'd0;
+      cm_offset <= 9'd0 - GROUP_COUNT;
+    end else if (row0_window) begin
+      cm_frame  <= cm_pending;
+      cm_offset <= cm_pending_offset;
     end
   end
 
@@ -111,10 +128,27 @@ module gmp_positions
   assign next_data   = ~acc_wrapped[8];
   assign acc_next    = next_data ? acc_wrapped[7:0] : acc_sum[7:0];
 
+  // The first boundary of a frame is word 1 of row 0, where acc is 0: group
+  // 1 carries data exactly when Cm reaches 190, and acc then holds 0 or Cm.
+  // It reads cm_current, which holds the frame's Cm from the cycle after the
+  // frame start on. Words 2 and 3 take the same values again, which acc and
+  // group_data already hold there, so that the decode needs no word bit
+  // below bit 2.
+  logic       first_group;
+  logic       first_data;
+  logic [7:0] first_acc;
+
+  assign first_group   = m_valid & m_in_frame & (m_row == 2'd0) & (m_word[7:2] == 6'd0) & ~frame_start;
+  assign first_data    = (cm_current >= 14'(GROUPS));
+  assign first_acc     = first_data ? 8'd0 : cm_current[7:0];
+
   always_ff @(posedge core_clk) begin
     if (core_reset | frame_start) begin
       acc        <= 8'd0;
       group_data <= 1'b0;
+    end else if (first_group) begin
+      acc        <= first_acc;
+      group_data <= first_data;
     end else if (boundary) begin
       acc        <= acc_next;
       group_data <= next_data;
@@ -141,8 +175,8 @@ module gmp_positions
       p_client <= 2'b00;
     end else begin
       p_valid     <= m_valid;
-      p_client[0] <= payload_word & (boundary_at_lane0 ? next_data : group_data);
-      p_client[1] <= payload_word & ~row_end_word & (boundary ? next_data : group_data);
+      p_client[0] <= first_group ? first_data : payload_word & (boundary_at_lane0 ? next_data : group_data);
+      p_client[1] <= first_group ? first_data : payload_word & ~row_end_word & (boundary ? next_data : group_data);
     end
   end
 

@@ -212,6 +212,7 @@ module whitney_gmp
   // ---------------------------------------------------------------------------
 
   logic [13:0]     cm_next;
+  logic [13:0]     cm_next_d;
   logic [13:0]     cm_current;
   logic [9:0]      sum_d;
   logic            jc_candidate;
@@ -234,6 +235,7 @@ module whitney_gmp
     .m_stamp         (m_stamp),
     .m_frame_parity  (m_frame_parity),
     .cm_next         (cm_next),
+    .cm_next_d       (cm_next_d),
     .sum_d           (sum_d),
     .jc_candidate    (jc_candidate),
     .jc_stamp        (jc_stamp),
@@ -260,6 +262,7 @@ module whitney_gmp
     .m_stamp        (m_stamp),
     .m_frame_parity (m_frame_parity),
     .cm_next        (cm_next),
+    .cm_next_d      (cm_next_d),
     .cm_current     (cm_current),
     .p_valid        (p_valid),
     .p_data         (p_data),

@@ -55,14 +55,15 @@ model = ["tb/macro_models/fakeregfile_32x46.v"]
 
 # The arm cycle, the block lock after a core reset, the row number after an
 # early frame marker, what the AXI response outputs hold while their valid
-# is low, and the injector around a fall of inject_enable and over frames
-# shorter than 18 cycles. It counts for mutants and coverage; the locked
+# is low, the injector around a fall of inject_enable and over frames
+# shorter than 18 cycles, and the Cm of a frame started 1 to 3 cycles after
+# JC3 (errata). It counts for mutants and coverage; the locked
 # bench alone judges a release.
 [[extra_bench]]
 top      = "whitney_gmp_extra_tb"
 files    = ["tb/extra/whitney_gmp_extra_tb.sv"]
 plusargs = ["+test=arm", "+test=lock", "+test=marker", "+test=response", "+test=inject_fall",
-            "+test=short_frames", "+test=short_unreached"]
+            "+test=short_frames", "+test=short_unreached", "+test=errata"]
 
 # --------------------------------------------------------------------------
 # Inserted logic

@@ -145,6 +145,23 @@ class SigmaDeltaTest(unittest.TestCase):
                          words[wm.WORDS_PER_FRAME + 2 * wm.WORDS_PER_ROW].merge)
 
 
+    def test_early_marker_takes_decoded_cm(self):
+        # The marker comes 3 words after JC3, so the frame that it starts
+        # takes the Cm decoded from JC1 to JC3 of the frame cut short.
+        counts = [0] * wm.NUM_EVENTS
+        cycles = frame_cycles(2)
+        jc = coding.jc_encode(189, False, False, 0)
+        for row in range(3):
+            cycles[row * wm.WORDS_PER_ROW] = wm.Cycle(
+                0, (jc[3 + row] << 8) | jc[row], 1, int(row == 0), 1, int(row == 0))
+        cut = 2 * wm.WORDS_PER_ROW + 3
+        cycles = cycles[:cut] + cycles[wm.WORDS_PER_FRAME:]
+        words, _ = wm.lane_merge(cycles, counts)
+        halves, frames, _ = wm.map_client(words, counts)
+        self.assertEqual([frame.cm for frame in frames], [0, 189])
+        self.assertEqual(len(halves), 189 * wm.HALVES_PER_GROUP)
+
+
 class FakeStream:
     def __init__(self, bits):
         self.bits = bits
@@ -397,7 +414,7 @@ class TriggerSelectTest(unittest.TestCase):
         value = wm.param_value(48)
         self.assertEqual(value & 0xFF, 48)
         self.assertEqual((value >> 8) & 0xFF, wm.LATENCY)
-        self.assertEqual((value >> 16) & 0xF, 1)
+        self.assertEqual((value >> 16) & 0xF, 3)
         self.assertEqual(value >> 20, 0)
         self.assertEqual(wm.param_value(48, revision=0), 0x1630)
 

@@ -1710,21 +1710,16 @@ module whitney_gmp_extra_tb;
   endtask
 
   // ==========================================================================
-  // Test: errata of releases 2.0 and B
+  // Test: errata, Cm after an early marker
   // ==========================================================================
 
-  // Checks of stated behaviour that the RTL of releases 2.0 and B misses,
-  // so this run fails on it as a listed miss (make errata). Only the
-  // configurations of release 2.3 name it.
-  //
-  // Erratum: Cm after an early marker (specification, section Errata). The
-  // frame cut short announces a new Cm in JC1 to JC3, and the marker comes
-  // `gap` words after its JC3, so the frame that it starts must take the
-  // new Cm in CM and in its client positions (sections Justification
-  // overhead and Client positions). With a gap of 1 to 3 the RTL takes the
-  // previous Cm or a mix of the two for the client positions, and the
-  // client stream of that frame is misread: sync-header errors and loss of
-  // lock.
+  // Cm after an early marker (specification, section Errata). The frame cut
+  // short announces a new Cm in JC1 to JC3, and the marker comes `gap`
+  // words after its JC3, so the frame that it starts must take the new Cm
+  // in CM and in its client positions (sections Justification overhead and
+  // Client positions). An RTL that takes the previous Cm, or a mix of the
+  // two, for the client positions misreads the client stream of that
+  // frame: sync-header errors and loss of lock.
   //
   // Group 1 carries data exactly when Cm is 190 or more, so the changes of
   // Cm across 190 are the ones that test the first group of the new frame.

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_first_next_data.sed    First boundary of a frame takes next_data
+# extra_first_next_data.sed    First boundary of a frame takes next_data
 # ============================================================================
 
 # Word 1 of row 0 sends next_data, from cm_frame, in place of first_data;

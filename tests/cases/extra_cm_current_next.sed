@@ -1,7 +1,7 @@
 # ============================================================================
-# eco_cm_current_next.sed    Loads cm_current at a frame start from cm_next
+# extra_cm_current_next.sed    Loads cm_current at a frame start from cm_next
 # ============================================================================
 
-# Release 2.2's load: a Cm decoded in the cycle of the frame start reaches
-# cm_current only at the next frame start.
+# A Cm decoded in the cycle of the frame start reaches cm_current only at
+# the next frame start.
 s/^\( *cm_current *<= *\)cm_next_d;/\1cm_next;/

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_first_data_above.sed    First group takes data only above Cm 190
+# first_data_above.sed    First group takes data only above Cm 190
 # ============================================================================
 
 # Group 1 carries data exactly when Cm reaches 190; with > a Cm of 190
