@@ -237,12 +237,12 @@ decision from the frame's Cm in cm_current: group 1 carries data exactly
 when Cm is 190 or more, and the accumulator then holds 0, or Cm when the
 group is stuff. Words 2 and 3 take the same values again. Every frame that
 starts 4 or more cycles after JC3, and every frame cut short without a
-change of Cm, takes the same Cm and positions as in release 2.2, and no
-event, counter or latency changes. This is the design of release 2.3,
-whose parts read revision 2 in PARAM[19:16] (`Events and counters`_).
-Parts of revision 0 and 1 (releases 1.0 to 2.2) load all three only at
-the frame start, from the registers of the decoded Cm, its clamp and its
-offset, and behave as `Errata`_ describes.
+change of Cm, takes the same Cm and positions as on parts of revision 0
+and 1, and no event, counter or latency changes. Parts of PARAM revision 2
+or more hold this design (`Events and counters`_). Parts of revision 0
+and 1 (releases 1.0 to 2.2) load all three only at the frame start, from
+the registers of the decoded Cm, its clamp and its offset, and behave as
+`Errata`_ describes.
 
 Group 1 is stuff in every frame with Cm below 190, and for Cm = 188 so is
 group 96, the first ten halves of row 2. Rows 1 and 3 begin half-way through
@@ -561,13 +561,14 @@ timing repair add, only the top of the range comes near 50,000, so
 N_COUNTERS is 48. PARAM[7:0] reports the value built.
 
 From release 1.3 PARAM[19:16] holds the revision of the design, which is 0
-up to release 1.2.1, 1 from release 1.3 to 2.2 and 2 from release 2.3.
-Software reads it to learn whether code 63 is served at the trigger
-selects (revision 1 or more) and whether the part is mended of the Cm
-after an early marker (revision 2 only, `Errata`_). The RTL of the
-repository reads 1, as release 2.2 does, and holds the mend of the two
-injector faults of `Errata`_, which no released part has. A part built from
-it needs a revision of its own before release.
+up to release 1.2.1, 1 from release 1.3 to 2.2, 2 in release 2.3, and 3 in
+parts built from the RTL of the repository, which no release holds yet.
+2.0 and derivative B read the same revision. Software reads it to learn
+whether code 63 is served at the trigger selects (revision 1 or more),
+whether the part is mended of the Cm after an early marker (revision 2 or
+more), and whether it is mended of the injection after inject_enable falls
+and of the slots of frames shorter than 18 cycles (revision 3 or more);
+`Errata`_ describes the three faults.
 
 Capture
 =======
@@ -1322,9 +1323,8 @@ Derivative B
 Derivative B (release 2.1, sign-off level whitney_gmp_b) is the block for a
 tester chip that takes it in release 2.0's slot with fewer, larger capture
 memories. Everything seen at the ports and registers is release 2.0's, cycle
-by cycle: function, PARAM with 2.0's revision (1 up to release 2.2, 2 from
-release 2.3), latency 22, throughput, clocks, modes, pins, pin order and
-outline.
+by cycle: function, PARAM with 2.0's revision (`Events and counters`_),
+latency 22, throughput, clocks, modes, pins, pin order and outline.
 
 Capture organization
 --------------------
@@ -1394,24 +1394,31 @@ chip times B's egress lanes flat at that grade.
 Errata
 ======
 
-The sections above state the behaviour intended. Every released part
-misses it in the cases below: parts of PARAM revision 0 and 1 (releases
-1.0 to 2.2) in all three, and parts of revision 2 (release 2.3) in the two
-of the injector. The RTL of the repository is mended of both injector
-faults, and no released part holds it. The extra bench's errata run checks
-the Cm after an early marker (test plan, sections Release 2.1 and Release
-2.3), and its injector runs check the other two (test plan, section
-Injector mend).
+The sections above state the behaviour intended. Parts of earlier
+revisions miss it in the cases below, by PARAM[19:16]:
+
+=========================================== =========== ========== ==========
+Fault                                       Revision 0  Revision 2 Revision 3
+                                            and 1
+=========================================== =========== ========== ==========
+Cm after an early marker                    has it      mended     mended
+Injection after inject_enable falls         has it      has it     mended
+Slots of frames shorter than 18 cycles      has it      has it     mended
+=========================================== =========== ========== ==========
+
+Parts of revision 3 are built from the RTL of the repository, which holds
+all three mends. The extra bench's errata run checks the Cm after an early
+marker, and its injector runs check the other two (test plan, sections
+Errata run and Injector mend).
 
 Cm after an early marker
 ------------------------
 
 A frame that starts at an early marker takes the Cm decoded last before the
-marker (`Justification overhead`_). In releases 1.0 to 2.2 a Cm decoded from
-JC3 reaches the client positions only at a frame start 4 or more cycles
-after JC3's lane merge. The two units involved, gmp_overhead and
-gmp_positions, have not changed since before release 1.0, so every release
-up to 2.2, derivative B among them, has the fault. When the frame cut short
+marker (`Justification overhead`_). On parts of revision 0 and 1
+(releases 1.0 to 2.2, derivative B among them) a Cm decoded from JC3
+reaches the client positions only at a frame start 4 or more cycles after
+JC3's lane merge. When the frame cut short
 changes Cm in its JC3 and the marker is merged 1 to 3 cycles after JC3
 (words 1 to 3 of row 2 while valid is high in every cycle), the new frame
 starts as listed below. Later frames take the new Cm, and a frame cut short
@@ -1437,39 +1444,40 @@ misread as well. On a part of revision 0 or 1, a test that needs an
 early marker within 3 cycles of JC3 keeps Cm unchanged in the frame that it
 cuts short.
 
-Release 2.3 mends the fault by a metal-only change of the two released
-layouts, 2.0 and derivative B, each at 1.0 and 1.1 GHz, and its parts read
-revision 2 in PARAM[19:16]. A frame started 1 to 3 cycles after JC3 then
-takes the new Cm, in CM and in its client positions, as
-`Client positions`_ describes. This mend is not in rtl/. It is a patch,
-eco/rtl.patch, that make applies to a copy of rtl/ (test plan, section
-Release 2.3). Only parts of revision 2 are mended.
+On parts of revision 2 or more a frame started 1 to 3 cycles after JC3
+takes the new Cm, in CM and in its client positions, as `Client
+positions`_ describes. Release 2.3 (revision 2) holds the mend as a
+metal-only change of the released layouts of 2.0 and B; parts of revision
+3 hold it in their RTL.
 
 Injection after inject_enable falls
 -----------------------------------
 
-In every release the injector applies a target decided in the completion
+On parts of revision 0 to 2 (every release) the injector applies a target
+decided in the completion
 cycle of the write that clears inject_enable, which is the first cycle
 with inject_enable at 0. Its word leaves with the bit inverted, and INJ_JC,
 INJ_SH or INJ_FCS and events 17 to 19 count it. Targets decided in later
 cycles are not applied, and no missed event is counted, as
-`Schedule`_ states. The release RTL tests the slot's open flag in the apply
-terms, and that flag is cleared only at the end of the first cycle with
-inject_enable at 0. INJ_* read after injection stops can therefore hold
-one injection more on a released part than on a mended one.
+`Schedule`_ states. The RTL of those parts tests the slot's open flag in
+the apply terms, and that flag is cleared only at the end of the first
+cycle with inject_enable at 0. INJ_* read after injection stops can
+therefore hold one injection more on such a part than on one of revision
+3, which applies nothing in that cycle.
 
 Slots of frames shorter than 18 cycles
 --------------------------------------
 
-The release RTL picks a target's slot by frame_parity alone and keeps one
+On parts of revision 0 to 2 (every release) the RTL picks a target's slot
+by frame_parity alone and keeps one
 pending close, which each frame start loads anew. When a frame starts less
 than 18 cycles after the previous one, two faults follow. The fetch of
 frame f + 2 reloads the slot of frame f while targets of frame f can still
 be decided, and those targets are then counted against frame f + 2's entry
 and applied by it. The close of frame f's slot is dropped, so frame f
-counts no missed event. Frames of 18 cycles or more are not affected. On a
-released part, a test that injects keeps every frame at 18 words or more,
-or leaves injection off while frames are cut short. The RTL of the
-repository closes the slot of frame f when frame f + 2 loads its entry and
-compares each candidate's stamp with its slot's frame start, as
-`Schedule`_ and `Applied and missed injections`_ state.
+counts no missed event. Frames of 18 cycles or more are not affected. On
+such a part, a test that injects keeps every frame at 18 words or more, or
+leaves injection off while frames are cut short. Parts of revision 3 close
+the slot of frame f when frame f + 2 loads its entry and compare each
+candidate's stamp with its slot's frame start, as `Schedule`_ and
+`Applied and missed injections`_ state.

@@ -1261,18 +1261,11 @@ The erratum is described in the specification, section Errata. The extra
 bench's fifth run, errata, checks the stated behaviour there: after a core
 reset each, three frames that change Cm from 180 to 170 are cut by a marker
 1, 2 and 3 words after their JC3, and CM in the new frame, loss of lock,
-sync-header errors, marker errors and client words are compared. ``make
-errata`` runs it with the simulator call of ``make check-bad-extra-bench``
-and fails unless it ends in BENCH PASS. On releases 2.0 and B it fails, a
-listed miss, with 10 errors (CM reads 180 at 1 word; lock lost 3, 3 and 1
-times; 195, 195 and 65 sync-header errors; wrong client-word counts); it
-takes 2 s. A copy of the RTL kept outside the repository, whose frame
-start takes the Cm being decoded in that cycle, passed it and the four
-other runs. Like check-bad-extra-bench the target simulates design.json's
-sources; run by hand on B's sources with CAPTURE_256X128 defined, the run
-gives the same 10 errors, and the four listed runs pass. No configuration
-names the run, and the target is in neither CI nor ``make signoff``; it is
-to pass on RTL that mends the erratum.
+sync-header errors, marker errors and client words are compared. On the
+RTL of releases 2.0 and B it failed with 10 errors (CM reads 180 at 1
+word; lock lost 3, 3 and 1 times; 195, 195 and 65 sync-header errors;
+wrong client-word counts). The run now holds nine cuts and passes on rtl/
+(section Cm mend).
 
 Checks of release 2.1 seen to fail
 ----------------------------------
@@ -1345,39 +1338,35 @@ check-bad-timing-model VARIANT=b)    one bound tightened and one unused     entr
 The measure of rowless sites was also run on release 2.1's final DEF of B,
 where it missed as above.
 
-Release 2.3
-===========
+Cm mend
+=======
 
-Release 2.3 mends the Cm after an early marker (specification, section
-Errata) by a metal-only ECO on the two released layouts, 2.0 and
-derivative B, each at 1.0 and 1.1 GHz. This mend is not in rtl/. It is a
-patch, eco/rtl.patch, which make applies to a copy
-of rtl/ in each variant's build folder, and every result of this section
-comes from that copy and the ECO configurations. In the patched design a
-frame start loads cm_current from the value that cm_next takes at the end
-of the same cycle (cm_next_d, a new output of gmp_overhead), cm_frame and
-cm_offset load from the pending registers in every cycle of row 0, the
-first group of a frame (words 1 to 3 of row 0) takes its decision and
-accumulator value from cm_current, and PARAM[19:16] reads 2 (specification,
-section Client positions). A frame that starts 4 or more cycles after JC3,
-or that is cut short without a change of Cm, runs as in release 2.2.
+The RTL of the repository mends the Cm after an early marker
+(specification, section Errata), and parts built from it read revision 3
+in PARAM[19:16]. A frame start loads cm_current from the value that
+cm_next takes at the end of the same cycle (cm_next_d, an output of
+gmp_overhead), cm_frame and cm_offset load from the pending registers in
+every cycle of row 0, and the first group of a frame (words 1 to 3 of row
+0) takes its decision and accumulator value from cm_current
+(specification, section Client positions). A frame that starts 4 or more
+cycles after JC3, or that is cut short without a change of Cm, runs as on
+parts of revision 0 and 1. Release 2.3 held the same logic as a
+metal-only change of release 2.2's layouts, made from eco/rtl.patch on a
+copy of rtl/; that change rebuilds from its release commit 776841a.
 
-The plan first had the frame start load all three registers from the
+A first plan had the frame start load all three registers from the
 next-state nets, with the decode, clamp, offset and load selection in one
 cycle. Timed on 2.0's routed layout at SS at 909 ps, that path would take
 about 1.33 ns against about 839 ps available, so the pipeline was cut as
 above (run N1).
 
-Bench patch
------------
+PARAM revision
+--------------
 
 Every run of the locked bench reads PARAM after its power-up reset (the
-registers run reads it once more) and expects revision 1, so the locked
-bench would fail every run on the patched copy. The ECO configurations run
-a copy of the locked bench patched by eco/tb.patch, which changes the
-expected revision alone, from 1 to 2. tb/ stays equal to the locked bench,
-and the configurations of release 2.2 keep it (design review, U1). The
-model's revision and its unit test move to 2 by eco/model.patch.
+registers run reads it once more) and expects revision 3, which tb/ holds
+unchanged from the locked copy. The model's revision is 3, and its unit
+test of PARAM expects that value.
 
 Errata run
 ----------
@@ -1389,56 +1378,39 @@ changes across 190 are needed because a first group that took the old
 accumulator's decision differs from the mend only where Cm passes 190.
 CM after the marker, loss of lock, sync-header and marker errors, frame
 starts, valid words and client words are compared. The run takes 51,230
-cycles.
+cycles. make check-bad-extra-bench runs it on rtl/ beside the other extra
+runs, and the 1.0 GHz configurations of 2.0 and B name it, so that the
+mutants and coverage checks count it. The model's unit test
+test_early_marker_takes_decoded_cm cuts a frame 3 words after its JC3 and
+expects the next frame to take the decoded Cm.
 
 The table gives the errata run's results.
 
-======================================== ========================== =======
-Netlist                                  Target                     Errors
-======================================== ========================== =======
-RTL of releases 1.0 to 2.2 (2.0 and B)   make errata (listed miss)  30
-Patched copy (2.0 and B)                 make eco-errata            0
-ECO's final netlist (2.0 and B)          make eco-final-errata      0
-======================================== ========================== =======
-
-In the 1.0 GHz ECO configurations the errata run joins the extra bench's
-runs arm, lock, marker and response, so that the mutants and coverage
-checks count it, and CI runs it on the patched copy of both variants. In
-run N5 the mutants check caught 93.3% of all mutants and 95.0% of the
-control mutants on both variants, and coverage reached 99.7% of lines and
-98.4% of branches at 1.0 GHz (99.4% and 98.0% at 1.1 GHz, locked bench
-alone).
+=========================================== ============================ =======
+RTL                                         Target                       Errors
+=========================================== ============================ =======
+rtl/ before the Cm mend, 2.0 (commit        make errata at that commit   30
+1b4a10b)
+rtl/ before the Cm mend, B (commit 1b4a10b) make errata VARIANT=b        30
+rtl/, 2.0 and B                             make check-bad-extra-bench   0
+=========================================== ============================ =======
 
 Refusals of the mend
 --------------------
 
-Each recipe below edits the patched copy so that one part of the mend is
-undone, and a bench run must end in BENCH FAIL on it (make
-eco-check-bad-extra-bench and eco-check-bad-bench, in CI).
+Each recipe below edits rtl/ so that one part of the mend is undone, and a
+bench run must end in BENCH FAIL on it (make check-bad-extra-bench and
+check-bad-bench, in CI).
 
 ================================== ============================================ ==================
 Recipe                             Part undone                                  Refused by
 ================================== ============================================ ==================
-eco_cm_current_next.sed            cm_current loaded from cm_next               errata run
-eco_pending_frame_start.sed        cm_frame and cm_offset at the frame start    errata run
-eco_first_group_cm_frame.sed       first group decided as in 2.2                errata run
-eco_first_next_data.sed            word 1 sends the accumulator's decision      errata run
-eco_first_data_above.sed           first group data only above 190              locked bench, trigger
+extra_cm_current_next.sed          cm_current loaded from cm_next               errata run
+extra_pending_frame_start.sed      cm_frame and cm_offset at the frame start    errata run
+extra_first_group_cm_frame.sed     first group decided from cm_frame            errata run
+extra_first_next_data.sed          word 1 sends the accumulator's decision      errata run
+first_data_above.sed               first group data only above 190              locked bench, trigger
 ================================== ============================================ ==================
-
-The refusals of release 2.2's benches run on the patched copy too.
-
-Layout checks
--------------
-
-The change stage fails on a used spare input left on its tie net, on a
-signal net without one driver and a load, and on any cell added, removed,
-moved or resized. The timing stage accepts a change list only when the
-changed registers meet setup and hold at SS and FF at 909 ps with no slew
-or capacitance limit passed. make eco-check-change-list holds the
-committed change lists to their generator, eco-check-bad-base refuses a base
-DEF with one cell moved (eco_base_moved.sed), and eco-check-bad-lef refuses
-an abstract with one pin shape moved (eco_lef_pin_moved.sed).
 
 Injector mend
 =============
