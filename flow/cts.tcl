@@ -258,6 +258,47 @@ proc is_leaf {net {gates 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# rx lane trees
+# ----------------------------------------------------------------------------
+
+# Each rx_clkN drives its 66 capture flops beside its pin by a tree of one or
+# two levels (specification, section Clock trees). The builder can grow more
+# levels over flops packed within a few um of the pin: on run P1's 2.0 it
+# gave rx_clk1 six, three of them single buffers in a row, and 159 ps of
+# insertion at SS against the 100 allowed. Every buffer between the root
+# buffer and the leaf buffers is taken out, and the leaves hang on the root.
+foreach lane {0 1} {
+    set root_net ""
+    foreach iterm [[port_net rx_clk$lane] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set root_net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set nets [tree_nets rx_clk$lane]
+    set inner {}
+    foreach net [lrange $nets 1 end] {
+        if {$net eq $root_net} continue
+        if {[is_leaf $net]} {
+            set input [[driver_of $net] getInst]
+            set pin [$input findITerm A]
+            if {[$pin getNet] ne $root_net} {
+                $pin disconnect
+                $pin connect $root_net
+            }
+        } else {
+            lappend inner $net
+        }
+    }
+    foreach net $inner {
+        set inst [[driver_of $net] getInst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set leaves [expr {[llength [$root_net getITerms]] - 1}]
+    puts "cts: rx_clk$lane tree, root and $leaves leaves, [llength $inner] inner buffers taken out"
+}
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
@@ -450,6 +491,60 @@ dict for {clock values} $offsets {
 }
 
 # ----------------------------------------------------------------------------
+# rx lane roots
+# ----------------------------------------------------------------------------
+
+# Each lane's capture flops launch into core_clk registers whose clock comes
+# about 250 ps after the pin at SS, and that crossing's hold takes 158 ps of
+# uncertainty, so a few ps more insertion on the rx side spare hold cells
+# on all 128 crossing paths. Each rx root buffer is therefore the smallest
+# of rx_root_sizes whose flops' mean insertion at SS stays within
+# rx_insertion_aim and whose leaf inputs' slew stays within lane_leaf_slew;
+# the first size stands if none does.
+# The tree keeps its two levels, and the ingress hold at FF keeps 120 ps
+# less the insertion (specification, section Clock trees).
+foreach lane {0 1} {
+    set root [[lindex [lmap iterm [[port_net rx_clk$lane] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }] 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set flops {}
+    set leaf_inputs {}
+    foreach net [tree_nets rx_clk$lane] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+                lappend flops [get_pins [$inst getName]/CLK]
+            } elseif {$net eq $root_net} {
+                lappend leaf_inputs [get_pins [$inst getName]/A]
+            }
+        }
+    }
+    set port_arrival [mean_arrival [list [get_ports rx_clk$lane]] slow rx_clk$lane]
+    set choice [lindex $rx_root_sizes 0]
+    set chosen {}
+    foreach size $rx_root_sizes {
+        $root swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set insertion [expr {[mean_arrival $flops slow rx_clk$lane] - $port_arrival}]
+        set slew 0.0
+        foreach pin $leaf_inputs {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {[llength $chosen] && ($insertion > $rx_insertion_aim || $slew > $lane_leaf_slew)} break
+        set choice $size
+        set chosen [list $insertion $slew]
+    }
+    $root swapMaster [[ord::get_db] findMaster $choice]
+    estimate_parasitics -placement
+    set_dont_touch [get_cells [$root getName]]
+    puts [format "cts: rx_clk%d root %s, flops %.1f ps after the pin at SS, leaf input slew %.1f ps" \
+              $lane $choice {*}$chosen]
+}
+
+# ----------------------------------------------------------------------------
 # Egress lane leaves
 # ----------------------------------------------------------------------------
 
@@ -469,9 +564,10 @@ set lane_late  6.0
 set feeders [tree_feeders core_clk]
 set core_mean [mean_clock_arrival core_clk slow]
 
-# Feed point of B's lanes: the deepest core_clk tree net above the clock
-# pins of nearly all registers that launch into the lanes' output flops, so
-# that those paths keep their reconvergence credit down to it
+# Feed point of B's lanes: the deepest core_clk tree net, no deeper than
+# lane_feed_level, above the clock pins of nearly all registers that launch
+# into the lanes' output flops, so that those paths keep their
+# reconvergence credit down to it
 if {[llength $lane_feed]} {
     set parents [dict create]
     foreach net [tree_nets core_clk] {
@@ -509,13 +605,13 @@ if {[llength $lane_feed]} {
     dict for {name count} $cover {
         set level 0
         for {set net [$block findNet $name]} {[dict exists $parents $net]} {set net [dict get $parents $net]} { incr level }
-        if {$count >= $lane_feed_share * $launches && $level > $depth} {
+        if {$count >= $lane_feed_share * $launches && $level > $depth && $level <= $lane_feed_level} {
             set feed_net [$block findNet $name]
             set depth $level
         }
     }
     if {$feed_net eq ""} {
-        puts stderr "cts: no core_clk tree net above $lane_feed_share of the $launches registers that launch into the tx lanes"
+        puts stderr "cts: no core_clk tree net at level $lane_feed_level or above lies above $lane_feed_share of the $launches registers that launch into the tx lanes"
         exit 1
     }
     lassign [centre_of [[driver_of $feed_net] getInst]] feed_x feed_y

@@ -89,23 +89,35 @@ set sram_lead       [dict get {base 50.0 b 62.0} $variant]
 set tree_skew       [dict get {base 25 b 15} $variant]
 
 # B feeds each egress lane leaf by a chain of its own, the same cells in
-# every build, from the deepest core_clk tree net above lane_feed_share of
-# the registers that launch into the lanes' output flops. The rise and fall
+# every build, from the deepest core_clk tree net at lane_feed_level or
+# above (the root is level 0) that lies above lane_feed_share of the
+# registers that launch into the lanes' output flops. The rise and fall
 # at the leaf then follow only the builder's trunk above that net, and the
 # paths into the output flops keep their reconvergence credit down to it.
 # The chain runs east or west from that net's driver and on to the leaf,
 # where its last cell stands. Each cell adds about 15 ps and 2 ps of fall
 # after rise at SS. Six cells land the leaf 14 ps early at SS and keep the
 # forwarded clock's duty distortion at 1.1 GHz 1.6 ps inside its bound,
-# where seven passed it (run J1).
+# where seven passed it (run J1). The chain's length holds for a feed at
+# level 2, as in those runs: a feed at level 5, the deepest net above the
+# share on the layout of run P1, put both leaves 99 ps after core_clk's
+# mean at SS, and the egress paths then missed hold by 47 ps before repair.
 set feed_buffer     BUFx12f_ASAP7_75t_L
 set lane_feed       [dict get [list base {} b [list 0 [lrepeat 6 $feed_buffer] 1 [lrepeat 6 $feed_buffer]]] $variant]
 set lane_feed_share 0.9
+set lane_feed_level 2
 
 # Clock slew at the egress lane flops, at SS (ps). The sign-off holds clock
 # pins to 60 ps at TT, and a lane leaf's slew at SS reads 1.41 times its
 # slew at TT, so 80 ps leaves 4 ps of the 84.6 that the bar allows.
 set lane_leaf_slew  80.0
+
+# Root buffers of the rx lane trees, largest first, and the mean insertion
+# at SS that the smallest one taken may reach (ps): the specification
+# allows 100, and the routed insertion has read up to 4 ps off the clock
+# tree stage's estimate.
+set rx_root_sizes    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set rx_insertion_aim 88.0
 
 # ----------------------------------------------------------------------------
 # Pins
