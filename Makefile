@@ -1110,7 +1110,7 @@ step_check-bad-floorplan = $(SUB_MAKE) check-bad-floorplan
 step_equiv              = $(SUB_MAKE) equiv
 step_early              = $(SUB_MAKE) early
 # The braces send every command of a step to its log.
-step_full               = { $(SUB_MAKE) gds views && signoff run signoff/whitney_gmp.toml -j $(SIGNOFF_JOBS) \
+step_full               = { $(SUB_MAKE) gds views && signoff run signoff/whitney_gmp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
                           --out $(BUILD)/signoff/full; }
 step_clock-report       = $(SUB_MAKE) clock-report CLOCK_STAGE=final
 step_check-bad-clocks   = $(SUB_MAKE) check-bad-clocks
@@ -1155,7 +1155,7 @@ step_check-bad-macro-names = $(SUB_MAKE) check-bad-macro-names
 step_check-macro-model  = $(SUB_MAKE) check-macro-model
 step_check-bad-macro-model = $(SUB_MAKE) check-bad-macro-model
 step_full-b             = { $(SUB_MAKE) gds views $(VARIANT_B) && \
-                          signoff run signoff/whitney_gmp_b.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full; }
+                          signoff run signoff/whitney_gmp_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full; }
 step_clock-report-b     = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(VARIANT_B)
 step_scan-shift-b       = $(SUB_MAKE) scan-shift $(VARIANT_B) SCAN_NETLIST=$(BUILD)/b/layout/final.v
 step_xcheck-b           = $(SUB_MAKE) xcheck $(VARIANT_B) XCHECK_NETLIST=$(BUILD)/b/layout/final.v
@@ -1174,7 +1174,7 @@ GRADE_1100 := GRADE=whitney_gmp_1100mhz
 step_function-1100mhz          = signoff run signoff/whitney_gmp_1100mhz.toml --only $(CI_CHECKS_1100) --out $(BUILD)/signoff/ci_1100mhz
 step_early-1100mhz             = $(SUB_MAKE) early $(GRADE_1100)
 step_full-1100mhz              = { $(SUB_MAKE) gds views $(GRADE_1100) && \
-                                 signoff run signoff/whitney_gmp_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full_1100mhz; }
+                                 signoff run signoff/whitney_gmp_1100mhz.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full_1100mhz; }
 step_clock-report-1100mhz      = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(GRADE_1100)
 step_check-handoff-sdc-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_1100)
 step_check-timing-model-1100mhz = $(SUB_MAKE) check-timing-model $(GRADE_1100)
@@ -1186,7 +1186,7 @@ step_function-b-1100mhz        = signoff run signoff/whitney_gmp_b_1100mhz.toml 
                                  --out $(BUILD)/b/signoff/ci_1100mhz
 step_early-b-1100mhz           = $(SUB_MAKE) early $(GRADE_B_1100)
 step_full-b-1100mhz            = { $(SUB_MAKE) gds views $(GRADE_B_1100) && \
-                                 signoff run signoff/whitney_gmp_b_1100mhz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full_1100mhz; }
+                                 signoff run signoff/whitney_gmp_b_1100mhz.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/b/signoff/full_1100mhz; }
 step_clock-report-b-1100mhz    = $(SUB_MAKE) clock-report CLOCK_STAGE=final $(GRADE_B_1100)
 step_check-handoff-sdc-b-1100mhz = $(SUB_MAKE) check-handoff-sdc $(GRADE_B_1100)
 step_check-bad-handoff-derate-b-1100mhz = $(SUB_MAKE) check-bad-handoff-derate $(GRADE_B_1100)
@@ -1228,6 +1228,8 @@ SIGNOFF_DIR   := $(BUILD)/signoff_steps
 # their memory: with every core each, their mutant builds and a third run
 # beside them exhausted the 48 GB of the machine.
 SIGNOFF_JOBS  ?= 7
+# The four sign-offs apply the release bars, so that nothing may be open.
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_1100_TITLE := 1.1 GHz
 SIGNOFF_1100_STEPS := full-1100mhz clock-report-1100mhz check-handoff-sdc-1100mhz check-timing-model-1100mhz \
                       lane-slack-1100mhz
