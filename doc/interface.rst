@@ -203,7 +203,7 @@ Register         Bits      Field                 Meaning
 ================ ========= ===================== ===========================================================
 PARAM            [7:0]     n_counters            N_COUNTERS built (24 to 48)
 PARAM            [15:8]    latency               pin-to-pin latency in core cycles, 22
-PARAM            [19:16]   revision              0 up to release 1.2.1, 1 from 1.3 to 2.2, 2 from 2.3
+PARAM            [19:16]   revision              0 up to release 1.2.1, 1 from 1.3 to 2.2, 2 in 2.3, 3 in the RTL of the repository
 CONTROL          [0]       inject_enable         injection from the schedule on
 CONTROL          [1]       clear (W1)            clear every live counter
 CONTROL          [2]       snapshot (W1)         request a history snapshot
@@ -241,9 +241,12 @@ COUNTER_HIGH     [15:0]    high                  bits [47:32] latched by the las
 ================ ========= ===================== ===========================================================
 
 PARAM.revision is 0 on parts of releases up to 1.2.1, 1 on parts of
-releases 1.3 to 2.2 (derivative B among them) and 2 on parts from release
-2.3, 2.0's and B's alike. Only parts of revision 2 are mended of the Cm
-after an early marker (specification, section Errata). On parts of
+releases 1.3 to 2.2 (derivative B among them), 2 on parts of release 2.3
+and 3 on parts built from the RTL of the repository, 2.0's and B's alike.
+Parts of revision 2 or more are mended of the Cm after an early marker,
+and parts of revision 3 or more also of the injection after inject_enable
+falls and of the slots of frames shorter than 18 cycles (specification,
+section Errata). On parts of
 revision 0 and 1, a frame started by a marker 1 to 3 cycles after the JC3
 of a frame that changes Cm takes the previous Cm, or a mix of the two, for
 its client positions, and CM can read the previous Cm.

@@ -114,6 +114,13 @@ J5    3a37aa2      1.0        38,608       +63.4     0         +8.9      0      
 J5    4e62304      1.1        38,608       +19.7     0         +8.9      0          0         6,812 + 7,188
 J5    3a37aa2      B 1.0      38,571       +62.5     0         +5.8      0          0         6,870 + 7,188
 J5    ce6d29b      B 1.1      38,571       +18.9     0         +5.8      0          0         6,870 + 7,188
+P1    b4d802e      routed     -            -         -         -         -          -         -
+P2    -            B routed   -            -         -         -         -          -         -
+P3    -            routed     -            -         -         -         -          -         -
+P4    68a880f      1.0        38,709       +56.8     0         +10.0     0          0         6,850 + 7,188
+P4    68a880f      1.1        38,709       +13.1     0         +10.0     0          0         6,850 + 7,188
+P4    68a880f      B 1.0      38,617       +62.3     0         +10.2     0          0         6,873 + 7,188
+P4    68a880f      B 1.1      38,617       +18.6     0         +10.2     0          0         6,873 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 K1 is net1874 of 2.0 routed alone (one violation on a neighbour that the
@@ -129,6 +136,10 @@ with a lead of 62 ps, in the flow's timing at 909 ps, not kept; J3 is B's
 lane feed, which J5 signs off; J2, the seven-cell feed, missed the duty
 bound in the clock report and was not kept. J2 to J4 are own-check runs
 with no sign-off, so their figures stand in the record.
+P1 to P3 are the first layouts of revision 3's RTL and their clock tree
+fixes, own-check runs with no sign-off (figures in the record); P4 is the
+four sign-offs of the layouts that the fixes give, its cells the
+sign-off's count without buffers and ties.
 
 Records
 =======
@@ -167,3 +178,4 @@ Records
 * `R14, the release run of 2.3 <r14_release.rst>`_
 * `K1 to K5, the mend of 2.3 on four metal masks <k1_keep_routing.rst>`_
 * `J1 to J5, layouts of the mended injector RTL <j1_injector_layouts.rst>`_
+* `P1 to P4, layouts of PARAM revision 3 <p1_revision3_layouts.rst>`_

@@ -2,35 +2,35 @@ name,figure,value
 whitney_gmp,bench_latency_cycles,22
 whitney_gmp,bench_latency_spread_cycles,0
 whitney_gmp,bench_throughput_gbps,128
-whitney_gmp,cell_area_um2,6811.91
+whitney_gmp,cell_area_um2,6849.7
 whitney_gmp,core_area_um2,27528.7
 whitney_gmp,die_area_um2,28993.3
 whitney_gmp,excepted_endpoints,136
 whitney_gmp,exceptions,7
-whitney_gmp,hold_slack_ns,0.008886
+whitney_gmp,hold_slack_ns,0.010009
 whitney_gmp,max_delays_ns,1
 whitney_gmp,period_ns,1
-whitney_gmp,power_mw,56.0422
-whitney_gmp,setup_slack_ns,0.063369
-whitney_gmp,synth_cells,38611
+whitney_gmp,power_mw,56.1577
+whitney_gmp,setup_slack_ns,0.056826
+whitney_gmp,synth_cells,38709
 whitney_gmp,timed_endpoints,40498
-whitney_gmp,wire_length_um,318503
+whitney_gmp,wire_length_um,320023
 whitney_gmp_1100mhz,bench_latency_cycles,22
 whitney_gmp_1100mhz,bench_latency_spread_cycles,0
 whitney_gmp_1100mhz,bench_throughput_gbps,140.81
-whitney_gmp_1100mhz,cell_area_um2,6811.91
+whitney_gmp_1100mhz,cell_area_um2,6849.7
 whitney_gmp_1100mhz,core_area_um2,27528.7
 whitney_gmp_1100mhz,die_area_um2,28993.3
 whitney_gmp_1100mhz,excepted_endpoints,136
 whitney_gmp_1100mhz,exceptions,7
-whitney_gmp_1100mhz,hold_slack_ns,0.008886
+whitney_gmp_1100mhz,hold_slack_ns,0.010009
 whitney_gmp_1100mhz,max_delays_ns,0.909
 whitney_gmp_1100mhz,period_ns,0.909
-whitney_gmp_1100mhz,power_mw,61.4147
-whitney_gmp_1100mhz,setup_slack_ns,0.019689
-whitney_gmp_1100mhz,synth_cells,38611
+whitney_gmp_1100mhz,power_mw,61.5423
+whitney_gmp_1100mhz,setup_slack_ns,0.013146
+whitney_gmp_1100mhz,synth_cells,38709
 whitney_gmp_1100mhz,timed_endpoints,40498
-whitney_gmp_1100mhz,wire_length_um,318503
+whitney_gmp_1100mhz,wire_length_um,320023
 whitney_gmp_1100mhz_eco,bench_latency_cycles,22
 whitney_gmp_1100mhz_eco,bench_latency_spread_cycles,0
 whitney_gmp_1100mhz_eco,bench_throughput_gbps,140.81
@@ -50,35 +50,35 @@ whitney_gmp_1100mhz_eco,wire_length_um,324662
 whitney_gmp_b,bench_latency_cycles,22
 whitney_gmp_b,bench_latency_spread_cycles,0
 whitney_gmp_b,bench_throughput_gbps,128
-whitney_gmp_b,cell_area_um2,6869.59
+whitney_gmp_b,cell_area_um2,6872.97
 whitney_gmp_b,core_area_um2,27528.7
 whitney_gmp_b,die_area_um2,28993.3
 whitney_gmp_b,excepted_endpoints,136
 whitney_gmp_b,exceptions,7
-whitney_gmp_b,hold_slack_ns,0.005845
+whitney_gmp_b,hold_slack_ns,0.010218
 whitney_gmp_b,max_delays_ns,1
 whitney_gmp_b,period_ns,1
-whitney_gmp_b,power_mw,56.1008
-whitney_gmp_b,setup_slack_ns,0.062532
-whitney_gmp_b,synth_cells,38574
+whitney_gmp_b,power_mw,56.2102
+whitney_gmp_b,setup_slack_ns,0.062279
+whitney_gmp_b,synth_cells,38617
 whitney_gmp_b,timed_endpoints,40418
-whitney_gmp_b,wire_length_um,332362
+whitney_gmp_b,wire_length_um,327232
 whitney_gmp_b_1100mhz,bench_latency_cycles,22
 whitney_gmp_b_1100mhz,bench_latency_spread_cycles,0
 whitney_gmp_b_1100mhz,bench_throughput_gbps,140.81
-whitney_gmp_b_1100mhz,cell_area_um2,6869.59
+whitney_gmp_b_1100mhz,cell_area_um2,6872.97
 whitney_gmp_b_1100mhz,core_area_um2,27528.7
 whitney_gmp_b_1100mhz,die_area_um2,28993.3
 whitney_gmp_b_1100mhz,excepted_endpoints,136
 whitney_gmp_b_1100mhz,exceptions,7
-whitney_gmp_b_1100mhz,hold_slack_ns,0.005845
+whitney_gmp_b_1100mhz,hold_slack_ns,0.010218
 whitney_gmp_b_1100mhz,max_delays_ns,0.909
 whitney_gmp_b_1100mhz,period_ns,0.909
-whitney_gmp_b_1100mhz,power_mw,61.5299
-whitney_gmp_b_1100mhz,setup_slack_ns,0.018852
-whitney_gmp_b_1100mhz,synth_cells,38574
+whitney_gmp_b_1100mhz,power_mw,61.6508
+whitney_gmp_b_1100mhz,setup_slack_ns,0.018599
+whitney_gmp_b_1100mhz,synth_cells,38617
 whitney_gmp_b_1100mhz,timed_endpoints,40418
-whitney_gmp_b_1100mhz,wire_length_um,332362
+whitney_gmp_b_1100mhz,wire_length_um,327232
 whitney_gmp_b_1100mhz_eco,bench_latency_cycles,22
 whitney_gmp_b_1100mhz_eco,bench_latency_spread_cycles,0
 whitney_gmp_b_1100mhz_eco,bench_throughput_gbps,140.81
