@@ -747,6 +747,31 @@ SDC         unchanged in form
 Liberty     arcs of the same ports; the mended registers' internal paths only
 =========== ============================================================================
 
+Revision 3
+==========
+
+Revision 3 (signed off, not released) builds 2.0 and B anew from the RTL
+that holds all three mends (PARAM[19:16] reads 3). Ports, pins with their
+shapes and order, die, core and macro places are 2.2's, which the frozen
+check holds; every cell and wire is new (run P4).
+
+=========== ============================================================================
+View        Change against release 2.2
+=========== ============================================================================
+GDS         every layer of the core: a new placement, clock trees and routing
+LEF         size, pins and pin shapes as 2.2's; obstructions follow the new routing
+Netlist     the RTL of revision 3, synthesized and laid out anew
+SPEF        new
+SDC         unchanged in form
+Liberty     arcs of the same ports, with the new layout's delays; B's views now
+            differ from its flat block within the shared list of known differences
+=========== ============================================================================
+
+The rx trees have two levels, with insertion at SS of 80.9 and 81.8 ps on
+2.0 and 76.9 and 80.9 ps on B (clock report, P4), within the 100 ps that
+the ingress timing allows; the ingress hold in the flow's flat timing is
++77.1 ps at SS and +87.9 ps at FF on 2.0, +82.7 and +90.0 ps on B.
+
 Figures not measured
 ====================
 
