@@ -671,10 +671,11 @@ the test or run that covers it. Bench runs are named by the testbench's
      - medium
      - The specification's Errata section and the release note name
        releases 1.0 to 2.2 (revisions 0 and 1) as affected, and the
-       interface document says that only revision 2 is mended.
-     - The errata run on the unpatched RTL (make errata, a listed miss with
-       30 errors) and on the patched RTL (make eco-errata), and the
-       specification's Errata section.
+       interface document says that revisions 2 and 3 are mended.
+     - The errata run on the RTL before the mend (30 errors at commit
+       1b4a10b, run P1) and on rtl/ (make check-bad-extra-bench, with the
+       recipes that undo each part of the mend), and the specification's
+       Errata section.
    * - W1
      - The router cannot join wiring that is held: held as special wiring,
        a touched net is not routed; left as regular wiring it may be moved,
