@@ -8,72 +8,93 @@ Whitney-GMP releases
 
 .. sectnum::
 
-RTL after release 2.3.1 (not released)
-=======================================
+Revision 3 (signed off, not released)
+=====================================
 
 Contents
 --------
 
-The RTL of the repository mends two faults of error_injector that every
-released part has (specification, section Errata): a flip written in the
-completion cycle of the write that clears inject_enable, and the slots of
-frames shorter than 18 cycles. No part is released from it, and PARAM's
-revision field still reads 1.
+The RTL of the repository is revision 3: PARAM[19:16] reads 3 on 2.0 and
+B. It holds the Cm mend of release 2.3 in rtl/ itself and mends two faults
+of error_injector that every released part has (specification, section
+Errata): a flip written in the completion cycle of the write that clears
+inject_enable, and the slots of frames shorter than 18 cycles. Both
+layouts are new runs of the flow from this RTL, on release 2.2's die,
+pins, pin order and macro places.
 
 ===================================== ==================================================
 Item                                  Change against release 2.2's RTL and flow
 ===================================== ==================================================
+gmp_overhead, gmp_positions           a frame start takes the Cm decoded in its own
+                                      cycle; cm_frame and cm_offset load in every cycle
+                                      of row 0; the first group decides from cm_current
+                                      (release 2.3's logic, now in rtl/)
 error_injector                        apply terms see inject_enable; a slot closes 18
                                       cycles after the next frame start or when the
                                       frame after next reloads it; a reloaded slot
                                       refuses candidates older than its frame start
-Specification and interface           Schedule, Applied and missed injections, Errata;
-                                      the cycle of the injection and trig_in events,
-                                      empty writes, an invalid header inside a frame,
-                                      the first block after lock, the staged schedule
-                                      half after a core reset
-Model and extra bench                 the early close in the model; runs inject_fall,
-                                      short_frames, short_unreached (cases x01, x02)
-Clock tree stage                      lane leaf sized within a clock slew of 80 ps at
-                                      SS; B's lane feed of six BUFx12f
-make signoff                          the four lists of this RTL's layouts; the ECO
-                                      lists leave it
-Records                               runs J1 to J5
+PARAM                                 revision 3
+Specification and interface           PARAM and Errata by revision; Schedule, Applied
+                                      and missed injections; the cycle of the injection
+                                      and trig_in events, empty writes, an invalid
+                                      header inside a frame, the first block after
+                                      lock, the staged schedule half after a core reset
+Bench, model and extra bench          the locked bench expects revision 3; the model's
+                                      revision 3 and early close; the errata run with
+                                      the injector runs inject_fall, short_frames,
+                                      short_unreached (cases x01, x02)
+Clock tree stage                      rx trees of two levels, each root sized towards
+                                      88 ps of insertion at SS; B's lane feed at level
+                                      2 or above, six BUFx12f; lane leaf sized within
+                                      a clock slew of 80 ps at SS
+B's Liberty view check                no entries of B's own
+make signoff                          the four lists of this RTL's layouts, sign-offs
+                                      with --release; the ECO lists of 2.3 and 2.3.1
+                                      run from their release commits only
+Records                               runs J1 to J5, P1 to P4 and R15
 ===================================== ==================================================
 
 What was run
 ------------
 
-Runs J1 to J5 (runs/j1_injector_layouts.rst): both layouts built from the
-RTL (final DEF MD5 2.0 ec86e7400a9acfff4bc8d1f3d4a0e86c, B
-90323d7b3ede1b4ee36fd7ae85061367), the four configurations signed off
-with ``--record``, and the clock report, lane windows, measures and hold
-cells on both layouts at both grades. The bench's and extra bench's
-refusals, the model's tests and CI ran at the commits named in the record.
+Runs P1 to P4 (runs/p1_revision3_layouts.rst): both layouts built from the
+RTL of commit 68a880f (final DEF MD5 2.0 1da48b210435f74051455107fae12b7b,
+B f819085ff73e44820bc23c1e89c239e1), the four configurations signed off
+with ``--record`` (SIGNOFF PASS, 29 passed each), and the clock report,
+lane windows, measures, hold cells, the Liberty view check, the hand-off
+SDC check and the pin plan check on both layouts. The extra bench's errata
+run passes on rtl/ and fails with 30 errors on the RTL before the Cm mend
+(commit 1b4a10b).
+
+The release run R15 took a clean checkout of commit ba1e0db with an empty
+build folder and an empty HOME. ``make signoff`` passed all 56 steps in
+3,282 s, rebuilt both final DEFs to P4's MD5s, and its four sign-offs
+ended SIGNOFF PASS under ``--release`` with the record item passed; the
+lock item was not applicable there, and ``signoff lock`` passed on a
+checkout of the same commit beside the locked limits
+(runs/r15_release.rst).
 
 What was not run
 ----------------
 
-* The release run (make signoff on a clean checkout with an empty build
-  folder and HOME) and ``--release``.
-* make signoff's other own checks on J5's layouts (scan shift, four-state
-  reset, hand-off constraints, Liberty views, pin plan, grade design file
-  and their refusals).
+* A release of revision 3: no release number, release commit or part is
+  named yet.
 * The ECOs of releases 2.3 and 2.3.1, which rest on release 2.2's layouts:
   this RTL does not build them, and they rebuild from 776841a and 03e63e7.
+* The errata run on the final netlists at gate level; the sign-off's gate
+  simulation runs the locked bench on them.
 
 Open weaknesses
 ---------------
 
-* 2.0's hold cells are 902 against the target of 900 (signoff/pending):
-  capture pairs 1 and 2 lead their write registers by 22 and 23 ps at FF,
-  and the two leads tried for 2.0 were not kept (run J4).
-* B's lane leaves land 14 ps early at SS (4 ps at FF), and the egress
-  window keeps 3.5 ps of hold at SS at 1.1 GHz in the flow's flat timing.
-* A part built from this RTL reads revision 1, as release 2.2 does, and
-  needs a revision of its own before release.
-* The Cm mend of release 2.3 is a patch on a copy of this RTL; no layout
-  holds both mends.
+* B's egress window keeps 5.7 ps of hold and 10.0 ps of setup at SS at 1.1
+  GHz in the flow's flat timing, and 2.0's 0.7 ps of setup; the sign-off
+  reads +18.2 and +13.1 ps there.
+* B's duty distortion at SS is 15.8 ps against the 1.1 GHz bound of 18.2.
+* Test gaps of the injector runs (test plan, section Injector mend):
+  sync-header and FCS targets at the clear of inject_enable, the cycle of
+  each event in the case runs (totals only), frames of 1 to 3 words, and
+  short frames with valid gaps.
 
 Release 2.3.1 (signed off, not released)
 ========================================

@@ -121,6 +121,7 @@ P4    68a880f      1.0        38,709       +56.8     0         +10.0     0      
 P4    68a880f      1.1        38,709       +13.1     0         +10.0     0          0         6,850 + 7,188
 P4    68a880f      B 1.0      38,617       +62.3     0         +10.2     0          0         6,873 + 7,188
 P4    68a880f      B 1.1      38,617       +18.6     0         +10.2     0          0         6,873 + 7,188
+R15   ba1e0db      release    38,709       +13.1     0         +10.0     0          0         6,850 + 7,188
 ===== ============ ========== ============ ========= ========= ========= ========== ========= ================
 
 K1 is net1874 of 2.0 routed alone (one violation on a neighbour that the
@@ -139,7 +140,8 @@ with no sign-off, so their figures stand in the record.
 P1 to P3 are the first layouts of revision 3's RTL and their clock tree
 fixes, own-check runs with no sign-off (figures in the record); P4 is the
 four sign-offs of the layouts that the fixes give, its cells the
-sign-off's count without buffers and ties.
+sign-off's count without buffers and ties. R15's row gives 2.0's worst figures
+over both grades; B's are those of P4, whose layouts R15 rebuilt.
 
 Records
 =======
@@ -179,3 +181,4 @@ Records
 * `K1 to K5, the mend of 2.3 on four metal masks <k1_keep_routing.rst>`_
 * `J1 to J5, layouts of the mended injector RTL <j1_injector_layouts.rst>`_
 * `P1 to P4, layouts of PARAM revision 3 <p1_revision3_layouts.rst>`_
+* `R15, the release run of revision 3's layouts <r15_release.rst>`_
