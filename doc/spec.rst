@@ -1373,9 +1373,9 @@ without rows, run V3).
 B is laid out with 2.0's flow at 909 ps. Three settings are its own (runs
 V2 and V3): its SRAM clock pins lead their registers' mean by 62 ps at SS,
 its tree builder aims at 15 ps of skew, and each egress lane leaf is fed by
-a fixed chain of five BUFx12f from the deepest core_clk tree net above 90%
-of the registers that launch into the lane's output flops (lane timing
-note, section Lane feed of B).
+a fixed chain of six BUFx12f from the deepest core_clk tree net at level 2
+or above that lies above 90% of the registers that launch into the lane's
+output flops (lane timing note, section Lane feed of B; runs J1 and P2).
 
 Speed grades of B
 -----------------

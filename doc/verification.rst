@@ -1423,7 +1423,7 @@ the cycle in which the frame after next loads its entry, whichever comes
 first, and a reloaded slot refuses a candidate whose word is older than its
 frame start while such a word can still be eligible (specification,
 sections Schedule and Applied and missed injections). The locked bench
-passes on the mended RTL unchanged (run J5).
+passes on the mended RTL (runs J5 and P4).
 
 Runs
 ----
