@@ -1206,7 +1206,9 @@ CI_LAYOUT_STEPS := place check check-bad-floorplan ci-pin-plan equiv early early
                    check-macro-names check-bad-macro-names \
                    place-b check-b check-bad-floorplan-b ci-pin-plan-b equiv-b early-b early-b-1100mhz
 CI_LAYOUT_DIR   := $(BUILD)/ci_layout
-CI_CHECKS       := lock,design,bench
+# Mutants and coverage run on the 1.0 GHz configurations, whose extra bench
+# holds every extra run.
+CI_CHECKS       := lock,design,bench,mutants,coverage
 CI_CHECKS_1100  := lock,design,bench
 
 ci: | $(BUILD)
