@@ -72,7 +72,8 @@ build folder and an empty HOME. ``make signoff`` passed all 56 steps in
 ended SIGNOFF PASS under ``--release`` with the record item passed; the
 lock item was not applicable there, and ``signoff lock`` passed on a
 checkout of the same commit beside the locked limits
-(runs/r15_release.rst).
+(runs/r15_release.rst). CI passed 29 of 29 steps on a clean checkout of
+commit 3168e79, with mutants and coverage at 1.0 GHz on 2.0 and B.
 
 What was not run
 ----------------

@@ -61,3 +61,12 @@ cells), the bench's and extra bench's refusals, the hand-off SDC, its
 derate and the Liberty view checks at both grades with their refusals, the
 lane windows, the pin plan of 2.0 and B, B's start plan, the SRAM model
 lockstep, 2.0's macro names, and the grade design files.
+
+CI
+==
+
+.ci/run with an empty HOME passed 29 of 29 steps on a clean checkout of
+commit 5f23d4a in about 8 minutes, and again on commit 3168e79, whose 1.0
+GHz function steps run mutants and coverage as well, in 595 s (mutants
+and coverage passed on 2.0 and B). The commits after 3168e79 change
+documents and records only.
