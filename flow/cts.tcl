@@ -267,13 +267,16 @@ proc is_leaf {net {gates 0}} {
 # gave rx_clk1 six, three of them single buffers in a row, and 159 ps of
 # insertion at SS against the 100 allowed. Every buffer between the root
 # buffer and the leaf buffers is taken out, and the leaves hang on the root.
-foreach lane {0 1} {
-    set root_net ""
+proc rx_root {lane} {
     foreach iterm [[port_net rx_clk$lane] getITerms] {
         if {[$iterm isInputSignal]} {
-            set root_net [[[$iterm getInst] findITerm Y] getNet]
+            return [$iterm getInst]
         }
     }
+}
+
+foreach lane {0 1} {
+    set root_net [[[rx_root $lane] findITerm Y] getNet]
     set nets [tree_nets rx_clk$lane]
     set inner {}
     foreach net [lrange $nets 1 end] {
@@ -504,10 +507,7 @@ dict for {clock values} $offsets {
 # The tree keeps its two levels, and the ingress hold at FF keeps 120 ps
 # less the insertion (specification, section Clock trees).
 foreach lane {0 1} {
-    set root [[lindex [lmap iterm [[port_net rx_clk$lane] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }] 0] getInst]
+    set root [rx_root $lane]
     set root_net [[$root findITerm Y] getNet]
     set flops {}
     set leaf_inputs {}
