@@ -68,5 +68,7 @@ CI
 .ci/run with an empty HOME passed 29 of 29 steps on a clean checkout of
 commit 5f23d4a in about 8 minutes, and again on commit 3168e79, whose 1.0
 GHz function steps run mutants and coverage as well, in 595 s (mutants
-and coverage passed on 2.0 and B). The commits after 3168e79 change
-documents and records only.
+and coverage passed on 2.0 and B). Commit ccf8133 then gave the clock
+tree stage one proc for the rx root buffer; both final DEFs rebuilt from
+the clock tree stage to the same MD5s, and CI passed 29 of 29 steps on a
+clean checkout of 85384b2 in 574 s.
